@@ -14,7 +14,9 @@ and the head of the control ring.
 This document is the reference for the RTL, the reference model
 (``model/fmap_model.py``) and the testbench. The ports and registers are listed
 in :doc:`interface`, and the review findings that shaped the design are in
-:doc:`design_review`.
+:doc:`design_review`. The floorplan and the clock structure are derived in
+:doc:`floorplan` and :doc:`clocking`, and :doc:`integration` gives what the
+parent must provide.
 
 Levels, clocks and modes
 ------------------------
@@ -220,9 +222,9 @@ The latency from ``sf_sync`` to the tributary pins is six lane clocks: edge 1
 captures ``sf_sync`` beside its pin, edge 2 sets the calendar to slot 0, edge
 3 registers the broadcast in every lane, edge 4 is the lane's insertion
 select, edge 5 its egress register, and edge 6 the top's output register after
-the crossbar. The first word of the new superframe is therefore on the pins
-after the sixth lane clock edge that follows the edge at which ``sf_sync`` was
-first sampled high, two inside the limit of eight.
+the crossbar. Counting the edge that first samples ``sf_sync`` high as edge 1, the first
+word of the new superframe is on the pins from edge 6, two inside the limit of
+eight.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -355,8 +357,11 @@ at each hop. Requests enter at ``ring_in_*`` and leave, as responses, at
 0 to 7, in that order. Each node is a one-entry stage that adds one ring clock
 of latency and accepts a flit only when empty. The addressed node performs a
 write, or replaces ``data`` with the register's value for a read, and sets
-``ack``. A flit for no node, or for an address that the node does not have,
-returns unchanged with ``ack`` low. Flits leave in the order they entered. The
+``ack``. The head clears ``ack`` as a flit enters. A flit for no node, or for an
+address that the node does not have, returns otherwise unchanged with ``ack``
+low. After a ring reset the head counts ``held`` as 1 only once its copy has
+been 1 for 16 ring clocks in a row, because a release that was on its way to
+the lanes when the reset came can leave a stale ``held`` behind. Flits leave in the order they entered. The
 register map is in :doc:`interface`.
 
 Scan

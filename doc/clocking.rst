@@ -1,0 +1,145 @@
+Clocking
+========
+
+The block has five clock pins and three clock roots. The lane root starts at
+the south centre, where the glitch-free switch (``fmap_clk_switch``) picks
+``dsp_clk_a`` or ``dsp_clk_b`` and a test mux (``fmap_clk_test_mux``) then
+picks ``scan_clk`` when ``scan_mode`` is high. The ``fec_clk`` and
+``ring_clk`` roots each start at a test mux beside their own pin. Each root
+feeds the top's flops on that clock and the matching pin of all eight lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - Pins and muxes
+     - Sinks
+   * - lane clock
+     - ``dsp_clk_a`` and ``dsp_clk_b`` at the south centre, switch and test
+       mux beside them
+     - ``lane_clk`` on each lane's west edge, the sixteen banks, the
+       calendar, the ``sf_sync`` capture and the hub's output registers
+   * - ``fec_clk``
+     - north centre, test mux beside the pin
+     - the eight slices, the ingress stop, ``fec_clk`` on each lane's north
+       edge
+   * - ``ring_clk``
+     - west edge, test mux beside the pin
+     - the ring head, ``ring_clk`` on each lane's west edge
+
+In the ``shift`` mode all three roots carry ``scan_clk``.
+
+Lane clock insertion
+--------------------
+
+The lane clock may take at most 600 ps from the block's pin to any flop. The
+DSP tributary blocks balanced their trees to the same cap, so the switch,
+the test mux and the step into the lanes must all fit inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Basis
+   * - switch and test mux
+     - 120 ps
+     - ASAP7 has no clock mux cell. Built from AND-OR cells, the pair takes
+       about 120 ps in RVT, 90 ps in LVT and 73 ps in SLVT at the slow
+       corner.
+   * - top spine, switch to a ``lane_clk`` pin
+     - 280 ps
+     - From the south centre the spine runs about 200 um to the pins of
+       row 3 and about 580 um to those of row 0, and must bring all eight to
+       the same arrival.
+   * - lane tree, ``lane_clk`` pin to a lane flop
+     - 200 ps
+     - One tree in a 55 x 110 um lane, built once for all eight copies.
+   * - total
+     - 600 ps
+     -
+
+The top's own flops on the lane clock are balanced to the lanes' flops, not
+to the lane pins, so their tree is about as long as the spine and a lane tree
+together.
+
+Skew
+----
+
+Skew is held within 100 ps for each clock across all nine instances (the top
+and the eight lanes), flop to flop on flat timing. Every lane has the same
+tree, so what differs between lanes is the spine's arrival at each pin. We
+aim at no more than 50 ps for a lane tree's own skew and no more than 50 ps of
+spread at the eight lane pins, and balance the top's flops into the same
+window. The ``fec_clk`` and ``ring_clk`` roots have no insertion cap, but the
+same skew limit. For ``fec_clk`` the spine must bring the slices in the north
+strip and the FIFO write sides of all four rows, which lie up to 378 um
+further south, into that window.
+
+The bank clock
+--------------
+
+The banks take the lane clock from the top's tree, tapped about 50 ps ahead
+of the lanes' flops at the slow corner. The lead shrinks with the tree's
+delay to about 30 ps at the fast corner, where hold is checked. The SRAM's
+Liberty view is typical only, with a 218 ps access and a 50 ps setup and hold
+on every input, so every figure in this section is an estimate. We add 10%
+to each of them at both corners, which gives 240 ps and 55 ps.
+
+.. list-table:: Bank paths in ``m1600`` (estimates)
+   :header-rows: 1
+
+   * - Path
+     - Margin
+   * - lane flop to a bank input, setup
+     - 888.9 - 50 (lead) - 55 (setup) - 27 (uncertainty) = 756.9 ps for the
+       flop's clock to output and about 20 um of wire
+   * - bank output to the bank read register, setup
+     - 888.9 + 50 (lead) - 27 (uncertainty) - 240 (access) = 671.9 ps for
+       the return wire, the ping-pong select and the register's setup
+   * - lane flop to a bank input, hold
+     - 30 (lead) - 55 (hold) - 8 (uncertainty) = -33 ps, to be covered by
+       the flop's clock to output and the wire
+
+Without the lead the bank inputs would need 63 ps of clock to output and wire
+at the fast corner, and the flow would have to add hold buffers on most of a
+lane's 528 bank inputs. The lane's budgets on its bank pins follow from the
+same figures (see :doc:`budgets`).
+
+The switch and the pulse width
+------------------------------
+
+No pulse at any lane's ``lane_clk`` pin may be narrower than 444 ps, high or
+low, also while the switch changes clocks. During a change the switch stops
+the running clock low and then starts the other one, with each enable
+synchronized on its own source clock, so a phase can only be stretched.
+
+In ``m1600`` the source's half period is 444.4 ps, so the whole path from the
+``dsp_clk_a`` pin to the lane pins may widen one phase at the expense of the
+other by no more than 0.4 ps. A non-inverting buffer has unequal rise and
+fall delays, and the difference adds up along a chain (about 29 ps over eight
+buffers and the switch's OR gate in the slow tables). An inverting stage
+swaps the two edges, so over a pair of like stages each edge sees one rise
+and one fall delay and the error cancels. We therefore build the path from
+the switch to the lane pins from an even number of inverting stages, sized
+for equal rise and fall so that what is left where two stages drive
+different loads stays small. In ``m800`` the half period is 888.9 ps and the limit is far
+off.
+
+The 0.4 ps assumes a 50% duty cycle at the ``dsp_clk_a`` pin. Any duty-cycle
+error of the parent's clock comes straight off it.
+
+Cell flavours
+-------------
+
+SLVT cells may make up at most 32% of the cells of each level, counted on
+its netlist. The switch and the test muxes use LVT or SLVT cells where the
+120 ps needs them. They are a few dozen cells and hardly move the share.
+
+Measurements
+------------
+
+None of these figures has been measured yet. The insertion and skew will come
+from the project's script on flat timing over all nine instances, and the
+pulse widths from the pulse-width script on the timed netlist at both corners
+and from the pulse-width testbench across a rate change.

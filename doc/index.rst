@@ -1,0 +1,13 @@
+Frame mapper and interleaver
+============================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   floorplan
+   clocking
+   budgets
+   design_review
+   integration
