@@ -1,0 +1,101 @@
+# Simulation with poppy, and with verilator as the sign-off command runs the bench
+
+SIM_BUILD ?= build/sim
+SIM_THREADS ?= 4
+SIM_PERIOD_NS ?= 0.88889
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Bench runs, named test.seed.fec_phase_ps (twelve at most)
+SIM_RUNS ?= workload.1.0 m800.1.0 rate_change.1.0 reset_fec.1.300 reset_dsp.1.0 reset_ring.1.0 \
+	framing.1.0 sync.1.0 regs.1.0 stalls.1.0 stalls.2.700
+
+# The kit ships Verilog for its RVT cells only. The LVT and SLVT models are
+# run-time copies with the flavour renamed, and with the UDPs and their
+# include guards renamed too, so that every flavour can be read at once.
+KIT_GROUPS := SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020
+
+$(SIM_BUILD)/cells/lvt_%.v: $(KIT_VERILOG)/asap7sc7p5t_%.v
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e 's/\baltos_/lvt_altos_/g' -e 's/_udp_def_altos/_udp_def_lvt_altos/g' $< > $@
+
+$(SIM_BUILD)/cells/slvt_%.v: $(KIT_VERILOG)/asap7sc7p5t_%.v
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e 's/\baltos_/slvt_altos_/g' -e 's/_udp_def_altos/_udp_def_slvt_altos/g' $< > $@
+
+RTL_CELLS := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(addprefix $(SIM_BUILD)/cells/lvt_,$(addsuffix .v,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020))
+NETLIST_CELLS := $(addprefix $(KIT_VERILOG)/asap7sc7p5t_,$(addsuffix .v,$(KIT_GROUPS))) \
+	$(foreach flavour,lvt slvt,$(addprefix $(SIM_BUILD)/cells/$(flavour)_,$(addsuffix .v,$(KIT_GROUPS))))
+
+# verilator cannot read the kit's sequential UDPs, so it takes our own models
+# of the few sequential cells that the RTL instantiates.
+VERILATOR_CELLS := tb/kit_seq_cells.v $(filter-out %SEQ_RVT_TT_220101.v,$(filter $(SIM_BUILD)/%,$(RTL_CELLS)))
+
+POPPY := poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
+VERILATOR := verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+
+# $(call sim_check,LOG,NAME) passes when the log ends in BENCH PASS
+sim_check = if tail -n 1 $(1) | grep -qx 'BENCH PASS'; then echo "$(2): pass"; \
+	else echo "$(2): FAIL, see $(1)"; exit 1; fi
+
+.PHONY: sim sim-verilator sim-workload sim-pulse sim-pulse-netlist sim-xcheck
+
+sim: $(RTL_CELLS)
+	mkdir -p $(SIM_BUILD)/poppy
+	@failed=""; for run in $(SIM_RUNS); do \
+	  set -- $$(echo $$run | tr . ' '); \
+	  log=$(SIM_BUILD)/poppy/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(POPPY) -f tb/fmap_top_tb.f $(RTL_CELLS) --top fmap_top_tb --seed $$2 \
+	    +test=$$1 +seed=$$2 +fec_phase_ps=$$3 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  took=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "$$run: pass in $$took s"; \
+	  else echo "$$run: FAIL, see $$log"; failed="$$failed $$run"; fi; \
+	done; test -z "$$failed"
+
+$(SIM_BUILD)/verilator/Vfmap_top_tb: $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.v tb/*.f) rtl/files.f $(RTL_CELLS)
+	mkdir -p $(SIM_BUILD)/verilator
+	$(VERILATOR) --top-module fmap_top_tb -Mdir $(SIM_BUILD)/verilator/obj \
+	  $(VERILATOR_CELLS) -f tb/fmap_top_tb.f > $(SIM_BUILD)/verilator/build.log 2>&1
+	cp $(SIM_BUILD)/verilator/obj/Vfmap_top_tb $@
+
+sim-verilator: $(SIM_BUILD)/verilator/Vfmap_top_tb
+	@failed=""; total=0; for run in $(SIM_RUNS); do \
+	  set -- $$(echo $$run | tr . ' '); \
+	  log=$(SIM_BUILD)/verilator/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $< +test=$$1 +seed=$$2 +fec_phase_ps=$$3 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  took=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); total=$$(awk "BEGIN { printf \"%.2f\", $$total + $$took }"); \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run: pass in $$took s"; \
+	  else echo "$$run: FAIL, see $$log"; failed="$$failed $$run"; fi; \
+	done; echo "all runs: $$total s"; test -z "$$failed"
+
+sim-workload: $(RTL_CELLS)
+	mkdir -p $(SIM_BUILD)/poppy
+	$(POPPY) -f tb/fmap_top_tb.f $(RTL_CELLS) --top fmap_top_tb --seed 1 \
+	  +test=workload +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/workload.log 2>&1 || true
+	@grep '^FIGURE' $(SIM_BUILD)/poppy/workload.log || { echo "workload: no FIGURE line"; exit 1; }
+	@$(call sim_check,$(SIM_BUILD)/poppy/workload.log,workload)
+
+sim-pulse: $(RTL_CELLS)
+	mkdir -p $(SIM_BUILD)/poppy
+	$(POPPY) -f tb/fmap_rate_pulse_tb.f $(RTL_CELLS) --top fmap_rate_pulse_tb --seed 1 \
+	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/pulse.log 2>&1 || true
+	@grep 'lane_clk' $(SIM_BUILD)/poppy/pulse.log || true
+	@$(call sim_check,$(SIM_BUILD)/poppy/pulse.log,pulse)
+
+# The same check on a netlist: make sim-pulse-netlist PULSE_NETLIST="top.v lane.v"
+sim-pulse-netlist: $(NETLIST_CELLS)
+	test -n "$(PULSE_NETLIST)"
+	mkdir -p $(SIM_BUILD)/poppy
+	$(POPPY) -nospecify $(NETLIST_CELLS) models/fakeram7_64x256.sv $(PULSE_NETLIST) \
+	  tb/fmap_pulse_meter.sv tb/fmap_rate_pulse_tb.sv --top fmap_rate_pulse_tb --seed 1 \
+	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/pulse_netlist.log 2>&1 || true
+	@grep 'lane_clk' $(SIM_BUILD)/poppy/pulse_netlist.log || true
+	@$(call sim_check,$(SIM_BUILD)/poppy/pulse_netlist.log,pulse on the netlist)
+
+sim-xcheck: $(RTL_CELLS)
+	mkdir -p $(SIM_BUILD)/poppy
+	$(POPPY) -f tb/fmap_xcheck_tb.f $(RTL_CELLS) --top fmap_xcheck_tb --seed 1 \
+	  > $(SIM_BUILD)/poppy/xcheck.log 2>&1 || true
+	@$(call sim_check,$(SIM_BUILD)/poppy/xcheck.log,xcheck)
