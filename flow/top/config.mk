@@ -1,0 +1,63 @@
+# Top level: eight lanes, sixteen banks and the top's own logic
+
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = fmap_top
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_ROOT)/build/top
+
+# Netlist and constraints come from our own synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/fmap_top_m1600.sdc
+
+# Macros
+# The lane's views come from the lane flow. The bank has a typical view
+# only, which both corners read.
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/lane/views
+LANE_LEF = $(LANE_VIEWS)/fmap_lane.lef
+LANE_SLOW_LIB = $(LANE_VIEWS)/fmap_lane_slow.lib
+LANE_FAST_LIB = $(LANE_VIEWS)/fmap_lane_fast.lib
+BANK_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+export ADDITIONAL_LEFS = $(LANE_LEF) $(BANK_LEF)
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(BANK_LIB)
+
+# Cells and corners
+# The first flavour gives the flops, taps, ties and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(BANK_LIB)
+
+# The platform sets this list after us, so it is overridden here.
+# DFFHQx4 has no scan twin, and scan flops come only from the swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# Floorplan
+export DIE_AREA = $(shell $(PYTHON_EXE) $(TOP_FLOW_DIR)/floorplan.py die)
+export CORE_AREA = $(shell $(PYTHON_EXE) $(TOP_FLOW_DIR)/floorplan.py core)
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Rows stop 9 um short of a macro's side, which clears the side channels
+# and the gaps between lanes and banks of rows, and 2 um above and below.
+export MACRO_ROWS_HALO_X = 9
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

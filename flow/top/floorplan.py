@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Floorplan of the top: tiles, channels, hub, north strip, pin bands and straps."""
+
+import argparse
+import os
+import sys
+
+FLOW_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, FLOW_DIR)
+
+from tile import ROW_HEIGHT, SITE_WIDTH, Tile  # noqa: E402
+
+# Lane origins sit on the site grid and on the M4 and M5 tracks, and rows of
+# lanes on the row grid, so that lane and bank pins meet top tracks.
+X_GRID = 0.432
+Y_GRID = 2.16
+
+EDGE = 1.08
+CHANNEL_MAX = 12.0
+SIDE_CHANNEL = 8.64
+
+# The hub carries each lane's 256 bits to four tributary groups, about 1,024
+# horizontal wires in each half, on M4 and M6 at about 60% of their tracks.
+HUB_HEIGHT = 45.0
+
+# Eight two-entry slices of 258 bits, about 1,700 um2 of cells, at about 55%
+# over the width of the die.
+NORTH_HEIGHT = 16.2
+
+# Pair of straps (VDD then VSS): width, spacing, pitch, offset from the core
+STRAPS = {
+    "M5": (0.12, 0.072, 5.4, 0.3),
+    "M6": (0.288, 0.096, 10.8, 2.7),
+    "M7": (0.544, 0.096, 10.8, 1.62),
+}
+
+# The parent's M8 straps cross ours every 25 um for each rail.
+FEED_PITCH = 25.0
+FEED_OFFSET = {"VDD": 6.25, "VSS": 18.75}
+
+# Share of M7 over a lane that signals may use
+LANE_M7_SHARE = 0.6
+
+COLUMNS = 2
+ROWS = 4
+
+
+def up(value, grid):
+    return round(-(-round(value / grid, 6) // 1) * grid, 4)
+
+
+def down(value, grid):
+    return round((round(value / grid, 6) // 1) * grid, 4)
+
+
+class Floorplan:
+    def __init__(self, tile=None):
+        self.tile = tile or Tile()
+        t = self.tile
+        bank_x = t.banks["a"][0]
+        self.tile_width = round(bank_x + t.sram_width, 4)
+        stack_top = max(y for _, y in t.banks.values()) + t.sram_height
+        self.tile_height = round(max(t.height, stack_top), 4)
+
+        # Columns: west margin, tile, middle channel, tile, east margin
+        lane_x0 = up(EDGE + SIDE_CHANNEL, X_GRID)
+        step_x = up(self.tile_width + SIDE_CHANNEL, X_GRID)
+        east = lane_x0 + step_x + self.tile_width
+        self.width = up(east + 2 * EDGE, X_GRID)
+
+        # Rows: hub, four tile rows with the widest channel that stays on
+        # the grid and within the limit, north strip
+        lane_y3 = up(EDGE + HUB_HEIGHT, Y_GRID)
+        step_y = down(self.tile_height + CHANNEL_MAX, Y_GRID)
+        top = lane_y3 + (ROWS - 1) * step_y + self.tile_height
+        self.height = up(top + NORTH_HEIGHT + EDGE, ROW_HEIGHT)
+
+        self.die = (0.0, 0.0, self.width, self.height)
+        self.core = (EDGE, EDGE, round(self.width - EDGE, 4), round(self.height - EDGE, 4))
+
+        self.lanes = {}
+        self.banks = {}
+        for lane in range(COLUMNS * ROWS):
+            column, row = lane % COLUMNS, lane // COLUMNS
+            x = round(lane_x0 + column * step_x, 4)
+            y = round(lane_y3 + (ROWS - 1 - row) * step_y, 4)
+            self.lanes[lane] = (x, y)
+            for bank, (bx, by) in t.banks.items():
+                self.banks[(lane, bank)] = (round(x + bx, 4), round(y + by, 4))
+
+        self.columns = [(self.lanes[c][0], round(self.lanes[c][0] + self.tile_width, 4))
+                        for c in range(COLUMNS)]
+        self.row_spans = [(self.lanes[2 * r][1], round(self.lanes[2 * r][1] + self.tile_height, 4))
+                          for r in range(ROWS)]
+        self.hub = (EDGE, EDGE, self.core[2], lane_y3)
+        self.north = (EDGE, round(top, 4), self.core[2], self.core[3])
+
+    def lane_box(self, lane):
+        x, y = self.lanes[lane]
+        return (x, y, round(x + self.tile.width, 4), round(y + self.tile.height, 4))
+
+    def bank_box(self, lane, bank):
+        x, y = self.banks[(lane, bank)]
+        return (x, y, round(x + self.tile.sram_width, 4), round(y + self.tile.sram_height, 4))
+
+    def channels(self):
+        """Widths of every channel between macros, and to the core edge."""
+        south, north = self.row_spans[-1][0], self.row_spans[0][1]
+        widths = {
+            "west margin": self.columns[0][0] - self.core[0],
+            "middle": self.columns[1][0] - self.columns[0][1],
+            "east margin": self.core[2] - self.columns[1][1],
+            "lane to bank": self.banks[(0, "a")][0] - self.lane_box(0)[2],
+        }
+        for r in range(ROWS - 1):
+            widths[f"rows {r} and {r + 1}"] = self.row_spans[r][0] - self.row_spans[r + 1][1]
+        widths["hub height"] = south - self.core[1]
+        widths["north strip"] = self.core[3] - north
+        return {k: round(v, 4) for k, v in widths.items()}
+
+    def vertical_channels(self):
+        """Narrow channels beside the tiles, and the bank columns: no cells."""
+        boxes = []
+        for y0, y1 in self.row_spans:
+            boxes.append((self.core[0], y0, self.columns[0][0], y1))
+            boxes.append((self.columns[0][1], y0, self.columns[1][0], y1))
+            boxes.append((self.columns[1][1], y0, self.core[2], y1))
+            for column in range(COLUMNS):
+                boxes.append((self.lane_box(column)[2], y0, self.columns[column][1], y1))
+        return [tuple(round(v, 4) for v in b) for b in boxes]
+
+    def row_channels(self):
+        """Channels between rows of tiles: repeaters only."""
+        boxes = []
+        for r in range(ROWS - 1):
+            boxes.append((self.core[0], self.row_spans[r + 1][1], self.core[2], self.row_spans[r][0]))
+        return [tuple(round(v, 4) for v in b) for b in boxes]
+
+    def north_bands(self):
+        """Part of the north edge for each lane's ingress pins."""
+        bands = {}
+        middle = self.width / 2
+        for column in range(COLUMNS):
+            x0, x1 = self.lane_box(column)[0], self.lane_box(column)[2]
+            bands[column] = (x0, x1)
+            # Rows 1 to 3 sit above the bank column, up to the middle channel
+            # for the west column and to the core edge for the east one.
+            end = middle - 1.0 if column == 0 else self.core[2]
+            width = (end - x1) / (ROWS - 1)
+            for row in range(1, ROWS):
+                a = x1 + (row - 1) * width
+                bands[row * COLUMNS + column] = (a, a + width)
+        return {k: (round(a, 4), round(b, 4)) for k, (a, b) in bands.items()}
+
+    def south_bands(self):
+        """Halves of the south edge for the tributary labels, and the centre."""
+        middle = self.width / 2
+        centre = 6.0
+        return {
+            "west": (self.core[0], round(middle - centre / 2, 4)),
+            "centre": (round(middle - centre / 2, 4), round(middle + centre / 2, 4)),
+            "east": (round(middle + centre / 2, 4), self.core[2]),
+        }
+
+    def west_band(self):
+        """Ring and scan pins beside the hub, at the south-west."""
+        return (self.core[1], round(self.hub[3] + self.tile_height / 2, 4))
+
+    def strap_positions(self, layer, net):
+        """Left edge of every strap of a net on a vertical layer."""
+        width, spacing, pitch, offset = STRAPS[layer]
+        first = self.core[0] + offset + (0 if net == "VDD" else width + spacing)
+        xs = []
+        x = first
+        while x + width <= self.core[2] + 1e-6:
+            xs.append(round(x, 4))
+            x += pitch
+        return xs
+
+    def feed_points(self, net):
+        """Crossings of the parent's M8 straps with our M7 straps of a net."""
+        width = STRAPS["M7"][0]
+        points = []
+        y = FEED_OFFSET[net]
+        while y < self.height:
+            if self.core[1] <= y <= self.core[3]:
+                for x in self.strap_positions("M7", net):
+                    points.append((round(x + width / 2, 4), round(y, 4)))
+            y += FEED_PITCH
+        return points
+
+
+def tcl_list(values):
+    return "{" + " ".join(f"{v:g}" if isinstance(v, float) else str(v) for v in values) + "}"
+
+
+def tcl_array(fp):
+    """Pairs for Tcl's array set."""
+    pairs = {
+        "die": tcl_list(fp.die),
+        "core": tcl_list(fp.core),
+        "hub": tcl_list(fp.hub),
+        "north": tcl_list(fp.north),
+        "vertical_channels": "{" + " ".join(tcl_list(b) for b in fp.vertical_channels()) + "}",
+        "row_channels": "{" + " ".join(tcl_list(b) for b in fp.row_channels()) + "}",
+        "lane_m7_share": f"{LANE_M7_SHARE:g}",
+        "west_band": tcl_list(fp.west_band()),
+    }
+    for lane, origin in fp.lanes.items():
+        pairs[f"lane,{lane}"] = tcl_list(origin)
+        pairs[f"lane_box,{lane}"] = tcl_list(fp.lane_box(lane))
+    for (lane, bank), origin in fp.banks.items():
+        pairs[f"bank,{lane},{bank}"] = tcl_list(origin)
+    for lane, band in fp.north_bands().items():
+        pairs[f"north_band,{lane}"] = tcl_list(band)
+    for name, band in fp.south_bands().items():
+        pairs[f"south_band,{name}"] = tcl_list(band)
+    for layer, values in STRAPS.items():
+        pairs[f"straps,{layer}"] = tcl_list(values)
+    return "\n".join(f"{key} {value}" for key, value in pairs.items())
+
+
+def feed_points_toml(fp):
+    lines = [
+        "# Feed points for the IR drop of the top: crossings of the parent's M8",
+        f"# straps ({FEED_PITCH:g} um apart for each rail) with the top's M7 straps.",
+        "# Generated by: flow/top/floorplan.py feed-points",
+        "[power]",
+    ]
+    for net in ("VDD", "VSS"):
+        points = ", ".join(f'["M7", {x:g}, {y:g}]' for x, y in fp.feed_points(net))
+        lines.append(f"sources.{net} = [{points}]")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("what", choices=["die", "core", "tcl", "feed-points", "summary"])
+    args = parser.parse_args()
+    fp = Floorplan()
+
+    if args.what == "die":
+        print(" ".join(f"{v:g}" for v in fp.die))
+    elif args.what == "core":
+        print(" ".join(f"{v:g}" for v in fp.core))
+    elif args.what == "tcl":
+        print(tcl_array(fp))
+    elif args.what == "feed-points":
+        print(feed_points_toml(fp))
+    else:
+        print(f"die           {fp.width} x {fp.height} um")
+        print(f"tile          {fp.tile_width} x {fp.tile_height} um "
+              f"(lane {fp.tile.width} x {fp.tile.height})")
+        for name, width in fp.channels().items():
+            print(f"{name:14s}{width} um")
+        for net in ("VDD", "VSS"):
+            print(f"feed points   {len(fp.feed_points(net))} on {net}")
+
+    for name, width in fp.channels().items():
+        if not name.startswith(("hub", "north", "east")) and width > CHANNEL_MAX:
+            sys.exit(f"floorplan.py: {name} is {width} um, over {CHANNEL_MAX}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,76 @@
+Lane sizing by FIFO depth
+=========================
+
+The ingress FIFO depth ``DEPTH`` moves the lane's size more than anything
+else, because each entry holds 257 bits in flops. We synthesized the lane at
+depths 5, 6 and 7 to see what each costs, from a copy of the RTL under
+``build/lane/sizing/`` in which only the default of ``DEPTH`` in
+``fmap_lane`` was changed. The top never overrides the parameter, so the
+default is what ships. Depth 4 was left out because it cannot reach the 90%
+acceptance (see the specification, "Ingress").
+
+Run
+---
+
+- Date 2026-12-20, on commit f89c85c with the RTL not yet committed (MD5
+  c44fe2fdf04ed7bf86e9e5ffc845b850 over ``rtl/*.sv`` and ``rtl/files.f``,
+  concatenated in name order).
+- ``make sizing-lane``: synthesis of ``fmap_lane`` at the slow corner (SS,
+  0.63 V, 100 C) with the LVT, RVT and SLVT cells, the constraints of
+  ``constraints/fmap_lane_m1600.sdc``, registers kept by name and polarity,
+  and four threads.
+- The outline is what ``flow/tile.py`` derives from each area at 54%
+  utilization.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEPTH
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - SLVT cells
+     - Outline at 54% (um)
+     - Lowest lane acceptance (workload run)
+   * - 5
+     - 9,635
+     - 3,207
+     - 1,596.0
+     - 3.5%
+     - 34.560 x 93.42
+     - not yet measured
+   * - 6
+     - 9,884
+     - 3,466
+     - 1,688.8
+     - 3.5%
+     - 36.450 x 93.42
+     - not yet measured
+   * - 7
+     - 10,399
+     - 3,725
+     - 1,784.7
+     - 3.2%
+     - 38.394 x 93.42
+     - not yet measured
+
+Each step of depth adds 259 registers, 257 of them the new entry, and about
+95 um2 of cells. By the synthesis estimate, depth 5 missed ring_clk by 3 ps
+on a path from ``lane_id`` into the ring node's rotation copy, which is bounded
+by a 400 ps limit from the pin rather than by the clock. Depths 6 and 7 missed
+lane_clk by 1 and 3 ps. Placement met the clock at depth 6 with 47 ps to spare
+(see the record of the lane's placement run), so these estimates do not rank
+the depths.
+
+The lane is about half of the 21,000 cells that the requirements estimate. At
+54% utilization a 2:1 outline would be about 40 x 80 um at depth 6, shorter
+than the 93.4 um over which the two stacked banks' pins are spread. The
+outline therefore keeps the utilization and the bank alignment and takes the
+height from the bank stack, which gives an aspect of 2.4 to 2.7 instead of
+2:1. This is a departure from the requirements' 2:1 target and is open.
+
+The acceptance column is filled in from the testbench's workload run
+(``FIGURE ingress_accept_pct`` for the lowest lane) at each depth.
