@@ -17,14 +17,28 @@ The lane
 We size the lane from the estimate of about 21,000 cells. At an average of
 about 0.156 um2 a cell they take about 3,280 um2, and at the starting
 utilization of 54% the lane needs about 6,070 um2. With a 2:1 aspect, taller
-than wide, that is about 55 x 110 um. The trial synthesis replaces both the
-cell count and the average area.
+than wide, that is about 55 x 110 um.
 
-The lane's east edge carries the bank pins straight across from the pins of
-its two banks, which are stacked one above the other (46.8 um each, 93.6 um
-together). The lane must therefore be at least 93.6 um tall. At 110 um it
-leaves 8.2 um above and below the bank column, and the 2:1 outline stays
-above 93.6 um for any lane of more than about 15,000 cells.
+The trial synthesis gave about half of that, 9,884 cells and 1,688.8 um2 at
+DEPTH 6. ``flow/tile.py`` takes the area from the synthesized netlist, so the
+outline follows whichever depth is set. The height is a whole number of
+0.27 um rows and the width a whole number of 0.054 um sites, each with a
+1.08 um margin on both sides, and of the row counts near a 2:1 core we take
+the one whose outline comes nearest 2:1, with the width that gives 54%. At
+DEPTH 6 the lane is 41.148 x 82.35 um (aspect 2.001), and its core is
+38.988 x 80.19 um (aspect 2.057) at 54.0%.
+
+The two banks are stacked one above the other (46.8 um each, 93.6 um
+together), so they are 11.25 um taller than the lane. The lane's east edge
+therefore keeps the order of the SRAM pins but not their heights. Each SRAM
+pin's offset from the centre of the stack is scaled onto the lane's height
+(by 0.869 at DEPTH 6, which brings the outermost pins 0.54 um inside the
+corners), and the pins then take the nearest M4 tracks in that order, one
+pin a track. The SRAM has a pin on every M4 track within each group (read
+data, write data, address and enables), so a group of 256 keeps its pitch
+and moves as a block, and only the gaps between groups shrink. Bank B's read
+data, for example, sits 6.96 um higher on the lane than on the SRAM, and bank
+A's write data 2.50 um lower.
 
 .. list-table:: Lane pins by edge
    :header-rows: 1
@@ -45,20 +59,39 @@ above 93.6 um for any lane of more than about 15,000 cells.
      - ``lane_clk``, ``ring_clk``, resets, ``lane_id``, ring, scan
      - 110
 
-The SRAM (``fakeram7_64x256``) has all its signal pins on its west edge on M4.
-The lane's east pins are also on M4, each at the height of its SRAM pin, so
-every bank wire is a straight M4 run across the channel and no top logic lies
-between the lane and its banks.
+The SRAM (``fakeram7_64x256``) has all its signal pins on its west edge on M4,
+and the lane's east pins are on M4 too. A bank wire leaves the lane on the
+track of its lane pin, jogs north or south in the channel on M3 or M5, and
+enters the SRAM on the track of its SRAM pin. No top logic lies between the
+lane and its banks.
 
 The tile
 --------
 
 A tile is the lane, a channel, and the lane's bank column east of it (bank A
 north, bank B south, both unrotated with their pins facing the lane). The bank
-column is centred on the lane's height. Every channel of the top is at most
-12 um wide, so a tile is at most 55 + 12 + 33.25 = 100.25 um wide and 110 um
-tall. Both columns use the same tile, which puts the east column's west edge,
-with its clock, ring and reset pins, on the channel in the middle of the die.
+column is centred on the lane's height, to the 2.16 um grid that holds the
+banks on both the rows and the M4 tracks, so at DEPTH 6 bank B reaches 6.48 um
+below the lane and bank A 4.77 um above it. Both columns use the same tile,
+which puts the east column's west edge, with its clock, ring and reset pins,
+on the channel in the middle of the die.
+
+The channel between the lane and its banks is sized for the jogs. Jogs that
+overlap in height need vertical tracks of their own, so the channel must hold
+as many tracks as the most jogs that one horizontal cut crosses. At DEPTH 6
+that cut lies at the south end, in bank B's read data, where 146 jogs of
+6.96 um overlap (6.96 / 0.048 = 145 tracks of shift, plus one). The north end
+needs 53. M3 (0.036 um pitch) and M5 (0.048 um) give 48.6 vertical tracks
+per um, and we count half of them, because the top's M5 straps and the vias
+down to both rows of M4 pins take much of the rest. The 146 tracks then need
+6.0 um, and with 0.5 um kept clear of each macro edge 7.0 um. On the 0.432 um
+grid of the tile the channel is 7.344 um, well inside the 12 um limit.
+``flow/tile.py`` repeats this sum for every outline and stops the flow if the
+channel would exceed 12 um.
+
+The tile is then 41.148 + 7.344 + 33.25 = 81.742 um wide and 93.6 um tall.
+The die below was planned with the estimate's tile of at most 100.25 x 110 um
+and shrinks with the measured one.
 
 The die
 -------

@@ -256,9 +256,9 @@ that the top and the lane can be built apart.
      - lane_clk
      - east
      - Bank B, as bank A
-   * - ``cal_run``, ``cal_slot``, ``cal_frame``, ``cal_data``, ``cal_abort``, ``cal_hold``
+   * - ``cal_run``, ``cal_slot``, ``cal_frame``, ``cal_data``, ``cal_abort``, ``cal_clear``, ``cal_hold``
      - in
-     - 1, 7, 4, 1, 1, 1
+     - 1, 7, 4, 1, 1, 1, 1
      - lane_clk
      - south
      - Calendar broadcast from the top, registered on entry

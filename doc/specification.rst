@@ -271,17 +271,25 @@ The ingress path of a lane is its slice, its FIFO (both sides), its row writer
 and every bank that is not being read. It is stopped and cleared whenever
 ``rst_fec_n`` or ``rst_dsp_n`` is low or the ring's effective ``hold`` is 1:
 
-1. Each condition is passed to ``fec_clk`` through a two-stage synchronizer in
-   the top, which sets the ingress stop register. ``TREADY`` of every lane is
-   low from the edge after the stop register is set. No transfer is accepted
-   from then on, and ``TREADY`` never changes except at a ``fec_clk`` edge.
-2. One edge later the slice and the FIFO's write side are cleared. The lane
-   passes the stop to its lane clock through a two-stage synchronizer and then
-   clears the FIFO's read side, the writer and its unread banks, and
-   acknowledges back to ``fec_clk``.
-3. ``TREADY`` rises again only after every condition has gone, the stop
-   register has fallen, and every lane has acknowledged that both sides of its
-   FIFO are out of reset.
+1. Each condition is passed to ``fec_clk`` through a two-stage synchronizer
+   without reset, so it acts only at a ``fec_clk`` edge. The synchronized
+   conditions set the ingress stop register, and ``TREADY`` of every lane is
+   low from that edge on. No transfer is accepted from then on, and
+   ``TREADY`` never changes except at a ``fec_clk`` edge. The stop register
+   stays set until the lane clock has seen it (step 3), so a short reset
+   pulse still completes the sequence.
+2. From the next edge the slice and the FIFO's write side are cleared. Each
+   lane passes the stop to its lane clock through a two-stage synchronizer,
+   clears the FIFO's read side and the writer with its partly filled bank,
+   and acknowledges back to ``fec_clk`` (``in_busy``).
+3. The top also passes the stop to the lane clock once and broadcasts it to
+   every lane with the calendar (``cal_clear``). At that one edge every lane
+   drops its full, unread banks, and no lane takes a bank for reading while
+   the clear is up, so the lanes drop the same blocks. A frame whose data
+   decision met the clear goes out idle in every lane.
+4. ``TREADY`` rises again only after every condition has gone, the stop
+   register has fallen, the lane-clock clear has fallen, and every lane has
+   acknowledged that both sides of its FIFO are out of reset.
 
 ``rst_dsp_n`` and ``hold`` therefore reach the fec side no later than the lane
 side. A beat that was accepted before the stop and not yet in a bank whose data
@@ -359,9 +367,9 @@ of latency and accepts a flit only when empty. The addressed node performs a
 write, or replaces ``data`` with the register's value for a read, and sets
 ``ack``. The head clears ``ack`` as a flit enters. A flit for no node, or for an
 address that the node does not have, returns otherwise unchanged with ``ack``
-low. After a ring reset the head counts ``held`` as 1 only once its copy has
-been 1 for 16 ring clocks in a row, because a release that was on its way to
-the lanes when the reset came can leave a stale ``held`` behind. Flits leave in the order they entered. The
+low. The head counts ``held`` as 1 only once its copy has been 1 for 16 ring
+clocks in a row, because a release that was on its way to the lanes when a
+ring reset came can leave a stale ``held`` behind. Flits leave in the order they entered. The
 register map is in :doc:`interface`.
 
 Scan

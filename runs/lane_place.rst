@@ -5,50 +5,63 @@ The lane was taken from synthesis through the floorplan, the scan swap, a
 first placement with the chains stitched by location, and timing-driven
 global placement, at full size and at the requirements' clocks (lane_clk
 888.89 ps, fec_clk 1,000 ps, ring_clk 4,000 ps). This run set the lane's
-outline, which the top places eight times.
+outline at 2:1, and with it the bank pins and the channel to the banks that
+the top places eight times.
 
 Run
 ---
 
-- Date 2026-12-20, on commit f89c85c with the RTL, constraints and flow not
+- Date 2026-12-20, on commit e953f83 with the new outline and bank pins
+  (``flow/tile.py``, ``flow/lane/floorplan.mk``, ``flow/lane/pins.tcl``) not
   yet committed. DEPTH 6.
-- ``make place-lane`` with ``constraints/fmap_lane_m1600.sdc`` (27 ps setup
-  uncertainty, 5% early and late derates on cells and nets), both corners
-  loaded in the flow and the slow corner (SS, 0.63 V, 100 C) reported, four
-  threads.
-- Run times: synthesis 5 s, floorplan with scan swap and grid 15 s,
-  placement with stitching 25 s, equivalence check 8 s.
+- ``make synth-lane place-lane views-lane``, with synthesis forced to run
+  again, and ``constraints/fmap_lane_m1600.sdc`` (27 ps setup uncertainty, 5%
+  early and late derates on cells and nets). Both corners were loaded in the
+  flow and the slow corner (SS, 0.63 V, 100 C) is reported. Four threads,
+  44 s in all.
 
-Outline
--------
+Cause
+-----
 
-At 9,884 cells and 1,688.8 um2, a 2:1 core at 54% utilization is about
-39.6 x 79.1 um, or 41.7 x 81.3 um with the 1.08 um margins. The two stacked
-banks spread their pins over 93.4 um, so such a lane could face only part of
-them, and the bank read path would need wires that jog across the channel.
-``flow/tile.py`` now grows a lane that is too short for the bank pins row by
-row, keeping 54% utilization, until every bank pin has a lane pin across from
-it. The result is 36.45 x 93.42 um (aspect 2.56), with bank B at y = 0 and
-bank A at y = 46.8 in lane coordinates, 4.32 um east of the lane.
+The lane synthesizes to 9,884 cells and 1,688.8 um2, about half of the
+21,000 cells that the requirements estimate. The previous run kept 54%
+utilization but stretched the lane to 36.45 x 93.42 um (aspect 2.56), so that
+every bank pin sat at the height of its SRAM pin. The requirements fix the
+lane's start at 54% utilization and 2:1 aspect, and they win over that
+alignment, so a 2:1 lane is now shorter than the 93.6 um bank stack.
 
-.. list-table::
-   :header-rows: 1
+Fix
+---
 
-   * - Outline rule
-     - Lane (um)
-     - Aspect
-     - Utilization
-     - Bank pins faced
-   * - 2:1 at 54%
-     - 41.7 x 81.3
-     - 2.0
-     - 54%
-     - 904 of 1,040
-   * - bank stack at 54% (used)
-     - 36.45 x 93.42
-     - 2.56
-     - 53.5%
-     - all 1,040
+``flow/tile.py`` now takes the cell area from the synthesized netlist, so
+the outline follows whichever DEPTH is set. Of the row counts near a 2:1 core
+it takes the one whose outline comes nearest 2:1, with the width that gives
+54%. At DEPTH 6 that is 41.148 x 82.35 um. The banks stay stacked east of the
+lane in R0, B south and A north, centred on the lane to the 2.16 um bank grid,
+so bank B reaches 6.48 um below the lane and bank A 4.77 um above it.
+
+The bank pins keep the SRAM pins' order on the lane's east edge. Each SRAM
+pin's offset from the centre of the stack is scaled by 0.869 onto the lane's
+height, and the pins then take the nearest M4 tracks that keep their order,
+one pin a track and 0.54 um clear of the corners. A group of 256 data pins
+fills 256 tracks in the lane as it does in the SRAM, so each such group moves
+as a block. The top jogs every bank net across the channel, by 6.96 um at most
+(bank B's read data). The densest horizontal cut through the channel crosses
+146 jogs, at the south end, which sets the channel at 7.344 um (see the
+floorplan document, "The tile").
+
+``flow/tile.py`` stops the flow when a lane pin is off the M4 tracks or
+outside the east edge, when the lane pins leave the SRAM pins' order, or when
+the channel that the fan-in needs is wider than 12 um. Two altered copies of
+the SRAM's LEF under ``build/lane/tile_check/`` show it:
+
+.. code-block:: text
+
+   tile.py: SRAM pin of bank_b_rd[0] at y -6.41 is off the M4 tracks
+   tile.py: the fan-in needs 264 vertical tracks, a channel of 12.096 um, over 12.0
+
+The first copy has one pin moved 10 nm, and the second has a macro 24 um
+taller with its pins spread over it.
 
 Results
 -------
@@ -56,60 +69,99 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Cell area (um2)
-     - Utilization
-   * - floorplan, after removing synthesis buffers
-     - 1,672
+   * - Figure
+     - Bank stack outline (before)
+     - 2:1 outline (after)
+   * - lane outline (um)
+     - 36.45 x 93.42
+     - 41.148 x 82.35
+   * - aspect of the outline
+     - 2.56
+     - 2.001
+   * - aspect of the core
+     - 2.66
+     - 2.057
+   * - utilization at the floorplan (1,672 um2)
+     - 53.4%
      - 53.5%
-   * - after the scan swap (3,428 flops)
-     - 1,922
-     - 61%
-   * - after global placement
-     - 2,117
-     - 68%
+   * - after the scan swap (1,922 um2)
+     - 61.4%
+     - 61.5%
+   * - after global placement (2,117 and 2,113 um2)
+     - 67.7%
+     - 67.6%
+   * - lane to bank channel (um)
+     - 4.32
+     - 7.344
+   * - longest bank jog (um)
+     - 0
+     - 6.96
+   * - worst setup slack (ps)
+     - 47.0
+     - 28.8
+   * - total negative slack (ps)
+     - 0.0
+     - 0.0
+   * - worst hold slack (ps)
+     - 27.3
+     - 27.3
 
 Placed timing at the slow corner, from ``build/lane/placed/timing.txt``:
 
 .. code-block:: text
 
-   worst slack max 47.0
+   worst slack max 28.8
    tns max 0.0
    worst slack min 27.3
+   Design area 2113 um^2 68% utilization.
 
 .. list-table::
    :header-rows: 1
 
    * - Path group
-     - Worst slack (ps)
-     - Worst path
+     - Worst slack (ps), before
+     - After
+     - Worst path after
    * - lane_clk
      - 47.0
-     - ``broadcast_slot[2]`` to ``bank_a_addr[1]``, 16 cells
+     - 55.4
+     - ``u_reader.word_amount[7]`` to ``u_rotator.stage_data[52]``
    * - fec_clk
      - 111.1
-     - ``in_valid`` to ``u_fifo.write_code[1]``
+     - 87.9
+     - ``in_valid`` to ``u_fifo.in_ready``
    * - ring_clk
      - 339.3
-     - a lockup latch through a scan input, see below
+     - 342.2
+     - a lockup latch through a scan input
    * - lane_id limits
      - 47.8
+     - 28.8
      - ``lane_id[2]`` to ``u_inserter.inserted_bits[95]``
 
-The latest lane_clk path is the diagonal read address, from the calendar
-broadcast register to bank A's address flop. The next one, with 53.9 ps,
-runs from the FIFO's read pointer into the ``FRAMING_ERRORS`` counter. The
-four chains hold 857 flops each, with two lockup latches where the order
-passes from one clock root to the next. 130 of the 12,697 placed instances
-are SLVT cells. The netlist of the placed database, with the scan outputs
-taken off, was proved equal to the RTL with ``scan_en`` held at 0. The same
-check on a copy with one AND gate changed to an OR gate failed, as it must.
+The wider lane moves the inserter further from the west ``lane_id`` pins,
+which is why the 400 ps limit on ``lane_id`` is now the worst path. The bank
+ports keep at least 409 ps inside the lane (to the write data), and a jog of
+at most 7 um adds only a few picoseconds of wire to the bank read at the
+top. The four
+chains still hold 857 flops each, with two lockup latches. The netlist of the
+placed database was proved equal to the RTL with ``scan_en`` held at 0, and
+the project's floorplan check passes on the placed DEF with the core aspect
+at 2.057. The early sign-off run on that DEF gives SIGNOFF PARTIAL with all
+five of its checks passed.
+
+At DEPTH 7 (1,784.7 um2) the same rules give 42.282 x 84.51 um, bank B
+4.32 um below the lane, 101 jogs at the densest cut and a channel of
+5.184 um.
 
 Open
 ----
 
-- The 2.56 aspect departs from the requirements' 2:1 target, because the lane
-  has half the estimated cells.
+- The fan-in is an estimate from the channel density. No tile has been
+  routed yet, and the top's floorplan must now route the jogs instead of
+  requiring every bank pin to face its lane pin.
+- The core is 2.057:1 because its margins are equal on all four sides. The
+  floorplan check allows 3%, which a lane at DEPTH 5 (2.061) would miss.
 - Functional timing still sees the scan inputs. A ring_clk path starts at a
   lockup latch and ends at a ring flop's scan input, because the scan flops'
   Liberty keeps setup checks on that input with ``SE`` low. Its slack is

@@ -19,8 +19,8 @@ Run
   0.63 V, 100 C) with the LVT, RVT and SLVT cells, the constraints of
   ``constraints/fmap_lane_m1600.sdc``, registers kept by name and polarity,
   and four threads.
-- The outline is what ``flow/tile.py`` derives from each area at 54%
-  utilization.
+- The outline is what ``flow/tile.py`` derives from each netlist's cell area
+  at 54% utilization and 2:1 aspect.
 
 Results
 -------
@@ -33,44 +33,43 @@ Results
      - Registers
      - Cell area (um2)
      - SLVT cells
-     - Outline at 54% (um)
+     - Outline at 54%, 2:1 (um)
      - Lowest lane acceptance (workload run)
    * - 5
      - 9,635
      - 3,207
      - 1,596.0
      - 3.5%
-     - 34.560 x 93.42
+     - 40.014 x 80.19
      - not yet measured
    * - 6
      - 9,884
      - 3,466
      - 1,688.8
      - 3.5%
-     - 36.450 x 93.42
+     - 41.148 x 82.35
      - not yet measured
    * - 7
      - 10,399
      - 3,725
      - 1,784.7
      - 3.2%
-     - 38.394 x 93.42
+     - 42.282 x 84.51
      - not yet measured
 
 Each step of depth adds 259 registers, 257 of them the new entry, and about
 95 um2 of cells. By the synthesis estimate, depth 5 missed ring_clk by 3 ps
 on a path from ``lane_id`` into the ring node's rotation copy, which is bounded
 by a 400 ps limit from the pin rather than by the clock. Depths 6 and 7 missed
-lane_clk by 1 and 3 ps. Placement met the clock at depth 6 with 47 ps to spare
+lane_clk by 1 and 3 ps. Placement met lane_clk at depth 6 with 55 ps to spare
 (see the record of the lane's placement run), so these estimates do not rank
 the depths.
 
-The lane is about half of the 21,000 cells that the requirements estimate. At
-54% utilization a 2:1 outline would be about 40 x 80 um at depth 6, shorter
-than the 93.4 um over which the two stacked banks' pins are spread. The
-outline therefore keeps the utilization and the bank alignment and takes the
-height from the bank stack, which gives an aspect of 2.4 to 2.7 instead of
-2:1. This is a departure from the requirements' 2:1 target and is open.
+The lane is about half of the 21,000 cells that the requirements estimate, so
+at 54% utilization and 2:1 every depth gives a lane shorter than the 93.6 um
+of the two stacked banks. The lane keeps the SRAM pins' order on its east
+edge, and the top jogs the bank nets across the channel (see the record of
+the lane's placement run).
 
 The acceptance column is filled in from the testbench's workload run
 (``FIGURE ingress_accept_pct`` for the lowest lane) at each depth.

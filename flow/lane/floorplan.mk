@@ -1,7 +1,12 @@
 # Floorplan, pins, scan swap and power grid of the lane
 
-export DIE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/tile.py die)
-export CORE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/tile.py core)
+# The outline follows the area of the synthesized lane, whatever its FIFO
+# depth, so it is only known once synthesis has run.
+export LANE_NETLIST ?= $(WORK_HOME)/synth/fmap_lane.v
+ifneq ($(wildcard $(LANE_NETLIST)),)
+export DIE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/tile.py die --netlist $(LANE_NETLIST))
+export CORE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/tile.py core --netlist $(LANE_NETLIST))
+endif
 
 # The flow sources this script right after the tracks are made, and then
 # leaves the pins where it put them.

@@ -53,9 +53,10 @@ proc spread_pins {names edge layer from to} {
 }
 
 # Bank interface on the east edge
-# Each pin faces the SRAM pin that it drives or reads across the channel.
+# The banks are taller than the lane, so the pins keep the SRAM pins' order
+# but not their heights, and the top jogs each net across the channel.
 set tile [file join $::env(PROJECT_ROOT) flow tile.py]
-foreach {name y} [exec $::env(PYTHON_EXE) $tile bank-pins] {
+foreach {name y} [exec $::env(PYTHON_EXE) $tile bank-pins --netlist $::env(LANE_NETLIST)] {
     place_pin -pin_name $name -layer M4 -location [list [expr {$die_width - $inset}] $y] \
         -pin_size {0.192 0.024} -force_to_die_boundary
 }
