@@ -56,6 +56,8 @@ module fmap_ring_head (
   logic [2:0]  clear_write;
   logic [31:0] read_value;
   logic [43:0] served_flit;
+  logic        in_ready_q;
+  logic        out_valid_q;
 
   logic        rate_hold;
   logic        rate_select;
@@ -120,6 +122,13 @@ module fmap_ring_head (
     end
   end
 
+  // Ring handshake at the pins
+  // The synchronized ring reset asserts at once, so both handshake outputs are
+  // gated with it: no flit is taken or offered in the cycle in which
+  // rst_ring_n falls, while the registers behind them are still to reset.
+  assign ring_in_ready = in_ready_q && rst_n;
+  assign ring_out_valid = out_valid_q && rst_n;
+
   // Node 0 stage, towards lane 0
   // ring_in_ready stays low for one cycle after reset through reset_done.
   assign head_valid_next = head_accept || (lane_in_valid && !lane_in_ready);
@@ -127,12 +136,12 @@ module fmap_ring_head (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_done <= 1'b0;
-      ring_in_ready <= 1'b0;
+      in_ready_q <= 1'b0;
       lane_in_valid <= 1'b0;
       lane_in_flit <= '0;
     end else begin
       reset_done <= 1'b1;
-      ring_in_ready <= reset_done && !head_valid_next;
+      in_ready_q <= reset_done && !head_valid_next;
       lane_in_valid <= head_valid_next;
       if (head_accept) begin
         lane_in_flit <= served_flit;
@@ -142,16 +151,16 @@ module fmap_ring_head (
 
   // Return stage, from lane 7
   assign tail_accept = lane_out_valid && lane_out_ready;
-  assign tail_valid_next = tail_accept || (ring_out_valid && !ring_out_ready);
+  assign tail_valid_next = tail_accept || (out_valid_q && !ring_out_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_out_ready <= 1'b0;
-      ring_out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
       ring_out_flit <= '0;
     end else begin
       lane_out_ready <= reset_done && !tail_valid_next;
-      ring_out_valid <= tail_valid_next;
+      out_valid_q <= tail_valid_next;
       if (tail_accept) begin
         ring_out_flit <= lane_out_flit;
       end
