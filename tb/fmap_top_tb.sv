@@ -1,0 +1,1439 @@
+// Self-checking testbench of fmap_top
+`timescale 1ns/1ps
+
+module fmap_top_tb;
+  import fmap_tb_pkg::*;
+  import fmap_lane_expect_pkg::*;
+
+  // Run options
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  int fec_phase_ps;
+  int a_high_ps;
+  int a_low_ps;
+  real fec_first_edge_ns;
+
+  // Ports
+  logic dsp_clk_a;
+  logic dsp_clk_b;
+  logic fec_clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic rst_fec_n;
+  logic rst_dsp_n;
+  logic rst_ring_n;
+
+  logic [255:0] tdata [LANES];
+  logic [LANES-1:0] tvalid;
+  logic [LANES-1:0] tlast;
+  wire [LANES-1:0] tready;
+
+  wire [511:0] trib_label [TRIBS];
+  wire [TRIBS-1:0] trib_valid;
+  wire [TRIBS-1:0] trib_sfm;
+  logic sf_sync;
+
+  logic ring_in_valid;
+  logic [43:0] ring_in_flit;
+  wire ring_in_ready;
+  wire ring_out_valid;
+  wire [43:0] ring_out_flit;
+  logic ring_out_ready;
+
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  fmap_top dut (
+    .dsp_clk_a(dsp_clk_a),
+    .dsp_clk_b(dsp_clk_b),
+    .fec_clk(fec_clk),
+    .ring_clk(ring_clk),
+    .scan_clk(scan_clk),
+    .rst_fec_n(rst_fec_n),
+    .rst_dsp_n(rst_dsp_n),
+    .rst_ring_n(rst_ring_n),
+    .s_axis0_tdata(tdata[0]),
+    .s_axis0_tvalid(tvalid[0]),
+    .s_axis0_tlast(tlast[0]),
+    .s_axis0_tready(tready[0]),
+    .s_axis1_tdata(tdata[1]),
+    .s_axis1_tvalid(tvalid[1]),
+    .s_axis1_tlast(tlast[1]),
+    .s_axis1_tready(tready[1]),
+    .s_axis2_tdata(tdata[2]),
+    .s_axis2_tvalid(tvalid[2]),
+    .s_axis2_tlast(tlast[2]),
+    .s_axis2_tready(tready[2]),
+    .s_axis3_tdata(tdata[3]),
+    .s_axis3_tvalid(tvalid[3]),
+    .s_axis3_tlast(tlast[3]),
+    .s_axis3_tready(tready[3]),
+    .s_axis4_tdata(tdata[4]),
+    .s_axis4_tvalid(tvalid[4]),
+    .s_axis4_tlast(tlast[4]),
+    .s_axis4_tready(tready[4]),
+    .s_axis5_tdata(tdata[5]),
+    .s_axis5_tvalid(tvalid[5]),
+    .s_axis5_tlast(tlast[5]),
+    .s_axis5_tready(tready[5]),
+    .s_axis6_tdata(tdata[6]),
+    .s_axis6_tvalid(tvalid[6]),
+    .s_axis6_tlast(tlast[6]),
+    .s_axis6_tready(tready[6]),
+    .s_axis7_tdata(tdata[7]),
+    .s_axis7_tvalid(tvalid[7]),
+    .s_axis7_tlast(tlast[7]),
+    .s_axis7_tready(tready[7]),
+    .trib0_label(trib_label[0]),
+    .trib0_valid(trib_valid[0]),
+    .trib0_sfm(trib_sfm[0]),
+    .trib1_label(trib_label[1]),
+    .trib1_valid(trib_valid[1]),
+    .trib1_sfm(trib_sfm[1]),
+    .trib2_label(trib_label[2]),
+    .trib2_valid(trib_valid[2]),
+    .trib2_sfm(trib_sfm[2]),
+    .trib3_label(trib_label[3]),
+    .trib3_valid(trib_valid[3]),
+    .trib3_sfm(trib_sfm[3]),
+    .sf_sync(sf_sync),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_flit(ring_in_flit),
+    .ring_in_ready(ring_in_ready),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_flit(ring_out_flit),
+    .ring_out_ready(ring_out_ready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Errors and the verdict
+  int errors = 0;
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR [%0.3f ns] %s", $realtime, message);
+    else if (errors == 26)
+      $display("ERROR further errors not printed");
+  endfunction
+
+  // Own random numbers, so that every simulator draws the same sequence
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // Expected pilot and training words
+  word_t pilot_word [LANES][PILOT_WORDS];
+  word_t training_word [LANES][TRAINING_WORDS];
+  fmap_lane_expect lanes_exp [LANES];
+
+  function void make_inserted_words();
+    logic [30:0] state;
+    for (int lane = 0; lane < LANES; lane++) begin
+      state = PILOT_SEED ^ 31'(lane);
+      for (int w = 0; w < PILOT_WORDS; w++)
+        pilot_word[lane][w] = inserted_word(state);
+      state = TRAINING_SEED ^ 31'(lane);
+      for (int w = 0; w < TRAINING_WORDS; w++)
+        training_word[lane][w] = inserted_word(state);
+    end
+  endfunction
+
+  function word_t inserted_expect(int lane, int frame, int slot);
+    if (frame == 0 && slot > 0)
+      return training_word[lane][slot - 1];
+    if (frame == 0)
+      return pilot_word[lane][0];
+    return pilot_word[lane][1 + (frame - 1) * INSERTED + slot];
+  endfunction
+
+  // Golden vectors from the reference model
+  localparam int GOLDEN_LINES = LANES * PILOT_WORDS + LANES * TRAINING_WORDS + 2 * DATA_WORDS + 32;
+  word_t golden [GOLDEN_LINES];
+
+  function void check_golden();
+    int line;
+    int mismatches;
+    fmap_lane_expect block_a;
+    fmap_lane_expect block_b;
+    int sizes_b[$];
+    int n;
+    word_t expect_word;
+
+    for (int i = 0; i < GOLDEN_LINES; i++)
+      golden[i] = 'x;
+    $readmemh("tests/cases/fmap_golden.hex", golden);
+    mismatches = 0;
+    line = 0;
+
+    for (int lane = 0; lane < LANES; lane++)
+      for (int w = 0; w < PILOT_WORDS; w++) begin
+        if (golden[line] !== pilot_word[lane][w])
+          mismatches++;
+        line++;
+      end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int w = 0; w < TRAINING_WORDS; w++) begin
+        if (golden[line] !== training_word[lane][w])
+          mismatches++;
+        line++;
+      end
+
+    // lane 3, offset 0x5A, good rows from beat 100
+    block_a = new(3);
+    for (int b = 0; b < ROWS * BEATS; b++)
+      block_a.push(100 + b, b % BEATS == BEATS - 1);
+    block_a.set_rot(8'h5A);
+    void'(block_a.take(block_a.candidate_word(0, 8'h5A, 0), 0.0));
+    for (int t = 0; t < DATA_WORDS; t++) begin
+      if (golden[line] !== block_a.word(t))
+        mismatches++;
+      line++;
+    end
+
+    // lane 6, offset 0xC3, early and late TLAST from beat 200
+    block_b = new(6);
+    sizes_b = '{4, 4, 4, 4, 4, 3, 4, 4, 1, 6, 4, 4, 4, 4, 4};
+    n = 200;
+    foreach (sizes_b[g])
+      for (int b = 0; b < sizes_b[g]; b++) begin
+        block_b.push(n, b == sizes_b[g] - 1);
+        n++;
+      end
+    block_b.set_rot(8'hC3);
+    void'(block_b.take(block_b.candidate_word(0, 8'hC3, 0), 0.0));
+    for (int t = 0; t < DATA_WORDS; t++) begin
+      if (golden[line] !== block_b.word(t))
+        mismatches++;
+      line++;
+    end
+
+    // slot 0 of superframes 0 to 3 on every tributary
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < TRIBS; k++)
+        for (int half = 0; half < 2; half++) begin
+          expect_word = inserted_expect(2 * ((k + m) % 4) + half, 0, 0);
+          if (golden[line] !== expect_word)
+            mismatches++;
+          line++;
+        end
+
+    if (mismatches != 0)
+      fail($sformatf("bench expectations differ from tests/cases/fmap_golden.hex in %0d words", mismatches));
+    else
+      $display("golden vectors match: %0d words", line);
+  endfunction
+
+  // Clocks. dsp_clk_b toggles in the same step as the rising dsp_clk_a, so
+  // both are one fixed-phase source with no delta-cycle race between them.
+  initial begin
+    dsp_clk_a = 0;
+    dsp_clk_b = 0;
+    #0.001;
+    forever begin
+      #(a_low_ps / 1000.0);
+      dsp_clk_a = 1;
+      dsp_clk_b = ~dsp_clk_b;
+      #(a_high_ps / 1000.0);
+      dsp_clk_a = 0;
+    end
+  end
+
+  initial begin
+    fec_clk = 0;
+    #0.001;
+    #(fec_first_edge_ns - 0.001);
+    forever begin
+      fec_clk = 1;
+      #0.5;
+      fec_clk = 0;
+      #0.5;
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    #1.3;
+    forever begin
+      ring_clk = 1;
+      #2.0;
+      ring_clk = 0;
+      #2.0;
+    end
+  end
+
+  // Ingress driver and monitor
+  int n_next [LANES];
+  int group_left [LANES];
+  int group_sizes [LANES][$];
+  int rows_left [LANES];
+  int gap_left [LANES];
+  bit driver_on = 0;
+  int gap_percent = 0;
+  bit discard_beats = 1;
+  bit no_transfer = 1;
+  bit checks_on = 0;
+  longint accepted [LANES];
+  longint dropped [LANES];
+  bit measure = 0;
+  longint measure_cycles = 0;
+  longint measure_xfers [LANES];
+  bit xfer [LANES];
+
+  function void drive_lane(int lane);
+    int size;
+    int places;
+    if (rst_fec_n !== 1'b1) begin
+      tvalid[lane] = 0;
+      group_left[lane] = 0;
+      return;
+    end
+    if (tvalid[lane] && !xfer[lane])
+      return;
+    if (gap_left[lane] > 0) begin
+      gap_left[lane]--;
+      tvalid[lane] = 0;
+      return;
+    end
+    if (!driver_on) begin
+      tvalid[lane] = 0;
+      return;
+    end
+    if (group_left[lane] == 0) begin
+      size = group_sizes[lane].size() > 0 ? group_sizes[lane][0] : BEATS;
+      places = (size + BEATS - 1) / BEATS;
+      if (rows_left[lane] >= 0 && rows_left[lane] < places) begin
+        tvalid[lane] = 0;
+        return;
+      end
+      if (group_sizes[lane].size() > 0)
+        void'(group_sizes[lane].pop_front());
+      if (rows_left[lane] >= 0)
+        rows_left[lane] -= places;
+      group_left[lane] = size;
+    end
+    tvalid[lane] = 1;
+    tdata[lane] = beat_data(lane, n_next[lane]);
+    tlast[lane] = group_left[lane] == 1;
+  endfunction
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      tvalid[lane] = 0;
+      tlast[lane] = 0;
+      tdata[lane] = '0;
+      n_next[lane] = 0;
+      group_left[lane] = 0;
+      rows_left[lane] = -1;
+      gap_left[lane] = 0;
+      accepted[lane] = 0;
+      dropped[lane] = 0;
+      measure_xfers[lane] = 0;
+      xfer[lane] = 0;
+    end
+    forever begin
+      @(negedge fec_clk);
+      for (int lane = 0; lane < LANES; lane++)
+        xfer[lane] = (tvalid[lane] === 1'b1) && (tready[lane] === 1'b1);
+      @(posedge fec_clk);
+      if (measure)
+        measure_cycles++;
+      for (int lane = 0; lane < LANES; lane++)
+        if (xfer[lane]) begin
+          if (no_transfer)
+            fail($sformatf("lane %0d accepted a beat while a reset or hold is in effect", lane));
+          accepted[lane]++;
+          if (measure)
+            measure_xfers[lane]++;
+          if (discard_beats)
+            dropped[lane]++;
+          else
+            lanes_exp[lane].push(n_next[lane], tlast[lane]);
+          n_next[lane]++;
+          group_left[lane]--;
+          if (gap_percent > 0 && random_range(0, 99) < gap_percent)
+            gap_left[lane] = random_range(1, 4);
+        end
+      #0.2;
+      for (int lane = 0; lane < LANES; lane++)
+        drive_lane(lane);
+    end
+  end
+
+  // TREADY is a register on fec_clk, so it may only move right at a rising edge.
+  always @(tready) begin
+    real since_edge;
+    if (checks_on) begin
+      since_edge = $realtime - fec_first_edge_ns;
+      since_edge = since_edge - $floor(since_edge);
+      if (since_edge > 0.05 && since_edge < 0.999)
+        fail($sformatf("TREADY changed %0.3f ns after a rising fec_clk edge", since_edge));
+    end
+  end
+
+  // Control ring
+  logic [43:0] request_queue[$];
+  logic [43:0] response_queue[$];
+  bit ring_stall = 0;
+  int ring_low_edges = 0;
+  int ring_edges_since_release = 1000;
+  int ring_ready_delay = -1;
+
+  initial begin
+    logic in_ready_s;
+    logic out_valid_s;
+    logic [43:0] out_flit_s;
+    ring_in_valid = 0;
+    ring_in_flit = '0;
+    ring_out_ready = 1;
+    forever begin
+      @(negedge ring_clk);
+      in_ready_s = ring_in_ready;
+      out_valid_s = ring_out_valid;
+      out_flit_s = ring_out_flit;
+      if (checks_on && ring_low_edges >= 1 && in_ready_s !== 1'b0)
+        fail("ring_in_ready is high while rst_ring_n is low");
+      if (checks_on && ring_low_edges >= 1 && out_valid_s !== 1'b0)
+        fail("ring_out_valid is high while rst_ring_n is low");
+      // The head leaves reset two ring edges after rst_ring_n rises (the
+      // synchronizer), and ready must stay low for the edge after that.
+      if (checks_on && ring_edges_since_release >= 0 && ring_edges_since_release <= 2 && in_ready_s !== 1'b0)
+        fail($sformatf("ring_in_ready is high %0d ring cycles after rst_ring_n rises", ring_edges_since_release));
+      if (ring_ready_delay < 0 && ring_edges_since_release < 1000 && in_ready_s === 1'b1) begin
+        ring_ready_delay = ring_edges_since_release;
+        $display("ring_in_ready rose %0d ring cycles after rst_ring_n", ring_ready_delay);
+        if (ring_ready_delay > 4)
+          fail("ring_in_ready stayed low too long after rst_ring_n");
+      end
+      @(posedge ring_clk);
+      if (rst_ring_n !== 1'b1) begin
+        ring_low_edges++;
+        ring_edges_since_release = -1;
+      end else begin
+        ring_low_edges = 0;
+        if (ring_edges_since_release < 1000)
+          ring_edges_since_release++;
+      end
+      // A flit taken at an edge at which the head is in reset is lost, so
+      // it is flagged and offered again.
+      if (ring_in_valid && in_ready_s === 1'b1 && rst_ring_n !== 1'b1)
+        fail("ring_in_ready is high at a ring_clk edge while rst_ring_n is low");
+      else if (ring_in_valid && in_ready_s === 1'b1)
+        void'(request_queue.pop_front());
+      if (out_valid_s === 1'b1 && ring_out_ready)
+        response_queue.push_back(out_flit_s);
+      #0.5;
+      ring_in_valid = request_queue.size() > 0;
+      ring_in_flit = request_queue.size() > 0 ? request_queue[0] : '0;
+      ring_out_ready = ring_stall ? (random_range(0, 2) != 0) : 1'b1;
+    end
+  end
+
+  task automatic ring_get(output logic [43:0] response);
+    int guard;
+    guard = 0;
+    while (response_queue.size() == 0 && guard < 400) begin
+      @(posedge ring_clk);
+      guard++;
+    end
+    if (response_queue.size() == 0) begin
+      fail("no ring response");
+      response = '0;
+    end else begin
+      response = response_queue.pop_front();
+    end
+  endtask
+
+  task automatic ring_check(input logic [43:0] request, output logic [31:0] data, output bit ack);
+    logic [43:0] response;
+    ring_get(response);
+    if (response[43:33] !== request[43:33])
+      fail($sformatf("ring response %011h does not match request %011h", response, request));
+    ack = response[0];
+    data = response[32:1];
+    if ((request[43] || !ack) && data !== request[32:1])
+      fail($sformatf("ring response %011h changed the data of request %011h", response, request));
+  endtask
+
+  task automatic ring_access(input bit write, input int node, input int addr, input logic [31:0] value,
+                             output logic [31:0] data, output bit ack);
+    logic [43:0] request;
+    request = flit(write, node, addr, value);
+    request_queue.push_back(request);
+    ring_check(request, data, ack);
+  endtask
+
+  task automatic reg_read(input int node, input int addr, output logic [31:0] data);
+    bit ack;
+    ring_access(0, node, addr, '0, data, ack);
+    if (ack !== 1'b1)
+      fail($sformatf("read of node %0d address %0h not acknowledged", node, addr));
+  endtask
+
+  task automatic reg_write(input int node, input int addr, input logic [31:0] value);
+    logic [31:0] data;
+    bit ack;
+    ring_access(1, node, addr, value, data, ack);
+    if (ack !== 1'b1)
+      fail($sformatf("write of node %0d address %0h not acknowledged", node, addr));
+  endtask
+
+  task automatic reg_expect(input int node, input int addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(node, addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: node %0d address %0h reads %08h, expected %08h under mask %08h",
+                     what, node, addr, data, value, mask));
+  endtask
+
+  task automatic reg_missing(input bit write, input int node, input int addr);
+    logic [31:0] data;
+    bit ack;
+    ring_access(write, node, addr, 32'h0BAD_F00D, data, ack);
+    if (ack !== 1'b0)
+      fail($sformatf("flit to missing node %0d address %0h came back acknowledged", node, addr));
+  endtask
+
+  // Rotation offsets: the bench keeps what the ring nodes should hold
+  int rot_written [LANES];
+
+  task automatic rot_write(input int lane, input int value);
+    reg_write(lane + 1, LANE_ROT_OFFSET, value);
+    rot_written[lane] = value & 8'hFF;
+    lanes_exp[lane].write_rot(value, $realtime + 30.0 * lane_period_ns());
+  endtask
+
+  // Tributary monitor and scoreboard
+  bit sel_b = 0;
+  bit monitor_on = 0;
+  longint word_count = 0;
+  bit running = 0;
+  int cur_m = 0;
+  int cur_frame = 0;
+  int cur_slot = 0;
+  bit frame_data = 0;
+  bit cal_stopping = 0;
+  bit must_be_low = 0;
+  bit sync_expected = 0;
+  longint sync_e1_word = 0;
+  longint sync_restart_word = -1;
+  int sync_latency = 0;
+  int data_frames_seen = 0;
+  int idle_frames_seen = 0;
+  int restarts_seen = 0;
+  int on_schedule_seen = 0;
+  int superframes_seen = 0;
+  logic [2055:0] last_outputs;
+  event word_sampled;
+
+  function real lane_period_ns();
+    return (sel_b ? 2.0 : 1.0) * (a_high_ps + a_low_ps) / 1000.0;
+  endfunction
+
+  function logic [2055:0] outputs_now();
+    return {trib_label[3], trib_label[2], trib_label[1], trib_label[0], trib_valid, trib_sfm};
+  endfunction
+
+  function word_t lane_half(int lane, int m);
+    int k;
+    k = (((lane / 2) - m) % 4 + 4) % 4;
+    return trib_label[k][256 * (lane % 2) +: 256];
+  endfunction
+
+  function void check_content();
+    int t;
+    word_t expect_word;
+    word_t seen;
+    int lane;
+    bit sfm_expect;
+
+    if (cur_slot < INSERTED) begin
+      if (cur_slot == 0)
+        frame_data = 0;
+      sfm_expect = cur_frame == 0 && cur_slot == 0;
+      if (trib_valid !== 4'hF)
+        fail($sformatf("valid %b at inserted slot %0d of frame %0d", trib_valid, cur_slot, cur_frame));
+      if (trib_sfm !== {4{sfm_expect}})
+        fail($sformatf("sfm %b at slot %0d of frame %0d", trib_sfm, cur_slot, cur_frame));
+      for (int k = 0; k < TRIBS; k++)
+        for (int half = 0; half < 2; half++) begin
+          lane = 2 * ((k + cur_m) % 4) + half;
+          expect_word = inserted_expect(lane, cur_frame, cur_slot);
+          seen = trib_label[k][256 * half +: 256];
+          if (seen !== expect_word)
+            fail($sformatf("trib %0d lane %0d superframe %0d frame %0d slot %0d: %s word %064h, expected %064h",
+                           k, lane, cur_m, cur_frame, cur_slot,
+                           (cur_frame == 0 && cur_slot > 0) ? "training" : "pilot", seen, expect_word));
+        end
+      return;
+    end
+
+    t = cur_slot - INSERTED;
+    if (t == 0) begin
+      frame_data = trib_valid[0] === 1'b1;
+      if (frame_data) begin
+        data_frames_seen++;
+        for (lane = 0; lane < LANES; lane++) begin
+          if (lanes_exp[lane].full_blocks() == 0)
+            fail($sformatf("data frame %0d of superframe %0d, but lane %0d has no full block accepted",
+                           cur_frame, cur_m, lane));
+          else if (!lanes_exp[lane].take(lane_half(lane, cur_m), $realtime))
+            fail($sformatf("lane %0d: first word of data frame %0d of superframe %0d matches no expected block",
+                           lane, cur_frame, cur_m));
+        end
+      end else begin
+        idle_frames_seen++;
+      end
+    end
+    if (trib_valid !== {4{frame_data}})
+      fail($sformatf("valid %b in data slot %0d of a%s frame", trib_valid, cur_slot, frame_data ? " data" : "n idle"));
+    if (trib_sfm !== 4'h0)
+      fail($sformatf("sfm %b in data slot %0d", trib_sfm, cur_slot));
+    for (int k = 0; k < TRIBS; k++)
+      for (int half = 0; half < 2; half++) begin
+        lane = 2 * ((k + cur_m) % 4) + half;
+        expect_word = frame_data ? lanes_exp[lane].word(t) : '0;
+        seen = trib_label[k][256 * half +: 256];
+        if (seen !== expect_word)
+          fail($sformatf("trib %0d lane %0d superframe %0d frame %0d slot %0d (word %0d): %064h, expected %064h",
+                         k, lane, cur_m, cur_frame, cur_slot, t, seen, expect_word));
+      end
+  endfunction
+
+  function void check_word();
+    bit all_zero;
+    bit sfm;
+    bit restart_due;
+    bit expect_valid;
+    int prev_slot;
+    longint latency;
+
+    all_zero = outputs_now() === '0;
+    if (trib_sfm !== 4'h0 && trib_sfm !== 4'hF)
+      fail($sformatf("tributaries disagree on sfm: %b", trib_sfm));
+    sfm = trib_sfm[0] === 1'b1;
+    restart_due = sync_expected && word_count == sync_restart_word;
+
+    if (!running) begin
+      if (sfm && !cal_stopping) begin
+        if (!sync_expected) begin
+          fail("superframe started without a sync");
+        end else begin
+          latency = word_count - sync_e1_word + 1;
+          if (sync_latency == 0) begin
+            sync_latency = int'(latency);
+            $display("sync to first pilot: %0d lane clocks", latency);
+            if (latency > 8)
+              fail("sync reached its first pilot after more than eight lane clocks");
+          end else if (latency != sync_latency) begin
+            fail($sformatf("sync reached its first pilot after %0d lane clocks, earlier %0d", latency, sync_latency));
+          end
+        end
+        sync_expected = 0;
+        running = 1;
+        must_be_low = 0;
+        cur_m = 0;
+        cur_frame = 0;
+        cur_slot = 0;
+        superframes_seen++;
+        check_content();
+      end else begin
+        if (must_be_low && !all_zero)
+          fail("tributary outputs not low while the calendar is stopped");
+        if (sync_expected && word_count - sync_e1_word + 1 > (sync_latency == 0 ? 8 : sync_latency)) begin
+          fail("sync did not start the calendar");
+          sync_expected = 0;
+        end
+      end
+      return;
+    end
+
+    prev_slot = cur_slot;
+    cur_slot++;
+    if (cur_slot == SLOTS) begin
+      cur_slot = 0;
+      cur_frame++;
+      if (cur_frame == FRAMES) begin
+        cur_frame = 0;
+        cur_m++;
+      end
+    end
+
+    // A stop cuts the stream anywhere, so only the moment it lands is watched.
+    if (cal_stopping) begin
+      expect_valid = cur_slot < INSERTED || (frame_data && cur_slot >= INSERTED);
+      if (all_zero && expect_valid) begin
+        running = 0;
+        must_be_low = 1;
+      end
+      return;
+    end
+
+    if (sfm) begin
+      if (cur_frame == 0 && cur_slot == 0) begin
+        if (restart_due) begin
+          on_schedule_seen++;
+          sync_expected = 0;
+        end
+        superframes_seen++;
+      end else if (restart_due) begin
+        if (prev_slot < INSERTED)
+          for (int lane = 0; lane < LANES; lane++)
+            lanes_exp[lane].head_uncertain = lanes_exp[lane].full_blocks() > 0;
+        restarts_seen++;
+        superframes_seen++;
+        sync_expected = 0;
+        cur_m++;
+        cur_frame = 0;
+        cur_slot = 0;
+      end else begin
+        fail($sformatf("superframe marker at slot %0d of frame %0d without a sync", cur_slot, cur_frame));
+      end
+    end else begin
+      if (cur_frame == 0 && cur_slot == 0)
+        fail("superframe marker missing at the end of a superframe");
+      if (restart_due) begin
+        fail("off-schedule sync did not restart the superframe");
+        sync_expected = 0;
+      end
+    end
+    check_content();
+  endfunction
+
+  // Words are sampled at falling dsp_clk_a. In 800G a word starts only at a
+  // rising dsp_clk_b, so the outputs must hold across the other edges.
+  always @(negedge dsp_clk_a) begin
+    if (monitor_on) begin
+      if (sel_b && dsp_clk_b !== 1'b1) begin
+        if (outputs_now() !== last_outputs)
+          fail("tributary outputs changed at a dsp_clk_a edge that is not a dsp_clk_b edge");
+      end else begin
+        word_count++;
+        check_word();
+        last_outputs = outputs_now();
+        ->word_sampled;
+      end
+    end
+  end
+
+  // Stops of the ingress path and of the lane-clock domain
+  function void begin_fec_stop();
+    bit maybe_started;
+    discard_beats = 1;
+    maybe_started = running && (cur_slot >= 50 || cur_slot <= INSERTED);
+    for (int lane = 0; lane < LANES; lane++)
+      if (maybe_started)
+        lanes_exp[lane].keep_started_block();
+      else
+        lanes_exp[lane].clear();
+  endfunction
+
+  function void begin_lane_stop();
+    discard_beats = 1;
+    if (running)
+      cal_stopping = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      lanes_exp[lane].clear();
+  endfunction
+
+  function void expect_stopped();
+    cal_stopping = 0;
+    running = 0;
+    must_be_low = 1;
+  endfunction
+
+  function void end_lane_stop();
+    discard_beats = 0;
+    no_transfer = 0;
+    cal_stopping = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      lanes_exp[lane].set_rot(rot_written[lane]);
+  endfunction
+
+  // Sync and position helpers
+  task automatic wait_words(input int count);
+    repeat (count) @(word_sampled);
+  endtask
+
+  task automatic sync_now();
+    sf_sync = 1;
+    sync_expected = 1;
+    sync_e1_word = word_count + 1;
+    sync_restart_word = sync_latency == 0 ? -1 : sync_e1_word + sync_latency - 1;
+    wait_words(3);
+    sf_sync = 0;
+    wait_words(2);
+  endtask
+
+  task automatic wait_position(input bit want_data, input int slot);
+    int guard;
+    guard = 0;
+    do begin
+      @(word_sampled);
+      guard++;
+    end while (!(running && cur_slot == slot && (!want_data || frame_data)) && guard < 20000);
+    if (guard >= 20000)
+      fail($sformatf("no %sframe reached slot %0d", want_data ? "data " : "", slot));
+  endtask
+
+  task automatic wait_idle_frame(input int slot);
+    int guard;
+    guard = 0;
+    do begin
+      @(word_sampled);
+      guard++;
+    end while (!(running && cur_slot == slot && !frame_data) && guard < 20000);
+    if (guard >= 20000)
+      fail($sformatf("no idle frame reached slot %0d", slot));
+  endtask
+
+  task automatic start_calendar();
+    int guard;
+    wait_words(40);
+    sync_now();
+    guard = 0;
+    while (!running && guard < 20) begin
+      @(word_sampled);
+      guard++;
+    end
+    if (!running)
+      fail("calendar did not start after sf_sync");
+  endtask
+
+  task automatic wait_data_frames(input int count);
+    int target;
+    int guard;
+    target = data_frames_seen + count;
+    guard = 0;
+    while (data_frames_seen < target && guard < 40000) begin
+      @(word_sampled);
+      guard++;
+    end
+    if (data_frames_seen < target)
+      fail($sformatf("only %0d of %0d data frames arrived", data_frames_seen - target + count, count));
+  endtask
+
+  // Rate control
+  task automatic wait_rate_status(input bit held, input bit clk_sel);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(0, HEAD_RATE_STATUS, data);
+      tries++;
+    end while ((data[0] !== held || data[1] !== clk_sel) && tries < 40);
+    if (data[0] !== held || data[1] !== clk_sel)
+      fail($sformatf("RATE_STATUS stays %08h, expected held %0d clk_sel %0d", data, held, clk_sel));
+  endtask
+
+  task automatic hold_on(input bit rate_sel);
+    begin_lane_stop();
+    reg_write(0, HEAD_RATE_CTRL, {30'd0, rate_sel, 1'b1});
+    wait_rate_status(1, sel_b);
+    expect_stopped();
+    no_transfer = 1;
+  endtask
+
+  task automatic hold_off(input bit rate_sel);
+    end_lane_stop();
+    reg_write(0, HEAD_RATE_CTRL, {30'd0, rate_sel, 1'b0});
+    wait_rate_status(0, rate_sel);
+  endtask
+
+  task automatic switch_clock(input bit rate_sel);
+    reg_write(0, HEAD_RATE_CTRL, {30'd0, rate_sel, 1'b1});
+    wait_rate_status(1, rate_sel);
+    sel_b = rate_sel;
+  endtask
+
+  // Power-on reset and first start
+  task automatic bring_up(input bit rate_sel);
+    logic [31:0] data;
+    rst_fec_n = 0;
+    rst_dsp_n = 0;
+    rst_ring_n = 0;
+    sf_sync = 0;
+    #40;
+    rst_ring_n = 1;
+    #3.1;
+    rst_dsp_n = 1;
+    #2.3;
+    rst_fec_n = 1;
+    checks_on = 1;
+    monitor_on = 1;
+    last_outputs = outputs_now();
+    must_be_low = 1;
+    reg_expect(0, HEAD_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    wait_rate_status(1, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      rot_write(lane, (37 * lane + 11) & 8'hFF);
+    if (rate_sel)
+      switch_clock(1);
+    hold_off(rate_sel);
+    start_calendar();
+  endtask
+
+  // End-of-run checks on the data path
+  task automatic drain_check();
+    bit all_full;
+    driver_on = 0;
+    wait_words(3 * SLOTS);
+    all_full = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes_exp[lane].full_blocks() == 0)
+        all_full = 0;
+    if (all_full)
+      fail("every lane holds a full block that never went out");
+  endtask
+
+  task automatic report_traffic();
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d: %0d beats accepted, %0d dropped by stops, %0d rows, %0d framing errors",
+               lane, accepted[lane], dropped[lane], lanes_exp[lane].rows_done, lanes_exp[lane].framing_errors);
+    $display("frames: %0d data, %0d idle, %0d superframes, %0d off-schedule restarts, %0d on-schedule syncs",
+             data_frames_seen, idle_frames_seen, superframes_seen, restarts_seen, on_schedule_seen);
+  endtask
+
+  function void print_acceptance();
+    real lowest;
+    real pct;
+    lowest = 100.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pct = 100.0 * measure_xfers[lane] / measure_cycles;
+      if (pct < lowest)
+        lowest = pct;
+    end
+    $display("FIGURE ingress_accept_pct %0.2f", lowest);
+  endfunction
+
+  // Runs
+  task automatic run_workload();
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(2);
+    for (int lane = 0; lane < LANES; lane++)
+      measure_xfers[lane] = 0;
+    measure_cycles = 0;
+    measure = 1;
+    wait_words(3 * FRAMES * SLOTS);
+    measure = 0;
+    print_acceptance();
+    drain_check();
+  endtask
+
+  task automatic run_m800();
+    driver_on = 1;
+    bring_up(1);
+    wait_data_frames(2);
+    for (int lane = 0; lane < LANES; lane++)
+      measure_xfers[lane] = 0;
+    measure_cycles = 0;
+    measure = 1;
+    wait_words(FRAMES * SLOTS);
+    measure = 0;
+    $display("800G ingress acceptance of the lowest lane: %0.2f%%",
+             100.0 * measure_xfers[0] / measure_cycles);
+    drain_check();
+  endtask
+
+  task automatic run_rate_change();
+    logic [31:0] data;
+    bit ack;
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(3);
+
+    // offsets written while running, then 1.6T to 800G
+    rot_write(2, 8'h31);
+    rot_write(5, 8'h80);
+    wait_data_frames(3);
+    hold_on(0);
+    rot_write(2, 8'h47);
+    rot_write(7, 8'h0F);
+    switch_clock(1);
+    hold_off(1);
+    start_calendar();
+    wait_data_frames(4);
+
+    // hold and rate_sel back to back, then 800G to 1.6T
+    begin_lane_stop();
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h3));
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h1));
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h3), data, ack);
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h1), data, ack);
+    rot_write(3, 8'hE5);
+    wait_rate_status(1, 0);
+    expect_stopped();
+    no_transfer = 1;
+    sel_b = 0;
+    reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h1, "RATE_STATUS after the switch back");
+    hold_off(0);
+    start_calendar();
+    wait_data_frames(3);
+
+    // rate_sel written after hold=0 must wait for the next hold
+    reg_write(0, HEAD_RATE_CTRL, 32'h0);
+    reg_write(0, HEAD_RATE_CTRL, 32'h2);
+    reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h4, "RATE_STATUS with rate_sel pending");
+    wait_data_frames(3);
+    reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h4, "RATE_STATUS with rate_sel pending");
+    reg_write(0, HEAD_RATE_CTRL, 32'h0);
+    reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h0, "RATE_STATUS after rate_sel is taken back");
+    wait_data_frames(2);
+    drain_check();
+  endtask
+
+  task automatic run_reset_fec();
+    real phases [3] = '{0.1, 0.45, 0.85};
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(3);
+    reg_write(0, HEAD_SCRATCH, 32'h5EC0_0001);
+    foreach (phases[i]) begin
+      wait_words(random_range(0, 2 * SLOTS));
+      @(posedge fec_clk);
+      #(phases[i]);
+      rst_fec_n = 0;
+      begin_fec_stop();
+
+      // two synchronizer edges, then the stop register and TREADY fall
+      // together, so a beat can still be taken at the third edge
+      repeat (3) @(posedge fec_clk);
+      #0.1;
+      no_transfer = 1;
+      repeat (6 + i) @(posedge fec_clk);
+      #(0.3 + 0.2 * i);
+      rst_fec_n = 1;
+      no_transfer = 0;
+      discard_beats = 0;
+      reg_expect(3, LANE_ROT_OFFSET, 32'hFF, rot_written[2], "ROT_OFFSET after rst_fec_n");
+      reg_expect(0, HEAD_SCRATCH, 32'hFFFF_FFFF, 32'h5EC0_0001, "SCRATCH after rst_fec_n");
+      wait_data_frames(3);
+    end
+    drain_check();
+  endtask
+
+  task automatic run_reset_dsp();
+    real phases [3] = '{0.2, 0.55, 0.9};
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(3);
+    foreach (phases[i]) begin
+      wait_words(random_range(0, 2 * SLOTS));
+      @(posedge fec_clk);
+      #(phases[i]);
+      rst_dsp_n = 0;
+      begin_lane_stop();
+      repeat (3) @(posedge fec_clk);
+      #0.1;
+      no_transfer = 1;
+      #(8 * lane_period_ns());
+      expect_stopped();
+      #(20.0 + 3.3 * i);
+      rst_dsp_n = 1;
+      end_lane_stop();
+      reg_expect(6, LANE_ROT_OFFSET, 32'hFF, rot_written[5], "ROT_OFFSET after rst_dsp_n");
+      reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'h0, "SYNC_ERRORS after rst_dsp_n");
+      start_calendar();
+      wait_data_frames(3);
+
+      // the last reset in 800G, where the clock must stay on dsp_clk_b
+      if (i == 1) begin
+        hold_on(0);
+        switch_clock(1);
+        hold_off(1);
+        start_calendar();
+        wait_data_frames(2);
+      end
+    end
+    reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h2, "RATE_STATUS after rst_dsp_n in 800G");
+    drain_check();
+  endtask
+
+  task automatic run_reset_ring();
+    real phases [2] = '{0.15, 0.6};
+    logic [43:0] request;
+    logic [31:0] data;
+    bit ack;
+    driver_on = 1;
+    bring_up(1);
+    wait_data_frames(3);
+
+    // first in 800G, where the switch must wait for the lanes to be held
+    foreach (phases[i]) begin
+      reg_write(0, HEAD_SCRATCH, 32'h0000_BEEF);
+      wait_words(random_range(0, SLOTS));
+
+      // the flit is already offered when the reset falls, mid ring cycle
+      request = flit(0, 0, HEAD_RATE_CTRL, '0);
+      @(posedge ring_clk);
+      #0.1;
+      request_queue.push_back(request);
+      #0.9;
+      @(posedge fec_clk);
+      #(phases[i]);
+      rst_ring_n = 0;
+      begin_lane_stop();
+      for (int lane = 0; lane < LANES; lane++)
+        rot_written[lane] = 0;
+      #(120 + 1.1 * i);
+      rst_ring_n = 1;
+      ring_ready_delay = -1;
+      ring_check(request, data, ack);
+      if (ack !== 1'b1 || data !== 32'h1)
+        fail($sformatf("first access after rst_ring_n: ack %0d, RATE_CTRL %08h", ack, data));
+      wait_rate_status(1, 0);
+      sel_b = 0;
+      expect_stopped();
+      no_transfer = 1;
+      reg_expect(0, HEAD_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after rst_ring_n");
+      for (int lane = 0; lane < LANES; lane++)
+        reg_expect(lane + 1, LANE_ROT_OFFSET, 32'hFF, 32'h0, "ROT_OFFSET after rst_ring_n");
+      rot_write(4, 8'h99);
+      hold_off(0);
+      start_calendar();
+      wait_data_frames(3);
+    end
+    drain_check();
+  endtask
+
+  task automatic run_framing();
+    int bad_groups [LANES];
+    driver_on = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rows_left[lane] = 6 * ROWS;
+      repeat (6 * ROWS)
+        group_sizes[lane].push_back(BEATS);
+    end
+    // row 5 of block 1 with TLAST on its third beat
+    group_sizes[2][ROWS + 5] = 3;
+    // TLAST on the first and second beat
+    group_sizes[4][2 * ROWS + 7] = 1;
+    group_sizes[1][3 * ROWS] = 2;
+    // late TLAST: five beats and eight beats, two row places each
+    group_sizes[5][ROWS + 3] = 5;
+    group_sizes[5].delete(ROWS + 4);
+    group_sizes[7][4 * ROWS + 14] = 8;
+    group_sizes[7].delete(4 * ROWS + 15);
+    // a bad group that ends a block and a long one across a block boundary
+    group_sizes[0][ROWS - 1] = 2;
+    group_sizes[6][3 * ROWS - 1] = 7;
+    group_sizes[6].delete(3 * ROWS);
+    foreach (bad_groups[lane])
+      bad_groups[lane] = 0;
+    bad_groups[0] = 1;
+    bad_groups[1] = 1;
+    bad_groups[2] = 1;
+    bad_groups[4] = 1;
+    bad_groups[5] = 1;
+    bad_groups[6] = 1;
+    bad_groups[7] = 1;
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(6);
+    wait_words(2 * SLOTS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes_exp[lane].framing_errors != bad_groups[lane])
+        fail($sformatf("lane %0d: bench counted %0d bad groups, %0d injected",
+                       lane, lanes_exp[lane].framing_errors, bad_groups[lane]));
+      reg_expect(lane + 1, LANE_FRAMING_ERRORS, 32'hFFFF, bad_groups[lane], "FRAMING_ERRORS");
+      reg_expect(lane + 1, LANE_ROWS, 32'hFFFF_FFFF, 6 * ROWS, "ROWS");
+      reg_expect(lane + 1, LANE_STATUS, 32'hF, 32'h1, "LANE_STATUS after the last block");
+    end
+    reg_write(8, LANE_FRAMING_ERRORS, 32'h0);
+    reg_write(8, LANE_ROWS, 32'h0);
+    wait_words(48);
+    reg_expect(8, LANE_FRAMING_ERRORS, 32'hFFFF, 32'h0, "FRAMING_ERRORS after clear");
+    reg_expect(8, LANE_ROWS, 32'hFFFF_FFFF, 32'h0, "ROWS after clear");
+    reg_expect(3, LANE_FRAMING_ERRORS, 32'hFFFF, 32'h1, "FRAMING_ERRORS of another lane");
+  endtask
+
+  task automatic run_sync();
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(2);
+
+    // off schedule in a data frame, near slot 40 and near slot 69
+    wait_position(1, 40 - sync_latency);
+    sync_now();
+    wait_data_frames(2);
+    wait_position(1, 69 - sync_latency);
+    sync_now();
+    wait_data_frames(2);
+
+    // on schedule: the restart would land exactly on the next superframe
+    do
+      wait_position(0, SLOTS - sync_latency);
+    while (cur_frame != FRAMES - 1);
+    sync_now();
+    wait_data_frames(2);
+
+    // during an idle frame
+    driver_on = 0;
+    wait_idle_frame(40 - sync_latency);
+    sync_now();
+    wait_words(SLOTS);
+    driver_on = 1;
+    wait_data_frames(3);
+    if (restarts_seen != 3 || on_schedule_seen != 1)
+      fail($sformatf("%0d restarts and %0d on-schedule syncs, expected 3 and 1", restarts_seen, on_schedule_seen));
+    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'd3, "SYNC_ERRORS");
+    reg_write(0, HEAD_SYNC_ERRORS, 32'h0);
+    wait_words(48);
+    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'd0, "SYNC_ERRORS after clear");
+    drain_check();
+  endtask
+
+  task automatic run_regs();
+    logic [43:0] request;
+    logic [31:0] data;
+    bit ack;
+    int frames_before;
+    int m_before;
+
+    // reset values while held, with a flit waiting from the first cycle
+    rst_fec_n = 0;
+    rst_dsp_n = 0;
+    rst_ring_n = 0;
+    sf_sync = 0;
+    request = flit(0, 0, HEAD_ID, '0);
+    request_queue.push_back(request);
+    #40;
+    rst_dsp_n = 1;
+    rst_fec_n = 1;
+    checks_on = 1;
+    monitor_on = 1;
+    last_outputs = outputs_now();
+    must_be_low = 1;
+    #9.1;
+    rst_ring_n = 1;
+    ring_check(request, data, ack);
+    if (ack !== 1'b1 || data !== ID_VALUE)
+      fail($sformatf("first access after reset: ack %0d, ID %08h", ack, data));
+    wait_rate_status(1, 0);
+    reg_expect(0, HEAD_RATE_CTRL, 32'hFFFF_FFFF, 32'h1, "RATE_CTRL reset");
+    reg_expect(0, HEAD_RATE_STATUS, 32'hFFFF_FFFF, 32'h1, "RATE_STATUS reset");
+    reg_expect(0, HEAD_CAL_STATUS, 32'hFFFF_FFFF, 32'h0, "CAL_STATUS reset");
+    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF_FFFF, 32'h0, "SYNC_ERRORS reset");
+    reg_expect(0, HEAD_DATA_FRAMES, 32'hFFFF_FFFF, 32'h0, "DATA_FRAMES reset");
+    reg_expect(0, HEAD_IDLE_FRAMES, 32'hFFFF_FFFF, 32'h0, "IDLE_FRAMES reset");
+    reg_expect(0, HEAD_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH reset");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(lane + 1, LANE_ID, 32'hFFFF_FFFF, lane, "LANE_ID");
+      reg_expect(lane + 1, LANE_ROT_OFFSET, 32'hFFFF_FFFF, 32'h0, "ROT_OFFSET reset");
+      reg_expect(lane + 1, LANE_STATUS, 32'hFFFF_FFFE, 32'h2, "LANE_STATUS while held");
+      reg_expect(lane + 1, LANE_FRAMING_ERRORS, 32'hFFFF_FFFF, 32'h0, "FRAMING_ERRORS reset");
+      reg_expect(lane + 1, LANE_ROWS, 32'hFFFF_FFFF, 32'h0, "ROWS reset");
+      reg_expect(lane + 1, LANE_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH reset");
+    end
+
+    // read-only registers take writes without effect
+    reg_write(0, HEAD_ID, 32'h0);
+    reg_expect(0, HEAD_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_write(0, HEAD_RATE_STATUS, 32'hFFFF_FFFF);
+    reg_expect(0, HEAD_RATE_STATUS, 32'hFFFF_FFFF, 32'h1, "RATE_STATUS after a write");
+    reg_write(0, HEAD_CAL_STATUS, 32'hFFFF_FFFF);
+    reg_expect(0, HEAD_CAL_STATUS, 32'hFFFF_FFFF, 32'h0, "CAL_STATUS after a write");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane + 1, LANE_ID, 32'h7);
+      reg_expect(lane + 1, LANE_ID, 32'hFFFF_FFFF, lane, "LANE_ID after a write");
+      reg_write(lane + 1, LANE_STATUS, 32'hFFFF_FFFF);
+      reg_expect(lane + 1, LANE_STATUS, 32'hFFFF_FFFE, 32'h2, "LANE_STATUS after a write");
+    end
+
+    // read-write registers and unlisted bits
+    reg_write(0, HEAD_SCRATCH, 32'hA5A5_5A5A);
+    reg_expect(0, HEAD_SCRATCH, 32'hFFFF_FFFF, 32'hA5A5_5A5A, "SCRATCH");
+    reg_write(0, HEAD_RATE_CTRL, 32'hFFFF_FFFD);
+    reg_expect(0, HEAD_RATE_CTRL, 32'hFFFF_FFFF, 32'h1, "RATE_CTRL unlisted bits");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane + 1, LANE_SCRATCH, 32'h1000_0000 + lane);
+      rot_write(lane, 32'hFFFF_FF00 | (8'h13 * (lane + 1)));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(lane + 1, LANE_SCRATCH, 32'hFFFF_FFFF, 32'h1000_0000 + lane, "lane SCRATCH");
+      reg_expect(lane + 1, LANE_ROT_OFFSET, 32'hFFFF_FFFF, (8'h13 * (lane + 1)) & 8'hFF, "ROT_OFFSET");
+    end
+
+    // missing addresses and nodes
+    reg_missing(0, 0, 8'h08);
+    reg_missing(1, 0, 8'h3F);
+    reg_missing(0, 1, 8'h06);
+    reg_missing(1, 8, 8'h3F);
+    reg_missing(0, 9, 8'h00);
+    reg_missing(1, 15, 8'h01);
+    request = flit(0, 11, 8'h00, '0) | 44'h1;
+    request_queue.push_back(request);
+    ring_check(request & ~44'h1, data, ack);
+    if (ack !== 1'b0)
+      fail("a request with ack set came back acknowledged from a missing node");
+
+    // three flits in flight come back in order
+    request_queue.push_back(flit(0, 0, HEAD_SCRATCH, '0));
+    request_queue.push_back(flit(0, 12, 8'h02, 32'h0000_1234));
+    request_queue.push_back(flit(0, 5, LANE_SCRATCH, '0));
+    ring_check(flit(0, 0, HEAD_SCRATCH, '0), data, ack);
+    if (!ack || data !== 32'hA5A5_5A5A)
+      fail("first of three flits in flight");
+    ring_check(flit(0, 12, 8'h02, 32'h0000_1234), data, ack);
+    if (ack)
+      fail("second of three flits in flight acknowledged by a missing node");
+    ring_check(flit(0, 5, LANE_SCRATCH, '0), data, ack);
+    if (!ack || data !== 32'h1000_0004)
+      fail("third of three flits in flight");
+
+    // running: status and counters
+    driver_on = 1;
+    hold_off(0);
+    start_calendar();
+    wait_data_frames(4);
+    wait_position(1, 30);
+    m_before = cur_m;
+    reg_read(0, HEAD_CAL_STATUS, data);
+    if (data[31:3] !== 0 || data[0] !== 1'b1 || (data[2:1] !== 2'(m_before) && data[2:1] !== 2'(cur_m)))
+      fail($sformatf("CAL_STATUS reads %08h in superframe %0d", data, cur_m));
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(lane + 1, LANE_STATUS, 32'h3, 32'h1, "LANE_STATUS running");
+    // The head reads its copy within a few ring cycles, long before the
+    // response returns, so the count at the request is the one to match.
+    wait_position(1, 40);
+    frames_before = data_frames_seen;
+    reg_read(0, HEAD_DATA_FRAMES, data);
+    if (data !== frames_before)
+      fail($sformatf("DATA_FRAMES reads %0d, %0d data frames seen", data, frames_before));
+    wait_position(1, 40);
+    frames_before = idle_frames_seen;
+    reg_read(0, HEAD_IDLE_FRAMES, data);
+    if (data !== frames_before)
+      fail($sformatf("IDLE_FRAMES reads %0d, %0d idle frames seen", data, frames_before));
+    wait_position(1, 40);
+    frames_before = data_frames_seen;
+    reg_write(0, HEAD_DATA_FRAMES, 32'h0);
+    wait_position(1, 40);
+    reg_expect(0, HEAD_DATA_FRAMES, 32'hFFFF_FFFF, data_frames_seen - frames_before, "DATA_FRAMES after clear");
+    wait_position(1, 40);
+    frames_before = idle_frames_seen;
+    reg_write(0, HEAD_IDLE_FRAMES, 32'h0);
+    wait_position(1, 40);
+    reg_expect(0, HEAD_IDLE_FRAMES, 32'hFFFF_FFFF, idle_frames_seen - frames_before, "IDLE_FRAMES after clear");
+    reg_read(1, LANE_ROWS, data);
+    if (data == 0 || data > lanes_exp[0].rows_done)
+      fail($sformatf("ROWS of lane 0 reads %0d, %0d rows accepted", data, lanes_exp[0].rows_done));
+
+    // off-schedule sync counted, counter cleared
+    wait_position(1, 40 - sync_latency);
+    sync_now();
+    wait_data_frames(1);
+    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF_FFFF, 32'h1, "SYNC_ERRORS after a sync");
+    reg_write(0, HEAD_SYNC_ERRORS, 32'hFFFF_FFFF);
+    wait_words(48);
+    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF_FFFF, 32'h0, "SYNC_ERRORS after clear");
+
+    // counters read 0 in hold
+    hold_on(0);
+    reg_expect(0, HEAD_DATA_FRAMES, 32'hFFFF_FFFF, 32'h0, "DATA_FRAMES in hold");
+    reg_expect(1, LANE_ROWS, 32'hFFFF_FFFF, 32'h0, "ROWS in hold");
+    reg_expect(0, HEAD_CAL_STATUS, 32'h1, 32'h0, "CAL_STATUS in hold");
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] value;
+    int node;
+    gap_percent = 25;
+    ring_stall = 1;
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(2);
+    for (int i = 0; i < 24; i++) begin
+      node = random_range(0, LANES);
+      value = random32();
+      reg_write(node, node == 0 ? HEAD_SCRATCH : LANE_SCRATCH, value);
+      reg_expect(node, node == 0 ? HEAD_SCRATCH : LANE_SCRATCH, 32'hFFFF_FFFF, value, "SCRATCH under backpressure");
+    end
+    wait_data_frames(4);
+    gap_percent = 0;
+    drain_check();
+  endtask
+
+  // Watchdog
+  initial begin
+    #40000;
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("fec_phase_ps=%d", fec_phase_ps))
+      fec_phase_ps = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.88889;
+    a_high_ps = ($rtoi(period_ns * 1000.0 + 0.5) + 1) / 2;
+    a_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - a_high_ps;
+    fec_first_edge_ns = 0.5 + (fec_phase_ps % 1000) / 1000.0;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    void'(random32());
+
+    rst_fec_n = 0;
+    rst_dsp_n = 0;
+    rst_ring_n = 0;
+    sf_sync = 0;
+    scan_clk = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes_exp[lane] = new(lane);
+      rot_written[lane] = 0;
+    end
+    make_inserted_words();
+    check_golden();
+    $display("run %s, seed %0d, dsp_clk_a %0d ps, fec_clk phase %0d ps",
+             test_name, seed, a_high_ps + a_low_ps, fec_phase_ps);
+
+    case (test_name)
+      "workload": run_workload();
+      "m800": run_m800();
+      "rate_change": run_rate_change();
+      "reset_fec": run_reset_fec();
+      "reset_dsp": run_reset_dsp();
+      "reset_ring": run_reset_ring();
+      "framing": run_framing();
+      "sync": run_sync();
+      "regs": run_regs();
+      "stalls": run_stalls();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    report_traffic();
+    if (data_frames_seen == 0 && test_name != "regs")
+      fail("no data frame was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
