@@ -112,6 +112,6 @@ sizing-lane: $(foreach depth,$(LANE_DEPTHS),$(LANE_BUILD)/sizing/depth$(depth)/f
 $(LANE_BUILD)/sizing/depth%/fmap_lane.v: $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl
 	rm -rf $(@D) && mkdir -p $(@D)/rtl
 	cp $(LANE_SOURCES) $(@D)/rtl/
-	sed -i -E 's/(parameter int DEPTH = )6\b/\1$*/' $(@D)/rtl/fmap_lane.sv
+	sed -i -E 's/(parameter int DEPTH = )[0-9]+/\1$*/' $(@D)/rtl/fmap_lane.sv
 	grep -q 'parameter int DEPTH = $*' $(@D)/rtl/fmap_lane.sv
 	$(call synth_command,fmap_lane,$(@D),$(addprefix $(@D)/rtl/,$(notdir $(LANE_SOURCES))),$(LANE_SDC),$(LANE_CONFIG),,,$(LANE_RESETS))

@@ -6,7 +6,7 @@
 // shows.
 
 module fmap_lane #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 7
 ) (
   input  logic         lane_clk,
   input  logic         fec_clk,

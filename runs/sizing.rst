@@ -41,21 +41,21 @@ Results
      - 1,596.0
      - 3.5%
      - 40.014 x 80.19
-     - not yet measured
+     - 66.6 to 66.7%
    * - 6
      - 9,884
      - 3,466
      - 1,688.8
      - 3.5%
      - 41.148 x 82.35
-     - not yet measured
+     - 99.97 to 100.0%
    * - 7
      - 10,399
      - 3,725
      - 1,784.7
      - 3.2%
      - 42.282 x 84.51
-     - not yet measured
+     - 99.97 to 100.0%
 
 Each step of depth adds 259 registers, 257 of them the new entry, and about
 95 um2 of cells. By the synthesis estimate, depth 5 missed ring_clk by 3 ps
@@ -71,5 +71,21 @@ of the two stacked banks. The lane keeps the SRAM pins' order on its east
 edge, and the top jogs the bank nets across the channel (see the record of
 the lane's placement run).
 
-The acceptance column is filled in from the testbench's workload run
-(``FIGURE ingress_accept_pct`` for the lowest lane) at each depth.
+Acceptance and the choice
+-------------------------
+
+The acceptance column comes from ``make sim-sizing``: the testbench's
+workload run (``+test=workload``, sustained 1.6T load on all eight lanes,
+``FIGURE ingress_accept_pct`` for the lowest lane) on a copy of the RTL with
+each default, at ten ``fec_clk`` phases 100 ps apart, on commit 8d463e6. The
+range gives the worst and best phase.
+
+Depth 5 holds only about two thirds of the fec_clk cycles, well under 90%.
+The pointer loop (a write, then the writer seeing that entry free again) takes
+about six fec_clk cycles, so five entries stall the encoder one cycle in
+three. Depths 6 and 7 accept every beat but the few around the first sync.
+
+Of the depths that reach 90% in the worst phase, 7 comes nearest the 21,000
+cells of the estimate, so ``DEPTH`` is 7. The lane is then still 10,399 cells
+at synthesis, about half the estimate; the difference is not made up, since
+no cell is added to reach a size.
