@@ -99,3 +99,33 @@ sim-xcheck: $(RTL_CELLS)
 	$(POPPY) -f tb/fmap_xcheck_tb.f $(RTL_CELLS) --top fmap_xcheck_tb --seed 1 \
 	  > $(SIM_BUILD)/poppy/xcheck.log 2>&1 || true
 	@$(call sim_check,$(SIM_BUILD)/poppy/xcheck.log,xcheck)
+
+# Acceptance at each depth of the sizing study
+# Each depth runs the workload from a copy of the RTL with another default
+# (the top never overrides the lane's parameter), at fec_clk phases spread
+# over one lane period.
+SIZING_DEPTHS ?= 5 6 7
+SIZING_PHASES ?= 0 100 200 300 400 500 600 700 800 900
+
+$(SIM_BUILD)/sizing/depth%/Vfmap_top_tb: $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.v tb/*.f) rtl/files.f $(RTL_CELLS)
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $$(cat rtl/files.f) $(@D)/rtl/
+	sed -i -E 's/(parameter int DEPTH = )[0-9]+/\1$*/' $(@D)/rtl/fmap_lane.sv
+	grep -q 'parameter int DEPTH = $*' $(@D)/rtl/fmap_lane.sv
+	sed 's|^rtl/|$(@D)/rtl/|' rtl/files.f > $(@D)/files.f
+	$(VERILATOR) --top-module fmap_top_tb -Mdir $(@D)/obj $(VERILATOR_CELLS) models/fakeram7_64x256.sv \
+	  -f $(@D)/files.f tb/fmap_tb_pkg.sv tb/fmap_lane_expect_pkg.sv tb/fmap_top_tb.sv > $(@D)/build.log 2>&1
+	cp $(@D)/obj/Vfmap_top_tb $@
+
+.PHONY: sim-sizing
+sim-sizing: $(foreach depth,$(SIZING_DEPTHS),$(SIM_BUILD)/sizing/depth$(depth)/Vfmap_top_tb)
+	@for depth in $(SIZING_DEPTHS); do \
+	  for phase in $(SIZING_PHASES); do \
+	    log=$(SIM_BUILD)/sizing/depth$$depth/workload.$$phase.log; \
+	    $(SIM_BUILD)/sizing/depth$$depth/Vfmap_top_tb +test=workload +seed=1 +fec_phase_ps=$$phase \
+	      +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    figure=$$(sed -n 's/^FIGURE ingress_accept_pct //p' $$log); \
+	    verdict=$$(grep -qx 'BENCH PASS' $$log && echo pass || echo FAIL); \
+	    echo "depth $$depth phase $$phase ps: $${figure:-none} % ($$verdict)"; \
+	  done; \
+	done
