@@ -41,6 +41,9 @@ module fmap_calendar (
   logic        decision;
   logic        lanes_ready;
   logic        data_next;
+  logic        count_sync;
+  logic        count_data;
+  logic        count_idle;
   logic        request_seen;
   logic        respond;
   logic [15:0] sync_errors;
@@ -122,7 +125,21 @@ module fmap_calendar (
   end
 
   // Counters
-  // A clear from the ring acts first, so an event in the same cycle counts 1.
+  // The events are registered first, which keeps the slot decode out of the
+  // 32-bit increments. A clear from the ring acts first, so an event in the
+  // same cycle counts 1.
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      count_sync <= 1'b0;
+      count_data <= 1'b0;
+      count_idle <= 1'b0;
+    end else begin
+      count_sync <= off_schedule;
+      count_data <= decision && data_next;
+      count_idle <= decision && !data_next;
+    end
+  end
+
   assign respond = request_seen != mirror_acknowledge;
 
   always_comb begin
@@ -138,13 +155,13 @@ module fmap_calendar (
     if (respond && mirror_clear[2]) begin
       idle_frames_next = '0;
     end
-    if (off_schedule && sync_errors_next != 16'hffff) begin
+    if (count_sync && sync_errors_next != 16'hffff) begin
       sync_errors_next = sync_errors_next + 16'd1;
     end
-    if (decision && data_next) begin
+    if (count_data) begin
       data_frames_next = data_frames_next + 32'd1;
     end
-    if (decision && !data_next) begin
+    if (count_idle) begin
       idle_frames_next = idle_frames_next + 32'd1;
     end
     if (stop) begin
@@ -167,8 +184,8 @@ module fmap_calendar (
   end
 
   // Lane side of the counter mirror
-  // The snapshot takes the counters' next values, so that a clear sent with a
-  // request is already in the answer. It is not reset by hold, so the ring head
+  // The snapshot takes the counters as they stand, or zero where a clear comes
+  // with the request, so that the clear is already in the answer. It is not reset by hold, so the ring head
   // keeps getting answers (all zero) while the lanes are held.
   fmap_sync2 u_request_sync (
     .clk   (clk),
@@ -189,9 +206,9 @@ module fmap_calendar (
       mirror_acknowledge <= request_seen;
       mirror_running <= cal_run && !stop;
       mirror_rotation <= stop ? 2'd0 : rotation;
-      mirror_sync_errors <= sync_errors_next;
-      mirror_data_frames <= data_frames_next;
-      mirror_idle_frames <= idle_frames_next;
+      mirror_sync_errors <= mirror_clear[0] ? '0 : sync_errors;
+      mirror_data_frames <= mirror_clear[1] ? '0 : data_frames;
+      mirror_idle_frames <= mirror_clear[2] ? '0 : idle_frames;
     end
   end
 
