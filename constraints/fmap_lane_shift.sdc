@@ -1,0 +1,75 @@
+# fmap_lane in scan shift (ps, fF)
+
+# Clocks
+# The top's test muxes put scan_clk on all three roots, so the three clocks
+# share one source here and are timed together.
+create_clock -name lane_clk -period 10000 [get_ports lane_clk]
+create_clock -name fec_clk -period 10000 [get_ports fec_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# Shift only: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan chains (west)
+set lane [at_mean_arrival lane_clk]
+set_input_delay {*}$lane -max 6000 [get_ports scan_in*]
+set_input_delay {*}$lane -min 0 [get_ports scan_in*]
+set_output_delay {*}$lane -max 6000 [get_ports scan_out*]
+set_output_delay {*}$lane -min 0 [get_ports scan_out*]
+
+# Functional ports
+# They keep their 1.6T budgets in picoseconds, and the ring ports their share
+# of the period, so that no endpoint is left untimed while the chains shift
+# through the port registers.
+set fec [at_mean_arrival fec_clk]
+set ingress_inputs [get_ports {in_valid in_data* in_last in_stop}]
+set_input_delay {*}$fec -max 600 $ingress_inputs
+set_input_delay {*}$fec -min 0 $ingress_inputs
+set ingress_outputs [get_ports {in_ready in_busy}]
+set_output_delay {*}$fec -max 600 $ingress_outputs
+set_output_delay {*}$fec -min 0 $ingress_outputs
+
+set bank_outputs [get_ports {bank_?_addr* bank_?_ce bank_?_we bank_?_wd*}]
+set_output_delay {*}$lane -max 150 $bank_outputs
+set_output_delay {*}$lane -min -25 $bank_outputs
+set bank_inputs [get_ports bank_?_rd*]
+set_input_delay {*}$lane -max 250 $bank_inputs
+set_input_delay {*}$lane -min 140 $bank_inputs
+
+set calendar_inputs [get_ports cal_*]
+set_input_delay {*}$lane -max 600 $calendar_inputs
+set_input_delay {*}$lane -min 0 $calendar_inputs
+set south_outputs [get_ports {bank_ready eg_*}]
+set_output_delay {*}$lane -max 650 $south_outputs
+set_output_delay {*}$lane -min 0 $south_outputs
+
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_flit* ring_out_ready}]
+set_input_delay {*}$ring -max 6000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_flit* ring_in_ready}]
+set_output_delay {*}$ring -max 6000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Raw resets and the lane number
+# The resets are asserted asynchronously and the lane number is tied at the
+# top, so each is bounded from its pin instead of timed against a clock.
+set static_inputs [get_ports {rst_dsp_n rst_fec_n rst_ring_n lane_id*}]
+set_max_delay 400 -ignore_clock_latency -from $static_inputs
+set_false_path -hold -from $static_inputs

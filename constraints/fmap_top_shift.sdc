@@ -1,0 +1,67 @@
+# fmap_top in scan shift (ps, fF)
+
+# Clocks
+# scan_clk reaches every register through the test muxes. dsp_clk_a and
+# dsp_clk_b still clock the switch's own synchronizers ahead of the lane
+# clock's test mux.
+create_clock -name dsp_clk_a -period 888.89 [get_ports dsp_clk_a]
+create_clock -name dsp_clk_b -period 1777.78 [get_ports dsp_clk_b]
+create_clock -name fec_clk -period 1000 [get_ports fec_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Clock switch and test muxes
+# scan_mode high puts scan_clk on all three roots, and every scan flop takes
+# its scan input. The switch is held on dsp_clk_a as after power-on, which
+# leaves only its dsp_clk_a synchronizer running.
+set_case_analysis 1 [get_pins u_clk_switch.u_enable_a/QN]
+set_case_analysis 0 [get_pins u_clk_switch.u_enable_b/QN]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+# The banks have a typical view only and get twice the derate of the cells.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# scan_clk: scan chains (west), at the pins as a tester drives them
+set_input_delay -clock scan_clk -max 4000 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -max 4000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+
+# scan_clk: functional ports
+# Their registers shift with the chains. They keep the scan ports' share of
+# the period, against the mean arrival, so that no endpoint is left untimed.
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+set data_inputs [get_ports {s_axis*_tdata* s_axis*_tvalid s_axis*_tlast sf_sync ring_in_valid ring_in_flit* ring_out_ready}]
+set_input_delay {*}$scan -max 4000 $data_inputs
+set_input_delay {*}$scan -min 0 $data_inputs
+set data_outputs [get_ports {s_axis*_tready trib* ring_in_ready ring_out_valid ring_out_flit*}]
+set_output_delay {*}$scan -max 4000 $data_outputs
+set_output_delay {*}$scan -min 0 $data_outputs
+
+# Raw resets
+# Each is asserted asynchronously and synchronized in every domain it
+# resets, so it is bounded from its pin instead of timed against a clock.
+set resets [get_ports {rst_dsp_n rst_fec_n rst_ring_n}]
+set_max_delay 888.89 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Crossings
+# The ring head's clock selection shifts on scan_clk and still reaches the
+# switch's dsp_clk_a synchronizer, so that path is bounded by the dsp_clk_a
+# period as in 1.6T mode.
+set_max_delay 888.89 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks dsp_clk_a]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks dsp_clk_a]

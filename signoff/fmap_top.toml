@@ -1,0 +1,111 @@
+# Block top: eight lanes, sixteen banks and the top's own logic
+include = "signoff/fmap_top.limits.toml"
+design = "design.json"
+
+# dsp_clk_b is dsp_clk_a divided by two in the same PLL.
+related_clocks = [["dsp_clk_a", "dsp_clk_b"]]
+
+# The lane flow's views; -D lane_views=DIR points at another set
+[vars]
+lane_views = "build/lane/views"
+
+[files]
+synth = "build/top/synth/fmap_top.v"
+def = "build/top/results/asap7/fmap_top/base/6_final.def"
+gds = "build/top/results/asap7/fmap_top/base/6_final.gds"
+
+# Modes, 1.6T first
+[[mode]]
+name = "m1600"
+sdc = ["constraints/fmap_top_m1600.sdc"]
+
+[[mode]]
+name = "m800"
+sdc = ["constraints/fmap_top_m800.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmap_top_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fmap_lane"
+lef = "$lane_views/fmap_lane.lef"
+gds = "build/lane/results/asap7/fmap_lane/base/6_final.gds"
+lib = { slow = "$lane_views/fmap_lane_slow.lib", typical = "$lane_views/fmap_lane_typical.lib", fast = "$lane_views/fmap_lane_fast.lib" }
+
+# Scan is swapped in after the floorplan and stitched after global placement.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow, after synthesis"
+
+# Scan ports outside shift
+# The chains carry nothing in these modes, and their ends keep the shift
+# share of the lane period so that no port is left untimed.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["m1600", "m800"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Functional ports in shift
+# Only the scan ports have a budget of the specification in shift. The others
+# get the same share of scan_clk so that no register is left untimed.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Crossings
+# sf_sync needs no entry: it is sampled on the lane clock with an input delay.
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_fec_n", "rst_ring_n"]
+to = ["u_reset_ctrl.u_fec_reset*", "u_reset_ctrl.u_lane_reset*", "u_reset_ctrl.u_ring_reset*", "u_reset_ctrl.u_power_on_reset*"]
+reason = "raw resets, asserted asynchronously and released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_dsp_n", "rst_fec_n"]
+to = ["u_reset_ctrl.u_dsp_sync*", "u_reset_ctrl.u_fec_sync*"]
+reason = "a reset of either side stops the ingress, so both levels are also synchronized to fec_clk as data"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.ingress_stop", "u_reset_ctrl.lane_clear"]
+reason = "the ingress stop and the lane clock's clear, a level handshake between fec_clk and the lane clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.lane_release", "u_reset_ctrl.u_release_fec_sync.q"]
+reason = "the ingress stop and lane hold, passed from the ring head to fec_clk and from there to the lane clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.clock_select"]
+to = ["u_clk_switch.u_sync_a1", "u_clk_switch.u_sync_b1"]
+reason = "the clock selection, moved only while the lanes are held and the switch is idle, into the switch's enable synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.held_history", "u_clk_switch.u_enable_a", "u_clk_switch.u_enable_b"]
+reason = "held and the switch's running clocks, read by the ring head for the rate change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.mirror_request", "u_calendar.mirror_acknowledge"]
+reason = "toggle handshake of the calendar's counter mirror"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.mirror_clear", "u_calendar.mirror_running", "u_calendar.mirror_rotation", "u_calendar.mirror_sync_errors", "u_calendar.mirror_data_frames", "u_calendar.mirror_idle_frames"]
+reason = "clears and counter copies, held while the synchronized request or acknowledge enables their capture"
