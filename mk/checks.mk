@@ -1,0 +1,127 @@
+# Flat timing, clock insertion, pulse width and scan shift of the final layout
+
+include tools/checks.mk
+
+CHECK_BUILD := build/checks
+CHECK_MODES := m1600 m800 shift
+CHECK_CORNERS := slow fast
+
+# Netlists and parasitics of both levels
+# CHECK_STAGE=placed takes the placed databases with estimated wires, for
+# as long as no routed layout exists.
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),placed)
+CHECK_LANE_NETLIST := $(CHECK_BUILD)/placed/fmap_lane.v
+CHECK_LANE_SPEF := $(CHECK_BUILD)/placed/fmap_lane.spef
+CHECK_TOP_NETLIST := $(CHECK_BUILD)/placed/fmap_top.v
+CHECK_TOP_SPEF := $(CHECK_BUILD)/placed/fmap_top.spef
+else
+CHECK_LANE_NETLIST = $(LANE_RESULTS)/6_final.v
+CHECK_LANE_SPEF = $(LANE_RESULTS)/6_final.spef
+CHECK_TOP_NETLIST = $(TOP_RESULTS)/6_final.v
+CHECK_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+endif
+CHECK_OUT := $(CHECK_BUILD)/$(CHECK_STAGE)
+
+.PHONY: checks flat-timing clock-insertion pulse-width scan-shift scan-shift-lane scan-shift-top checks-bad
+checks: flat-timing clock-insertion pulse-width scan-shift
+
+# Placed views
+$(CHECK_BUILD)/placed/fmap_lane.v $(CHECK_BUILD)/placed/fmap_lane.spef &: $(LANE_RESULTS)/3_3_place_gp.odb scripts/placed_views.tcl
+	mkdir -p $(@D)
+	VIEW_DB=$(abspath $<) VIEW_LIBS='$(call flow_var,$(LANE_CONFIG),WC_NLDM_LIB_FILES)' \
+	VIEW_SPEF=$(abspath $(@D))/fmap_lane.spef VIEW_NETLIST=$(abspath $(@D))/fmap_lane.v \
+	$(call check_timer,scripts/placed_views.tcl) > $(@D)/fmap_lane.log 2>&1
+$(CHECK_BUILD)/placed/fmap_top.v $(CHECK_BUILD)/placed/fmap_top.spef &: $(TOP_RESULTS)/3_3_place_gp.odb scripts/placed_views.tcl
+	mkdir -p $(@D)
+	VIEW_DB=$(abspath $<) VIEW_LIBS='$(CHECK_LIBS_slow) $(abspath $(LANE_VIEWS))/fmap_lane_slow.lib' \
+	VIEW_SPEF=$(abspath $(@D))/fmap_top.spef VIEW_NETLIST=$(abspath $(@D))/fmap_top.v \
+	$(call check_timer,scripts/placed_views.tcl) > $(@D)/fmap_top.log 2>&1
+
+# Flat timing, one session a corner
+# The lane is read as its netlist, so its timing views stay out of the
+# library lists.
+CHECK_LIBS_slow = $(call flow_var,$(TOP_CONFIG),WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+CHECK_LIBS_fast = $(call flow_var,$(TOP_CONFIG),BC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+CHECK_SDCS := $(foreach mode,$(CHECK_MODES),constraints/fmap_top_$(mode).sdc)
+
+# $(call flat_timing,CORNER,OUT,MODES,LANE_SPEF)
+flat_timing = FLAT_CORNER=$(1) FLAT_OUT=$(abspath $(2)) FLAT_MODES='$(3)' \
+	FLAT_TOP_NETLIST=$(abspath $(CHECK_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(CHECK_TOP_SPEF)) \
+	FLAT_LANE_NETLIST=$(abspath $(CHECK_LANE_NETLIST)) FLAT_LANE_SPEF=$(abspath $(4)) \
+	FLAT_LIBS='$(CHECK_LIBS_$(1))' \
+	$(call check_timer,scripts/flat_timing.tcl)
+flat_modes = $(foreach mode,$(CHECK_MODES),$(mode) $(abspath constraints/fmap_top_$(mode).sdc))
+
+$(CHECK_OUT)/flat/%/summary.txt $(CHECK_OUT)/flat/%/arrivals.tsv $(CHECK_OUT)/flat/%/lane_pins.tsv: \
+		$(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF) $(CHECK_SDCS) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	@echo "flat timing at the $* corner, log in $(@D).log"
+	@$(call flat_timing,$*,$(@D),$(flat_modes),$(CHECK_LANE_SPEF)) > $(@D).log 2>&1 || { tail -5 $(@D).log; false; }
+
+flat-timing: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/$(corner)/summary.txt)
+	@cat $^
+	@! grep -q '^FAIL' $^
+
+clock-insertion: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/$(corner)/arrivals.tsv)
+	python3 scripts/clock_insertion.py $^
+
+pulse-width: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/$(corner)/lane_pins.tsv)
+	python3 scripts/pulse_width.py $^
+
+# Scan shift through the lane's 4 chains and the block's 16
+$(CHECK_OUT)/scan/lane.args: $(CHECK_LANE_NETLIST) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --top fmap_lane --chains 4 --args $@ $(CHECK_LANE_NETLIST)
+$(CHECK_OUT)/scan/top.args: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --top fmap_top --chains 16 --args $@ $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
+# $(call scan_shift,ARGS,NETLISTS,LOG,DEFINES) passes when the bench ends in BENCH PASS
+scan_shift = $(call check_sim,$(NETLIST_CELLS) models/fakeram7_64x256.sv $(2) tb/fmap_scan_shift_tb.sv \
+	$$(cat $(1)),fmap_scan_shift_tb,$(4)) > $(3) 2>&1; grep -E '^(chain|ERROR)' $(3); \
+	tail -n 1 $(3) | grep -qx 'BENCH PASS'
+
+scan-shift: scan-shift-lane scan-shift-top
+scan-shift-lane: $(CHECK_OUT)/scan/lane.args $(NETLIST_CELLS)
+	@$(call scan_shift,$<,$(CHECK_LANE_NETLIST),$(CHECK_OUT)/scan/lane.log) \
+	  && echo "ok   scan shift of the lane" \
+	  || { echo "FAIL scan shift of the lane, see $(CHECK_OUT)/scan/lane.log"; false; }
+scan-shift-top: $(CHECK_OUT)/scan/top.args $(NETLIST_CELLS)
+	@$(call scan_shift,$<,$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST),$(CHECK_OUT)/scan/top.log,FMAP_SCAN_TOP) \
+	  && echo "ok   scan shift of the block" \
+	  || { echo "FAIL scan shift of the block, see $(CHECK_OUT)/scan/top.log"; false; }
+
+# Bad inputs, each of which must fail with its own message
+BAD_OUT := $(CHECK_OUT)/bad
+
+# $(call must_fail,NAME,COMMAND,MESSAGE)
+must_fail = if { $(2); } > $(BAD_OUT)/$(1).log 2>&1; then echo "FAIL $(1): the bad input passed"; exit 1; \
+	elif ! grep -q '$(3)' $(BAD_OUT)/$(1).log; then echo "FAIL $(1): failed without '$(3)'"; exit 1; \
+	else echo "ok   $(1): fails with '$$(grep -m1 '$(3)' $(BAD_OUT)/$(1).log)'"; fi
+
+# The source of dsp_clk_a high for 400 ps instead of half its period, in 1.6T only
+$(BAD_OUT)/short_high.sdc: constraints/fmap_top_m1600.sdc
+	mkdir -p $(@D)
+	sed 's/-period 888.89 \[get_ports dsp_clk_a\]/-period 888.89 -waveform {0 400} [get_ports dsp_clk_a]/' $< > $@
+	grep -q 'waveform {0 400}' $@
+
+# The lane netlist with one chain cut, and with one scan flop out of shift
+$(BAD_OUT)/lane_cut.v: $(CHECK_LANE_NETLIST)
+	mkdir -p $(@D)
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $< > $@
+	! cmp -s $< $@
+$(BAD_OUT)/lane_no_shift.v: $(CHECK_LANE_NETLIST)
+	mkdir -p $(@D)
+	sed '0,/\.SE([^)]*)/s//.SE(1'"'"'b0)/' $< > $@
+	! cmp -s $< $@
+
+checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/lane_cut.v $(BAD_OUT)/lane_no_shift.v $(CHECK_OUT)/scan/lane.args $(NETLIST_CELLS)
+	@$(call must_fail,flat-no-spef,$(call flat_timing,slow,$(BAD_OUT)/no_spef,$(flat_modes),$(BAD_OUT)/missing.spef),FAIL flat timing: .*missing.spef is missing)
+	@$(call must_fail,flat-no-sdc,$(call flat_timing,slow,$(BAD_OUT)/no_sdc,m1600 $(abspath $(BAD_OUT))/missing.sdc,$(CHECK_LANE_SPEF)),FAIL flat timing: .*missing.sdc is missing)
+	@$(call must_fail,insertion,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow dsp_clk_a: insertion 652.0 ps over 600)
+	@$(call must_fail,skew,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow fec_clk: skew 131.0 ps over 100)
+	@$(call must_fail,pulse-width,$(call flat_timing,slow,$(BAD_OUT)/short_high,m1600 $(abspath $(BAD_OUT))/short_high.sdc,$(CHECK_LANE_SPEF)) \
+	  && python3 scripts/pulse_width.py --mode m1600 $(BAD_OUT)/short_high/lane_pins.tsv,FAIL m1600 slow u_lane0: pulse)
+	@$(call must_fail,scan-cut,python3 scripts/scan_chains.py --top fmap_lane --chains 4 $(BAD_OUT)/lane_cut.v,FAIL chain [0-3]: no next chain elements)
+	@$(call must_fail,scan-no-shift,$(call scan_shift,$(CHECK_OUT)/scan/lane.args,$(BAD_OUT)/lane_no_shift.v,$(BAD_OUT)/lane_no_shift.sim.log),chains do not shift)
