@@ -382,6 +382,7 @@ through a segment of top flops, then lane ``floor(c / 2)``'s chains
 has four chains of equal length on its own ``scan_in[3:0]`` and
 ``scan_out[3:0]``. Flops are replaced by scan flops after the floorplan and
 stitched by location after global placement, with a lockup latch wherever a
-chain leaves a clock root or a partition. No chain ends on a synchronizer's
-first stage. In the RTL the lanes' ``scan_out`` are tied low and the top
-passes the lane chains through.
+chain leaves a clock root or a partition. Each lane chain starts and ends on
+lane_clk flops, because the lane's scan ports are timed against lane_clk. No
+chain ends on a synchronizer's first stage. In the RTL the lanes'
+``scan_out`` are tied low and the top passes the lane chains through.

@@ -24,17 +24,14 @@ ci_must_fail = if { $(2); } > $(CI_OUT)/$(1).log 2>&1; then \
 	  echo "PASS $(1): the bad input fails"; echo pass >> $(CI_OUT)/tally; \
 	fi
 
+# The top reads views of the placed lane here, since CI does not route it.
+CI_LANE_VIEWS = LANE_VIEWS=$(CI_OUT)/lane_views LANE_VIEW_DB=$(LANE_RESULTS)/3_3_place_gp.odb LANE_VIEW_PARASITICS=placement
+
 bench_passed = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' $(1)
 
 # Constraint, macro and supply reports of the placed lane in one mode
 ci_placed_report = CHECK_DB=$(abspath $(LANE_RESULTS))/3_3_place_gp.odb CHECK_SDC=$(abspath $(2)) \
 	CHECK_LIBS='$(LANE_SLOW_LIB_FILES)' $(call pnr_script,scripts/placed_checks.tcl) > $(1)
-
-# Typical view of the lane, which the top's TT corner reads
-$(LANE_VIEWS)/fmap_lane_typical.lib: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_VIEWS)/views.sdc flow/lane/views.tcl
-	LANE_DB=$(abspath $<) LANE_SDC=$(abspath $(LANE_VIEWS)/views.sdc) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
-	LANE_CORNER=typical LANE_LIBS='$(call flow_var,$(LANE_CONFIG),TC_NLDM_LIB_FILES)' \
-	$(call pnr_script,flow/lane/views.tcl) > $(LANE_VIEWS)/typical.log 2>&1
 
 .PHONY: ci
 ci:
@@ -63,9 +60,10 @@ ci:
 
 	@# Constraints of each level before routing
 	@$(call ci_step,early-lane,signoff run signoff/fmap_lane.toml --early $(LANE_PLACED)/fmap_lane.def -j $(CI_THREADS) --out $(CI_SIGNOFF)/lane_early)
-	@$(call ci_step,views-lane,$(MAKE) --no-print-directory views-lane $(LANE_VIEWS)/fmap_lane_typical.lib)
-	@$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top)
-	@$(call ci_step,early-top,signoff run signoff/fmap_top.toml --early $(TOP_NETLIST) -j $(CI_THREADS) --out $(CI_SIGNOFF)/top_early)
+	@$(call ci_step,views-lane,$(MAKE) --no-print-directory views-lane $(CI_LANE_VIEWS))
+	@$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top $(CI_LANE_VIEWS))
+	@$(call ci_step,early-top,signoff run signoff/fmap_top.toml --early $(TOP_NETLIST) -D lane_views=$(CI_OUT)/lane_views \
+	  -j $(CI_THREADS) --out $(CI_SIGNOFF)/top_early)
 
 	@# Floorplan, scan and cell flavour targets
 	@$(call ci_step,floorplan-lane,python3 scripts/check_floorplan.py --level lane --def $(LANE_PLACED)/fmap_lane.def \

@@ -42,7 +42,7 @@ CHAIN_CELLS = {
     "DLL": ("D", ("Q",)),
     "DHL": ("D", ("Q",)),
 }
-PASS_CELLS = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y")}
+PASS_CELLS = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y")}
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 SITES = {}
 

@@ -32,6 +32,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow, after synthesis"
 
+# Lockup latches join each chain's segments on different clock roots.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, put in by the layout flow where a chain passes from one clock root to another"
+
+# The top's test muxes switch the clock roots, so the lane has no load on scan_mode.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the top's test muxes switch the lane's clocks to scan_clk, so nothing in the lane reads scan_mode, which the interface lists as a lane port"
+
 # Port budgets, derived from the top's in the port budget document
 [[timing.port]]
 name = ["in_valid", "in_data", "in_last", "in_stop"]

@@ -30,3 +30,5 @@ export MAX_ROUTING_LAYER = M6
 
 include $(LANE_FLOW_DIR)/floorplan.mk
 include $(LANE_FLOW_DIR)/place.mk
+include $(LANE_FLOW_DIR)/cts.mk
+include $(LANE_FLOW_DIR)/route.mk

@@ -1,4 +1,4 @@
-# Picture of the placed lane
+# Picture of the lane
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -15,8 +15,8 @@ set view {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Nets/*" visible true
-    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Signal" visible $::env(LANE_SIGNALS)
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.15 $::env(LANE_IMAGE)
+    save_image -resolution $::env(LANE_RESOLUTION) $::env(LANE_IMAGE)
 }
 gui::show $view false

@@ -100,33 +100,61 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Largest domain first, serpentine rows within each (lsort is stable)
-set order {}
-set sizes {}
-dict for {root flops} $domains {
-    lappend sizes [list $root [llength $flops]]
+# Chains by domain
+# The scan ports are timed on lane_clk, so each chain starts and ends on
+# lane_clk flops and passes the other domains in between. The other domains
+# are cut into one slice a chain, the lane_clk flops make up each chain to an
+# equal length, and every part runs in serpentine rows (lsort is stable).
+proc serpentine {flops} {
+    set flops [lsort -integer -index 1 $flops]
+    return [lmap flop [lsort -integer -index 0 $flops] {lindex $flop 2}]
 }
-foreach entry [lsort -integer -decreasing -index 1 $sizes] {
-    set root [lindex $entry 0]
-    set flops [lsort -integer -index 1 [dict get $domains $root]]
-    foreach flop [lsort -integer -index 0 $flops] {
-        lappend order [lindex $flop 2]
-    }
+
+proc slice {items count index} {
+    set size [llength $items]
+    return [lrange $items [expr {$index * $size / $count}] [expr {($index + 1) * $size / $count - 1}]]
 }
 
 set chain_count 4
-set total [llength $order]
-if {$total < $chain_count} {
-    utl::error FLW 4 "only $total scan flops"
+if {![dict exists $domains lane_clk]} {
+    utl::error FLW 4 "no scan flops on lane_clk"
+}
+set lane_flops [serpentine [dict get $domains lane_clk]]
+set others {}
+dict for {root flops} $domains {
+    if {$root ne "lane_clk"} {
+        lappend others [list $root [llength $flops]]
+    }
+}
+set others [lsort -integer -decreasing -index 1 $others]
+
+set total 0
+dict for {root flops} $domains {
+    incr total [llength $flops]
+}
+set chains {}
+set lane_next 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set middle {}
+    foreach entry $others {
+        lappend middle {*}[slice [serpentine [dict get $domains [lindex $entry 0]]] $chain_count $chain]
+    }
+    set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+    set lane_count [expr {$length - [llength $middle]}]
+    if {$lane_count < 2} {
+        utl::error FLW 4 "chain $chain has too few lane_clk flops to start and end on"
+    }
+    set lane_part [lrange $lane_flops $lane_next [expr {$lane_next + $lane_count - 1}]]
+    incr lane_next $lane_count
+    set half [expr {$lane_count / 2}]
+    lappend chains [concat [lrange $lane_part 0 [expr {$half - 1}]] $middle [lrange $lane_part $half end]]
 }
 
 # Stitching
 set lockup_master [[ord::get_db] findMaster "DLLx1_ASAP7_75t_L"]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set flops [lrange $order $first $last]
+    set flops [lindex $chains $chain]
 
     # No chain ends on a synchronizer's first stage.
     set end [expr {[llength $flops] - 1}]
@@ -186,3 +214,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "Scan chain $chain: [llength $flops] flops"
 }
 puts "Scan stitch: $total flops in $chain_count chains, $lockups lockup latches"
+
+# The latches came after the grid's connections were made.
+global_connect

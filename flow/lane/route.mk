@@ -1,0 +1,11 @@
+# Global and detailed routing, fill and the final report of the lane
+
+# The kit has no antenna rules, so the repair passes would only cost time.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# A router that has not converged by then will not, so it stops there and the
+# run is looked at instead.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run that decided something has its own record in this folder, under
+the title given in the first column. Slacks are in picoseconds at the slow
+corner (SS) for setup and at the worst corner for hold, from the timing that
+the stage had: synthesis or placement estimates before routing, and
+sign-off's extraction once the lane was routed. Overflow counts the gcell
+edges over the global router's capacity after its reserve, and the DRC count
+is the router's and the deck's markers together, stock markers aside. Area
+is the cell area without fill, with the taps from the floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - Lane sizing by FIFO depth (DEPTH 5 to 7)
+     - 2026-12-20
+     - f89c85c and RTL
+     - lane
+     - synthesis
+     - -3 to -1 (estimate)
+     - not recorded
+     - not timed
+     - none
+     - none
+     - 1,596 to 1,785
+   * - Lane through global placement (DEPTH 6)
+     - 2026-12-20
+     - e953f83 and outline
+     - lane
+     - global placement
+     - 28.8
+     - 0
+     - 27.3 (slow)
+     - none
+     - none
+     - 2,113
+   * - Lane from placement to GDS, first layout
+     - 2026-12-20
+     - 02c9001 and lane stages
+     - lane
+     - GDS, sign-off slack
+     - -277.4 (m800 scan ports)
+     - -777
+     - -44.2 (shift)
+     - 0
+     - 0
+     - 2,339
+   * - Lane from placement to GDS, second layout, and Whole sign-off of the routed lane
+     - 2026-12-20
+     - 3cc52d1 and lane stages
+     - lane
+     - GDS, whole sign-off
+     - 71.6
+     - 0
+     - 6.9 (fast)
+     - 5
+     - 0
+     - 2,343
