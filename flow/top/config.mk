@@ -45,19 +45,31 @@ export DIE_AREA = $(shell $(PYTHON_EXE) $(TOP_FLOW_DIR)/floorplan.py die)
 export CORE_AREA = $(shell $(PYTHON_EXE) $(TOP_FLOW_DIR)/floorplan.py core)
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO = 1 1
-export REMOVE_ABC_BUFFERS = 1
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 
-# Rows stop 9 um short of a macro's side, which clears the side channels
-# and the gaps between lanes and banks of rows, and 2 um above and below.
-export MACRO_ROWS_HALO_X = 9
+# The flow's macro placer still runs after our script and finds every macro
+# fixed, but its halo keeps cells off each macro. Its default of 10 um would
+# take most of the row channels and the edges of the hub and north strip.
+export MACRO_PLACE_HALO = 1 1
+
+# Rows stop 12 um beside a macro, the widest that a channel may be, and
+# 2 um above and below it, so the side channels and the gaps between lanes
+# and banks get none.
+export MACRO_ROWS_HALO_X = 12
 export MACRO_ROWS_HALO_Y = 2
+
+# Timing repair before placement would only size gates that placement
+# sizes again.
+export REMOVE_ABC_BUFFERS = 1
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_check.tcl
 
 # Placement
+# Every port starts or ends at a register beside its pin, and a buffer on
+# each port would have to stay out of the ingress fences.
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -8,24 +8,36 @@ import sys
 FLOW_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, FLOW_DIR)
 
-from tile import ROW_HEIGHT, SITE_WIDTH, Tile  # noqa: E402
+from tile import ROW_HEIGHT, Tile  # noqa: E402
 
-# Lane origins sit on the site grid and on the M4 and M5 tracks, and rows of
-# lanes on the row grid, so that lane and bank pins meet top tracks.
+# Lane origins sit on the site grid and on the M4 and M5 tracks, so that
+# lane and bank pins meet top tracks.
 X_GRID = 0.432
-Y_GRID = 2.16
+Y_GRID = 0.048
 
 EDGE = 1.08
 CHANNEL_MAX = 12.0
-SIDE_CHANNEL = 8.64
+
+# The side channels take the egress that the lanes' own M7 cannot carry, as
+# well as the ring, clocks and scan. At 8.6 um the first global route ran
+# short of vertical tracks in the west margin, so they are as wide as the
+# limit allows on the grid.
+SIDE_CHANNEL = 11.664
 
 # The hub carries each lane's 256 bits to four tributary groups, about 1,024
 # horizontal wires in each half, on M4 and M6 at about 60% of their tracks.
 HUB_HEIGHT = 45.0
 
-# Eight two-entry slices of 258 bits, about 1,700 um2 of cells, at about 55%
-# over the width of the die.
-NORTH_HEIGHT = 16.2
+# Eight two-entry slices of 258 bits, about 2,100 um2 of cells, at about 55%
+# of the fenced rows across the die. The lowest 3 um of the strip stay out
+# of the fences for the buffers of later steps.
+NORTH_HEIGHT = 27.0
+NORTH_FREE = 3.0
+NORTH_CENTRE = 6.0
+
+# The clock switch, the lane clock's test mux and the calendar sit in a
+# fence at the south centre, beside the lane clock pins.
+SOUTH_CENTRE = (24.0, 20.0)
 
 # Pair of straps (VDD then VSS): width, spacing, pitch, offset from the core
 STRAPS = {
@@ -57,10 +69,10 @@ class Floorplan:
     def __init__(self, tile=None):
         self.tile = tile or Tile()
         t = self.tile
-        bank_x = t.banks["a"][0]
-        self.tile_width = round(bank_x + t.sram_width, 4)
-        stack_top = max(y for _, y in t.banks.values()) + t.sram_height
-        self.tile_height = round(max(t.height, stack_top), 4)
+        self.bank_x = t.banks["a"][0]
+        self.tile_width = round(self.bank_x + t.sram_width, 4)
+        stack_bottom = min(y for _, y in t.banks.values())
+        stack_height = 2 * t.sram_height
 
         # Columns: west margin, tile, middle channel, tile, east margin
         lane_x0 = up(EDGE + SIDE_CHANNEL, X_GRID)
@@ -68,15 +80,13 @@ class Floorplan:
         east = lane_x0 + step_x + self.tile_width
         self.width = up(east + 2 * EDGE, X_GRID)
 
-        # Rows: hub, four tile rows with the widest channel that stays on
-        # the grid and within the limit, north strip
-        lane_y3 = up(EDGE + HUB_HEIGHT, Y_GRID)
-        step_y = down(self.tile_height + CHANNEL_MAX, Y_GRID)
-        top = lane_y3 + (ROWS - 1) * step_y + self.tile_height
-        self.height = up(top + NORTH_HEIGHT + EDGE, ROW_HEIGHT)
-
-        self.die = (0.0, 0.0, self.width, self.height)
-        self.core = (EDGE, EDGE, round(self.width - EDGE, 4), round(self.height - EDGE, 4))
+        # Rows: the lanes and the bank stacks of neighbouring rows face each
+        # other across the channel between rows, so the shorter of the two
+        # sets the row pitch.
+        step_y = down(min(t.height, stack_height) + CHANNEL_MAX, Y_GRID)
+        if step_y < max(t.height, stack_height):
+            sys.exit(f"floorplan.py: a row pitch of {step_y} um overlaps the macros")
+        lane_y3 = up(EDGE + HUB_HEIGHT - min(0.0, stack_bottom), Y_GRID)
 
         self.lanes = {}
         self.banks = {}
@@ -88,12 +98,21 @@ class Floorplan:
             for bank, (bx, by) in t.banks.items():
                 self.banks[(lane, bank)] = (round(x + bx, 4), round(y + by, 4))
 
+        self.row_spans = []
+        for row in range(ROWS):
+            lane = self.lane_box(COLUMNS * row)
+            low = self.bank_box(COLUMNS * row, "b")
+            high = self.bank_box(COLUMNS * row, "a")
+            self.row_spans.append((min(lane[1], low[1]), max(lane[3], high[3])))
         self.columns = [(self.lanes[c][0], round(self.lanes[c][0] + self.tile_width, 4))
                         for c in range(COLUMNS)]
-        self.row_spans = [(self.lanes[2 * r][1], round(self.lanes[2 * r][1] + self.tile_height, 4))
-                          for r in range(ROWS)]
-        self.hub = (EDGE, EDGE, self.core[2], lane_y3)
-        self.north = (EDGE, round(top, 4), self.core[2], self.core[3])
+
+        top = self.row_spans[0][1]
+        self.height = up(top + NORTH_HEIGHT + EDGE, ROW_HEIGHT)
+        self.die = (0.0, 0.0, self.width, self.height)
+        self.core = (EDGE, EDGE, round(self.width - EDGE, 4), round(self.height - EDGE, 4))
+        self.hub = (EDGE, EDGE, self.core[2], self.row_spans[-1][0])
+        self.north = (EDGE, top, self.core[2], self.core[3])
 
     def lane_box(self, lane):
         x, y = self.lanes[lane]
@@ -103,37 +122,43 @@ class Floorplan:
         x, y = self.banks[(lane, bank)]
         return (x, y, round(x + self.tile.sram_width, 4), round(y + self.tile.sram_height, 4))
 
+    def column_west(self, column):
+        """West edge of the space that a column's lanes face."""
+        return self.core[0] if column == 0 else self.bank_box(column - 1, "a")[2]
+
     def channels(self):
-        """Widths of every channel between macros, and to the core edge."""
-        south, north = self.row_spans[-1][0], self.row_spans[0][1]
+        """Widths of the channels between macros, and of the hub and strip."""
+        lane, lower = self.lane_box(0), self.lane_box(COLUMNS)
         widths = {
             "west margin": self.columns[0][0] - self.core[0],
             "middle": self.columns[1][0] - self.columns[0][1],
             "east margin": self.core[2] - self.columns[1][1],
-            "lane to bank": self.banks[(0, "a")][0] - self.lane_box(0)[2],
+            "lane to bank": self.bank_x - self.tile.width,
+            "lane to lane": lane[1] - lower[3],
+            "bank to bank": self.bank_box(0, "b")[1] - self.bank_box(COLUMNS, "a")[3],
+            "hub height": self.hub[3] - self.core[1],
+            "north strip": self.core[3] - self.north[1],
         }
-        for r in range(ROWS - 1):
-            widths[f"rows {r} and {r + 1}"] = self.row_spans[r][0] - self.row_spans[r + 1][1]
-        widths["hub height"] = south - self.core[1]
-        widths["north strip"] = self.core[3] - north
         return {k: round(v, 4) for k, v in widths.items()}
 
-    def vertical_channels(self):
-        """Narrow channels beside the tiles, and the bank columns: no cells."""
+    def side_channels(self):
+        """Narrow channels beside the lanes: wires only, no cells."""
         boxes = []
-        for y0, y1 in self.row_spans:
-            boxes.append((self.core[0], y0, self.columns[0][0], y1))
-            boxes.append((self.columns[0][1], y0, self.columns[1][0], y1))
-            boxes.append((self.columns[1][1], y0, self.core[2], y1))
-            for column in range(COLUMNS):
-                boxes.append((self.lane_box(column)[2], y0, self.columns[column][1], y1))
+        for lane in self.lanes:
+            x0, y0, x1, y1 = self.lane_box(lane)
+            boxes.append((self.column_west(lane % COLUMNS), y0, x0, y1))
+            boxes.append((x1, y0, self.banks[(lane, "a")][0], y1))
+        boxes.append((self.columns[-1][1], self.hub[3], self.core[2], self.north[1]))
         return [tuple(round(v, 4) for v in b) for b in boxes]
 
     def row_channels(self):
-        """Channels between rows of tiles: repeaters only."""
+        """Channels between the lanes of neighbouring rows: repeaters only."""
         boxes = []
-        for r in range(ROWS - 1):
-            boxes.append((self.core[0], self.row_spans[r + 1][1], self.core[2], self.row_spans[r][0]))
+        for lane in range(COLUMNS * (ROWS - 1)):
+            above = self.lane_box(lane)
+            below = self.lane_box(lane + COLUMNS)
+            column = lane % COLUMNS
+            boxes.append((self.column_west(column), below[3], self.banks[(lane, "a")][0], above[1]))
         return [tuple(round(v, 4) for v in b) for b in boxes]
 
     def north_bands(self):
@@ -152,6 +177,27 @@ class Floorplan:
                 bands[row * COLUMNS + column] = (a, a + width)
         return {k: (round(a, 4), round(b, 4)) for k, (a, b) in bands.items()}
 
+    def north_regions(self):
+        """Fences of the slices in the north strip, four to a column in row
+        order from the west, and of the encoder clock's logic at the centre."""
+        middle = self.width / 2
+        y0 = self.north[1] + NORTH_FREE
+        y1 = self.core[3]
+        spans = [(self.core[0], middle - NORTH_CENTRE / 2), (middle + NORTH_CENTRE / 2, self.core[2])]
+        regions = {"centre": (middle - NORTH_CENTRE / 2, y0, middle + NORTH_CENTRE / 2, y1)}
+        for column, (a, b) in enumerate(spans):
+            width = (b - a) / ROWS
+            for row in range(ROWS):
+                regions[row * COLUMNS + column] = (a + row * width, y0, a + (row + 1) * width, y1)
+        return {k: tuple(round(v, 4) for v in box) for k, box in regions.items()}
+
+    def south_region(self):
+        """Fence of the lane clock's root and the calendar at the south centre."""
+        middle = self.width / 2
+        width, height = SOUTH_CENTRE
+        box = (middle - width / 2, self.core[1], middle + width / 2, self.core[1] + height)
+        return tuple(round(v, 4) for v in box)
+
     def south_bands(self):
         """Halves of the south edge for the tributary labels, and the centre."""
         middle = self.width / 2
@@ -164,7 +210,8 @@ class Floorplan:
 
     def west_band(self):
         """Ring and scan pins beside the hub, at the south-west."""
-        return (self.core[1], round(self.hub[3] + self.tile_height / 2, 4))
+        row = self.row_spans[-1]
+        return (self.core[1], round((row[0] + row[1]) / 2, 4))
 
     def strap_positions(self, layer, net):
         """Left edge of every strap of a net on a vertical layer."""
@@ -201,7 +248,7 @@ def tcl_array(fp):
         "core": tcl_list(fp.core),
         "hub": tcl_list(fp.hub),
         "north": tcl_list(fp.north),
-        "vertical_channels": "{" + " ".join(tcl_list(b) for b in fp.vertical_channels()) + "}",
+        "side_channels": "{" + " ".join(tcl_list(b) for b in fp.side_channels()) + "}",
         "row_channels": "{" + " ".join(tcl_list(b) for b in fp.row_channels()) + "}",
         "lane_m7_share": f"{LANE_M7_SHARE:g}",
         "west_band": tcl_list(fp.west_band()),
@@ -215,6 +262,9 @@ def tcl_array(fp):
         pairs[f"north_band,{lane}"] = tcl_list(band)
     for name, band in fp.south_bands().items():
         pairs[f"south_band,{name}"] = tcl_list(band)
+    for name, box in fp.north_regions().items():
+        pairs[f"north_region,{name}"] = tcl_list(box)
+    pairs["south_region"] = tcl_list(fp.south_region())
     for layer, values in STRAPS.items():
         pairs[f"straps,{layer}"] = tcl_list(values)
     return "\n".join(f"{key} {value}" for key, value in pairs.items())
@@ -249,15 +299,15 @@ def main():
         print(feed_points_toml(fp))
     else:
         print(f"die           {fp.width} x {fp.height} um")
-        print(f"tile          {fp.tile_width} x {fp.tile_height} um "
-              f"(lane {fp.tile.width} x {fp.tile.height})")
+        print(f"lane          {fp.tile.width} x {fp.tile.height} um, banks from "
+              f"{fp.bank_x} um")
         for name, width in fp.channels().items():
             print(f"{name:14s}{width} um")
         for net in ("VDD", "VSS"):
             print(f"feed points   {len(fp.feed_points(net))} on {net}")
 
     for name, width in fp.channels().items():
-        if not name.startswith(("hub", "north", "east")) and width > CHANNEL_MAX:
+        if not name.startswith(("hub", "north")) and width > CHANNEL_MAX:
             sys.exit(f"floorplan.py: {name} is {width} um, over {CHANNEL_MAX}")
 
 

@@ -1,7 +1,8 @@
-# Lane tiles, banks and keep-outs of the top
+# Lanes and banks of the top
 
 array set floorplan [exec $::env(PYTHON_EXE) $::env(TOP_FLOW_DIR)/floorplan.py tcl]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Lanes
 # Each lane is found by its instance name, which carries its lane number.
@@ -54,40 +55,44 @@ if {$banks != 16} {
     utl::error FLW 13 "found $banks banks, not 16"
 }
 
-# Every bank pin must face the lane pin on its net, on the same M4 track.
-set misaligned 0
+# Bank nets
+# Every bank signal pin is wired to its lane pin alone, and the lane pin
+# sits where the tile puts it, one jog away from the SRAM pin.
+set jogs [dict create]
+foreach {port lane_y sram_y jog} [exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/flow/tile.py fan-in] {
+    dict set jogs $port [expr {round($jog * $dbu)}]
+}
+set faults 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"
-            || [[$iterm getMTerm] getName] eq "clk"} {
+        set pin [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $pin eq "clk"} {
             continue
         }
-        set y [lindex [$iterm getAvgXY] 2]
-        foreach other [$net getITerms] {
-            if {[[$other getInst] getMaster] ne [[lindex [dict values $lanes] 0] getMaster]} {
-                continue
+        set net [$iterm getNet]
+        set others {}
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    lappend others $other
+                }
             }
-            if {[lindex [$other getAvgXY] 2] != $y} {
-                incr misaligned
-            }
+        }
+        if {[llength $others] != 1 || [llength [$net getBTerms]] > 0} {
+            incr faults
+            continue
+        }
+        set port [[[lindex $others 0] getMTerm] getName]
+        set sram_y [lindex [$iterm getAvgXY] 2]
+        set lane_y [lindex [[lindex $others 0] getAvgXY] 2]
+        if {![dict exists $jogs $port] || $sram_y - $lane_y != [dict get $jogs $port]} {
+            incr faults
         }
     }
 }
-if {$misaligned > 0} {
-    utl::error FLW 14 "$misaligned bank pins do not face their lane pins"
-}
-
-# Keep-outs
-# The narrow channels beside the tiles and the bank columns take wires
-# only. The channels between rows are kept from the placer, so that only
-# repeaters that the repair steps add will go there.
-foreach box $floorplan(vertical_channels) {
-    create_blockage -region $box
-}
-foreach box $floorplan(row_channels) {
-    create_blockage -region $box -soft
+if {$faults > 0} {
+    utl::error FLW 14 "$faults bank pins are not wired straight to their lane pins as the tile puts them"
 }

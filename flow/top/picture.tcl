@@ -1,14 +1,22 @@
-# Picture of the placed top from its DEF
+# Picture of the placed top
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Instances/Macros" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible true
-save_image -resolution 0.5 $::env(IMAGE_FILE)
+# The layout is drawn only once the window runs, so the view is set and
+# saved from inside it. At this scale single cells are not drawn, so the
+# picture shows the placement density on a 2 um grid over the macros.
+set view {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement GridX 2
+    gui::set_heatmap Placement GridY 2
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution 0.4 $::env(IMAGE_FILE)
+}
+gui::show $view false

@@ -15,7 +15,8 @@ proc port_bits {pattern} {
 }
 
 # Pins spread evenly over a band of an edge, taking the layers in turn,
-# each on a track of its own layer.
+# each on a track of its own layer. They are fixed, so that the flow's pin
+# placer leaves them where they are.
 proc spread_pins {names edge layers from to} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -44,7 +45,7 @@ proc spread_pins {names edge layers from to} {
             west {set location [list 0 $along]}
         }
         place_pin -pin_name $name -layer $layer -location $location \
-            -pin_size $size -force_to_die_boundary -placed_status
+            -pin_size $size -force_to_die_boundary
         incr index
     }
 }

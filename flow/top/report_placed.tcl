@@ -13,7 +13,8 @@ write_def $::env(TOP_PLACED)/fmap_top.def
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout} -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Utilization
@@ -32,13 +33,15 @@ proc inside {box x y} {
     expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
-# Part of the die that holds a cell's centre
+# Part of the die that holds a cell's centre: below the lowest lanes, above
+# the highest, between the lanes of two rows, or elsewhere
 proc part_of {x y} {
     global floorplan
-    foreach part {hub north} {
-        if {[inside $floorplan($part) $x $y]} {
-            return $part
-        }
+    if {$y < [lindex $floorplan(lane_box,6) 1]} {
+        return hub
+    }
+    if {$y > [lindex $floorplan(lane_box,0) 3]} {
+        return north
     }
     foreach box $floorplan(row_channels) {
         if {[inside $box $x $y]} {
@@ -55,7 +58,6 @@ foreach row [$block getRows] {
     set a [area_um2 [$box getDX] [$box getDY]]
     set row_area [expr {$row_area + $a}]
     set part [part_of [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-    dict incr row_area_of $part 0
     dict set row_area_of $part [expr {[dict get $row_area_of $part] + $a}]
 }
 
