@@ -202,12 +202,13 @@ that the top and the lane can be built apart.
      - -
      - west
      - Ring clock (through the top's test mux)
-   * - ``rst_dsp_n``, ``rst_fec_n``, ``rst_ring_n``
+   * - ``rst_dsp_n``, ``rst_ring_n``
      - in
      - 1 each
      - async
      - west
-     - Raw resets from the top's pins, synchronized in the lane
+     - Raw resets from the top's pins, synchronized in the lane. The lane's
+       fec side has no reset pin: it is cleared by ``in_stop``
    * - ``lane_id``
      - in
      - 3
@@ -334,8 +335,10 @@ Ring head (node 0)
      - ``RATE_STATUS``
      - RO
      - 
-     - bit 0 ``held``; bit 1 ``clk_sel``, the clock that the switch runs;
-       bit 2 ``pending``, a written ``hold`` or ``rate_sel`` not yet in effect
+     - bit 0 ``held``; bit 1 ``clk_sel``, the clock that the switch runs
+       (0 while it has both clocks stopped); bit 2 ``pending``, a written
+       ``hold`` or ``rate_sel`` not yet in effect, ``held`` not yet equal to
+       the effective hold, or the switch still changing clocks
    * - 0x03
      - ``CAL_STATUS``
      - RO
@@ -556,5 +559,6 @@ A ring reset can meet a release (``hold`` = 0) that is still on
 its way to the lanes. The lanes can then leave hold for a few lane clocks
 before the reset's ``hold`` = 1 reaches them, while the head still sees the old
 ``held`` = 1. To avoid a clock change under running lanes, the head's copy of
-``held`` resets to 0, and after a ring reset the head treats ``held`` as 1 only
-once that copy has been 1 for 16 consecutive ring clocks.
+``held`` resets to 0, and the head treats ``held`` as 1 only once that copy has
+been 1 for 16 consecutive ring clocks, after a ring reset as at any other
+time.

@@ -15,8 +15,9 @@ This document is the reference for the RTL, the reference model
 (``model/fmap_model.py``) and the testbench. The ports and registers are listed
 in :doc:`interface`, and the review findings that shaped the design are in
 :doc:`design_review`. The floorplan and the clock structure are derived in
-:doc:`floorplan` and :doc:`clocking`, and :doc:`integration` gives what the
-parent must provide.
+:doc:`floorplan` and :doc:`clocking`. The lane's port budgets are derived from
+the block's in :doc:`budgets`, and :doc:`integration` gives what the parent
+must provide.
 
 Levels, clocks and modes
 ------------------------
@@ -78,8 +79,9 @@ which takes the middle ``2 x DEPTH`` codes of the 16-entry Gray sequence. Each
 code crosses through a two-stage synchronizer. This follows the asynchronous
 FIFO practice of the same overview, section "Clock-domain conversion module".
 
-``DEPTH`` is a parameter of ``fmap_lane`` with a default of 6, the value chosen
-by the sizing study in ``runs/``; the top overrides no lane parameter.
+``DEPTH`` is a parameter of ``fmap_lane`` with a default of 7, the value
+chosen in the run record "Lane sizing by FIFO depth". The top overrides no
+lane parameter.
 
 Rows and the interleaver bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,7 +114,8 @@ oldest full bank at the start of a data frame and releases it, as free, on the
 lane clock after it issues the frame's last read address. The writer may write
 a released bank from the second lane clock after the release. A bank is never
 written while it is being read. The lane reports ``bank_ready`` while it holds
-a full bank that is not being read.
+a full bank that is not being read, once its configuration has landed and
+while no bank clear (``cal_clear``) is up.
 
 Reading, rotation and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,8 +207,10 @@ inserted word and with every data word of a data frame.
 Superframe synchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sf_sync`` is a lane-clock input. A sync event is a rising edge: a cycle in
-which ``sf_sync`` is sampled high after a cycle in which it was sampled low.
+``sf_sync`` is a lane-clock input. A sync event is a rising edge, a cycle in
+which ``sf_sync`` is sampled high after a cycle in which it was sampled low. A
+level that is already high when the calendar leaves reset or hold is not an
+event, because ``sf_sync`` must first be sampled low.
 
 - After reset or hold the calendar is stopped and every tributary output is
   low. The first sync event starts it at slot 0 of frame 0, superframe 0.
@@ -264,6 +269,14 @@ asynchronous assertion and synchronous release. Every flop other than the
 synchronizers has a synchronous reset, so every flop but the synchronizers can
 be a scan flop.
 
+The ingress path is the exception. Nothing behind ``TREADY`` may reset while
+``TREADY`` can still be high, and a synchronizer that asserts at once would
+reset the slice or the FIFO two or three ``fec_clk`` edges before the stop
+closes ``TREADY``. So the slices, both sides of each FIFO and the writer with
+its banks are reset only through the ingress stop below, and the lane has no
+``rst_fec_n`` pin. The lane's own reset of ``rst_dsp_n`` resets the reader,
+rotator and inserter at once, and frees the bank being read.
+
 The ingress stop
 ~~~~~~~~~~~~~~~~
 
@@ -286,7 +299,10 @@ and every bank that is not being read. It is stopped and cleared whenever
    every lane with the calendar (``cal_clear``). At that one edge every lane
    drops its full, unread banks, and no lane takes a bank for reading while
    the clear is up, so the lanes drop the same blocks. A frame whose data
-   decision met the clear goes out idle in every lane.
+   decision met the clear goes out idle in every lane. The clear is also up
+   while the top's lane-clock domain is in reset, and a hold does not stop
+   it, so a stop from the fec side alone reaches the lanes while the calendar
+   runs on.
 4. ``TREADY`` rises again only after every condition has gone, the stop
    register has fallen, the lane-clock clear has fallen, and every lane has
    acknowledged that both sides of its FIFO are out of reset.
@@ -309,18 +325,20 @@ What each reset does alone
        and later frames are idle until all eight lanes have a full bank again.
        Ring registers and counters keep their values.
    * - ``rst_dsp_n`` alone
-     - The lane-clock domain of both levels is reset: the calendar stops and
+     - The lane-clock domain of both levels is reset. The calendar stops and
        waits for ``sf_sync``, the tributary outputs go low, ``m`` starts again
-       at 0, and the lane-clock counters (``SYNC_ERRORS``, frame counts) clear.
-       The ingress stops and clears as above. Ring registers keep their values,
-       and the lanes' configuration is sent again from the ring nodes. The
-       selected clock does not change.
+       at 0, and every lane-clock counter clears. The ingress stops and clears
+       as above. Ring registers keep their values, and the lanes'
+       configuration is sent again from the ring nodes. The selected clock
+       does not change, and the head sees ``held`` while the reset lasts.
    * - ``rst_ring_n`` alone
      - The ring head and nodes are reset. Every ring register returns to its
        reset value, so ``hold`` becomes 1 and the block is held as below.
        ``rate_sel`` becomes 0, and the clock switch moves to ``dsp_clk_a``
-       once the lanes are held. ``ring_in_ready`` is low in reset and for one
-       ring clock after.
+       once the head sees ``held`` (see "Control ring"). ``ring_in_ready``
+       and ``ring_out_valid`` are low in reset, and ``ring_in_ready`` stays
+       low for one ring clock after. Flits inside the ring are dropped
+       without a response.
    * - ``hold`` = 1
      - The lane-clock domain of both levels is held in synchronous reset, as
        for ``rst_dsp_n``, and the ingress stops and clears. ``held`` rises
@@ -344,15 +362,17 @@ written. Their effect is a full handshake with the lane-clock domain:
 - The effective clock selection follows ``rate_sel`` only while the effective
   hold is 1, ``held`` is 1 and the switch is idle.
 
-A write out of order therefore waits: ``rate_sel`` written after ``hold = 0``
-is applied at the next hold. The procedure is to write ``hold = 1``, wait for
-``RATE_STATUS.held``, write ``rate_sel``, wait for ``RATE_STATUS.clk_sel`` to
-show the new clock, and write ``hold = 0``. The calendar then waits for the
-next ``sf_sync``.
+A write out of order therefore waits, and ``rate_sel`` written after
+``hold = 0`` is applied at the next hold. The procedure is to write
+``hold = 1``, wait for ``RATE_STATUS.held``, write ``rate_sel``, wait until
+``RATE_STATUS`` shows the new clock in ``clk_sel`` with ``pending`` at 0, and
+write ``hold = 0``. ``clk_sel`` reads 0 while the switch has both clocks
+stopped, so only ``pending`` shows that a change back to ``dsp_clk_a`` has
+finished. The calendar then waits for the next ``sf_sync``.
 
-The clock switch (``fmap_clk_switch``) is glitch-free: it stops the running
-clock low, then starts the other one, with each enable synchronized on its own
-source clock. No pulse at any lane's ``lane_clk`` pin is narrower than 444 ps,
+The clock switch (``fmap_clk_switch``) is glitch-free. It stops the running
+clock low and then starts the other one, with each enable synchronized on its
+own source clock. No pulse at any lane's ``lane_clk`` pin is narrower than 444 ps,
 high or low.
 
 Control ring
@@ -367,10 +387,37 @@ of latency and accepts a flit only when empty. The addressed node performs a
 write, or replaces ``data`` with the register's value for a read, and sets
 ``ack``. The head clears ``ack`` as a flit enters. A flit for no node, or for an
 address that the node does not have, returns otherwise unchanged with ``ack``
-low. The head counts ``held`` as 1 only once its copy has been 1 for 16 ring
-clocks in a row, because a release that was on its way to the lanes when a
-ring reset came can leave a stale ``held`` behind. Flits leave in the order they entered. The
-register map is in :doc:`interface`.
+low. Flits leave in the order they entered. The register map is in
+:doc:`interface`.
+
+The head gates ``ring_in_ready`` and ``ring_out_valid`` at the pins with its
+synchronized ring reset, which asserts at once, so no flit is taken or
+offered in the cycle in which ``rst_ring_n`` falls. It counts ``held`` as 1
+only once its synchronized copy has been 1 for 16 ring clocks in a row, at
+all times and not only after a ring reset. A release that was on its way to
+the lanes when a ring reset came can otherwise leave a stale ``held`` behind.
+
+Counters
+~~~~~~~~
+
+Every counter (``SYNC_ERRORS``, ``DATA_FRAMES`` and ``IDLE_FRAMES`` in the
+top, ``FRAMING_ERRORS`` and ``ROWS`` in each lane) lives in the lane-clock
+domain. The node that owns it keeps a ring-clock copy, and a read returns
+that copy. A toggle handshake between the two clocks takes a snapshot of all
+of the node's counters at one lane clock, hands it to the ring side and then
+starts again, so the copy is refreshed continually. How old a copy can be is
+given in :doc:`interface`.
+
+A write to a counter clears it in the lane-clock domain, and an event in the
+clearing lane clock is counted after the clear. In a lane the clear travels
+with the node's configuration transfer, and the lane's copy keeps the old
+count until the next snapshot. In the top the clear travels with the next
+snapshot request, and the head's copy reads 0 from the write until a snapshot
+taken after the clear arrives. While the lane-clock domain is in reset or
+hold the counters stay at 0 and so do the copies. The head returns 0 for
+``CAL_STATUS`` and its counters while it sees ``held``, and a lane node
+returns 0 for its counters and bank count while the lane's configuration has
+not landed.
 
 Scan
 ----

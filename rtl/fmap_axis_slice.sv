@@ -2,7 +2,6 @@
 
 module fmap_axis_slice (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         clear,
   input  logic         enable,
 
@@ -30,7 +29,7 @@ module fmap_axis_slice (
 
   // Output entry
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       m_valid <= 1'b0;
     end else if (advance) begin
       m_valid <= spare_valid || accept;
@@ -46,7 +45,7 @@ module fmap_axis_slice (
 
   // Spare entry, filled when the lane stalls
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       spare_valid <= 1'b0;
     end else begin
       spare_valid <= spare_valid_next;
@@ -63,12 +62,11 @@ module fmap_axis_slice (
   end
 
   // TREADY register
+  // The slice has no reset of its own. The stop closes TREADY at the edge at
+  // which it is set, and clears the entries from the next edge, so a beat is
+  // never taken by a slice that is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s_tready <= 1'b0;
-    end else begin
-      s_tready <= enable && !spare_valid_next;
-    end
+    s_tready <= enable && !spare_valid_next;
   end
 
 endmodule

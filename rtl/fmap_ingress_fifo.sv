@@ -8,9 +8,7 @@ module fmap_ingress_fifo #(
   parameter int DEPTH = 6
 ) (
   input  logic         fec_clk,
-  input  logic         fec_rst_n,
   input  logic         lane_clk,
-  input  logic         lane_rst_n,
   input  logic         lane_reset,
   input  logic         test_enable,
 
@@ -49,7 +47,6 @@ module fmap_ingress_fifo #(
 
   // Write side
 
-  logic             fec_reset;
   logic             write;
   logic             write_clear;
   logic [3:0]       write_code;
@@ -63,9 +60,8 @@ module fmap_ingress_fifo #(
   logic             clear_ack_fec;
   logic             busy_next;
 
-  assign fec_reset = !fec_rst_n;
   assign write = in_valid && in_ready;
-  assign write_clear = fec_reset || in_busy;
+  assign write_clear = in_busy;
 
   assign full_code = code_step(read_code_fec, DEPTH);
   assign full_if_write = (code_step(write_code, 1) == full_code);
@@ -85,17 +81,13 @@ module fmap_ingress_fifo #(
   end
 
   // The stop request stays up until the lane clock has acknowledged it, so a
-  // short in_stop pulse cannot be lost in the crossing.
+  // short in_stop pulse cannot be lost in the crossing. The fec side has no
+  // reset of its own: it is cleared only through in_stop, which the top raises
+  // no earlier than the edge at which TREADY falls.
   always_ff @(posedge fec_clk) begin
-    if (fec_reset) begin
-      stop_request <= 1'b1;
-      in_busy <= 1'b1;
-      in_ready <= 1'b0;
-    end else begin
-      stop_request <= in_stop || (stop_request && !clear_ack_fec);
-      in_busy <= busy_next;
-      in_ready <= !busy_next && (write_clear || !full_next);
-    end
+    stop_request <= in_stop || (stop_request && !clear_ack_fec);
+    in_busy <= busy_next;
+    in_ready <= !busy_next && (write_clear || !full_next);
   end
 
   logic [DEPTH-1:0] read_select;
@@ -127,28 +119,28 @@ module fmap_ingress_fifo #(
 
   fmap_sync2 #(.WIDTH(4)) u_write_code_sync (
     .clk   (lane_clk),
-    .rst_n (lane_rst_n),
+    .rst_n (1'b1),
     .d     (write_code),
     .q     (write_code_lane)
   );
 
   fmap_sync2 #(.WIDTH(4)) u_read_code_sync (
     .clk   (fec_clk),
-    .rst_n (fec_rst_n),
+    .rst_n (1'b1),
     .d     (read_code),
     .q     (read_code_fec)
   );
 
   fmap_sync2 u_stop_sync (
     .clk   (lane_clk),
-    .rst_n (lane_rst_n),
+    .rst_n (1'b1),
     .d     (stop_request),
     .q     (stop_lane)
   );
 
   fmap_sync2 u_clear_ack_sync (
     .clk   (fec_clk),
-    .rst_n (fec_rst_n),
+    .rst_n (1'b1),
     .d     (clear_ack),
     .q     (clear_ack_fec)
   );
@@ -157,7 +149,9 @@ module fmap_ingress_fifo #(
 
   logic [256:0] read_word;
 
-  assign read_clear = lane_reset || stop_lane;
+  // The read side clears only on the stop, never on the lane's own reset,
+  // so nothing behind TREADY resets while TREADY can still be high.
+  assign read_clear = stop_lane;
   assign out_valid = (read_code != write_code_lane) && !read_clear;
 
   always_ff @(posedge lane_clk) begin
@@ -193,12 +187,12 @@ module fmap_ingress_fifo #(
   // Pointer code steps
 
   write_code_one_bit: assert property (
-    @(posedge fec_clk) disable iff (!fec_rst_n)
+    @(posedge fec_clk) disable iff (in_busy !== 1'b0)
     !$past(write_clear) |-> $onehot0(write_code ^ $past(write_code))
   );
 
   read_code_one_bit: assert property (
-    @(posedge lane_clk) disable iff (!lane_rst_n)
+    @(posedge lane_clk) disable iff (read_clear !== 1'b0)
     !$past(read_clear) |-> $onehot0(read_code ^ $past(read_code))
   );
 

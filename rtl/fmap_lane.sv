@@ -12,7 +12,6 @@ module fmap_lane #(
   input  logic         fec_clk,
   input  logic         ring_clk,
   input  logic         rst_dsp_n,
-  input  logic         rst_fec_n,
   input  logic         rst_ring_n,
   input  logic [2:0]   lane_id,
 
@@ -66,19 +65,12 @@ module fmap_lane #(
   // Resets
 
   logic lane_rst_n;
-  logic fec_rst_n;
   logic ring_rst_n;
 
   fmap_reset_sync u_lane_reset_sync (
     .clk       (lane_clk),
     .rst_in_n  (rst_dsp_n),
     .rst_out_n (lane_rst_n)
-  );
-
-  fmap_reset_sync u_fec_reset_sync (
-    .clk       (fec_clk),
-    .rst_in_n  (rst_fec_n),
-    .rst_out_n (fec_rst_n)
   );
 
   fmap_reset_sync u_ring_reset_sync (
@@ -131,9 +123,7 @@ module fmap_lane #(
 
   fmap_ingress_fifo #(.DEPTH(DEPTH)) u_fifo (
     .fec_clk     (fec_clk),
-    .fec_rst_n   (fec_rst_n),
     .lane_clk    (lane_clk),
-    .lane_rst_n  (lane_rst_n),
     .lane_reset  (lane_reset),
     .test_enable (scan_en),
     .in_valid    (in_valid),

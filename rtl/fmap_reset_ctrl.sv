@@ -15,7 +15,6 @@ module fmap_reset_ctrl (
   input  logic       lane_release,
   input  logic [7:0] in_busy,
 
-  output logic       fec_rst_n,
   output logic       lane_rst_n,
   output logic       ring_rst_n,
   output logic       por_n,
@@ -40,12 +39,6 @@ module fmap_reset_ctrl (
   logic [2:0] held_history;
 
   // Resets in their own domains
-  fmap_reset_sync u_fec_reset (
-    .clk       (fec_clk),
-    .rst_in_n  (rst_fec_n),
-    .rst_out_n (fec_rst_n)
-  );
-
   fmap_reset_sync u_lane_reset (
     .clk       (lane_clk),
     .rst_in_n  (rst_dsp_n),

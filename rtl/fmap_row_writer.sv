@@ -85,7 +85,7 @@ module fmap_row_writer (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (lane_reset) begin
+    if (ingress_clear) begin
       row_bad_a <= '0;
       row_bad_b <= '0;
     end else if (row_end) begin
@@ -110,7 +110,7 @@ module fmap_row_writer (
   assign start_bank = other_free ? !write_bank : write_bank;
 
   always_ff @(posedge lane_clk) begin
-    if (lane_reset) begin
+    if (ingress_clear) begin
       write_bank <= 1'b0;
     end else if (start_fill) begin
       write_bank <= start_bank;
@@ -119,7 +119,10 @@ module fmap_row_writer (
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     always_ff @(posedge lane_clk) begin
-      if (lane_reset) begin
+      // The writer's banks follow the ingress clear, never the lane's own
+      // reset, which can come before TREADY has fallen. A reset of the reader
+      // still frees the bank it was reading.
+      if (lane_reset && ingress_clear) begin
         bank_state[bank] <= FREE;
       end else begin
         case (bank_state[bank])
@@ -143,7 +146,7 @@ module fmap_row_writer (
             end
           end
           default: begin
-            if (release_valid && (release_bank == bank)) begin
+            if (lane_reset || (release_valid && (release_bank == bank))) begin
               bank_state[bank] <= FREE;
             end
           end
@@ -165,7 +168,7 @@ module fmap_row_writer (
   assign oldest_full = (full_a && full_b) ? first_full : full_b;
 
   always_ff @(posedge lane_clk) begin
-    if (lane_reset) begin
+    if (ingress_clear) begin
       first_full <= 1'b0;
     end else if (bank_done && (bank_state[!write_bank] != FULL)) begin
       first_full <= write_bank;

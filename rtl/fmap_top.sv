@@ -95,7 +95,6 @@ module fmap_top (
   logic                   run_b;
 
   // Resets and hold
-  logic                   fec_rst_n;
   logic                   lane_rst_n;
   logic                   ring_rst_n;
   logic                   por_n;
@@ -201,7 +200,6 @@ module fmap_top (
     .rst_ring_n     (rst_ring_n),
     .lane_release   (lane_release),
     .in_busy        (in_busy),
-    .fec_rst_n      (fec_rst_n),
     .lane_rst_n     (lane_rst_n),
     .ring_rst_n     (ring_rst_n),
     .por_n          (por_n),
@@ -215,7 +213,6 @@ module fmap_top (
   // Ingress slices
   fmap_axis_slice u_slice0 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis0_tdata),
@@ -230,7 +227,6 @@ module fmap_top (
 
   fmap_axis_slice u_slice1 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis1_tdata),
@@ -245,7 +241,6 @@ module fmap_top (
 
   fmap_axis_slice u_slice2 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis2_tdata),
@@ -260,7 +255,6 @@ module fmap_top (
 
   fmap_axis_slice u_slice3 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis3_tdata),
@@ -275,7 +269,6 @@ module fmap_top (
 
   fmap_axis_slice u_slice4 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis4_tdata),
@@ -290,7 +283,6 @@ module fmap_top (
 
   fmap_axis_slice u_slice5 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis5_tdata),
@@ -305,7 +297,6 @@ module fmap_top (
 
   fmap_axis_slice u_slice6 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis6_tdata),
@@ -320,7 +311,6 @@ module fmap_top (
 
   fmap_axis_slice u_slice7 (
     .clk      (fec_clk_root),
-    .rst_n    (fec_rst_n),
     .clear    (ingress_stop),
     .enable   (ingress_enable),
     .s_tdata  (s_axis7_tdata),
@@ -339,7 +329,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd0),
     .in_valid       (slice_valid[0]),
@@ -386,7 +375,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd1),
     .in_valid       (slice_valid[1]),
@@ -433,7 +421,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd2),
     .in_valid       (slice_valid[2]),
@@ -480,7 +467,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd3),
     .in_valid       (slice_valid[3]),
@@ -527,7 +513,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd4),
     .in_valid       (slice_valid[4]),
@@ -574,7 +559,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd5),
     .in_valid       (slice_valid[5]),
@@ -621,7 +605,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd6),
     .in_valid       (slice_valid[6]),
@@ -668,7 +651,6 @@ module fmap_top (
     .fec_clk        (fec_clk_root),
     .ring_clk       (ring_clk_root),
     .rst_dsp_n      (rst_dsp_n),
-    .rst_fec_n      (rst_fec_n),
     .rst_ring_n     (rst_ring_n),
     .lane_id        (3'd7),
     .in_valid       (slice_valid[7]),
