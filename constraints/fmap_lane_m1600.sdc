@@ -73,7 +73,7 @@ set_output_delay {*}$lane -min 0 [get_ports scan_out*]
 # Raw resets and the lane number
 # The resets are asserted asynchronously and the lane number is tied at the
 # top, so each is bounded from its pin instead of timed against a clock.
-set static_inputs [get_ports {rst_dsp_n rst_fec_n rst_ring_n lane_id*}]
+set static_inputs [get_ports {rst_dsp_n rst_ring_n lane_id*}]
 set_max_delay 400 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
 

@@ -21,7 +21,6 @@
   ],
   "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "rst_fec_n", "active": "low", "sync": false},
     {"port": "rst_ring_n", "active": "low", "sync": false}
   ],
   "bench": {
@@ -49,13 +48,14 @@
       "+test=workload",
       "+test=m800",
       "+test=rate_change",
-      "+test=reset_fec",
+      "+test=reset_fec +fec_phase_ps=300",
       "+test=reset_dsp",
       "+test=reset_ring",
       "+test=framing",
       "+test=sync",
       "+test=regs",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=stalls +seed=2 +fec_phase_ps=700"
     ]
   },
   "spec": "doc/specification.rst",

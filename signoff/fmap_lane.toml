@@ -94,7 +94,7 @@ load_ff = 4.0
 # Raw resets are released through each domain's two-flop reset synchronizer.
 [[crossing]]
 scheme = "reset"
-from = ["rst_dsp_n", "rst_fec_n", "rst_ring_n"]
+from = ["rst_dsp_n", "rst_ring_n"]
 reason = "raw resets, asserted asynchronously and released through the reset synchronizer of each domain"
 
 [[crossing]]

@@ -1,5 +1,7 @@
 # Block top: eight lanes, sixteen banks and the top's own logic
-include = "signoff/fmap_top.limits.toml"
+# The IR drop is taken from the points where the parent's M8 straps cross
+# ours, as the floorplan lists them.
+include = ["signoff/fmap_top.limits.toml", "flow/top/feed_points.toml"]
 design = "design.json"
 
 # dsp_clk_b is dsp_clk_a divided by two in the same PLL.
@@ -69,8 +71,8 @@ output_pct = [0.0, 40.0]
 # sf_sync needs no entry: it is sampled on the lane clock with an input delay.
 [[crossing]]
 scheme = "reset"
-from = ["rst_dsp_n", "rst_fec_n", "rst_ring_n"]
-to = ["u_reset_ctrl.u_fec_reset*", "u_reset_ctrl.u_lane_reset*", "u_reset_ctrl.u_ring_reset*", "u_reset_ctrl.u_power_on_reset*"]
+from = ["rst_dsp_n", "rst_ring_n"]
+to = ["u_reset_ctrl.u_lane_reset*", "u_reset_ctrl.u_ring_reset*", "u_reset_ctrl.u_power_on_reset*"]
 reason = "raw resets, asserted asynchronously and released through the reset synchronizer of each domain"
 
 [[crossing]]

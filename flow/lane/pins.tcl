@@ -80,7 +80,7 @@ spread_pins $south south M5 1.0 [expr {$die_width - 1.0}]
 set ring_in [concat ring_in_valid [port_bits ring_in_flit*] ring_in_ready]
 set ring_out [concat ring_out_valid [port_bits ring_out_flit*] ring_out_ready]
 set middle [concat \
-    lane_clk ring_clk rst_dsp_n rst_fec_n rst_ring_n [port_bits lane_id*] \
+    lane_clk ring_clk rst_dsp_n rst_ring_n [port_bits lane_id*] \
     scan_en scan_mode [port_bits scan_in*] [port_bits scan_out*]]
 set third [expr {$die_height / 3.0}]
 spread_pins $ring_out west M4 1.0 $third
