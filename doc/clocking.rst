@@ -49,12 +49,12 @@ the test mux and the step into the lanes must all fit inside it.
        corner.
    * - top spine, switch to a ``lane_clk`` pin
      - 280 ps
-     - From the south centre the spine runs about 200 um to the pins of
-       row 3 and about 580 um to those of row 0, and must bring all eight to
-       the same arrival.
+     - From the south centre the spine runs about 70 to 140 um to the pins
+       of row 3 and about 360 to 430 um to those of row 0, and must bring
+       all eight to the same arrival.
    * - lane tree, ``lane_clk`` pin to a lane flop
      - 200 ps
-     - One tree in a 55 x 110 um lane, built once for all eight copies.
+     - One tree in the lane, built once for all eight copies.
    * - total
      - 600 ps
      -
@@ -73,8 +73,8 @@ aim at no more than 50 ps for a lane tree's own skew and no more than 50 ps of
 spread at the eight lane pins, and balance the top's flops into the same
 window. The ``fec_clk`` and ``ring_clk`` roots have no insertion cap, but the
 same skew limit. For ``fec_clk`` the spine must bring the slices in the north
-strip and the FIFO write sides of all four rows, which lie up to 378 um
-further south, into that window.
+strip and the FIFO write sides of all four rows, down to the north edge of
+row 3 (see :doc:`floorplan`), into that window.
 
 The bank clock
 --------------
@@ -139,7 +139,22 @@ its netlist. The switch and the test muxes use LVT or SLVT cells where the
 Measurements
 ------------
 
-None of these figures has been measured yet. The insertion and skew will come
-from the project's script on flat timing over all nine instances, and the
-pulse widths from the pulse-width script on the timed netlist at both corners
-and from the pulse-width testbench across a rate change.
+Only the lane's own trees have been measured so far. In the extracted timing
+of the routed lane at the slow corner, with the 5% late derate, the lane clock
+reaches the lane's registers 105 to 135 ps after the ``lane_clk`` pin (run
+record "Lane from placement to GDS", final stage of the second layout). That
+leaves 65 ps of the lane tree's 200 ps share, and the spread of 30 ps is
+inside the 50 ps we aim at for a lane tree's own skew. In the same timing the
+lane's ``fec_clk`` tree takes 133 to 177 ps and its ``ring_clk`` tree 61 to
+79 ps. The whole sign-off of that layout reports mean latencies of 120 ps for
+``lane_clk``, 159 ps for ``fec_clk`` and 72 ps for ``ring_clk`` at the slow
+corner, and a clock skew of 12.2 ps (run record "Whole sign-off of the
+routed lane").
+
+The top's part of the insertion (the switch, the test mux and the spine) and
+the skew over all nine instances are still the plan above. They will come from
+the top's clock tree, which is being built, through the project's script on
+flat timing over the top and its eight lanes. The pulse widths at the lane
+pins are not measured yet either. They will come from the pulse-width script
+on the timed netlist at both corners and from the pulse-width testbench
+across a rate change.

@@ -8,37 +8,71 @@ edge. Lane ``i`` sits in column ``i mod 2`` and row ``floor(i / 2)``, so lanes
 north, passes down through the lanes and leaves at the south, so nearly all
 long wires run north to south.
 
-The sizes here are derived targets for the flows. The measured outlines,
-utilizations and channel widths will be recorded with the runs.
+Every size here is derived from the synthesized lane by two scripts.
+``flow/tile.py`` gives the lane's outline, its bank pins and the tile, and
+``flow/top/floorplan.py`` places the tiles, channels, hub and north strip on
+the die. Figures that were measured name the run they come from.
+
+Outlines
+--------
+
+Both levels keep their core 1.08 um (four rows, twenty sites) inside the die
+on every side.
+
+.. list-table:: Outline of each level (um and um2)
+   :header-rows: 1
+
+   * - Level
+     - Die width
+     - Die height
+     - Die area
+     - Core width
+     - Core height
+     - Core area
+   * - ``fmap_lane``
+     - 42.282
+     - 84.51
+     - 3,573.3
+     - 40.122
+     - 82.35
+     - 3,304.0
+   * - ``fmap_top``
+     - 188.352
+     - 457.38
+     - 86,148.4
+     - 186.192
+     - 455.22
+     - 84,758.3
+
+These are the outlines that were built. The routed lane has this die and core
+(run record "Whole sign-off of the routed lane"), and so does the placed top
+(``make place-top`` at commit e8a1365).
 
 The lane
 --------
 
-We size the lane from the estimate of about 21,000 cells. At an average of
-about 0.156 um2 a cell they take about 3,280 um2, and at the starting
-utilization of 54% the lane needs about 6,070 um2. With a 2:1 aspect, taller
-than wide, that is about 55 x 110 um.
-
-The trial synthesis gave about half of that, 9,884 cells and 1,688.8 um2 at
-DEPTH 6. ``flow/tile.py`` takes the area from the synthesized netlist, so the
-outline follows whichever depth is set. The height is a whole number of
-0.27 um rows and the width a whole number of 0.054 um sites, each with a
-1.08 um margin on both sides, and of the row counts near a 2:1 core we take
-the one whose outline comes nearest 2:1, with the width that gives 54%. At
-DEPTH 6 the lane is 41.148 x 82.35 um (aspect 2.001), and its core is
-38.988 x 80.19 um (aspect 2.057) at 54.0%.
+We size the lane from its own synthesized netlist, so the outline follows
+``DEPTH``. At DEPTH 7 synthesis gives 10,399 cells in 1,784.7 um2 (run record
+"Lane sizing by FIFO depth"). At the starting utilization of 54% the core
+needs about 3,305 um2. The height is a whole number of 0.27 um rows and the
+width a whole number of 0.054 um sites. Of the row counts near a 2:1 core,
+``flow/tile.py`` takes the one whose outline, margins included, comes nearest
+2:1, with the width that gives 54%. That is 305 rows by 743 sites at 54.0%,
+an outline with an aspect of 1.999 and a core of 2.052. The requirements'
+estimate of 21,000 cells would have needed about 55 x 110 um, and the lane is
+about half of that estimate.
 
 The two banks are stacked one above the other (46.8 um each, 93.6 um
-together), so they are 11.25 um taller than the lane. The lane's east edge
+together), so they are 9.09 um taller than the lane. The lane's east edge
 therefore keeps the order of the SRAM pins but not their heights. Each SRAM
 pin's offset from the centre of the stack is scaled onto the lane's height
-(by 0.869 at DEPTH 6, which brings the outermost pins 0.54 um inside the
-corners), and the pins then take the nearest M4 tracks in that order, one
-pin a track. The SRAM has a pin on every M4 track within each group (read
-data, write data, address and enables), so a group of 256 keeps its pitch
-and moves as a block, and only the gaps between groups shrink. Bank B's read
-data, for example, sits 6.96 um higher on the lane than on the SRAM, and bank
-A's write data 2.50 um lower.
+(by 0.892, which brings the outermost pins 0.54 um inside the corners), and
+the pins then take the nearest M4 tracks in that order, one pin a track. The
+SRAM has a pin on every M4 track within each group (read data, write data,
+address and enables), so a group of 256 keeps its pitch and moves as a
+block, and only the gaps between groups shrink. Bank B's read data, for
+example, sits 4.80 um higher on the lane than on the SRAM, and bank A's write
+data 2.98 um lower.
 
 .. list-table:: Lane pins by edge
    :header-rows: 1
@@ -51,7 +85,7 @@ A's write data 2.50 um lower.
      - 262
    * - south
      - calendar broadcast (``cal_*``), ``bank_ready``, egress (``eg_*``)
-     - 274
+     - 275
    * - east
      - ``bank_a_*`` and ``bank_b_*``
      - 1,040
@@ -69,29 +103,26 @@ The tile
 --------
 
 A tile is the lane, a channel, and the lane's bank column east of it (bank A
-north, bank B south, both unrotated with their pins facing the lane). The bank
+north, bank B south, both in R0 with their pins facing the lane). The bank
 column is centred on the lane's height, to the 2.16 um grid that holds the
-banks on both the rows and the M4 tracks, so at DEPTH 6 bank B reaches 6.48 um
-below the lane and bank A 4.77 um above it. Both columns use the same tile,
-which puts the east column's west edge, with its clock, ring and reset pins,
-on the channel in the middle of the die.
+banks on both the rows and the M4 tracks, so bank B reaches 4.32 um below the
+lane and bank A 4.77 um above it. Both columns use the same tile, which puts
+the east column's west edge, with its clock, ring and reset pins, on the
+middle channel.
 
 The channel between the lane and its banks is sized for the jogs. Jogs that
 overlap in height need vertical tracks of their own, so the channel must hold
-as many tracks as the most jogs that one horizontal cut crosses. At DEPTH 6
-that cut lies at the south end, in bank B's read data, where 146 jogs of
-6.96 um overlap (6.96 / 0.048 = 145 tracks of shift, plus one). The north end
-needs 53. M3 (0.036 um pitch) and M5 (0.048 um) give 48.6 vertical tracks
-per um, and we count half of them, because the top's M5 straps and the vias
-down to both rows of M4 pins take much of the rest. The 146 tracks then need
-6.0 um, and with 0.5 um kept clear of each macro edge 7.0 um. On the 0.432 um
-grid of the tile the channel is 7.344 um, well inside the 12 um limit.
+as many tracks as the most jogs that one horizontal cut crosses. That cut
+lies in bank B's read data, where 101 jogs of 4.80 um overlap (4.80 / 0.048 =
+100 tracks of shift, plus one). M3 (0.036 um pitch) and M5 (0.048 um) give
+48.6 vertical tracks per um, and we count half of them, because the top's M5
+straps and the vias down to the M4 pins on both sides take much of the rest.
+The 101 tracks then need 4.16 um, and with 0.5 um kept clear of each macro
+edge 5.16 um. On the 0.432 um grid of the tile the channel is 5.184 um.
 ``flow/tile.py`` repeats this sum for every outline and stops the flow if the
 channel would exceed 12 um.
 
-The tile is then 41.148 + 7.344 + 33.25 = 81.742 um wide and 93.6 um tall.
-The die below was planned with the estimate's tile of at most 100.25 x 110 um
-and shrinks with the measured one.
+The tile is then 42.282 + 5.184 + 33.25 = 80.716 um wide and 93.6 um tall.
 
 The die
 -------
@@ -101,56 +132,82 @@ The die
 
    * - Region
      - Width (um)
+   * - die edge to the core
+     - 1.08
    * - west channel (ring, clock spine, resets, scan)
-     - 12
+     - 11.88
    * - west column (lane, channel, banks)
-     - 100.25
+     - 80.716
    * - middle channel
-     - 12
+     - 11.732
    * - east column (lane, channel, banks)
-     - 100.25
+     - 80.716
+   * - east channel and die edge
+     - 2.228
    * - total
-     - 224.5
+     - 188.352
+
+The side channels are as wide as the 12 um limit allows on the 0.432 um grid,
+because they carry the egress that the lanes' own M7 cannot (see "Wires over
+the lanes") besides the ring, clocks and scan. With a west channel of 8.6 um
+the first global route of the top ran short of vertical tracks there. The
+east column's banks end 1.148 um inside the core.
 
 .. list-table:: North to south
    :header-rows: 1
 
    * - Region
      - Height (um)
-   * - slice strip
-     - 12
-   * - four rows of tiles
-     - 4 x 110
-   * - channels below each row
-     - 4 x 12
+   * - die edge to the core
+     - 1.08
+   * - north strip (slices)
+     - 27.18
+   * - four rows of tiles, 96.48 um apart
+     - 383.04
    * - south hub
-     - 45
+     - 45.0
+   * - core to the die edge
+     - 1.08
    * - total
-     - 545
+     - 457.38
 
-The die is therefore at most about 225 x 545 um (0.122 mm2). Narrower
-channels shrink it, and the floorplan check holds every channel to 12 um.
+The lanes of neighbouring rows face each other across a channel, and so do
+their bank stacks, which are taller. The row pitch is therefore the lane's
+height plus 12 um, down to the 0.048 um grid, which leaves 11.97 um between
+the lanes and 2.88 um between the bank stacks. The die height is then rounded
+up to whole rows.
 
-These distances agree with the budgets of the long paths. The FIFO write
-side of row 3 lies 12 + 3 x 110 + 3 x 12 = 378 um below the slices, within
-the 380 um allowed for the slice-to-FIFO path. The egress registers of row 0
-lie about 380 um above the hub, and with up to 100 um of horizontal run inside
-a hub half the egress path stays within its 480 um.
+The placed top's own report (``make place-top`` at commit e8a1365) measures
+the gap between every pair of facing macros. It gives 5.184 um between each
+lane and its banks, 11.97 um between the lanes of neighbouring rows, 11.732 um
+from the west column's banks to the east column's lanes and 2.88 um between
+bank stacks, so the widest channel is 11.97 um. The margins to the core edge
+come from ``python3 flow/top/floorplan.py summary``, since the report only
+measures between macros.
+
+These distances agree with the budgets of the long paths (see
+:doc:`budgets`). The north edge of row 3, where its FIFO write side sits, is
+about 297 um below the slices' fences, and the south edge of row 0, with its
+egress registers, about 294 um above the hub. Both paths then run up to about
+95 um across a column or a hub half.
 
 The slice strip
 ---------------
 
-The eight slices (about 6,000 cells, most of them the 4,128 flops of two
-258-bit entries a lane) sit beside the north pins in a strip across the die.
-At about 0.36 um2 a scan flop they need about 1,640 um2, which is about 60% of
-a 12 um strip, so the strip is planned at 12 um or a little deeper. The
-``fec_clk`` pin and its test mux sit at the north centre.
+The eight slices are about 6,000 cells, most of them the flops of two 258-bit
+entries a lane, or about 2,100 um2. Their fences fill the strip from 3 um
+above the tile rows to the core edge, four to a column in row order from the
+west, and leave the lowest 3 um free for the buffers of later steps. A 6 um
+fence at the centre holds the ``fec_clk`` test mux beside its pin. The strip
+is sized for the slices at about 55% of the fenced rows. In the placed top
+the slices take 2,068.5 um2 of the strip's 5,053.8 um2 of rows (40.9%, free
+rows included).
 
-The north edge holds 2,074 pins. Lane ``i``'s pins lie above its own column,
-those of row 0 above the lane and those of rows 1 to 3 above the bank column
-and its channel, so that their wires can run down over the banks. That puts
-777 pins into about 45 um, more than 80% of the M5 tracks there, so we spread
-them over both vertical layers, M5 and M7.
+Lane ``i``'s encoder pins lie above its own column, those of row 0 above the
+lane and those of rows 1 to 3 above the bank column and its channel, so that
+their wires can run down over the banks. That puts 777 pins into about 38 um
+of the west column and 40 um of the east one, more than M5's 21 tracks per um
+can hold, so the pins alternate between M5 and M7.
 
 The south hub
 -------------
@@ -166,12 +223,13 @@ because every pair is carried by every tributary in turn. Those 1,024 wires
 run east to west on the horizontal layers M4 (0.048 um pitch) and M6
 (0.064 um pitch), which give about 36.5 tracks per um of height. A 45 um hub
 has about 1,640 such tracks, so the crossbar takes about 62% of them and
-leaves the rest for the M6 straps and the registers' own wiring.
+leaves the rest for the M6 straps and the registers' own wiring. In the
+placed top the hub's cells fill 21.6% of its rows (1,799.7 of 8,349.4 um2).
 
 The clock switch, the lane clock's test mux, the ``sf_sync`` capture and the
-calendar sit at the south centre, beside the DSP clock pins. The ring head and
-the scan ports sit at the south-west, with the ring and scan pins on the west
-edge.
+calendar sit in a 24 x 20 um fence at the south centre, beside the DSP clock
+pins. The ring head and the scan ports sit at the south-west, with the ring
+and scan pins on the west edge beside the hub and row 3.
 
 Wires over the lanes
 --------------------
@@ -179,24 +237,31 @@ Wires over the lanes
 The top reaches the lower rows over the lanes. Ingress runs down from the
 north pins to rows 1 to 3, and egress runs down from rows 0 to 2 to the hub,
 so about 780 wires (three lanes of about 260) pass every row in each column.
-Over a 55 um lane M7 has about 860 tracks, and 780 wires would fill 90% of
-them before the power straps. We keep at most about 60% of M7 over a lane
-(about 515 wires) for signals. The rest run over the bank column, where the
-SRAM blocks only M1 to M4 and M5 (about 690 tracks) and M7 (about 520
-tracks) are free apart from the straps, and over the channels. Repeaters for
-these wires sit in the channels between rows.
+M7 has a pitch of 0.064 um, so a 42.282 um lane has about 660 M7 tracks,
+fewer than the wires that pass it even before the power straps. We let
+signals use at most 60% of M7 over a lane, which is about 395 wires, so about
+half of the through-traffic must go elsewhere. It runs over the bank column,
+where the SRAM blocks only M1 to M4 and a 33.25 um column has about 690 M5
+and 520 M7 tracks free apart from the straps, and over the side channels.
+Repeaters for these wires sit in the channels between rows. The global router
+holds the share as a capacity adjustment on M7 over every lane.
 
-Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 are left to the
-parent.
+The first global route of the placed top (``make place-top`` at commit
+e8a1365) left 163 gcell edges over that adjusted capacity, by 267 tracks in
+all, and every one of them still had free tracks. Most are vertical edges
+over the west column's lanes, next to the channels between rows, so that is
+where the top's detailed routing will be tightest.
+
+Lanes route on M1 to M6 and the top on M1 to M7.
 
 Power
 -----
 
-A lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
-The top adds M5 and M6 straps in its own regions and M7 straps over the whole
-die, and the block's supply pins are its M7 straps. The banks' supply pins
-are M4 stripes across each macro, which the top's M5 straps over the bank
-columns reach.
+A lane has M1 and M2 rails and M5 and M6 straps, and its supply pins are its
+16 M6 straps of each rail. The top adds M5 and M6 straps in its own regions
+and M7 straps over the whole die, and the block's supply pins are its M7
+straps. The banks' supply pins are M4 stripes across each
+macro, which the top's M5 straps over the bank columns reach.
 
 The IR drop limit of 3% per rail is shared between the levels, because their
 drops add.
@@ -215,7 +280,8 @@ drops add.
      - feed points where the parent's M8 straps cross the top's M7 straps,
        on a 25 um pitch for each rail
 
-Over a 225 x 545 um die the 25 um pitch gives about 200 feed points for each
-rail. Each of the sixteen banks is counted at 3 mW, so the banks alone put
-48 mW on the top's grid. The lanes' currents come from the activity of the
-sustained-load run.
+The routed lane drew 8.20 mW and dropped 0.54% (3.8 mV) at sign-off (run
+record "Whole sign-off of the routed lane"). The top's feed points are
+listed for the parent in :doc:`integration`. Each of the sixteen banks
+is counted at 3 mW, so the banks alone put 48 mW on the top's grid. The top's
+drop has not been computed yet.
