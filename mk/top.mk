@@ -21,21 +21,30 @@ top_flow = $(call pnr_make,$(TOP_CONFIG),$(TOP_BUILD),fmap_top,LANE_VIEWS=$(absp
 
 # Libraries, LEFs and layers as the flow sees them, kept in an included
 # makefile. The lane's views are added where they are used, from LANE_VIEWS.
-TOP_FLOW_VARS := WC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-$(TOP_BUILD)/flow_vars.mk: $(TOP_CONFIG)
+TOP_FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS HOLD_SLACK_MARGIN
+$(TOP_BUILD)/flow_vars.mk: $(TOP_CONFIG) flow/top/cts.mk flow/top/route.mk
 	mkdir -p $(@D)
 	$(call flow_vars,$(TOP_CONFIG),TOP,$(TOP_FLOW_VARS)) > $@
 -include $(TOP_BUILD)/flow_vars.mk
 TOP_LEFS = $(TOP_TECH_LEF) $(TOP_SC_LEF) $(filter-out %/fmap_lane.lef,$(TOP_ADDITIONAL_LEFS)) \
 	$(abspath $(LANE_VIEWS))/fmap_lane.lef
 TOP_SLOW_LIBS = $(TOP_WC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_slow.lib $(TOP_BANK_LIB)
+TOP_FAST_LIBS = $(TOP_BC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_fast.lib $(TOP_BANK_LIB)
+TOP_REPORTS := $(TOP_BUILD)/stages
+TOP_LOGS = $(TOP_BUILD)/logs/asap7/fmap_top/base
 
 .PHONY: synth-top floorplan-top place-top picture-top feed-points-top FORCE_TOP
+.PHONY: cts-top grt-top route-top final-top picture-top-routed
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_PLACED)/timing.txt
+cts-top: $(TOP_REPORTS)/cts_slow.txt $(TOP_REPORTS)/cts_fast.txt
+grt-top: $(TOP_REPORTS)/grt_slow.txt $(TOP_REPORTS)/grt_fast.txt
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_REPORTS)/final_slow.txt $(TOP_REPORTS)/final_fast.txt $(TOP_RESULTS)/6_final.gds
 picture-top: doc/images/top_placed.png
+picture-top-routed: doc/images/top_routed.png
 
 # Content stamps: a stage reruns on new content, not on a new date alone
 top_stamp = scripts/stamp.sh $(TOP_BUILD)/stamps/$(1) $(2)
@@ -55,7 +64,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 # The tile's outline follows the lane's netlist.
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_LANE_VIEWS) flow/tile.py \
 	build/lane/synth/fmap_lane.v \
-	$(addprefix flow/top/,floorplan.py macros.tcl regions.tcl pins.tcl fastroute.tcl pdn.tcl \
+	$(addprefix flow/top/,floorplan.py scan_swap.tcl macros.tcl regions.tcl pins.tcl fastroute.tcl pdn.tcl \
 	power_check.tcl feed_points.toml)
 $(TOP_BUILD)/stamps/floorplan: FORCE_TOP $(TOP_FLOORPLAN_INPUTS)
 	$(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS))
@@ -65,14 +74,19 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
 	$(call top_flow,do-1_synth do-floorplan)
 
-# Global placement, then buffering of the long wires between rows and
-# legalization
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG)
+# Global placement with the scan chains stitched
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/top/scan_stitch.tcl
 $(TOP_BUILD)/stamps/place: FORCE_TOP $(TOP_PLACE_INPUTS)
 	$(call top_stamp,place,$(TOP_PLACE_INPUTS))
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_BUILD)/stamps/place
 	$(call top_flow,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+
+# Buffering and timing repair of the long wires between rows, and
+# legalization
+TOP_LEGAL_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) flow/top/place_repair.tcl
+$(TOP_BUILD)/stamps/legal: FORCE_TOP $(TOP_LEGAL_INPUTS)
+	$(call top_stamp,legal,$(TOP_LEGAL_INPUTS))
+$(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/stamps/legal
 	$(call top_flow,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # Slow-corner timing, congestion, utilization, channels and the DEF
@@ -87,11 +101,73 @@ $(TOP_PLACED)/timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/top/report_
 	mv $@.log $@
 	grep -E '^(wns|tns|worst slack|Design area|overflow|channel)' $@
 
+# Clock trees, timing repair against them, and hold in shift
+# The flow's own copy to 4_cts.odb is replaced by the shift hold step.
+TOP_SHIFT_SDC := constraints/fmap_top_shift.sdc
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
+	$(addprefix flow/top/,cts.mk cts_spine.tcl cts_repair.tcl shift_hold.tcl)
+$(TOP_BUILD)/stamps/cts: FORCE_TOP $(TOP_CTS_INPUTS)
+	$(call top_stamp,cts,$(TOP_CTS_INPUTS))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(call top_flow,do-4_1_cts)
+	TOP_DB=$(@D)/4_1_cts.odb TOP_DB_OUT=$@ TOP_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+	TOP_SLOW_LIBS='$(TOP_SLOW_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
+	TOP_DONT_USE='$(TOP_DONT_USE_CELLS)' TOP_HOLD_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
+	$(call pnr_script,flow/top/shift_hold.tcl) > $(TOP_LOGS)/4_2_shift_hold.log 2>&1 \
+	|| { tail -20 $(TOP_LOGS)/4_2_shift_hold.log; false; }
+	grep -E '^worst slack' $(TOP_LOGS)/4_2_shift_hold.log
+
+# Global route with repair
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl
+$(TOP_BUILD)/stamps/grt: FORCE_TOP $(TOP_GRT_INPUTS)
+	$(call top_stamp,grt,$(TOP_GRT_INPUTS))
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
+	$(call top_flow,do-5_1_grt)
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log
+
+# Detailed route and filler cells
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb flow/top/route.mk
+$(TOP_BUILD)/stamps/route: FORCE_TOP $(TOP_ROUTE_INPUTS)
+	$(call top_stamp,route,$(TOP_ROUTE_INPUTS))
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/route
+	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, DEF, netlist and the GDS merged with the lane's
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb flow/top/route.mk
+$(TOP_BUILD)/stamps/final: FORCE_TOP $(TOP_FINAL_INPUTS)
+	$(call top_stamp,final,$(TOP_FINAL_INPUTS))
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_BUILD)/stamps/final
+	$(call top_flow,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+	$(call top_flow,do-gds)
+
+# Timing of a stage at each corner, in a session of its own
+# $(call top_stage_report,DB,PARASITICS,CORNER)
+top_stage_report = mkdir -p $(@D) && \
+	TOP_DB=$(abspath $(1)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_PARASITICS=$(2) TOP_CORNER=$(3) \
+	TOP_SPEF=$(abspath $(@D))/$(basename $(@F)).spef \
+	TOP_LIBS='$(if $(filter slow,$(3)),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))' \
+	$(call pnr_script,flow/top/report_stage.tcl) > $@.log 2>&1 && mv $@.log $@ && \
+	grep -E '^(corner|worst slack|tns|Design area)' $@
+$(TOP_REPORTS)/cts_%.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl
+	$(call top_stage_report,$<,placement,$*)
+$(TOP_REPORTS)/grt_%.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_stage.tcl
+	$(call top_stage_report,$<,global_routing,$*)
+$(TOP_REPORTS)/final_%.txt: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl
+	$(call top_stage_report,$<,extracted,$*)
+
 # Picture of the placed top
 doc/images/top_placed.png: $(TOP_PLACED)/timing.txt flow/top/picture.tcl
 	LEF_FILES='$(TOP_LEFS)' \
 	DEF_FILE=$(abspath $(TOP_PLACED))/fmap_top.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/top/picture.tcl > $(TOP_PLACED)/picture.log 2>&1
+
+# Picture of the routed top, coarse enough to stay small
+doc/images/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture_routed.tcl
+	mkdir -p $(TOP_REPORTS)
+	LEF_FILES='$(TOP_LEFS)' \
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/top/picture_routed.tcl > $(TOP_REPORTS)/picture.log 2>&1
 
 # Feed points of the IR analysis, written again after a change of floorplan
 feed-points-top:

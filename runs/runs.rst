@@ -68,3 +68,14 @@ is the cell area without fill, with the taps from the floorplan on.
      - 5
      - 0
      - 2,343
+   * - Top placement and clock trees on the routed lane's views
+     - 2026-12-20
+     - 23b2206 and top stages
+     - top
+     - clock trees and hold in shift
+     - -895.1 (-22.7 before the shift hold step)
+     - -103,417
+     - -93.0 (-841.2 in shift)
+     - trial route: 24,517 gcell edges short
+     - not routed
+     - 59,844 with macros

@@ -62,6 +62,10 @@ export MACRO_ROWS_HALO_Y = 2
 # sizes again.
 export REMOVE_ABC_BUFFERS = 1
 
+# Scan flops go in before the macros are placed, so that the fences take
+# them in.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_check.tcl
@@ -73,3 +77,8 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+
+include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/route.mk

@@ -1,0 +1,24 @@
+# Clock trees of the top
+
+# The lane clock reaches the lane pins through a spine of our own, and the
+# tree builder builds only the trees of the top's own registers and of the
+# encoder and ring clocks.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_spine.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Port delays count from the mean clock arrival, which is known only once the
+# trees stand, so timing is repaired in our own step after them.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# The lane's own tree from its lane_clk pin to its flops, at the slow
+# corner, as its Liberty view gives it (115 to 124 ps)
+export LANE_TREE_PS = 120
+
+# The banks are clocked this far ahead of the lanes' flops.
+export BANK_LEAD_PS = 50
+
+# Margins (ps)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,79 @@
+# Banks on the spine, the top's registers balanced to the lanes' flops, and
+# timing repair after the trees
+
+set block [ord::get_db_block]
+
+# Banks
+foreach entry $::bank_clock_pins {
+    lassign $entry name pin
+    if {![regexp {^u_bank([0-7])_[ab]\.} $name -> lane]} {
+        utl::error FLW 62 "bank $name belongs to no lane"
+    }
+    [[$block findInst $name] findITerm $pin] connect [dict get $::bank_drivers $lane]
+}
+
+# Reading the constraints again lets the port delays count from the mean
+# arrival at each clock's registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M4 M7}
+estimate_parasitics -placement
+
+# Latest rising arrival of the lane clock at pins, in ps, at the slow corner
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene [lindex [sta::scenes] 0] -digits 2 $pin]
+        if {[regexp {\(dsp_clk_a \^\) r \S+:(\S+) f} $text -> late] && [string is double -strict $late]} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 63 "no arrival of dsp_clk_a at [llength $pins] pins"
+    }
+    return [expr {$sum / $count}]
+}
+
+set lane_pins [get_pins u_lane*/lane_clk]
+set bank_pins [get_pins u_bank*/clk]
+set top_pins {}
+foreach pin [all_registers -clock dsp_clk_a -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^u_(lane|bank|clk_switch)} [get_full_name $cell]]} {
+        lappend top_pins $pin
+    }
+}
+
+# The top's registers are delayed at their tap until they meet the lanes'
+# flops, which sit the lane's own tree behind the lane pins.
+set target [expr {[mean_arrival $lane_pins] + $::env(LANE_TREE_PS)}]
+set tap [$block findInst lane_clk_tap]
+lassign [$tap getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+set delays 0
+set top [mean_arrival $top_pins]
+unset_dont_touch [get_cells lane_clk_tap]
+while {$target - $top > 12.0 && $delays < 12} {
+    insert_buffer -net lane_clk_top -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name lane_clk_delay_$delays -net_name lane_clk_delay_$delays \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr delays
+    estimate_parasitics -placement
+    set top [mean_arrival $top_pins]
+}
+set_dont_touch [get_cells lane_clk_tap]
+puts [format "Lane clock: lane flops at %.1f ps, top registers at %.1f ps after %d delay buffers, banks at %.1f ps" \
+    $target $top $delays [mean_arrival $bank_pins]]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_latency -include_internal_latency -digits 1

@@ -1,0 +1,140 @@
+# Lane clock spine of inverting stages, and the nets for the tree builder
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+array set floorplan [exec $::env(PYTHON_EXE) $::env(TOP_FLOW_DIR)/floorplan.py tcl]
+set_wire_rc -clock -layer M5
+
+proc root_net {inst_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 60 "no clock root $inst_name"
+    }
+    return [[$inst findITerm Y] getNet]
+}
+
+proc add_cell {master name x y input output} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+    return $inst
+}
+proc add_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Loads of the lane clock root
+set root [root_net u_lane_clk_mux.u_merge]
+set lane_pins {}
+set bank_pins {}
+set others {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set master [[$iterm getInst] getMaster]
+    switch [$master getName] {
+        fmap_lane {
+            regexp {u_lane([0-7])$} [[$iterm getInst] getName] -> lane
+            dict set lane_pins $lane $iterm
+        }
+        fakeram7_64x256 {
+            lappend bank_pins $iterm
+        }
+        default {
+            lappend others $iterm
+        }
+    }
+}
+if {[dict size $lane_pins] != 8 || [llength $bank_pins] != 16} {
+    utl::error FLW 61 "the lane clock root drives [dict size $lane_pins] lanes and [llength $bank_pins] banks"
+}
+
+# Banks
+# The tree builder would put the banks on one tree with the lanes. They
+# leave the root here and are hung on the spine after the trees are built.
+set ::bank_clock_pins {}
+foreach iterm $bank_pins {
+    $iterm disconnect
+    lappend ::bank_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
+# The top's own registers move to a tap beside the root, the only lane
+# clock net that the tree builder is given.
+set tap_net [add_net lane_clk_top]
+foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+lassign $floorplan(south_region) x0 y0 x1 y1
+add_cell BUFx12_ASAP7_75t_L lane_clk_tap [expr {($x0 + $x1) / 2}] [expr {$y1 - 2.0}] $root $tap_net
+
+# Spine
+# Four inverting stages from the root to the lane pins: a trunk up the
+# channel beside the west column's lanes to the middle row channel, a branch
+# to the row channels above and below it, and one stage for each column that
+# drives the two lane pins above and below. Every pin sees the same number
+# of stages and about the same wire, and each pair of like stages swaps the
+# rise and fall delays, which holds the distortion of the clock's duty cycle
+# within the pulse limit.
+set trunk_x 54.0
+set west_x 8.0
+set east_x 100.0
+set bank_offset 22.0
+set channel_y {}
+foreach box $floorplan(row_channels) {
+    lassign $box bx0 by0 bx1 by1
+    dict set channel_y [expr {($by0 + $by1) / 2}] 1
+}
+lassign [lsort -real [dict keys $channel_y]] low_y middle_y high_y
+set stage CKINVDCx12_ASAP7_75t_L
+set bank_buffer BUFx4_ASAP7_75t_L
+set bank_driver BUFx16f_ASAP7_75t_L
+
+set trunk [add_net lane_clk_spine_1]
+add_cell $stage lane_clk_spine_1 $trunk_x [expr {[lindex $floorplan(hub) 3] - 3.0}] $root $trunk
+set middle [add_net lane_clk_spine_2]
+add_cell $stage lane_clk_spine_2 $trunk_x $middle_y $trunk $middle
+
+set ::bank_drivers {}
+foreach {half y rows} [list north $high_y {0 1} south $low_y {2 3}] {
+    set branch [add_net lane_clk_spine_3_$half]
+    add_cell $stage lane_clk_spine_3_$half $trunk_x $y $middle $branch
+    foreach {column x} [list 0 $west_x 1 $east_x] {
+        set leaf [add_net lane_clk_spine_4_${half}_$column]
+        add_cell $stage lane_clk_spine_4_${half}_$column $x $y $branch $leaf
+        foreach row $rows {
+            set lane [expr {2 * $row + $column}]
+            set iterm [dict get $lane_pins $lane]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+
+        # Bank taps behind the leaf on the way to the banks, wired once the
+        # trees stand. Four bank clock pins take 100 fF, so the last buffer
+        # is a large one.
+        set between [add_net lane_clk_bank_${half}_${column}_a]
+        add_cell $bank_buffer lane_clk_bank_${half}_${column}_a [expr {$x + $bank_offset}] $y $leaf $between
+        set bank_net [add_net lane_clk_bank_${half}_$column]
+        add_cell $bank_driver lane_clk_bank_${half}_${column}_b [expr {$x + 2 * $bank_offset}] $y $between $bank_net
+        foreach row $rows {
+            dict set ::bank_drivers [expr {2 * $row + $column}] $bank_net
+        }
+    }
+}
+global_connect
+
+# Trees for the tree builder: the top's lane clock registers and the
+# encoder and ring roots with their lane pins
+set fec_root [root_net u_fec_clk_mux.u_merge]
+set ring_root [root_net u_ring_clk_mux.u_merge]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+    -clk_nets [list lane_clk_top [$fec_root getName] [$ring_root getName]]]
+puts "Lane clock spine: 8 lane pins on 4 stages, [llength $others] registers on lane_clk_top"

@@ -1,0 +1,227 @@
+# Sixteen block chains, stitched by location
+
+# First placement
+# The pins are already placed, so the flow skips this placement itself.
+global_placement -density [place_density_with_lb_addon]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::lockup_master [[ord::get_db] findMaster "DLLx1_ASAP7_75t_L"]
+
+# Clock root of a net: the first cell behind it that is not a buffer or an
+# inverter, which at the top is a test mux or a pin. The flow sources this
+# file inside a proc, so the cache is a namespace variable.
+set ::scan_clock_roots {}
+proc clock_root {net} {
+    set start $net
+    if {[dict exists $::scan_clock_roots $start]} {
+        return [dict get $::scan_clock_roots $start]
+    }
+    set root ""
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            set root [[lindex $bterms 0] getName]
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            set root [$inst getName]
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    dict set ::scan_clock_roots $start $root
+    return $root
+}
+
+proc driving_flop {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master] || [string match SDF* $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return "NULL"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc lockup {chain index net clock_net x y} {
+    set latch [odb::dbInst_create [ord::get_db_block] $::lockup_master "scan_lockup_${chain}_$index"]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect $clock_net
+    set out [odb::dbNet_create [ord::get_db_block] "scan_lockup_${chain}_${index}_q"]
+    [$latch findITerm Q] connect $out
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $out
+}
+
+proc serpentine {flops} {
+    set flops [lsort -integer -index 2 $flops]
+    set flops [lsort -integer -index 1 $flops]
+    return [lmap flop [lsort -integer -index 0 $flops] {lindex $flop 3}]
+}
+
+proc slice {items count index} {
+    set size [llength $items]
+    return [lrange $items [expr {$index * $size / $count}] [expr {($index + 1) * $size / $count - 1}]]
+}
+
+# Scan flops by clock root, in bands of ten rows
+# The slices' flops are grouped by lane first, so that chain c takes half of
+# the slice of lane floor(c / 2), the lane that it enters.
+set band_height 2.7
+set domains {}
+set first_stages {}
+set lane_root u_lane_clk_mux.u_merge
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root eq ""} {
+        utl::error FLW 52 "scan flop [$inst getName] has no clock root"
+    }
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($band_height * $dbu))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    set group 8
+    regexp {^u_slice([0-7])\.} [$inst getName] -> group
+    dict lappend domains $root [list $group $band $along $inst]
+
+    set source [driving_flop [[$inst findITerm D] getNet]]
+    if {$source ne "NULL" && [clock_root [[$source findITerm CLK] getNet]] ne $root} {
+        dict set first_stages $inst 1
+    }
+}
+if {![dict exists $domains $lane_root]} {
+    utl::error FLW 53 "no scan flops behind $lane_root"
+}
+
+# Top segments
+# The scan ports are timed on the lane clock, so each segment starts and
+# ends on lane clock flops and passes the other roots in between. The lane
+# clock flops make every segment equally long.
+set chain_count 16
+set total 0
+dict for {root flops} $domains {
+    incr total [llength $flops]
+}
+set lane_flops [serpentine [dict get $domains $lane_root]]
+set others {}
+foreach root [lsort [dict keys $domains]] {
+    if {$root ne $lane_root} {
+        lappend others $root
+    }
+}
+set segments {}
+set lane_next 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set middle {}
+    foreach root $others {
+        lappend middle {*}[slice [serpentine [dict get $domains $root]] $chain_count $chain]
+    }
+    set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+    set lane_count [expr {$length - [llength $middle]}]
+    if {$lane_count < 2} {
+        utl::error FLW 54 "segment $chain has too few lane clock flops to start and end on"
+    }
+    set lane_part [lrange $lane_flops $lane_next [expr {$lane_next + $lane_count - 1}]]
+    incr lane_next $lane_count
+    set half [expr {$lane_count / 2}]
+    set flops [concat [lrange $lane_part 0 [expr {$half - 1}]] $middle [lrange $lane_part $half end]]
+
+    # No segment hands over to a lane from a synchronizer's first stage.
+    set end [expr {[llength $flops] - 1}]
+    set swap $end
+    while {$swap > 0 && [dict exists $first_stages [lindex $flops $swap]]} {
+        incr swap -1
+    }
+    if {$swap != $end} {
+        set tail [lindex $flops $end]
+        lset flops $end [lindex $flops $swap]
+        lset flops $swap $tail
+    }
+    lappend segments $flops
+}
+
+# Stitching
+# Chain c: scan_in[c], its top segment, then chains 2(c mod 2) and
+# 2(c mod 2) + 1 of lane floor(c / 2), then scan_out[c]. A lockup latch
+# follows every change of clock root and every exit from a partition, and
+# takes the clock of the cell before it.
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set lane [$block findInst "u_lane[expr {$chain / 2}]"]
+    if {$lane eq "NULL"} {
+        utl::error FLW 55 "no lane for chain $chain"
+    }
+    set first [expr {2 * ($chain % 2)}]
+    set lane_in [$lane findITerm "scan_in\[$first\]"]
+    set lane_out [$lane findITerm "scan_out\[$first\]"]
+    set lane_next_in [$lane findITerm "scan_in\[[expr {$first + 1}]\]"]
+    set lane_clock [[$lane findITerm lane_clk] getNet]
+
+    # The synthesized top wires scan_in[c] straight to the lane.
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    $lane_in disconnect
+    set index 0
+    set previous "NULL"
+    foreach flop [lindex $segments $chain] {
+        if {$previous ne "NULL"} {
+            set net [output_net $previous]
+            set clock_net [[$previous findITerm CLK] getNet]
+            if {[clock_root $clock_net] ne [clock_root [[$flop findITerm CLK] getNet]]} {
+                lassign [$flop getLocation] x y
+                set net [lockup $chain $index $net $clock_net $x $y]
+                incr index
+            }
+        }
+        [$flop findITerm SI] connect $net
+        set previous $flop
+    }
+
+    # Into the lane, and from its first chain to its second
+    lassign [$previous getLocation] x y
+    set net [lockup $chain $index [output_net $previous] [[$previous findITerm CLK] getNet] $x $y]
+    incr index
+    $lane_in connect $net
+
+    set net [$lane_out getNet]
+    $lane_next_in disconnect
+    lassign [$lane getLocation] x y
+    set latch_y [expr {$y + round(30.0 * $dbu)}]
+    set net [lockup $chain $index $net $lane_clock [expr {$x - round(2.0 * $dbu)}] $latch_y]
+    incr index
+    $lane_next_in connect $net
+
+    incr lockups $index
+    puts "Scan chain $chain: [llength [lindex $segments $chain]] top flops, into [$lane getName], $index lockup latches"
+}
+puts "Scan stitch: $total top flops in $chain_count chains, $lockups lockup latches"
+
+# The latches came after the grid's connections were made.
+global_connect
