@@ -84,8 +84,10 @@ module fmap_row_writer (
     end
   end
 
+  // The flags of a bank being read must outlive an ingress clear, so they
+  // reset only when the lane clock is in reset as well.
   always_ff @(posedge lane_clk) begin
-    if (ingress_clear) begin
+    if (lane_reset && ingress_clear) begin
       row_bad_a <= '0;
       row_bad_b <= '0;
     end else if (row_end) begin
