@@ -46,13 +46,14 @@
       "+test=workload",
       "+test=m800",
       "+test=rate_change",
-      "+test=reset_fec",
+      "+test=reset_fec +fec_phase_ps=300",
       "+test=reset_dsp",
       "+test=reset_ring",
       "+test=framing",
       "+test=sync",
       "+test=regs",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=stalls +seed=2 +fec_phase_ps=700"
     ]
   },
   "spec": "doc/specification.rst",

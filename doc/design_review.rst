@@ -9,8 +9,10 @@ and kept only the faults it could show with a failing case. A second reading
 of the corrected plan found R1 to R4. Every fix below is now part of
 :doc:`specification`, :doc:`floorplan` or :doc:`clocking`.
 
-None of the covering runs exists yet, so every entry in the last column is
-marked as planned.
+The last column names the testbench run that covers each case by its
+plusargs, or the check or record that does. A run is listed without its
+``+period_ns``, which every run gets. Entries still marked as planned have not
+been run.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +34,10 @@ marked as planned.
        address, and the writer moves to a free bank as soon as its own is
        full. A data frame still starts only when all eight lanes have a full,
        unread bank.
-     - ``+test=workload`` and its ``ingress_accept_pct`` figure, the sizing
-       record at DEPTH 5 to 7, and the lane assertion that no bank is written
-       while it is read (planned)
+     - ``+test=workload``, which prints ``ingress_accept_pct`` for the lowest
+       lane and fails below 90%, the sizing record at DEPTH 5 to 7, and the
+       lane assertions ``bank_a_not_written_while_read`` and
+       ``bank_b_not_written_while_read`` in every run
    * - L1
      - Under full load ``rst_fec_n`` falls 0.3 ns after a ``fec_clk`` edge. A
        registered ``TREADY`` with a synchronous reset is still 1 at the next
@@ -48,10 +51,12 @@ marked as planned.
        reach the ``fec_clk`` side no later than the lane side. The ring has
        ready in both directions, and ``ring_in_ready`` is low in reset and for
        one ring clock after.
-     - ``+test=reset_fec``, ``+test=reset_dsp`` and ``+test=reset_ring`` in
-       mid-traffic at several ``+fec_phase_ps`` values, counting every
-       accepted beat, each with an access in the first cycle after the reset
-       (planned)
+     - ``+test=reset_fec +fec_phase_ps=300``, ``+test=reset_dsp`` and
+       ``+test=reset_ring``. Each asserts its reset in mid-traffic at two to
+       four phases of ``fec_clk``, checks every beat that the encoder saw
+       accepted, and has a beat or a flit waiting for the first cycle after
+       the reset. After ``rst_fec_n`` and ``rst_dsp_n`` in 1.6T, every lane
+       must take at least 36 of the first 40 beats once ``TREADY`` is back
    * - L2
      - ``ROT_OFFSET`` written as 5 reaches a lane-clock register, which the
        hold resets to 0. After the resume the rotator uses 0 while a ring read
@@ -63,7 +68,6 @@ marked as planned.
        until the transfer has landed.
      - ``+test=rate_change`` with ``ROT_OFFSET`` written before and during
        the hold, the model matching from the first word after each resume
-       (planned)
    * - L3
      - In 800G, ``rst_ring_n`` alone returns ``hold`` and ``rate_sel`` to
        their reset values on one ring edge. The switch stops ``dsp_clk_b``
@@ -75,8 +79,10 @@ marked as planned.
        acknowledges the hold (``RATE_STATUS.held``), and the rate change
        waits for it. R4 completes the handshake.
      - ``+test=rate_change`` with ``hold`` and ``rate_sel`` written back to
-       back, ``+test=reset_ring`` in 800G, and the pulse-width testbench
-       across the rate change (planned)
+       back, ``+test=reset_ring``, whose first ring reset comes in 800G while
+       the bench fails any output change at a ``dsp_clk_a`` edge that is not
+       a ``dsp_clk_b`` edge, and the pulse-width testbench across the rate
+       change (``make sim-pulse``)
    * - L4
      - The source's half period is 444.4 ps. Eight non-inverting buffers and
        the switch's OR gate widen the high phase by about 29 ps in the slow
@@ -85,8 +91,9 @@ marked as planned.
      - Breaks the pulse requirement on timed netlists
      - Rise and fall balanced inverting stages from the switch to the lane
        pins.
-     - The pulse-width testbench on the RTL and the final netlist, and the
-       pulse-width script on the timed netlist at both corners (planned)
+     - The pulse-width testbench on the RTL (``make sim-pulse``). On the final
+       netlist, and the pulse-width script on the timed netlist at both
+       corners (planned)
    * - L5
      - With DEPTH 6 the pointers count modulo 12, and a plain Gray count
        steps from 1110 to 0000 at the wrap. A synchronizer that samples
@@ -96,9 +103,10 @@ marked as planned.
      - Silent data corruption
      - The pointers use the middle 2 x DEPTH codes of the reflected Gray
        sequence, which change one bit at every step, the wrap included.
-     - The lane assertion on every pointer step, the sign-off crossings
-       check, and ``+test=workload``, which wraps the pointers many times
-       (planned)
+     - The assertions ``write_code_one_bit`` and ``read_code_one_bit`` in
+       ``fmap_ingress_fifo`` on every pointer step of every run, and
+       ``+test=workload``, in which each pointer wraps about 230 times. The
+       sign-off crossings check (planned)
    * - B1
      - With the ``fec_clk`` test mux at the south, ``fec_clk`` ran about
        500 um south and 550 um back, about 724 ps of insertion. With no top
@@ -160,9 +168,11 @@ marked as planned.
      - Silent data corruption
      - A bad group of n beats keeps ceil(n / 4) row places, which read as
        zeros, so only the damaged rows are affected.
-     - ``+test=framing`` with early and late ``TLAST``, including a row with
-       ``TLAST`` on its third beat, checking that the lanes stay aligned
-       (planned)
+     - ``+test=framing``. Row 5 of lane 2's second block has ``TLAST`` on
+       its third beat, and other lanes have groups of 1, 2, 5, 7 and 8 beats.
+       Every word must match the model, and each lane must send exactly four
+       zero words for every damaged row, also when ``rst_fec_n`` comes while
+       the block with the damaged rows is read
    * - R2
      - An off-schedule ``sf_sync`` left the block being read, and its bank,
        undefined. A sync at slot 40 never released the bank. A sync at slot
@@ -172,8 +182,13 @@ marked as planned.
      - An off-schedule sync ends the block being read in every lane, drops
        its unsent words and releases its bank at once. Full banks that are
        not yet read keep their blocks.
-     - ``+test=sync`` with syncs at slot 40, near slot 69, on schedule and in
-       an idle frame (planned)
+     - ``+test=sync``. Off-schedule syncs replace the words at slots 40, 68,
+       69 and 71 of data frames, so that the calendar restarts from slot 39
+       (mid-read), 67 (the last address), 68 (the release) and 70 (the
+       released bank already refilling). Two data frames must follow within
+       four frames, every word must match the model, and ``DATA_FRAMES`` and
+       ``IDLE_FRAMES`` must match the frames seen at the pins. One sync comes
+       on schedule and one in an idle frame
    * - R3
      - ``rst_dsp_n`` falling 900 ps into a ``fec_clk`` cycle set a reset
        synchronizer at once, and ``TREADY``, gated by it, fell between
@@ -182,8 +197,10 @@ marked as planned.
      - ``TREADY`` is a ``fec_clk`` register fed from the ingress stop, which
        takes each condition through a two-stage synchronizer. The slice and
        the FIFO clear one edge after ``TREADY`` falls.
-     - The reset runs of L1, and the bench check that ``TREADY`` changes
-       only just after a rising ``fec_clk`` edge (planned)
+     - The reset runs of L1, among them ``+test=reset_dsp`` with ``rst_dsp_n``
+       falling 0.9 ns into a ``fec_clk`` cycle in 1.6T, and the bench check
+       in every run that ``TREADY`` changes only within 50 ps after a rising
+       ``fec_clk`` edge
    * - R4
      - ``held`` was still 1 from the last hold when ``hold`` = 0 was written
        and ``rate_sel`` followed 4 ns later. The switch saw both and changed
@@ -193,5 +210,8 @@ marked as planned.
        of the effective hold takes effect only when ``held`` equals it and
        the switch is idle, and ``rate_sel`` only while the effective hold and
        ``held`` are both 1.
-     - ``+test=rate_change`` with ``hold`` = 0 followed by ``rate_sel``,
-       checking that the clock does not change while the lanes run (planned)
+     - ``+test=rate_change``. With the lanes held on ``dsp_clk_a``, ``hold``
+       = 0 and ``rate_sel`` = 1 arrive in consecutive flits, which the head
+       takes two ring clocks (8 ns) apart, the closest it can. The words must
+       keep the 1.6T rate with ``RATE_STATUS`` reading ``pending`` and
+       ``clk_sel`` 0, and the switch may move only at the next hold

@@ -539,6 +539,7 @@ module fmap_top_tb;
   int restarts_seen = 0;
   int on_schedule_seen = 0;
   int superframes_seen = 0;
+  int zero_words [LANES];
   logic [2055:0] last_outputs;
   event word_sampled;
 
@@ -610,6 +611,8 @@ module fmap_top_tb;
         lane = 2 * ((k + cur_m) % 4) + half;
         expect_word = frame_data ? lanes_exp[lane].word(t) : '0;
         seen = trib_label[k][256 * half +: 256];
+        if (frame_data && seen === '0)
+          zero_words[lane]++;
         if (seen !== expect_word)
           fail($sformatf("trib %0d lane %0d superframe %0d frame %0d slot %0d (word %0d): %064h, expected %064h",
                          k, lane, cur_m, cur_frame, cur_slot, t, seen, expect_word));
@@ -758,6 +761,32 @@ module fmap_top_tb;
     must_be_low = 1;
   endfunction
 
+  // After an ingress stop every lane has a free bank, so once TREADY is back
+  // each lane must take the offered beats at the full rate. In 800G the lane
+  // clock limits the rate, so the check is made in 1.6T only.
+  task automatic check_reopening(input string what);
+    longint start_count [LANES];
+    int guard;
+    if (sel_b)
+      return;
+    guard = 0;
+    do begin
+      @(negedge fec_clk);
+      guard++;
+    end while (tready !== '1 && guard < 400);
+    if (tready !== '1) begin
+      fail($sformatf("%s: TREADY of lanes %b did not rise again", what, ~tready));
+      return;
+    end
+    foreach (start_count[lane])
+      start_count[lane] = accepted[lane];
+    repeat (40) @(negedge fec_clk);
+    foreach (start_count[lane])
+      if (accepted[lane] - start_count[lane] < 36)
+        fail($sformatf("%s: lane %0d took %0d beats in the 40 fec_clk cycles after TREADY rose",
+                       what, lane, accepted[lane] - start_count[lane]));
+  endtask
+
   function void end_lane_stop();
     discard_beats = 0;
     no_transfer = 0;
@@ -816,17 +845,37 @@ module fmap_top_tb;
       fail("calendar did not start after sf_sync");
   endtask
 
-  task automatic wait_data_frames(input int count);
+  task automatic wait_data_frames(input int count, input int frame_limit = 0);
     int target;
     int guard;
+    int limit;
     target = data_frames_seen + count;
+    limit = frame_limit > 0 ? frame_limit * SLOTS : 40000;
     guard = 0;
-    while (data_frames_seen < target && guard < 40000) begin
+    while (data_frames_seen < target && guard < limit) begin
       @(word_sampled);
       guard++;
     end
     if (data_frames_seen < target)
-      fail($sformatf("only %0d of %0d data frames arrived", data_frames_seen - target + count, count));
+      fail($sformatf("only %0d of %0d data frames arrived within %0d words",
+                     data_frames_seen - target + count, count, guard));
+  endtask
+
+  // DATA_FRAMES and IDLE_FRAMES against the frames seen at the pins. Each is
+  // read at slot 40 of a data frame, well after that frame's decision.
+  task automatic check_frame_counters(input string what);
+    logic [31:0] data;
+    int seen;
+    wait_position(1, 40);
+    seen = data_frames_seen;
+    reg_read(0, HEAD_DATA_FRAMES, data);
+    if (data !== seen)
+      fail($sformatf("%s: DATA_FRAMES reads %0d, %0d data frames seen", what, data, seen));
+    wait_position(1, 40);
+    seen = idle_frames_seen;
+    reg_read(0, HEAD_IDLE_FRAMES, data);
+    if (data !== seen)
+      fail($sformatf("%s: IDLE_FRAMES reads %0d, %0d idle frames seen", what, data, seen));
   endtask
 
   // Rate control
@@ -910,7 +959,7 @@ module fmap_top_tb;
              data_frames_seen, idle_frames_seen, superframes_seen, restarts_seen, on_schedule_seen);
   endtask
 
-  function void print_acceptance();
+  function real print_acceptance();
     real lowest;
     real pct;
     lowest = 100.0;
@@ -920,6 +969,7 @@ module fmap_top_tb;
         lowest = pct;
     end
     $display("FIGURE ingress_accept_pct %0.2f", lowest);
+    return lowest;
   endfunction
 
   // Runs
@@ -933,7 +983,8 @@ module fmap_top_tb;
     measure = 1;
     wait_words(3 * FRAMES * SLOTS);
     measure = 0;
-    print_acceptance();
+    if (print_acceptance() < 90.0)
+      fail("a lane accepted less than 90% of fec_clk cycles under sustained load");
     drain_check();
   endtask
 
@@ -987,50 +1038,103 @@ module fmap_top_tb;
     start_calendar();
     wait_data_frames(3);
 
-    // rate_sel written after hold=0 must wait for the next hold
-    reg_write(0, HEAD_RATE_CTRL, 32'h0);
-    reg_write(0, HEAD_RATE_CTRL, 32'h2);
+    // From a hold on dsp_clk_a, hold = 0 and then rate_sel = 1 in the next
+    // flit, two ring clocks apart at the head. held is still 1 when rate_sel
+    // arrives, but the lanes must run on dsp_clk_a, which the word monitor
+    // checks, and the selection must wait for the next hold.
+    hold_on(0);
+    end_lane_stop();
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h0));
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h2));
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h0), data, ack);
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h2), data, ack);
+    wait_rate_status(0, 0);
     reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h4, "RATE_STATUS with rate_sel pending");
+    start_calendar();
     wait_data_frames(3);
     reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h4, "RATE_STATUS with rate_sel pending");
     reg_write(0, HEAD_RATE_CTRL, 32'h0);
     reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h0, "RATE_STATUS after rate_sel is taken back");
+    reg_write(0, HEAD_RATE_CTRL, 32'h2);
+    wait_data_frames(1);
+
+    // the next hold applies the waiting selection
+    begin_lane_stop();
+    reg_write(0, HEAD_RATE_CTRL, 32'h3);
+    wait_rate_status(1, 1);
+    expect_stopped();
+    no_transfer = 1;
+    sel_b = 1;
+    hold_off(1);
+    start_calendar();
     wait_data_frames(2);
     drain_check();
   endtask
 
+  // rst_fec_n alone for a few cycles, from a given phase of fec_clk
+  task automatic fec_reset_pulse(input real phase, input int cycles, input real release_delay);
+    @(posedge fec_clk);
+    #(phase);
+    rst_fec_n = 0;
+    begin_fec_stop();
+
+    // two synchronizer edges, then the stop register and TREADY fall
+    // together, so a beat can still be taken at the third edge
+    repeat (3) @(posedge fec_clk);
+    #0.1;
+    no_transfer = 1;
+    repeat (cycles) @(posedge fec_clk);
+    #(release_delay);
+    rst_fec_n = 1;
+    no_transfer = 0;
+    discard_beats = 0;
+    fork
+      check_reopening("after rst_fec_n");
+    join_none
+  endtask
+
+  task automatic check_kept_registers();
+    reg_expect(3, LANE_ROT_OFFSET, 32'hFF, rot_written[2], "ROT_OFFSET after rst_fec_n");
+    reg_expect(0, HEAD_SCRATCH, 32'hFFFF_FFFF, 32'h5EC0_0001, "SCRATCH after rst_fec_n");
+  endtask
+
   task automatic run_reset_fec();
-    real phases [3] = '{0.1, 0.45, 0.85};
     driver_on = 1;
     bring_up(0);
     wait_data_frames(3);
     reg_write(0, HEAD_SCRATCH, 32'h5EC0_0001);
-    foreach (phases[i]) begin
-      wait_words(random_range(0, 2 * SLOTS));
-      @(posedge fec_clk);
-      #(phases[i]);
-      rst_fec_n = 0;
-      begin_fec_stop();
 
-      // two synchronizer edges, then the stop register and TREADY fall
-      // together, so a beat can still be taken at the third edge
-      repeat (3) @(posedge fec_clk);
-      #0.1;
-      no_transfer = 1;
-      repeat (6 + i) @(posedge fec_clk);
-      #(0.3 + 0.2 * i);
-      rst_fec_n = 1;
-      no_transfer = 0;
-      discard_beats = 0;
-      reg_expect(3, LANE_ROT_OFFSET, 32'hFF, rot_written[2], "ROT_OFFSET after rst_fec_n");
-      reg_expect(0, HEAD_SCRATCH, 32'hFFFF_FFFF, 32'h5EC0_0001, "SCRATCH after rst_fec_n");
-      wait_data_frames(3);
-    end
+    // early in two data frames that read opposite banks, so that the writer
+    // restarts on either bank while the other is still read
+    wait_position(1, 20);
+    fec_reset_pulse(0.1, 6, 0.3);
+    check_kept_registers();
+    wait_data_frames(1, 3);
+    wait_position(1, 20);
+    fec_reset_pulse(0.45, 7, 0.5);
+    check_kept_registers();
+    wait_data_frames(3, 5);
+
+    // at a random word
+    wait_words(random_range(0, 2 * SLOTS));
+    fec_reset_pulse(0.85, 8, 0.7);
+    check_kept_registers();
+    wait_data_frames(3, 5);
+
+    // with full banks waiting: lane 3 pauses, the frames go idle and the other
+    // lanes fill both banks, which the clear must drop in every lane
+    rows_left[3] = 0;
+    wait_idle_frame(20);
+    wait_idle_frame(20);
+    rows_left[3] = -1;
+    fec_reset_pulse(0.3, 6, 0.4);
+    check_kept_registers();
+    wait_data_frames(3, 5);
     drain_check();
   endtask
 
   task automatic run_reset_dsp();
-    real phases [3] = '{0.2, 0.55, 0.9};
+    real phases [3] = '{0.2, 0.9, 0.55};
     driver_on = 1;
     bring_up(0);
     wait_data_frames(3);
@@ -1048,6 +1152,9 @@ module fmap_top_tb;
       #(20.0 + 3.3 * i);
       rst_dsp_n = 1;
       end_lane_stop();
+      fork
+        check_reopening("after rst_dsp_n");
+      join_none
       reg_expect(6, LANE_ROT_OFFSET, 32'hFF, rot_written[5], "ROT_OFFSET after rst_dsp_n");
       reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'h0, "SYNC_ERRORS after rst_dsp_n");
       start_calendar();
@@ -1114,11 +1221,15 @@ module fmap_top_tb;
   endtask
 
   task automatic run_framing();
+    localparam int FIRST_BLOCKS = 6;
+    localparam int SHORT_ROWS = 17 * ROWS;
+    localparam int ALL_ROWS = FIRST_BLOCKS * ROWS + SHORT_ROWS;
     int bad_groups [LANES];
+    int zero_rows [LANES];
     driver_on = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      rows_left[lane] = 6 * ROWS;
-      repeat (6 * ROWS)
+      rows_left[lane] = 2 * ROWS;
+      repeat (FIRST_BLOCKS * ROWS)
         group_sizes[lane].push_back(BEATS);
     end
     // row 5 of block 1 with TLAST on its third beat
@@ -1135,33 +1246,60 @@ module fmap_top_tb;
     group_sizes[0][ROWS - 1] = 2;
     group_sizes[6][3 * ROWS - 1] = 7;
     group_sizes[6].delete(3 * ROWS);
-    foreach (bad_groups[lane])
-      bad_groups[lane] = 0;
-    bad_groups[0] = 1;
-    bad_groups[1] = 1;
-    bad_groups[2] = 1;
-    bad_groups[4] = 1;
-    bad_groups[5] = 1;
-    bad_groups[6] = 1;
-    bad_groups[7] = 1;
+    // then lane 0 sends TLAST on every beat, so that its counter passes 256
+    repeat (SHORT_ROWS)
+      group_sizes[0].push_back(1);
+    bad_groups = '{1 + SHORT_ROWS, 1, 1, 0, 1, 1, 1, 1};
+    zero_rows = '{1 + SHORT_ROWS, 1, 1, 0, 1, 2, 2, 2};
     driver_on = 1;
     bring_up(0);
-    wait_data_frames(6);
+
+    // rst_fec_n while block 1 is read, with nothing else accepted yet. The
+    // block must still go out whole, its damaged rows as zeros.
+    wait_data_frames(2);
+    @(posedge fec_clk);
+    #0.2;
+    rst_fec_n = 0;
+    begin_fec_stop();
+    repeat (8) @(posedge fec_clk);
+    #0.4;
+    rst_fec_n = 1;
+    discard_beats = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      rows_left[lane] = ALL_ROWS - 2 * ROWS;
+    wait_data_frames(ALL_ROWS / ROWS - 2);
     wait_words(2 * SLOTS);
     for (int lane = 0; lane < LANES; lane++) begin
       if (lanes_exp[lane].framing_errors != bad_groups[lane])
         fail($sformatf("lane %0d: bench counted %0d bad groups, %0d injected",
                        lane, lanes_exp[lane].framing_errors, bad_groups[lane]));
+      // Only the rows of bad groups read as zeros, four words a row.
+      if (zero_words[lane] != BEATS * zero_rows[lane])
+        fail($sformatf("lane %0d: %0d zero words sent, %0d expected from %0d damaged rows",
+                       lane, zero_words[lane], BEATS * zero_rows[lane], zero_rows[lane]));
       reg_expect(lane + 1, LANE_FRAMING_ERRORS, 32'hFFFF, bad_groups[lane], "FRAMING_ERRORS");
-      reg_expect(lane + 1, LANE_ROWS, 32'hFFFF_FFFF, 6 * ROWS, "ROWS");
+      reg_expect(lane + 1, LANE_ROWS, 32'hFFFF_FFFF, ALL_ROWS, "ROWS");
       reg_expect(lane + 1, LANE_STATUS, 32'hF, 32'h1, "LANE_STATUS after the last block");
     end
     reg_write(8, LANE_FRAMING_ERRORS, 32'h0);
     reg_write(8, LANE_ROWS, 32'h0);
+    reg_write(1, LANE_ROWS, 32'h0);
+    reg_write(1, LANE_SCRATCH, 32'h0000_0F0F);
     wait_words(48);
     reg_expect(8, LANE_FRAMING_ERRORS, 32'hFFFF, 32'h0, "FRAMING_ERRORS after clear");
     reg_expect(8, LANE_ROWS, 32'hFFFF_FFFF, 32'h0, "ROWS after clear");
+    reg_expect(1, LANE_ROWS, 32'hFFFF_FFFF, 32'h0, "ROWS after clear");
+    reg_expect(1, LANE_FRAMING_ERRORS, 32'hFFFF, bad_groups[0], "FRAMING_ERRORS after other writes to its node");
     reg_expect(3, LANE_FRAMING_ERRORS, 32'hFFFF, 32'h1, "FRAMING_ERRORS of another lane");
+  endtask
+
+  // Off-schedule sync whose first word replaces the given slot of a data
+  // frame at the pins. The calendar restarts from one slot earlier, because
+  // the pins trail it by four lane clocks and the sync takes two.
+  task automatic sync_in_data_frame(input int slot);
+    wait_position(1, slot - sync_latency);
+    sync_now();
+    wait_data_frames(2, 4);
   endtask
 
   task automatic run_sync();
@@ -1169,13 +1307,13 @@ module fmap_top_tb;
     bring_up(0);
     wait_data_frames(2);
 
-    // off schedule in a data frame, near slot 40 and near slot 69
-    wait_position(1, 40 - sync_latency);
-    sync_now();
-    wait_data_frames(2);
-    wait_position(1, 69 - sync_latency);
-    sync_now();
-    wait_data_frames(2);
+    // Off schedule in data frames. The calendar is at slot 39 in the middle
+    // of the read, at 67 as the last address goes out, at 68 as the bank is
+    // released, and at 70 when the writer is already filling that bank.
+    sync_in_data_frame(40);
+    sync_in_data_frame(68);
+    sync_in_data_frame(69);
+    sync_in_data_frame(71);
 
     // on schedule: the restart would land exactly on the next superframe
     do
@@ -1191,9 +1329,10 @@ module fmap_top_tb;
     wait_words(SLOTS);
     driver_on = 1;
     wait_data_frames(3);
-    if (restarts_seen != 3 || on_schedule_seen != 1)
-      fail($sformatf("%0d restarts and %0d on-schedule syncs, expected 3 and 1", restarts_seen, on_schedule_seen));
-    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'd3, "SYNC_ERRORS");
+    if (restarts_seen != 5 || on_schedule_seen != 1)
+      fail($sformatf("%0d restarts and %0d on-schedule syncs, expected 5 and 1", restarts_seen, on_schedule_seen));
+    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'd5, "SYNC_ERRORS");
+    check_frame_counters("after the syncs");
     reg_write(0, HEAD_SYNC_ERRORS, 32'h0);
     wait_words(48);
     reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'd0, "SYNC_ERRORS after clear");
@@ -1298,11 +1437,23 @@ module fmap_top_tb;
     if (!ack || data !== 32'h1000_0004)
       fail("third of three flits in flight");
 
-    // running: status and counters
+    // Both banks of every lane fill before the first sync, and the bank that
+    // filled first must go out first.
     driver_on = 1;
     hold_off(0);
+    wait_words(250);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(lane + 1, LANE_STATUS, 32'hF, 32'h9, "LANE_STATUS with both banks full");
     start_calendar();
     wait_data_frames(4);
+
+    // a pause of the encoder gives idle frames for the counters
+    driver_on = 0;
+    wait_idle_frame(10);
+    driver_on = 1;
+    wait_data_frames(2);
+
+    // running: status and counters
     wait_position(1, 30);
     m_before = cur_m;
     reg_read(0, HEAD_CAL_STATUS, data);
@@ -1320,7 +1471,7 @@ module fmap_top_tb;
     wait_position(1, 40);
     frames_before = idle_frames_seen;
     reg_read(0, HEAD_IDLE_FRAMES, data);
-    if (data !== frames_before)
+    if (data !== frames_before || frames_before == 0)
       fail($sformatf("IDLE_FRAMES reads %0d, %0d idle frames seen", data, frames_before));
     wait_position(1, 40);
     frames_before = data_frames_seen;
@@ -1406,6 +1557,7 @@ module fmap_top_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       lanes_exp[lane] = new(lane);
       rot_written[lane] = 0;
+      zero_words[lane] = 0;
     end
     make_inserted_words();
     check_golden();
