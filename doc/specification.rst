@@ -433,3 +433,11 @@ chain leaves a clock root or a partition. Each lane chain starts and ends on
 lane_clk flops, because the lane's scan ports are timed against lane_clk. No
 chain ends on a synchronizer's first stage. In the RTL the lanes'
 ``scan_out`` are tied low and the top passes the lane chains through.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5b28ade. From there on, a change of the RTL
+needs a reason from a report, a review or a failing test, and its commit
+names that reason. The outline of each level, which joins the
+specification's limits, is given in :doc:`floorplan`.

@@ -5,7 +5,7 @@ CI_THREADS ?= 4
 CI_SIGNOFF := build/signoff_ci
 CI_PENDING := signoff/pending
 CI_MODES := m1600 m800 shift
-CI_ONLY := lock,design,bench
+CI_ONLY := lock,design,bench,coverage
 
 # Each step logs to its own file and the tally goes on past a failure.
 ci_step = if { $(2); } > $(CI_OUT)/$(1).log 2>&1; then \
