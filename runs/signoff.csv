@@ -3,7 +3,7 @@ fmap_lane,bench_ingress_accept_pct,99.97
 fmap_lane,cell_area_um2,2320.87
 fmap_lane,core_area_um2,3304.05
 fmap_lane,die_area_um2,3573.25
-fmap_lane,excepted_endpoints,2576
+fmap_lane,excepted_endpoints,2564
 fmap_lane,exceptions,32
 fmap_lane,hold_slack_ns,0.006887
 fmap_lane,max_delays_ns,4.06667
