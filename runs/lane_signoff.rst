@@ -107,3 +107,63 @@ Open
   in ``build/lane/views`` come from this layout.
 - The global route of this layout left 5 gcell edges over the router's
   reserve, which detailed routing cleared.
+
+Third and fourth runs, after the ingress reset change
+-----------------------------------------------------
+
+The RTL changed twice after the second run: the ingress path now resets
+only through the ingress stop, which removed the lane's ``rst_fec_n`` pin
+and its fec reset synchronizer, and the bad-row flags of the bank being
+read outlive an ingress clear. The testbench gained the checks that answer
+most of the surviving mutants. The lane was rebuilt from synthesis to GDS
+with the same settings (``make final-lane views-lane handoff-lane``).
+
+The third run, on commit 26c7d6a, passed every check but ``record``:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 2564, recorded as 2576 (within 0.02)
+   SIGNOFF FAIL fmap_lane (not signed off): 26 passed; failed: record
+
+The fec reset synchronizer had carried twelve of the excepted endpoints.
+The figure was renewed with ``--only exceptions --record`` (commit
+310b14e), and the fourth run, on that commit, gave:
+
+.. code-block:: text
+
+   figures: bench_ingress_accept_pct=99.97 synth_cells=10418 die_area_um2=3573.3 core_area_um2=3304 cell_area_um2=2326.2 wire_length_um=95887 power_mw=8.2108 period_ns=0.88889 setup_slack_ns=0.059876 hold_slack_ns=0.008072
+   SIGNOFF PASS fmap_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Fourth run
+   * - Mutants, all modules / control
+     - 76.7% / not reached
+     - 90.0% / 95.0%
+   * - Setup slack, slow corner (ps)
+     - 71.6
+     - 59.9
+   * - Hold slack, fast corner (ps)
+     - 6.9
+     - 8.1
+   * - Clock latency / skew (ps)
+     - not recorded
+     - 158.7 / 12.9 (fec_clk); lane_clk 118.3 at SS
+   * - Power (mW) / IR drop (%)
+     - 8.20 / 0.54
+     - 8.21 / 0.57
+   * - Line / branch coverage (%)
+     - not run
+     - 99.5 / 99.4
+
+Four mutants survive in the fourth run's draw, and no test of the
+specification's behaviour catches them: the lane's ``rst_dsp_n``
+synchronizer stuck released (the broadcast hold resets the lane two
+clocks later), a configuration request that repeats (it lands again inside
+the 16-lane-clock window), a bank-state compare that only names the bank
+being read, and bank B's chip enable high during a lane reset (unused
+reads). They are listed here as weaknesses of the testbench, found by
+reasoning, not by proof.

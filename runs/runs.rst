@@ -79,3 +79,14 @@ is the cell area without fill, with the taps from the floorplan on.
      - trial route: 24,517 gcell edges short
      - not routed
      - 59,844 with macros
+   * - Lane rebuilt after the ingress reset change, whole sign-off
+     - 2026-12-20
+     - 310b14e
+     - lane
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 59.9
+     - 0
+     - 8.1 (fast)
+     - 5 edges over the reserve, with free tracks
+     - 0
+     - 2,326
