@@ -22,8 +22,9 @@ top_flow = $(call pnr_make,$(TOP_CONFIG),$(TOP_BUILD),fmap_top,LANE_VIEWS=$(absp
 # Libraries, LEFs and layers as the flow sees them, kept in an included
 # makefile. The lane's views are added where they are used, from LANE_VIEWS.
 TOP_FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS HOLD_SLACK_MARGIN
-$(TOP_BUILD)/flow_vars.mk: $(TOP_CONFIG) flow/top/cts.mk flow/top/route.mk
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS HOLD_SLACK_MARGIN \
+	SETUP_SLACK_MARGIN
+$(TOP_BUILD)/flow_vars.mk: $(TOP_CONFIG) flow/top/cts.mk flow/top/route.mk mk/top.mk
 	mkdir -p $(@D)
 	$(call flow_vars,$(TOP_CONFIG),TOP,$(TOP_FLOW_VARS)) > $@
 -include $(TOP_BUILD)/flow_vars.mk
@@ -83,7 +84,7 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_BUILD)/stamps/place
 
 # Buffering and timing repair of the long wires between rows, and
 # legalization
-TOP_LEGAL_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) flow/top/place_repair.tcl
+TOP_LEGAL_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) flow/top/place_buffer.tcl flow/top/place_repair.tcl
 $(TOP_BUILD)/stamps/legal: FORCE_TOP $(TOP_LEGAL_INPUTS)
 	$(call top_stamp,legal,$(TOP_LEGAL_INPUTS))
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/stamps/legal
@@ -105,20 +106,29 @@ $(TOP_PLACED)/timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/top/report_
 # The flow's own copy to 4_cts.odb is replaced by the shift hold step.
 TOP_SHIFT_SDC := constraints/fmap_top_shift.sdc
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
-	$(addprefix flow/top/,cts.mk cts_spine.tcl cts_repair.tcl shift_hold.tcl)
+	$(addprefix flow/top/,cts.mk cts_spine.tcl cts_repair.tcl shift_hold.tcl functional_repair.tcl)
 $(TOP_BUILD)/stamps/cts: FORCE_TOP $(TOP_CTS_INPUTS)
 	$(call top_stamp,cts,$(TOP_CTS_INPUTS))
-$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
-	$(call top_flow,do-4_1_cts)
-	TOP_DB=$(@D)/4_1_cts.odb TOP_DB_OUT=$@ TOP_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+
+# $(call top_cts_step,SCRIPT,DB,DB_OUT,SDC,LOG)
+top_cts_step = TOP_DB=$(strip $(2)) TOP_DB_OUT=$(strip $(3)) TOP_SDC=$(abspath $(strip $(4))) \
 	TOP_SLOW_LIBS='$(TOP_SLOW_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
 	TOP_DONT_USE='$(TOP_DONT_USE_CELLS)' TOP_HOLD_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
-	$(call pnr_script,flow/top/shift_hold.tcl) > $(TOP_LOGS)/4_2_shift_hold.log 2>&1 \
-	|| { tail -20 $(TOP_LOGS)/4_2_shift_hold.log; false; }
-	grep -E '^worst slack' $(TOP_LOGS)/4_2_shift_hold.log
+	TOP_SETUP_MARGIN=$(TOP_SETUP_SLACK_MARGIN) \
+	$(call pnr_script,$(1)) > $(strip $(5)) 2>&1 && grep -E '^(worst slack|Scan inputs)' $(5) \
+	|| { tail -20 $(5); false; }
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(call top_flow,do-4_1_cts)
+	TOP_LIBS='$(TOP_SLOW_LIBS)' $(call top_cts_step,flow/top/shift_hold.tcl,$(@D)/4_1_cts.odb,\
+		$(@D)/4_2_shift_hold_slow.odb,$(TOP_SHIFT_SDC),$(TOP_LOGS)/4_2_shift_hold_slow.log)
+	TOP_LIBS='$(TOP_FAST_LIBS)' $(call top_cts_step,flow/top/shift_hold.tcl,$(@D)/4_2_shift_hold_slow.odb,\
+		$(@D)/4_2_shift_hold.odb,$(TOP_SHIFT_SDC),$(TOP_LOGS)/4_2_shift_hold_fast.log)
+	$(call top_cts_step,flow/top/functional_repair.tcl,$(@D)/4_2_shift_hold.odb,$@,\
+		$(TOP_SDC),$(TOP_LOGS)/4_3_functional_repair.log)
 
 # Global route with repair
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl flow/top/grt_repair.tcl
 $(TOP_BUILD)/stamps/grt: FORCE_TOP $(TOP_GRT_INPUTS)
 	$(call top_stamp,grt,$(TOP_GRT_INPUTS))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt

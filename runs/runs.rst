@@ -90,3 +90,14 @@ is the cell area without fill, with the taps from the floorplan on.
      - 5 edges over the reserve, with free tracks
      - 0
      - 2,326
+   * - Routing the top
+     - 2026-12-20
+     - fe3525c and top stages
+     - top
+     - GDS
+     - -39.6 (scan ends in 1.6T mode)
+     - -88
+     - 4.7 (fast)
+     - 0 short, 704 over the reserve
+     - 16
+     - 60,597 with macros

@@ -50,13 +50,16 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 # The flow's macro placer still runs after our script and finds every macro
 # fixed, but its halo keeps cells off each macro. Its default of 10 um would
 # take most of the row channels and the edges of the hub and north strip.
-export MACRO_PLACE_HALO = 1 1
+export MACRO_PLACE_HALO = 0.5 0.5
 
-# Rows stop 12 um beside a macro, the widest that a channel may be, and
-# 2 um above and below it, so the side channels and the gaps between lanes
-# and banks get none.
+# Rows stop 12 um beside a macro, the widest that a channel may be, so the
+# side channels and the gaps between lanes and banks get none. Above and
+# below a macro they stop at 0.5 um, which leaves six rows in the 2.88 um gap
+# between two bank stacks. Those rows carry on the rows of the channel
+# between the lanes, and they hold the repeaters of the wires that pass over
+# the bank column, which would otherwise jog into the channel beside the lane.
 export MACRO_ROWS_HALO_X = 12
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_Y = 0.5
 
 # Timing repair before placement would only size gates that placement
 # sizes again.
@@ -78,6 +81,13 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# The placer keeps none of the buffers of its timing passes. Kept, the
+# buffers of wires that pass over the lanes found free rows only in the hub
+# and the north strip, and each such wire ran down to the hub and back up.
+export GPL_KEEP_OVERFLOW = 0
+
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/place_buffer.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 include $(TOP_FLOW_DIR)/cts.mk

@@ -19,6 +19,11 @@ export LANE_TREE_PS = 120
 # The banks are clocked this far ahead of the lanes' flops.
 export BANK_LEAD_PS = 50
 
+# Skew that each tree of the tree builder may have, which leaves the rest of
+# the 100 ps to a lane's own tree (up to 44 ps between its flops) and to the
+# spine of the lane clock.
+export TREE_SKEW_PS = 40
+
 # Margins (ps)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -21,19 +21,19 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layers {M4 M7}
 estimate_parasitics -placement
 
-# Latest rising arrival of the lane clock at pins, in ps, at the slow corner
-proc mean_arrival {pins} {
+# Latest rising arrival of a clock at pins, in ps, at the slow corner
+proc mean_arrival {pins {clock dsp_clk_a}} {
     set sum 0.0
     set count 0
     foreach pin $pins {
         with_output_to_variable text [list report_arrival -scene [lindex [sta::scenes] 0] -digits 2 $pin]
-        if {[regexp {\(dsp_clk_a \^\) r \S+:(\S+) f} $text -> late] && [string is double -strict $late]} {
+        if {[regexp "\\($clock \\^\\) r \\S+:(\\S+) f" $text -> late] && [string is double -strict $late]} {
             set sum [expr {$sum + $late}]
             incr count
         }
     }
     if {$count == 0} {
-        utl::error FLW 63 "no arrival of dsp_clk_a at [llength $pins] pins"
+        utl::error FLW 63 "no arrival of $clock at [llength $pins] pins"
     }
     return [expr {$sum / $count}]
 }
@@ -68,6 +68,39 @@ while {$target - $top > 12.0 && $delays < 12} {
 set_dont_touch [get_cells lane_clk_tap]
 puts [format "Lane clock: lane flops at %.1f ps, top registers at %.1f ps after %d delay buffers, banks at %.1f ps" \
     $target $top $delays [mean_arrival $bank_pins]]
+
+# Scan clock branches
+# In shift each root's registers see scan_clk at its arrival at the root's
+# test mux plus the root's own tree, which is the same in the functional
+# mode. The branches of the earlier roots get delay buffers at their test
+# mux until all three meet within about 15 ps.
+set roots {u_lane_clk_mux dsp_clk_a u_fec_clk_mux fec_clk u_ring_clk_mux ring_clk}
+set shift_arrival {}
+foreach {mux clock} $roots {
+    set registers {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![regexp {^u_(lane|bank|clk_switch)} [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend registers $pin
+        }
+    }
+    set tree [expr {[mean_arrival $registers $clock] - [mean_arrival [get_pins $mux.u_gate_func/A] $clock]}]
+    dict set shift_arrival $mux [expr {[mean_arrival [get_pins $mux.u_gate_scan/A] scan_clk] + $tree}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $shift_arrival]]
+foreach {mux clock} $roots {
+    set delays 0
+    set arrival [dict get $shift_arrival $mux]
+    while {$latest - $arrival > 15.0 && $delays < 12} {
+        set before [mean_arrival [get_pins $mux.u_gate_scan/A] scan_clk]
+        insert_buffer -load_pins [get_pins $mux.u_gate_scan/A] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name scan_clk_delay_$mux -net_name scan_clk_delay_$mux
+        incr delays
+        estimate_parasitics -placement
+        set arrival [expr {$arrival + [mean_arrival [get_pins $mux.u_gate_scan/A] scan_clk] - $before}]
+    }
+    puts [format "Scan clock at %s: %.1f ps in shift after %d delay buffers, latest root %.1f ps" \
+        $mux $arrival $delays $latest]
+}
 
 repair_timing_helper
 detailed_placement

@@ -24,6 +24,8 @@ proc add_cell {master name x y input output} {
     set_dont_touch [get_cells $name]
     return $inst
 }
+# A net takes its driver's name with _out, since a Verilog netlist cannot
+# hold a net and a cell of the same name.
 proc add_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -87,7 +89,6 @@ add_cell BUFx12_ASAP7_75t_L lane_clk_tap [expr {($x0 + $x1) / 2}] [expr {$y1 - 2
 set trunk_x 54.0
 set west_x 8.0
 set east_x 100.0
-set bank_offset 22.0
 set channel_y {}
 foreach box $floorplan(row_channels) {
     lassign $box bx0 by0 bx1 by1
@@ -95,20 +96,18 @@ foreach box $floorplan(row_channels) {
 }
 lassign [lsort -real [dict keys $channel_y]] low_y middle_y high_y
 set stage CKINVDCx12_ASAP7_75t_L
-set bank_buffer BUFx4_ASAP7_75t_L
-set bank_driver BUFx16f_ASAP7_75t_L
 
-set trunk [add_net lane_clk_spine_1]
+set trunk [add_net lane_clk_spine_1_out]
 add_cell $stage lane_clk_spine_1 $trunk_x [expr {[lindex $floorplan(hub) 3] - 3.0}] $root $trunk
-set middle [add_net lane_clk_spine_2]
+set middle [add_net lane_clk_spine_2_out]
 add_cell $stage lane_clk_spine_2 $trunk_x $middle_y $trunk $middle
 
 set ::bank_drivers {}
 foreach {half y rows} [list north $high_y {0 1} south $low_y {2 3}] {
-    set branch [add_net lane_clk_spine_3_$half]
+    set branch [add_net lane_clk_spine_3_${half}_out]
     add_cell $stage lane_clk_spine_3_$half $trunk_x $y $middle $branch
     foreach {column x} [list 0 $west_x 1 $east_x] {
-        set leaf [add_net lane_clk_spine_4_${half}_$column]
+        set leaf [add_net lane_clk_spine_4_${half}_${column}_out]
         add_cell $stage lane_clk_spine_4_${half}_$column $x $y $branch $leaf
         foreach row $rows {
             set lane [expr {2 * $row + $column}]
@@ -117,24 +116,78 @@ foreach {half y rows} [list north $high_y {0 1} south $low_y {2 3}] {
             $iterm connect $leaf
         }
 
-        # Bank taps behind the leaf on the way to the banks, wired once the
-        # trees stand. Four bank clock pins take 100 fF, so the last buffer
-        # is a large one.
-        set between [add_net lane_clk_bank_${half}_${column}_a]
-        add_cell $bank_buffer lane_clk_bank_${half}_${column}_a [expr {$x + $bank_offset}] $y $leaf $between
-        set bank_net [add_net lane_clk_bank_${half}_$column]
-        add_cell $bank_driver lane_clk_bank_${half}_${column}_b [expr {$x + 2 * $bank_offset}] $y $between $bank_net
+        # Bank tap, wired once the trees stand
+        # The banks take the branch one stage ahead of the lane pins, through
+        # one more inverter of the same size in the gap between the half
+        # column's bank stacks. Behind the leaf, two buffers and the 140 um
+        # to the four clock pins brought the banks 15 to 50 ps after the
+        # lanes' flops instead of 50 ps ahead.
+        set lane [expr {2 * [lindex $rows 1] + $column}]
+        lassign $floorplan(bank_gap,$lane) gap_x0 gap_y0 gap_x1 gap_y1
+        set bank_net [add_net lane_clk_bank_${half}_${column}_out]
+        add_cell $stage lane_clk_bank_${half}_$column [expr {$gap_x0 + 1.0}] \
+            [expr {($gap_y0 + $gap_y1) / 2}] $branch $bank_net
         foreach row $rows {
             dict set ::bank_drivers [expr {2 * $row + $column}] $bank_net
         }
     }
 }
+
+# Scan clock
+# scan_clk enters at the west edge and feeds the test muxes of all three
+# roots, the encoder clock's about 450 um away at the north centre. Left
+# unbuffered, the roots took it 120 to 250 ps apart in shift. Each test mux
+# gets a branch of its own from a buffer beside the pin, the encoder clock's
+# with a repeater at each row channel up the middle channel, and the shorter
+# branches are delayed to match once the trees stand.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend scan_loads $iterm
+    }
+}
+if {[llength $scan_loads] != 3} {
+    utl::error FLW 64 "scan_clk drives [llength $scan_loads] pins, not the three test muxes"
+}
+set scan_trunk [add_net scan_clk_trunk_out]
+add_cell BUFx12_ASAP7_75t_L scan_clk_trunk [lindex $floorplan(core) 0] \
+    [expr {double([$scan_box yMin]) / $dbu}] $scan_net $scan_trunk
+set middle_x [expr {([lindex $floorplan(bank_gap,2) 2] + [lindex $floorplan(lane_box,1) 0]) / 2}]
+foreach iterm $scan_loads {
+    set mux [lindex [split [[$iterm getInst] getName] .] 0]
+    lassign [[$iterm getInst] getLocation] mux_x mux_y
+    set stops {}
+    if {$mux eq "u_fec_clk_mux"} {
+        foreach lane {6 4 2} {
+            lassign $floorplan(bank_gap,$lane) - gap_y0 - gap_y1
+            lappend stops [list $middle_x [expr {($gap_y0 + $gap_y1) / 2}]]
+        }
+        lappend stops [list $middle_x [expr {[lindex $floorplan(north) 1] + 1.0}]]
+    }
+    lappend stops [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu - 1.0}]]
+    set net $scan_trunk
+    set index 0
+    foreach stop $stops {
+        set next [add_net scan_clk_${mux}_${index}_out]
+        add_cell BUFx12_ASAP7_75t_L scan_clk_${mux}_$index {*}$stop $net $next
+        set net $next
+        incr index
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
 global_connect
 
 # Trees for the tree builder: the top's lane clock registers and the
 # encoder and ring roots with their lane pins
+# The tree builder times a lane pin with the lane's own tree from its
+# Liberty view, but without a bound it spends skew on timing, which left
+# 182 ps between the slices and the lanes' flops on fec_clk.
 set fec_root [root_net u_fec_clk_mux.u_merge]
 set ring_root [root_net u_ring_clk_mux.u_merge]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+    -max_skew $::env(TREE_SKEW_PS) \
     -clk_nets [list lane_clk_top [$fec_root getName] [$ring_root getName]]]
 puts "Lane clock spine: 8 lane pins on 4 stages, [llength $others] registers on lane_clk_top"

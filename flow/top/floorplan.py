@@ -28,10 +28,12 @@ SIDE_CHANNEL = 11.664
 # horizontal wires in each half, on M4 and M6 at about 60% of their tracks.
 HUB_HEIGHT = 45.0
 
-# Eight two-entry slices of 258 bits, about 2,100 um2 of cells, at about 55%
-# of the fenced rows across the die. The lowest 3 um of the strip stay out
-# of the fences for the buffers of later steps.
-NORTH_HEIGHT = 27.0
+# Eight two-entry slices of 258 bits, about 260 um2 of cells each. Each
+# slice sits under its own pins, so the three slices of rows 1 to 3 share
+# the width of the bank column and its channel, about 12 um each, and the
+# strip is tall enough for them at about 60%. The lowest 3 um of the strip
+# stay out of the fences for the buffers of later steps.
+NORTH_HEIGHT = 39.0
 NORTH_FREE = 3.0
 NORTH_CENTRE = 6.0
 
@@ -40,9 +42,13 @@ NORTH_CENTRE = 6.0
 SOUTH_CENTRE = (24.0, 20.0)
 
 # Pair of straps (VDD then VSS): width, spacing, pitch, offset from the core
+# The M6 offset keeps every pair at least 3 um from the north and south edges
+# of the lanes, whose ingress and egress pins sit there on M5. At 2.7 um a
+# pair lay on the north edge of row 1, and the router left 31 markers among
+# its vias and the ingress wires of lanes 2 and 3.
 STRAPS = {
     "M5": (0.12, 0.072, 5.4, 0.3),
-    "M6": (0.288, 0.096, 10.8, 2.7),
+    "M6": (0.288, 0.096, 10.8, 9.18),
     "M7": (0.544, 0.096, 10.8, 1.62),
 }
 
@@ -148,18 +154,35 @@ class Floorplan:
             x0, y0, x1, y1 = self.lane_box(lane)
             boxes.append((self.column_west(lane % COLUMNS), y0, x0, y1))
             boxes.append((x1, y0, self.banks[(lane, "a")][0], y1))
-        boxes.append((self.columns[-1][1], self.hub[3], self.core[2], self.north[1]))
+        # The east margin beside each bank stack, but not beside the gaps
+        # between stacks, whose rows run to the core edge.
+        for row in range(ROWS):
+            lane = COLUMNS * row + COLUMNS - 1
+            low, high = self.bank_box(lane, "b"), self.bank_box(lane, "a")
+            boxes.append((self.columns[-1][1], low[1], self.core[2], high[3]))
         return [tuple(round(v, 4) for v in b) for b in boxes]
 
     def row_channels(self):
-        """Channels between the lanes of neighbouring rows: repeaters only."""
+        """Channels between the rows, from the column's west edge across the
+        lane and on through the gap between the bank stacks: repeaters only."""
         boxes = []
         for lane in range(COLUMNS * (ROWS - 1)):
             above = self.lane_box(lane)
             below = self.lane_box(lane + COLUMNS)
             column = lane % COLUMNS
-            boxes.append((self.column_west(column), below[3], self.banks[(lane, "a")][0], above[1]))
+            east = self.bank_box(lane, "a")[2]
+            boxes.append((self.column_west(column), below[3], east, above[1]))
         return [tuple(round(v, 4) for v in b) for b in boxes]
+
+    def bank_gaps(self):
+        """Gap between a lower row's bank stack and the stack above it,
+        across the bank column, for each lane below the north row."""
+        gaps = {}
+        for lane in range(COLUMNS, COLUMNS * ROWS):
+            upper = self.bank_box(lane - COLUMNS, "b")
+            lower = self.bank_box(lane, "a")
+            gaps[lane] = (lower[0], lower[3], lower[2], upper[1])
+        return {k: tuple(round(v, 4) for v in box) for k, box in gaps.items()}
 
     def north_bands(self):
         """Part of the north edge for each lane's ingress pins."""
@@ -178,17 +201,23 @@ class Floorplan:
         return {k: (round(a, 4), round(b, 4)) for k, (a, b) in bands.items()}
 
     def north_regions(self):
-        """Fences of the slices in the north strip, four to a column in row
-        order from the west, and of the encoder clock's logic at the centre."""
+        """Fences of the slices in the north strip, each under its lane's
+        pins, and of the encoder clock's logic at the centre. Row 0's slice
+        spans its column up to the lane's east edge, and the slices of rows 1
+        to 3 share the rest of the column in row order from the lane out, so
+        that their wires run down over the bank column."""
         middle = self.width / 2
         y0 = self.north[1] + NORTH_FREE
         y1 = self.core[3]
         spans = [(self.core[0], middle - NORTH_CENTRE / 2), (middle + NORTH_CENTRE / 2, self.core[2])]
         regions = {"centre": (middle - NORTH_CENTRE / 2, y0, middle + NORTH_CENTRE / 2, y1)}
         for column, (a, b) in enumerate(spans):
-            width = (b - a) / ROWS
-            for row in range(ROWS):
-                regions[row * COLUMNS + column] = (a + row * width, y0, a + (row + 1) * width, y1)
+            lane_east = self.lane_box(column)[2]
+            regions[column] = (a, y0, lane_east, y1)
+            width = (b - lane_east) / (ROWS - 1)
+            for row in range(1, ROWS):
+                x0 = lane_east + (row - 1) * width
+                regions[row * COLUMNS + column] = (x0, y0, x0 + width, y1)
         return {k: tuple(round(v, 4) for v in box) for k, box in regions.items()}
 
     def south_region(self):
@@ -258,6 +287,8 @@ def tcl_array(fp):
         pairs[f"lane_box,{lane}"] = tcl_list(fp.lane_box(lane))
     for (lane, bank), origin in fp.banks.items():
         pairs[f"bank,{lane},{bank}"] = tcl_list(origin)
+    for lane, box in fp.bank_gaps().items():
+        pairs[f"bank_gap,{lane}"] = tcl_list(box)
     for lane, band in fp.north_bands().items():
         pairs[f"north_band,{lane}"] = tcl_list(band)
     for name, band in fp.south_bands().items():

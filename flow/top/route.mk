@@ -1,5 +1,12 @@
 # Global and detailed routing, fill and the final report of the top
 
+# The flow's repair at global route takes the wires that pass over the lanes
+# for long wires that want buffering, and on this top it put in 69,000
+# buffers before it ran out of rows. Only a few scan ends miss there, by up
+# to 52 ps in 1.6T mode, so our own step repairs them by sizing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
+
 # The kit has no antenna rules, so the repair passes would only cost time.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -2,14 +2,13 @@
 
 # In shift one scan clock reaches all three roots, so the chains and the
 # paths between the trees have hold checks that the functional modes cut.
-# They are repaired here at both corners, with the shift constraints alone.
+# They are repaired here with the shift constraints alone, one corner a
+# session as sign-off times them. With both corners in one session the port
+# budgets, which count from the mean clock arrival, mixed the corners, and
+# the repair padded 2,000 tributary outputs that meet hold at each corner.
 read_db $::env(TOP_DB)
-define_corners slow fast
-foreach lib $::env(TOP_SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(TOP_FAST_LIBS) {
-    read_liberty -corner fast $lib
+foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -18,9 +17,52 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layers {M4 M7}
 estimate_parasitics -placement
-
 set_dont_use $::env(TOP_DONT_USE)
 report_worst_slack -min -digits 1
+
+# Worst hold slack of the paths from a port
+proc port_hold_slack {port} {
+    set worst 1e9
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Scan inputs
+# The tester drives scan_in against the clock at the pin, and the first flop
+# of each chain sits down the lane clock's tree, about 500 ps later at the
+# slow corner. Each scan input gets delay cells beside its pin until it
+# meets hold with the margin, so that the repair below only has the skew
+# between neighbours on the chains left to cover. The platform bars the
+# delay cells from the repairs, so they are placed by name.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cell HB4xp67_ASAP7_75t_R
+set inserted 0
+foreach port [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]] {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {double([$box xMax]) / $dbu + 1.0}] [expr {double([$box yMin]) / $dbu}]]
+    set slack [port_hold_slack $port]
+    set count 0
+    while {$slack < $::env(TOP_HOLD_MARGIN) && $count < 40} {
+        set net [get_nets -of_objects [get_ports $port]]
+        insert_buffer -net $net -buffer_cell $delay_cell -location $location \
+            -buffer_name scan_in_delay -net_name scan_in_delay
+        incr count
+        estimate_parasitics -placement
+        set slack [port_hold_slack $port]
+    }
+    incr inserted $count
+    puts [format "Scan input %s: %d delay cells, hold slack %.1f ps" $port $count $slack]
+}
+puts "Scan inputs: $inserted delay cells"
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+# Chains and the paths between the trees
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
