@@ -4,6 +4,7 @@
 #   make sim       every testbench run on the RTL
 #   make place     both levels through global placement, with pictures
 #   make checks    flat timing, clock insertion, pulse width and scan shift
+#   make signoff   both levels to GDS, the sign-off of each, and the own checks
 #   make all       simulation, both levels placed, views and pictures
 
 SHELL := /bin/bash
@@ -15,9 +16,20 @@ include mk/top.mk
 include mk/ci.mk
 include mk/checks.mk
 
-.PHONY: all test place
+.PHONY: all test place signoff
 all: sim sim-pulse sim-xcheck place
 
 test: ci
 
 place: place-lane views-lane picture-lane place-top picture-top
+
+# Whole sign-off
+# One run at a time: the lane first, since the top's sign-off reads the
+# lane's own run.
+SIGNOFF_THREADS ?= 8
+
+signoff: handoff-lane final-top
+	signoff run signoff/fmap_lane.toml --out build/signoff/fmap_lane_full -j $(SIGNOFF_THREADS)
+	signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory checks sim-pulse-netlist \
+	  PULSE_NETLIST="$(TOP_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane.v"
