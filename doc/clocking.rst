@@ -151,10 +151,28 @@ lane's ``fec_clk`` tree takes 133 to 177 ps and its ``ring_clk`` tree 61 to
 corner, and a clock skew of 12.2 ps (run record "Whole sign-off of the
 routed lane").
 
-The top's part of the insertion (the switch, the test mux and the spine) and
-the skew over all nine instances are still the plan above. They will come from
-the top's clock tree, which is being built, through the project's script on
-flat timing over the top and its eight lanes. The pulse widths at the lane
-pins are not measured yet either. They will come from the pulse-width script
-on the timed netlist at both corners and from the pulse-width testbench
-across a rate change.
+The top's trees were first measured on placement estimates, at the slow
+corner, in the flow's own reports (run record "Routing the top"). The switch
+and the lane clock's test mux take 124.6 ps from the ``dsp_clk_a`` pin, a
+little over their 120 ps share. The lane pins see the spine's last stage at
+about 400 ps, the lanes' flops sit at 525.9 ps with the lane's own tree, the
+top's registers at 544.4 ps and the banks at 479.1 ps, 46.8 ps ahead of the
+lanes' flops. The tree builder, bounded to 40 ps of skew of its own, puts
+the registers of ``fec_clk`` within 105.0 ps and those of ``ring_clk``
+within 90.9 ps, derates included, with the lanes' trees taken from their
+Liberty views.
+
+The banks take the lane clock from the spine's third stage through one more
+inverter, placed in the gap between the two bank stacks of a half column.
+Taken behind the last stage, through two buffers, they came 15 to 50 ps
+after the lanes' flops.
+
+In shift the three roots take ``scan_clk`` through branches of their own
+from a buffer at its pin, the encoder clock's with a repeater at each row
+channel of the middle channel. The shorter branches get delay buffers at
+their test mux until the three roots reach their registers within about
+20 ps of each other.
+
+The flat figures over the top and its eight lanes, and the pulse widths at
+the lane pins, come from the project's own scripts on the routed netlists
+(``make checks``).

@@ -38,15 +38,15 @@ on every side.
      - 3,304.0
    * - ``fmap_top``
      - 188.352
-     - 457.38
-     - 86,148.4
+     - 469.26
+     - 88,386.1
      - 186.192
-     - 455.22
-     - 84,758.3
+     - 467.10
+     - 86,970.3
 
 These are the outlines that were built. The routed lane has this die and core
-(run record "Whole sign-off of the routed lane"), and so does the placed top
-(``make place-top`` at commit e8a1365).
+(run record "Whole sign-off of the routed lane"), and so does the routed top
+(run record "Routing the top").
 
 The lane
 --------
@@ -161,7 +161,7 @@ east column's banks end 1.148 um inside the core.
    * - die edge to the core
      - 1.08
    * - north strip (slices)
-     - 27.18
+     - 39.06
    * - four rows of tiles, 96.48 um apart
      - 383.04
    * - south hub
@@ -169,7 +169,7 @@ east column's banks end 1.148 um inside the core.
    * - core to the die edge
      - 1.08
    * - total
-     - 457.38
+     - 469.26
 
 The lanes of neighbouring rows face each other across a channel, and so do
 their bank stacks, which are taller. The row pitch is therefore the lane's
@@ -177,8 +177,8 @@ height plus 12 um, down to the 0.048 um grid, which leaves 11.97 um between
 the lanes and 2.88 um between the bank stacks. The die height is then rounded
 up to whole rows.
 
-The placed top's own report (``make place-top`` at commit e8a1365) measures
-the gap between every pair of facing macros. It gives 5.184 um between each
+The placed top's own report (``make place-top``) measures the gap between
+every pair of facing macros. It gives 5.184 um between each
 lane and its banks, 11.97 um between the lanes of neighbouring rows, 11.732 um
 from the west column's banks to the east column's lanes and 2.88 um between
 bank stacks, so the widest channel is 11.97 um. The margins to the core edge
@@ -195,19 +195,22 @@ The slice strip
 ---------------
 
 The eight slices are about 6,000 cells, most of them the flops of two 258-bit
-entries a lane, or about 2,100 um2. Their fences fill the strip from 3 um
-above the tile rows to the core edge, four to a column in row order from the
-west, and leave the lowest 3 um free for the buffers of later steps. A 6 um
-fence at the centre holds the ``fec_clk`` test mux beside its pin. The strip
-is sized for the slices at about 55% of the fenced rows. In the placed top
-the slices take 2,068.5 um2 of the strip's 5,053.8 um2 of rows (40.9%, free
-rows included).
+entries a lane, or about 260 um2 a slice. Lane ``i``'s encoder pins lie above
+its own column, those of row 0 above the lane and those of rows 1 to 3 above
+the bank column and its channel, so that their wires can run down over the
+banks. That puts 777 pins into about 38 um of the west column and 40 um of
+the east one, more than M5's 21 tracks per um can hold, so the pins alternate
+between M5 and M7.
 
-Lane ``i``'s encoder pins lie above its own column, those of row 0 above the
-lane and those of rows 1 to 3 above the bank column and its channel, so that
-their wires can run down over the banks. That puts 777 pins into about 38 um
-of the west column and 40 um of the east one, more than M5's 21 tracks per um
-can hold, so the pins alternate between M5 and M7.
+Each slice is fenced right under its own pins. Row 0's slice spans its column
+from the west up to the lane's east edge, and the slices of rows 1 to 3 share
+the rest of the column, about 12 um each in the west column and 13 um in the
+east one. The fences run from 3 um above the tile rows to the core edge,
+leaving the lowest 3 um free for the buffers of later steps, and a 6 um fence
+at the centre holds the ``fec_clk`` test mux beside its pin. A 12 um fence
+holds a slice at 60% when it is 36 um tall, which sets the strip at 39.06 um.
+With the slices spread evenly along the strip instead, the wires of rows 1 to
+3 left their slices above the lanes of row 0 and ran down over them.
 
 The south hub
 -------------
@@ -239,18 +242,55 @@ north pins to rows 1 to 3, and egress runs down from rows 0 to 2 to the hub,
 so about 780 wires (three lanes of about 260) pass every row in each column.
 M7 has a pitch of 0.064 um, so a 42.282 um lane has about 660 M7 tracks,
 fewer than the wires that pass it even before the power straps. We let
-signals use at most 60% of M7 over a lane, which is about 395 wires, so about
-half of the through-traffic must go elsewhere. It runs over the bank column,
-where the SRAM blocks only M1 to M4 and a 33.25 um column has about 690 M5
-and 520 M7 tracks free apart from the straps, and over the side channels.
-Repeaters for these wires sit in the channels between rows. The global router
-holds the share as a capacity adjustment on M7 over every lane.
+signals use at most 60% of M7 over a lane, which the global router holds as a
+capacity adjustment and which comes to about 190 wires once the straps and
+the router's own reserve are taken off. The rest of the through-traffic runs
+over the bank column, where the SRAM blocks only M1 to M4 and a 33.25 um
+column has about 690 M5 and 520 M7 tracks, and over the side channels.
 
-The first global route of the placed top (``make place-top`` at commit
-e8a1365) left 163 gcell edges over that adjusted capacity, by 267 tracks in
-all, and every one of them still had free tracks. Most are vertical edges
-over the west column's lanes, next to the channels between rows, so that is
-where the top's detailed routing will be tightest.
+Each wire is given its way down, because buffering left to itself follows
+the shorter of the two bends of a wire, and that put every ingress wire over
+the lanes of its column and every repeater in line with the lane pins. The
+table lists the ways of the west column. The east column is the same, with
+the middle channel in place of the west channel.
+
+.. list-table:: Ways down the west column
+   :header-rows: 1
+
+   * - Wires
+     - Way
+     - First repeater
+   * - ingress of lanes 2, 4 and 6
+     - over the bank column, straight below the slice
+     - in the gap between the bank stacks beside the lane's own row channel
+   * - egress of lane 0
+     - the west channel
+     - in the row channel below the lane, under the west channel
+   * - egress of lane 2
+     - over the lanes below on M7, the 68 eastmost wires in the channel
+       between lane and banks
+     - none for the wires over the lanes, and for the others in the gap
+       between the bank stacks below the lane
+   * - egress of lane 4
+     - half the west channel, half the bank column
+     - in the gap between the bank stacks below the lane
+
+So no channel between rows takes more than about 400 of these wires' bends,
+against the roughly 550 horizontal tracks that a 12 um channel gives the
+router after its reserve. The ingress of a lane needs its 258 bends in the
+channel above it in any case, on the way from the bank column to the pins.
+
+Rows stop 0.5 um above and below every macro, so the 2.88 um gap between two
+bank stacks holds six rows, and those rows run on from the rows of the
+channel between the lanes across the bank column and the side channels. They
+hold the repeaters of the ingress and of the wires that pass the bank
+column. Beside the lanes the side channels have no rows, since rows keep
+12 um clear of a macro's side.
+
+With these ways the global route of the top, after its clock trees and hold
+cells, left no gcell edge short of tracks, and 704 edges over the router's
+reserve by 1,068 tracks in all, each with free tracks (run record "Routing
+the top").
 
 Lanes route on M1 to M6 and the top on M1 to M7.
 
@@ -261,7 +301,10 @@ A lane has M1 and M2 rails and M5 and M6 straps, and its supply pins are its
 16 M6 straps of each rail. The top adds M5 and M6 straps in its own regions
 and M7 straps over the whole die, and the block's supply pins are its M7
 straps. The banks' supply pins are M4 stripes across each
-macro, which the top's M5 straps over the bank columns reach.
+macro, which the top's M5 straps over the bank columns reach. The M6 pairs
+keep at least 3 um from the north and south edges of the lanes, where the
+lanes' ingress and egress pins sit on M5. A pair on the north edge of row 1
+left the router 31 markers among its vias and the ingress wires there.
 
 The IR drop limit of 3% per rail is shared between the levels, because their
 drops add.

@@ -11,8 +11,8 @@ Pins
 ----
 
 The pins are placed by the floorplan from the data flow and fixed there, so
-later steps keep them. The counts below are those of the placed top
-(``make place-top`` at commit e8a1365).
+later steps keep them. The counts below are those of the routed top (run
+record "Routing the top").
 
 .. list-table::
    :header-rows: 1

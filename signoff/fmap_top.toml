@@ -49,6 +49,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow, after synthesis"
 
+# Lockup latches join each chain's segments on different clock roots and
+# lead each chain into its lane and between the lane's two chains.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, put in by the layout flow where a chain passes from one clock root or partition to another"
+
+# The head writes ack afresh on every flit that enters the ring.
+[[allow]]
+what = "unread_input"
+names = ["ring_in_flit[0]"]
+reason = "bit 0 of a flit is ack, which the ring head clears on entry and sets only when it answers the flit itself"
+
 # Scan ports outside shift
 # The chains carry nothing in these modes, and their ends keep the shift
 # share of the lane period so that no port is left untimed.
