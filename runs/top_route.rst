@@ -237,3 +237,6 @@ Open
   repair that would buffer them buffers far too much here.
 - The number of hold cells, which comes mostly from the port budgets in
   shift.
+- The whole sign-off of the top was started on this layout
+  (``build/signoff/fmap_top_full``) and was still in its DRC step when the
+  work landed, so it has no verdict and no item of it is recorded yet.
