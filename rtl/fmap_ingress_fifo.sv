@@ -186,14 +186,26 @@ module fmap_ingress_fifo #(
 
   // Pointer code steps
 
+  // Checked only from a code of the sequence, so that a simulation from a
+  // random start, before the first stop has cleared the pointers, is not
+  // judged.
+  function automatic logic code_valid(logic [3:0] code);
+    code_valid = 1'b0;
+    for (int value = 0; value < STATES; value++) begin
+      if (code == pointer_code(value)) begin
+        code_valid = 1'b1;
+      end
+    end
+  endfunction
+
   write_code_one_bit: assert property (
     @(posedge fec_clk) disable iff (in_busy !== 1'b0)
-    !$past(write_clear) |-> $onehot0(write_code ^ $past(write_code))
+    !$past(write_clear) && code_valid($past(write_code)) |-> $onehot0(write_code ^ $past(write_code))
   );
 
   read_code_one_bit: assert property (
     @(posedge lane_clk) disable iff (read_clear !== 1'b0)
-    !$past(read_clear) |-> $onehot0(read_code ^ $past(read_code))
+    !$past(read_clear) && code_valid($past(read_code)) |-> $onehot0(read_code ^ $past(read_code))
   );
 
 endmodule
