@@ -55,7 +55,6 @@ module fmap_scan_shift_tb;
     .dsp_clk_b(1'b0),
     .fec_clk(1'b0),
     .ring_clk(1'b0),
-    .rst_fec_n(1'b1),
     .rst_dsp_n(1'b1),
     .rst_ring_n(1'b1)
   );
@@ -66,7 +65,6 @@ module fmap_scan_shift_tb;
     .fec_clk(clock),
     .ring_clk(clock),
     .rst_dsp_n(1'b1),
-    .rst_fec_n(1'b1),
     .rst_ring_n(1'b1),
     .lane_id(3'd0),
     .in_valid(1'b0),
