@@ -173,6 +173,13 @@ channel of the middle channel. The shorter branches get delay buffers at
 their test mux until the three roots reach their registers within about
 20 ps of each other.
 
-The flat figures over the top and its eight lanes, and the pulse widths at
-the lane pins, come from the project's own scripts on the routed netlists
-(``make checks``).
+On flat timing of the routed top with its eight lanes (``make checks``) the
+lane clock reaches its last flop 537.5 ps after the pin at the slow corner,
+within the 600 ps cap. The skew over the nine instances is 45.3 ps on the
+lane clock in 1.6T mode and 86.3 ps in 800G mode, 48.0 ps on ``fec_clk`` and
+47.7 ps on ``ring_clk``, all at the slow corner and within the 100 ps limit.
+The pulse-width script on the same timing finds the high phase at the lane
+pins 415.2 ps wide at the slow corner and 422.7 ps at the fast corner in
+1.6T mode, under the 444 ps limit. Which stages take that share is not traced
+yet. The zero-delay netlist run across a rate change shows 445 ps high and
+444 ps low at every lane pin.

@@ -93,12 +93,27 @@ Clocks
 
 The lane clock's insertion from its pin to any flop is capped, and every
 clock is held to one skew limit across the top and the lanes (see
-:doc:`clocking`). The measured insertion of every clock, at the port registers and at the
-flops, will come from the top's final run at both corners and be entered
-here. So far only the lanes' own trees are measured. The parent should
-balance the DSP tributary blocks' clocks against the measured lane clock
-insertion, because the port budgets count from the mean clock arrival at the
-block's port registers.
+:doc:`clocking`). The table gives the latest arrival at any flop of the
+routed top and its lanes, on flat timing in 1.6T mode (run record "Routing
+the top"). The parent should balance the DSP tributary blocks' clocks
+against the lane clock's figure, because the port budgets count from the
+mean clock arrival at the block's port registers.
+
+.. list-table:: Clock insertion, pin to the latest flop (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``dsp_clk_a``
+     - 537.5
+     - 349.8
+   * - ``fec_clk``
+     - 464.6
+     - 276.7
+   * - ``ring_clk``
+     - 423.9
+     - 261.9
 
 The pulse limit at the lane pins leaves almost no room for a duty-cycle
 error of ``dsp_clk_a`` at its pin (see :doc:`clocking`), so the parent should

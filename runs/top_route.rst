@@ -12,7 +12,7 @@ gap in the tile, which moves the lane's bank pins, so they stay open.
 Run
 ---
 
-- Date 2026-12-20, on commits fe3525c to ee02bc2 with the top's new
+- Date 2026-12-20, on commits fe3525c to 82e7262 with the top's new
   floorplan, grid, placement, clock tree and routing settings not yet
   committed, and the lane's views rebuilt after commit 5b28ade (held with
   make's ``-o``).
@@ -228,15 +228,83 @@ The slow misses are scan ends in 1.6T mode, from the lockup latches into the
 lanes' ``scan_in`` pins, which keep the shift share of the period there. The
 top has 56,153 cells besides fill and taps, 20,178 of them hold cells.
 
+Later runs
+----------
+
+Two more layouts were built from the same placement and not kept. Keeping
+every cell of the shift hold step from the later repairs (``dont_touch``)
+left 1.6T mode 1,016 ps short at SS, because many of those cells sit on
+paths that 1.6T mode times too. A buffer between each DSP clock pin and the
+switch's three synchronizers gave them a tree, but the layout came out
+14 ps worse at the scan ends and with 2,160 edges over the reserve, and was
+not signed off. The kept layout was built again from the same scripts and
+gave the same figures.
+
+Sign-off
+--------
+
+``signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j 8``
+on the kept layout took 58 minutes and ended in ``SIGNOFF FAIL``: 19 checks
+passed, DRC, LVS, power, mutants, coverage and the bench among them.
+
+.. code-block:: text
+
+   slack:setup/m1600/SS  -0.038014 ns, scan_lockup_1_3/Q to u_lane0/scan_in[2]; 2 of 24344 endpoints miss
+   slack:hold/shift/SS   -0.6432 ns, scan_in[8] to u_calendar.mirror_idle_frames[22]$_SDFFE_PP0P_/SI; 16 of 24325 endpoints miss
+   slack:hold/shift/FF   -0.39192 ns, scan_in[9] to u_xbar.trib_label[77]$_SDFF_PP0_/SI; 1680 of 24325 endpoints miss
+   electrical:slew/m1600/SS  12 pins over; worst load_slew164844/A 0.696 ns (at most 0.32)
+   ir:drop/VSS  2.0564 % (at most 2), 14.4 mV at clkbuf_leaf_105__17473_ (182.628, 462.24)
+   routing:rules/Short/M4  4 in violations.txt: _09121_ and inst:u_bank6_a.u_sram at 60.465 92.940 um
+
+The scan inputs cannot meet both of their budgets. In shift they are timed
+at the pin, and the first flop of a chain sits about 750 ps down the tree at
+SS, while 1.6T mode gives the same path 60% of 888.9 ps from the mean clock
+arrival. The later repairs run in 1.6T mode and sized the delay cells down.
+The structure and two of the crossing failures were entries missing from
+the sign-off configuration (the lockup latches, the ack bit that the ring
+head does not read, the raw resets into the lanes), which now has them.
+``--only structure,crossings`` then passed structure and left crossings
+open on its pending item alone.
+Every item that still fails stands in ``signoff/pending`` with its figure
+and cause.
+
+Own checks
+----------
+
+``make checks`` and ``make sim-pulse-netlist`` on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock insertion and skew over the nine instances
+     - pass: lane clock 537.5 ps at most, skew 45.3 ps in 1.6T mode and
+       86.3 ps in 800G mode at SS; ``fec_clk`` 48.0 ps, ``ring_clk`` 47.7 ps
+   * - flat timing
+     - fail: setup -39.3 ps at SS in 1.6T mode; hold -521 ps in shift and
+       -295 ps in 800G mode at SS, -14.3 ps in 1.6T mode at FF
+   * - pulse width at the lane pins, timed
+     - fail: high phase 415.2 ps at SS and 422.7 ps at FF in 1.6T mode
+       (limit 444)
+   * - pulse width through a rate change, zero-delay netlist
+     - pass: 445 ps high and 444 ps low at every lane pin
+   * - scan shift of the block
+     - pass: 16 chains of 2,268 to 2,270 flops, no mismatch
+   * - scan shift of the lane
+     - fail: the bench still names the lane's old ``rst_fec_n`` port
+
 Open
 ----
 
 - The 16 routing markers at the abutting banks.
+- The two budgets of the scan inputs, which need a decision on the
+  constraints before the layout can meet both.
 - The scan ends in 1.6T mode, which sizing alone does not close.
-- About 100 wires over the slew limit on the global routes, and the flow's
-  repair that would buffer them buffers far too much here.
-- The number of hold cells, which comes mostly from the port budgets in
-  shift.
-- The whole sign-off of the top was started on this layout
-  (``build/signoff/fmap_top_full``) and was still in its DRC step when the
-  work landed, so it has no verdict and no item of it is recorded yet.
+- Twelve wires over the slew limit after routing. The flow's repair that
+  would buffer them buffers far too much here.
+- The high phase at the lane pins in 1.6T mode, whose shares are not traced.
+- The number of hold cells (20,178 of 56,153 cells), most of them at the
+  ports in shift.
+- Flat timing's hold misses, whose port references differ from the top's
+  own timing, have not been looked into beyond the worst paths.

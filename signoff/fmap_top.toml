@@ -88,6 +88,14 @@ from = ["rst_dsp_n", "rst_ring_n"]
 to = ["u_reset_ctrl.u_lane_reset*", "u_reset_ctrl.u_ring_reset*", "u_reset_ctrl.u_power_on_reset*"]
 reason = "raw resets, asserted asynchronously and released through the reset synchronizer of each domain"
 
+# Each lane synchronizes its raw resets itself, inside, where the check does
+# not look.
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_ring_n"]
+to = ["u_lane*.rst_dsp_n", "u_lane*.rst_ring_n"]
+reason = "raw resets into the lanes, each released through the lane's own reset synchronizer in the domain it resets"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_dsp_n", "rst_fec_n"]

@@ -19,8 +19,8 @@ set_dont_use $::env(TOP_DONT_USE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The buffers of the shift hold step sit on paths that this mode does not
-# time, and setup repair would take them out again.
+# The buffers of the earlier steps stay, since setup repair would take
+# them out again.
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 detailed_placement

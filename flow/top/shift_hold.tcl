@@ -31,7 +31,7 @@ proc port_hold_slack {port} {
 
 # Scan inputs
 # The tester drives scan_in against the clock at the pin, and the first flop
-# of each chain sits down the lane clock's tree, about 500 ps later at the
+# of each chain sits down the lane clock's tree, about 750 ps later at the
 # slow corner. Each scan input gets delay cells beside its pin until it
 # meets hold with the margin, so that the repair below only has the skew
 # between neighbours on the chains left to cover. The platform bars the
