@@ -101,3 +101,14 @@ is the cell area without fill, with the taps from the floorplan on.
      - 0 short, 704 over the reserve
      - 16
      - 60,597 with macros
+   * - Whole sign-off of the routed top (record "Routing the top")
+     - 2026-12-20
+     - 7a2c1ac and its sign-off configuration
+     - top
+     - whole sign-off: SIGNOFF FAIL, 19 checks passed
+     - -38.0
+     - not recorded
+     - -643.2 (shift, SS)
+     - 0 short
+     - 16 router markers, 0 deck markers
+     - 7,040 without macros
