@@ -30,6 +30,13 @@ CORE_MARGIN_Y = 4 * ROW_HEIGHT
 # stay on the tracks of every level that places them.
 BANK_GRID = 2.16
 
+# Gap between the two banks of a stack. The SRAM's lowest signal pin lies
+# 0.048 um above its bottom edge, so with the banks abutting, the router
+# could reach the upper bank's rd_out[0] only within spacing of the lower
+# bank's obstruction and the upper bank's VSS pin (16 markers, run record
+# "Routing the top"). Six M4 tracks keep the banks on the track grid.
+STACK_GAP = 0.288
+
 # Bank pins keep this far from the lane's corners.
 PIN_MARGIN = 0.54
 
@@ -152,9 +159,10 @@ class Tile:
                      round(CORE_MARGIN_Y + core_height, 4))
 
         # Banks, centred on the lane
-        bank_b_y = snap((self.height - 2 * self.sram_height) / 2, BANK_GRID)
-        self.stack_centre = round(bank_b_y + self.sram_height, 4)
-        self.bank_y = {"b": bank_b_y, "a": round(bank_b_y + self.sram_height, 4)}
+        self.stack_height = round(2 * self.sram_height + STACK_GAP, 4)
+        bank_b_y = snap((self.height - self.stack_height) / 2, BANK_GRID)
+        self.stack_centre = round(bank_b_y + self.stack_height / 2, 4)
+        self.bank_y = {"b": bank_b_y, "a": round(bank_b_y + self.sram_height + STACK_GAP, 4)}
 
         # Bank pins and the channel that their jogs need
         self.nets = self._fan_in()
@@ -168,7 +176,7 @@ class Tile:
 
         # Box around the lane and both banks, in lane coordinates
         self.bounds = (0.0, min(0.0, bank_b_y), round(bank_x + self.sram_width, 4),
-                       round(max(self.height, bank_b_y + 2 * self.sram_height), 4))
+                       round(max(self.height, bank_b_y + self.stack_height), 4))
         self.check()
 
     def core_utilization(self, cell_area=None):

@@ -78,7 +78,7 @@ class Floorplan:
         self.bank_x = t.banks["a"][0]
         self.tile_width = round(self.bank_x + t.sram_width, 4)
         stack_bottom = min(y for _, y in t.banks.values())
-        stack_height = 2 * t.sram_height
+        stack_height = t.stack_height
 
         # Columns: west margin, tile, middle channel, tile, east margin
         lane_x0 = up(EDGE + SIDE_CHANNEL, X_GRID)
