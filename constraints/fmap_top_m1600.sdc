@@ -51,9 +51,13 @@ set_output_delay {*}$lane -min 0 [get_ports trib*]
 
 # Lane clock: scan chains (west)
 # The chains carry nothing outside shift, but their ends keep the shift
-# share of the period so that no port is left untimed.
-set_input_delay {*}$lane -max 355.56 [get_ports scan_in*]
-set_input_delay {*}$lane -min 0 [get_ports scan_in*]
+# share of the period so that no port is left untimed. The scan inputs count
+# from the clock at its pin, as in shift: there they need about 700 ps of
+# delay ahead of the chains' first flops to meet hold against the lane
+# clock's insertion, and counted from the pin that delay fits in their setup
+# budget here too. Counted from the mean arrival, it would not.
+set_input_delay -clock dsp_clk_a -max 355.56 [get_ports scan_in*]
+set_input_delay -clock dsp_clk_a -min 0 [get_ports scan_in*]
 set_output_delay {*}$lane -max 355.56 [get_ports scan_out*]
 set_output_delay {*}$lane -min 0 [get_ports scan_out*]
 
