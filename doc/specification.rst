@@ -432,12 +432,22 @@ stitched by location after global placement, with a lockup latch wherever a
 chain leaves a clock root or a partition. Each lane chain starts and ends on
 lane_clk flops, because the lane's scan ports are timed against lane_clk. No
 chain ends on a synchronizer's first stage. In the RTL the lanes'
-``scan_out`` are tied low and the top passes the lane chains through.
+``scan_out`` are tied low and the top passes the lane chains through. Each
+lane scan input is gated by ``scan_mode`` at the top: it takes its chain in
+scan mode and rests at 0 in the functional modes, so the wires of the
+chains into the lanes do not toggle with functional data there. The stitch
+joins the top segments and the lockup latches ahead of these gates.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 5b28ade. From there on, a change of the RTL
 needs a reason from a report, a review or a failing test, and its commit
-names that reason. The outline of each level, which joins the
+names that reason. Changes since the freeze:
+
+- the lane FIFO's pointer assertions judge only steps from a code of the
+  sequence (gate-level runs from a random start failed on them; no logic);
+- the lanes' scan inputs are gated by ``scan_mode`` at the top (the
+  sign-off's equivalence found 32 lane scan inputs that the chains rewire
+  and that no setting could hold to the RTL's). The outline of each level, which joins the
 specification's limits, is given in :doc:`floorplan`.

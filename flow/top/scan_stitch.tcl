@@ -79,6 +79,23 @@ proc lockup {chain index net clock_net x y} {
     return $out
 }
 
+# Input of the gate in front of a lane scan input that takes the chain: the
+# RTL gates each lane scan input with scan_mode, and the gate's other input
+# is the chain's net of the synthesized netlist.
+proc chain_gate_input {lane_pin chain_net} {
+    set driver [[$lane_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 56 "[[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName] has no driver"
+    }
+    set gate [$driver getInst]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $chain_net} {
+            return $iterm
+        }
+    }
+    utl::error FLW 57 "[$gate getName] in front of [[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName] has no input on [$chain_net getName]"
+}
+
 proc serpentine {flops} {
     set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
@@ -185,9 +202,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set lane_next_in [$lane findITerm "scan_in\[[expr {$first + 1}]\]"]
     set lane_clock [[$lane findITerm lane_clk] getNet]
 
-    # The synthesized top wires scan_in[c] straight to the lane.
+    # The synthesized top wires scan_in[c] to the lane through its gate.
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    $lane_in disconnect
+    set gate_in [chain_gate_input $lane_in $net]
+    $gate_in disconnect
     set index 0
     set previous "NULL"
     foreach flop [lindex $segments $chain] {
@@ -208,15 +226,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [$previous getLocation] x y
     set net [lockup $chain $index [output_net $previous] [[$previous findITerm CLK] getNet] $x $y]
     incr index
-    $lane_in connect $net
+    $gate_in connect $net
 
     set net [$lane_out getNet]
-    $lane_next_in disconnect
+    set gate_in [chain_gate_input $lane_next_in $net]
+    $gate_in disconnect
     lassign [$lane getLocation] x y
     set latch_y [expr {$y + round(30.0 * $dbu)}]
     set net [lockup $chain $index $net $lane_clock [expr {$x - round(2.0 * $dbu)}] $latch_y]
     incr index
-    $lane_next_in connect $net
+    $gate_in connect $net
 
     incr lockups $index
     puts "Scan chain $chain: [llength [lindex $segments $chain]] top flops, into [$lane getName], $index lockup latches"
