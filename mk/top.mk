@@ -84,7 +84,8 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_BUILD)/stamps/place
 
 # Buffering and timing repair of the long wires between rows, and
 # legalization
-TOP_LEGAL_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) flow/top/place_buffer.tcl flow/top/place_repair.tcl
+TOP_LEGAL_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) flow/top/place_buffer.tcl flow/top/place_repair.tcl \
+	flow/top/port_buffers.tcl
 $(TOP_BUILD)/stamps/legal: FORCE_TOP $(TOP_LEGAL_INPUTS)
 	$(call top_stamp,legal,$(TOP_LEGAL_INPUTS))
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/stamps/legal

@@ -74,8 +74,9 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_check.tcl
 
 # Placement
-# Every port starts or ends at a register beside its pin, and a buffer on
-# each port would have to stay out of the ingress fences.
+# The flow's port buffering would come before the fences are dropped, and
+# would skip the ports under case analysis; port_buffers.tcl buffers the
+# ports in our own step once the fences are gone (PRE_RESIZE_TCL).
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

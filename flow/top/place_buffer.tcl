@@ -21,6 +21,10 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Port buffers, now that the fences that would have kept them from their
+# pins are gone
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
+
 # Long wires pass over the lanes, whose own routing takes M1 to M6, so the
 # router must take them on M7 and, in the channels, M4 to M6. Estimated on
 # the average layer, the repair put about 18,000 buffers on them, most of
