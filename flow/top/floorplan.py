@@ -49,7 +49,7 @@ SOUTH_CENTRE = (24.0, 20.0)
 STRAPS = {
     "M5": (0.12, 0.072, 5.4, 0.3),
     "M6": (0.288, 0.096, 10.8, 9.18),
-    "M7": (0.544, 0.096, 10.8, 1.62),
+    "M7": (0.544, 0.096, 10.8, 0.7),
 }
 
 # The parent's M8 straps cross ours every 25 um for each rail.
