@@ -125,10 +125,13 @@ from = ["u_ring_head.clock_select"]
 to = ["u_clk_switch.u_sync_a1", "u_clk_switch.u_sync_b1"]
 reason = "the clock selection, moved only while the lanes are held and the switch is idle, into the switch's enable synchronizers"
 
+# The switch's enables, which the ring head also reads through this
+# synchronizer, are held by case analysis in every mode, so only held crosses
+# as the check sees it.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_ctrl.held_history", "u_clk_switch.u_enable_a", "u_clk_switch.u_enable_b"]
-reason = "held and the switch's running clocks, read by the ring head for the rate change"
+from = ["u_reset_ctrl.held_history"]
+reason = "held, read by the ring head for the rate change"
 
 [[crossing]]
 scheme = "synchroniser"
