@@ -162,7 +162,8 @@ which the pin is placed. In the names below, ``i`` is the encoder lane
      - 16, 16
      - scan_clk
      - west
-     - The sixteen scan chains
+     - The sixteen scan chains; ``scan_out`` reads 0 while ``scan_mode`` is
+       low
 
 "Lane" in the clock column is the lane clock. Those ports are timed against
 ``dsp_clk_a`` in ``m1600`` and against ``dsp_clk_b`` in ``m800``, because a

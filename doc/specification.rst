@@ -433,10 +433,11 @@ chain leaves a clock root or a partition. Each lane chain starts and ends on
 lane_clk flops, because the lane's scan ports are timed against lane_clk. No
 chain ends on a synchronizer's first stage. In the RTL the lanes'
 ``scan_out`` are tied low and the top passes the lane chains through. Each
-lane scan input is gated by ``scan_mode`` at the top: it takes its chain in
-scan mode and rests at 0 in the functional modes, so the wires of the
-chains into the lanes do not toggle with functional data there. The stitch
-joins the top segments and the lockup latches ahead of these gates.
+lane scan input and each of the block's ``scan_out`` is gated by
+``scan_mode`` at the top: it takes its chain in scan mode and rests at 0 in
+the functional modes, so the wires of the chains into the lanes and out of
+the block do not toggle with functional data there. The stitch joins the
+top segments and the lockup latches ahead of these gates.
 
 RTL freeze
 ----------
@@ -449,5 +450,9 @@ names that reason. Changes since the freeze:
   sequence (gate-level runs from a random start failed on them; no logic);
 - the lanes' scan inputs are gated by ``scan_mode`` at the top (the
   sign-off's equivalence found 32 lane scan inputs that the chains rewire
-  and that no setting could hold to the RTL's). The outline of each level, which joins the
+  and that no setting could hold to the RTL's);
+- the block's scan outputs are gated by ``scan_mode`` (in 1.6T mode the
+  wires from the lanes' last chains to the west edge missed their output
+  budget by up to 58 ps on the global routes, for outputs that carry
+  nothing outside shift). The outline of each level, which joins the
 specification's limits, is given in :doc:`floorplan`.

@@ -924,14 +924,15 @@ module fmap_top (
   // Scan chains
   // Chain c runs through lane c / 2, its chains 2 (c mod 2) and 2 (c mod 2) + 1.
   // The top's own segments and the lockup latches are added in the back end,
-  // ahead of these gates. A lane's scan inputs take their chain only in scan
-  // mode and rest at 0 otherwise, so that the chain wires into the lanes
-  // stay quiet in the functional modes.
+  // ahead of these gates. A lane's scan inputs and the block's scan outputs
+  // take their chain only in scan mode and rest at 0 otherwise, so that the
+  // chain wires into the lanes and out of the block stay quiet in the
+  // functional modes.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       lane_scan_in[c / 2][2 * (c % 2)] = scan_mode & scan_in[c];
       lane_scan_in[c / 2][2 * (c % 2) + 1] = scan_mode & lane_scan_out[c / 2][2 * (c % 2)];
-      scan_out[c] = lane_scan_out[c / 2][2 * (c % 2) + 1];
+      scan_out[c] = scan_mode & lane_scan_out[c / 2][2 * (c % 2) + 1];
     end
   end
 
