@@ -1,7 +1,9 @@
 # Floorplan to placement with the flow scripts, run by laypnr
 
 PNR_TOOL ?= $(shell command -v laypnr)
-PNR_CORES ?= 4
+# Threads of every layout step. The signed-off layouts of both levels were
+# made with 8; the count is pinned so that a rebuild repeats them.
+PNR_CORES ?= 8
 
 # $(call pnr_make,CONFIG,WORK,DESIGN,TARGETS)
 # Synthesis is made outside the flow, so make is told with -o never to
