@@ -41,16 +41,42 @@ set_output_delay -clock scan_clk -max 4000 [get_ports scan_out*]
 set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
 
 # scan_clk: functional ports
-# Their registers shift with the chains. They keep the scan ports' share of
-# the period, against the mean arrival, so that no endpoint is left untimed.
-source /opt/signoff/sdc.tcl
-set scan [at_mean_arrival scan_clk]
-set data_inputs [get_ports {s_axis*_tdata* s_axis*_tvalid s_axis*_tlast sf_sync ring_in_valid ring_in_flit* ring_out_ready}]
-set_input_delay {*}$scan -max 4000 $data_inputs
-set_input_delay {*}$scan -min 0 $data_inputs
-set data_outputs [get_ports {s_axis*_tready trib* ring_in_ready ring_out_valid ring_out_flit*}]
-set_output_delay {*}$scan -max 4000 $data_outputs
-set_output_delay {*}$scan -min 0 $data_outputs
+# Their registers shift with the chains, and the ports carry nothing in
+# shift. They keep the scan ports' share of the period so that no endpoint is
+# left untimed, each group counted from the scan clock at a register of the
+# root that clocks its port registers in the functional modes: the encoder
+# ports from a slice's register (fec_clk root), the tributaries and sf_sync
+# from a crossbar output register (lane clock root), and the ring ports from
+# the ring head (ring_clk root). The scan clock's branches to the three
+# roots are matched at the slow corner; at the fast corner the fec_clk
+# root's registers stand 27 ps after the lane clock root's. Counted from one
+# register of the whole scan clock, on another root, the encoder inputs and
+# the tributaries missed hold by up to 32 ps, which took 7,700 to 9,600 hold
+# buffers over the slices and the hub.
+proc root_reference {pin} {
+    list -clock scan_clk -reference_pin [get_pins $pin]
+}
+set fec_side [root_reference {u_slice0.m_valid$_SDFFE_PP0P_/CLK}]
+set lane_side [root_reference {u_xbar.trib_valid[0]$_SDFF_PP0_/CLK}]
+set ring_side [root_reference {u_ring_head.in_ready_q$_SDFF_PP0_/CLK}]
+
+set encoder_inputs [get_ports {s_axis*_tdata* s_axis*_tvalid s_axis*_tlast}]
+set_input_delay {*}$fec_side -max 4000 $encoder_inputs
+set_input_delay {*}$fec_side -min 0 $encoder_inputs
+set_output_delay {*}$fec_side -max 4000 [get_ports s_axis*_tready]
+set_output_delay {*}$fec_side -min 0 [get_ports s_axis*_tready]
+
+set_input_delay {*}$lane_side -max 4000 [get_ports sf_sync]
+set_input_delay {*}$lane_side -min 0 [get_ports sf_sync]
+set_output_delay {*}$lane_side -max 4000 [get_ports trib*]
+set_output_delay {*}$lane_side -min 0 [get_ports trib*]
+
+set ring_inputs [get_ports {ring_in_valid ring_in_flit* ring_out_ready}]
+set_input_delay {*}$ring_side -max 4000 $ring_inputs
+set_input_delay {*}$ring_side -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_flit*}]
+set_output_delay {*}$ring_side -max 4000 $ring_outputs
+set_output_delay {*}$ring_side -min 0 $ring_outputs
 
 # Raw resets
 # Each is asserted asynchronously and synchronized in every domain it

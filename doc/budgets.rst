@@ -105,8 +105,21 @@ uncertainty.
 
 The lane clock is ``dsp_clk_a`` in m1600 and ``dsp_clk_b`` in m800. The
 other ports only need a budget so that no endpoint is left untimed. In shift
-the functional ports get 40% of the ``scan_clk`` period from its mean arrival,
-and in m1600 and m800 the scan ports get 40% of the lane period.
+the functional ports get 40% of the ``scan_clk`` period, each group counted
+from the scan clock at a register of the clock root that clocks it in the
+functional modes (the encoder ports from a slice, the tributaries and
+``sf_sync`` from the crossbar, the ring ports from the ring head). The scan
+clock's branches to the three roots are matched at the slow corner, and at
+the fast corner the fec_clk root's registers stand 27 ps after the lane
+clock root's, so a single reference for all three left both the encoder
+inputs and the tributaries short of hold. In m1600 and m800 the scan ports
+get 40% of the lane period: the scan
+inputs from the clock at the pin, as in shift, and the scan outputs from the
+mean arrival. The scan inputs need about 700 ps of delay cells ahead of the
+chains' first flops to meet hold in shift against the lane clock's
+insertion; counted from the pin, that delay also fits their 1.6T setup
+budget, while counted from the mean arrival it broke it by up to 1,016 ps
+(run record "Whole sign-off of the routed top").
 
 Lane ports
 ----------

@@ -79,13 +79,11 @@ modes = ["m1600", "m800"]
 output_pct = [0.0, 40.0]
 
 # Functional ports in shift
-# Only the scan ports have a budget of the specification in shift. The others
-# get the same share of scan_clk so that no register is left untimed.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+# Only the scan ports have a budget of the specification in shift. The
+# shift SDC gives the others 40% of scan_clk so that no register is left
+# untimed, each group counted from a register of the clock root that clocks
+# it in the functional modes rather than from the scan clock's mean over all
+# three roots, so no entry here holds them to that mean.
 
 # Crossings
 # sf_sync needs no entry: it is sampled on the lane clock with an input delay.
