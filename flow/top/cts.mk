@@ -6,6 +6,12 @@
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_spine.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
+# The ring head's ring_clk flops lie spread over the south-west, and with
+# the tree builder's own cluster size one leaf buffer drove 18 of them over
+# a 53 x 92 um box on 161 um of wire: 106.6 ps of clock slew at TT, against
+# 60 ps (first sign-off of the routed top). Leaves span at most 40 um.
+export CTS_CLUSTER_DIAMETER = 40
+
 # Port delays count from the mean clock arrival, which is known only once the
 # trees stand, so timing is repaired in our own step after them.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -116,19 +116,38 @@ foreach {half y rows} [list north $high_y {0 1} south $low_y {2 3}] {
             $iterm connect $leaf
         }
 
-        # Bank tap, wired once the trees stand
-        # The banks take the branch one stage ahead of the lane pins, through
-        # one more inverter of the same size in the gap between the half
-        # column's bank stacks. Behind the leaf, two buffers and the 140 um
-        # to the four clock pins brought the banks 15 to 50 ps after the
-        # lanes' flops instead of 50 ps ahead.
-        set lane [expr {2 * [lindex $rows 1] + $column}]
-        lassign $floorplan(bank_gap,$lane) gap_x0 gap_y0 gap_x1 gap_y1
-        set bank_net [add_net lane_clk_bank_${half}_${column}_out]
-        add_cell $stage lane_clk_bank_${half}_$column [expr {$gap_x0 + 1.0}] \
-            [expr {($gap_y0 + $gap_y1) / 2}] $branch $bank_net
+        # Bank taps, wired once the trees stand
+        # Each stack gets an inverter of the spine's size of its own, in the
+        # rows of the gap just above it where the spine passes near, so that
+        # the SRAM's clock pin, at its top edge, lies beside it for bank A
+        # and 47 um below it for bank B. The spine's branches run along the
+        # channels between rows 0 and 1 and between rows 2 and 3, and its
+        # middle stage along the channel between rows 1 and 2: rows 1 and 3
+        # take the branch through an inverter, and row 2 takes the middle
+        # stage through a buffer, which keeps the polarity and comes about
+        # one stage earlier. Row 0 has no gap above it near the spine; its
+        # inverter stands beside row 1's, below its stack.
+        #
+        # With one inverter for a half column's two stacks, the upper
+        # stack's bank A was 94 um away and at the fast corner came about
+        # 10 ps after its lane's flops instead of ahead of them, and the
+        # hold cells for its write data choked the channel between lane and
+        # banks. Inverters in the gap above each stack fed from the branch
+        # (about 100 um away for rows 0 and 2) put four long clock wires
+        # along the channels between lanes and banks, and the global route
+        # overflowed there (301% at the worst gcell).
         foreach row $rows {
-            dict set ::bank_drivers [expr {2 * $row + $column}] $bank_net
+            set lane [expr {2 * $row + $column}]
+            set gap_lane [expr {$row == 0 ? $lane + 2 : $lane}]
+            lassign $floorplan(bank_gap,$gap_lane) gap_x0 gap_y0 gap_x1 gap_y1
+            set tap_y [expr {($gap_y0 + $gap_y1) / 2}]
+            set bank_net [add_net lane_clk_bank_${lane}_out]
+            if {$row == 2} {
+                add_cell BUFx12_ASAP7_75t_L lane_clk_bank_$lane [expr {$gap_x0 + 1.0}] $tap_y $middle $bank_net
+            } else {
+                add_cell $stage lane_clk_bank_$lane [expr {$gap_x0 + 1.0}] $tap_y $branch $bank_net
+            }
+            dict set ::bank_drivers $lane $bank_net
         }
     }
 }
@@ -141,6 +160,11 @@ foreach {half y rows} [list north $high_y {0 1} south $low_y {2 3}] {
 # with a repeater at each row channel up the middle channel, and the shorter
 # branches are delayed to match once the trees stand.
 set scan_net [[$block findBTerm scan_clk] getNet]
+# The port's own buffer stands between the pin and the test muxes.
+set port_loads [$scan_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set scan_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
 set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_loads {}
 foreach iterm [$scan_net getITerms] {
@@ -188,6 +212,6 @@ global_connect
 set fec_root [root_net u_fec_clk_mux.u_merge]
 set ring_root [root_net u_ring_clk_mux.u_merge]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-    -max_skew $::env(TREE_SKEW_PS) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(TREE_SKEW_PS) \
     -clk_nets [list lane_clk_top [$fec_root getName] [$ring_root getName]]]
 puts "Lane clock spine: 8 lane pins on 4 stages, [llength $others] registers on lane_clk_top"
