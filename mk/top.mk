@@ -129,7 +129,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 		$(TOP_SDC),$(TOP_LOGS)/4_3_functional_repair.log)
 
 # Global route with repair
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl flow/top/grt_repair.tcl
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl flow/top/grt_layers.tcl \
+	flow/top/grt_repair.tcl
 $(TOP_BUILD)/stamps/grt: FORCE_TOP $(TOP_GRT_INPUTS)
 	$(call top_stamp,grt,$(TOP_GRT_INPUTS))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt

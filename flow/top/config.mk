@@ -88,6 +88,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # and the north strip, and each such wire ran down to the hub and back up.
 export GPL_KEEP_OVERFLOW = 0
 
+# The buffering after placement sizes long wires on the M4 and M7 estimate,
+# and routed, the longest came out up to twice as slow (696 ps against the
+# 320 ps limit in the first sign-off of the routed top). It keeps 40% of the
+# slew limit in hand; the step after global routing mends what is left.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
+
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/place_buffer.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 

@@ -5,6 +5,7 @@
 # buffers before it ran out of rows. Only a few scan ends miss there, by up
 # to 52 ps in 1.6T mode, so our own step repairs them by sizing.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 
 # The kit has no antenna rules, so the repair passes would only cost time.
