@@ -171,7 +171,12 @@ In shift the three roots take ``scan_clk`` through branches of their own
 from a buffer at its pin, the encoder clock's with a repeater at each row
 channel of the middle channel. The shorter branches get delay buffers at
 their test mux until the three roots reach their registers within about
-20 ps of each other.
+20 ps of each other at the slow corner. The delay buffers are cells and the
+encoder clock's branch is mostly wire, so at the fast corner the fec_clk
+root's registers come about 27 ps after the lane clock root's (second top
+layout, placement estimates: 697.4 ps against 698.3 ps at SS, 406.7 ps
+against 433.3 ps at FF). The shift constraints therefore count each group of
+functional ports from a register of its own root.
 
 On flat timing of the routed top with its eight lanes (``make checks``) the
 lane clock reaches its last flop 537.5 ps after the pin at the slow corner,
@@ -180,6 +185,14 @@ lane clock in 1.6T mode and 86.3 ps in 800G mode, 48.0 ps on ``fec_clk`` and
 47.7 ps on ``ring_clk``, all at the slow corner and within the 100 ps limit.
 The pulse-width script on the same timing finds the high phase at the lane
 pins 415.2 ps wide at the slow corner and 422.7 ps at the fast corner in
-1.6T mode, under the 444 ps limit. Which stages take that share is not traced
-yet. The zero-delay netlist run across a rate change shows 445 ps high and
+1.6T mode, under the 444 ps limit. Traced stage by stage on the second top
+layout at the slow corner (placement estimates, lane 0), the high phase
+loses 10.7 ps in the switch's merging NAND, 23.7 ps in the test mux's
+merging NAND (driven by a NAND2xp5 into the spine's first inverter) and
+11.9 and 5.2 ps in the second and fourth spine inverters, and gains 8.2,
+4.1, 3.5 and 8.4 ps in the stages between: every stage's rising output is
+slower than its falling one. A NAND2x1 in place of either NAND2xp5 gains
+about 7 ps. No choice of the kit's discrete cells brings nine pins at two
+corners within the 0.4 ps of distortion that 444 ps leaves of the
+444.44 ps half period, so this stays open. The zero-delay netlist run across a rate change shows 445 ps high and
 444 ps low at every lane pin.

@@ -38,11 +38,11 @@ on every side.
      - 3,304.0
    * - ``fmap_top``
      - 188.352
-     - 469.26
-     - 88,386.1
+     - 469.53
+     - 88,436.9
      - 186.192
-     - 467.10
-     - 86,970.3
+     - 467.37
+     - 87,020.6
 
 These are the outlines that were built. The routed lane has this die and core
 (run record "Whole sign-off of the routed lane"), and so does the routed top
@@ -62,17 +62,21 @@ an outline with an aspect of 1.999 and a core of 2.052. The requirements'
 estimate of 21,000 cells would have needed about 55 x 110 um, and the lane is
 about half of that estimate.
 
-The two banks are stacked one above the other (46.8 um each, 93.6 um
-together), so they are 9.09 um taller than the lane. The lane's east edge
+The two banks are stacked one above the other (46.8 um each, with a gap of
+0.288 um, six M4 tracks, between them: 93.888 um together), so they are
+9.378 um taller than the lane. The gap keeps the upper bank's lowest pin
+(``rd_out[0]``, 0.048 um above its edge) clear of the lower bank's
+obstruction; with the banks abutting, the router left 16 markers there
+(run record "Routing the top"). The lane's east edge
 therefore keeps the order of the SRAM pins but not their heights. Each SRAM
 pin's offset from the centre of the stack is scaled onto the lane's height
-(by 0.892, which brings the outermost pins 0.54 um inside the corners), and
+(by 0.890, which brings the outermost pins 0.54 um inside the corners), and
 the pins then take the nearest M4 tracks in that order, one pin a track. The
 SRAM has a pin on every M4 track within each group (read data, write data,
 address and enables), so a group of 256 keeps its pitch and moves as a
 block, and only the gaps between groups shrink. Bank B's read data, for
 example, sits 4.80 um higher on the lane than on the SRAM, and bank A's write
-data 2.98 um lower.
+data 3.22 um lower.
 
 .. list-table:: Lane pins by edge
    :header-rows: 1
@@ -106,7 +110,7 @@ A tile is the lane, a channel, and the lane's bank column east of it (bank A
 north, bank B south, both in R0 with their pins facing the lane). The bank
 column is centred on the lane's height, to the 2.16 um grid that holds the
 banks on both the rows and the M4 tracks, so bank B reaches 4.32 um below the
-lane and bank A 4.77 um above it. Both columns use the same tile, which puts
+lane and bank A 5.06 um above it. Both columns use the same tile, which puts
 the east column's west edge, with its clock, ring and reset pins, on the
 middle channel.
 
@@ -122,7 +126,7 @@ edge 5.16 um. On the 0.432 um grid of the tile the channel is 5.184 um.
 ``flow/tile.py`` repeats this sum for every outline and stops the flow if the
 channel would exceed 12 um.
 
-The tile is then 42.282 + 5.184 + 33.25 = 80.716 um wide and 93.6 um tall.
+The tile is then 42.282 + 5.184 + 33.25 = 80.716 um wide and 93.888 um tall.
 
 The die
 -------
@@ -161,26 +165,26 @@ east column's banks end 1.148 um inside the core.
    * - die edge to the core
      - 1.08
    * - north strip (slices)
-     - 39.06
+     - 39.042
    * - four rows of tiles, 96.48 um apart
-     - 383.04
+     - 383.328
    * - south hub
      - 45.0
    * - core to the die edge
      - 1.08
    * - total
-     - 469.26
+     - 469.53
 
 The lanes of neighbouring rows face each other across a channel, and so do
 their bank stacks, which are taller. The row pitch is therefore the lane's
 height plus 12 um, down to the 0.048 um grid, which leaves 11.97 um between
-the lanes and 2.88 um between the bank stacks. The die height is then rounded
+the lanes and 2.592 um between the bank stacks. The die height is then rounded
 up to whole rows.
 
 The placed top's own report (``make place-top``) measures the gap between
 every pair of facing macros. It gives 5.184 um between each
 lane and its banks, 11.97 um between the lanes of neighbouring rows, 11.732 um
-from the west column's banks to the east column's lanes and 2.88 um between
+from the west column's banks to the east column's lanes and 2.592 um between
 bank stacks, so the widest channel is 11.97 um. The margins to the core edge
 come from ``python3 flow/top/floorplan.py summary``, since the report only
 measures between macros.
@@ -280,8 +284,8 @@ against the roughly 550 horizontal tracks that a 12 um channel gives the
 router after its reserve. The ingress of a lane needs its 258 bends in the
 channel above it in any case, on the way from the bank column to the pins.
 
-Rows stop 0.5 um above and below every macro, so the 2.88 um gap between two
-bank stacks holds six rows, and those rows run on from the rows of the
+Rows stop 0.5 um above and below every macro, so the 2.592 um gap between two
+bank stacks holds five rows, and those rows run on from the rows of the
 channel between the lanes across the bank column and the side channels. They
 hold the repeaters of the ingress and of the wires that pass the bank
 column. Beside the lanes the side channels have no rows, since rows keep

@@ -168,7 +168,13 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 ``scan_mode`` puts ``scan_clk`` on every clock root and ``scan_en`` selects
-shift. Both must be held low in normal operation.
+shift. Both must be held low in normal operation. The scan inputs are timed
+against the clock at its pin in every mode, with a minimum input delay of 0:
+the block itself holds them to its first flops, so the parent may drive
+them from its own scan-clock register without delay cells. Each lane scan
+input and each ``scan_out`` is gated by ``scan_mode`` inside the top, so the
+chains into the lanes and the scan outputs stay at 0 while ``scan_mode`` is
+low.
 
 Hand-off views
 --------------
