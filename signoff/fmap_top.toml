@@ -64,15 +64,11 @@ reason = "bit 0 of a flit is ack, which the ring head clears on entry and sets o
 
 # Scan ports outside shift
 # The chains carry nothing in these modes, and their ends keep the shift
-# share of the lane period so that no port is left untimed. The inputs count
-# from the clock at the pin, as in shift, so that the delay that they need
-# for hold in shift also fits their setup budget here.
-[[timing.port]]
-name = "scan_in*"
-modes = ["m1600", "m800"]
-input_pct = [0.0, 40.0]
-against = "pin"
-
+# share of the lane period so that no port is left untimed. The scan inputs
+# have no entry here: their SDC counts them from the clock at the pin, as in
+# shift, so that the delay that they need for hold in shift also fits their
+# setup budget in these modes, and an entry against the pin in a file that
+# is not locked would move the locked budgets.
 [[timing.port]]
 name = "scan_out*"
 modes = ["m1600", "m800"]
