@@ -130,7 +130,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 
 # Global route with repair
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl flow/top/grt_layers.tcl \
-	flow/top/grt_repair.tcl
+	flow/top/grt_repair.tcl flow/top/slew_repair.tcl
 $(TOP_BUILD)/stamps/grt: FORCE_TOP $(TOP_GRT_INPUTS)
 	$(call top_stamp,grt,$(TOP_GRT_INPUTS))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
@@ -138,7 +138,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log
 
 # Detailed route and filler cells
-TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb flow/top/route.mk
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb flow/top/route.mk flow/top/route_eco.tcl flow/top/slew_repair.tcl
 $(TOP_BUILD)/stamps/route: FORCE_TOP $(TOP_ROUTE_INPUTS)
 	$(call top_stamp,route,$(TOP_ROUTE_INPUTS))
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/route

@@ -16,6 +16,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # run is looked at instead.
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# Slew that only the detailed routes show is mended by an ECO in the same
+# session, on the extracted wires.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
+
 export SKIP_REPORT_METRICS = 1
 
 # The GDS takes the lane's own layout. The banks have no layout and stay
