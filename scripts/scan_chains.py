@@ -13,6 +13,9 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 LATCH = re.compile(r"^D[HL]Lx\d")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+# The top gates each lane scan input and each scan output with scan_mode; in
+# scan mode the gate passes the chain, which the shift simulation checks.
+AND_GATE = re.compile(r"^AND2x\d")
 PLAIN_FLOP = re.compile(r"^DFF")
 
 
@@ -213,6 +216,10 @@ def endpoints(modules, module, net, parity):
                 output = module.pin_nets.get((name, "Y"))
                 if output:
                     waiting.append((output, parity ^ bool(INVERTER.match(master))))
+            elif AND_GATE.match(master) and pin in ("A", "B"):
+                output = module.pin_nets.get((name, "Y"))
+                if output:
+                    waiting.append((output, parity))
     if not found and latches:
         # A latch is a lockup latch only if the chain goes on behind it.
         found = [latch for latch in latches

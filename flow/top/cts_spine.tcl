@@ -37,6 +37,7 @@ set root [root_net u_lane_clk_mux.u_merge]
 set lane_pins {}
 set bank_pins {}
 set others {}
+set heads {}
 foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
@@ -51,7 +52,13 @@ foreach iterm [$root getITerms] {
             lappend bank_pins $iterm
         }
         default {
-            lappend others $iterm
+            # The scan chains' head latches stay ahead of the tree
+            # (scan_stitch.tcl).
+            if {[string match scan_lockup_*_head [[$iterm getInst] getName]]} {
+                lappend heads $iterm
+            } else {
+                lappend others $iterm
+            }
         }
     }
 }
@@ -77,6 +84,18 @@ foreach iterm $others {
 }
 lassign $floorplan(south_region) x0 y0 x1 y1
 add_cell BUFx12_ASAP7_75t_L lane_clk_tap [expr {($x0 + $x1) / 2}] [expr {$y1 - 2.0}] $root $tap_net
+
+# The chains' head latches sit by the scan pins at the west edge. Hung on
+# the root itself, their wire slowed the root and put the lanes' flops
+# 125 ps later; they take the root through a buffer of their own.
+if {[llength $heads] > 0} {
+    set head_net [add_net scan_head_clk_out]
+    foreach iterm $heads {
+        $iterm disconnect
+        $iterm connect $head_net
+    }
+    add_cell BUFx4_ASAP7_75t_L scan_head_clk [expr {($x0 + $x1) / 2 - 2.0}] [expr {$y1 - 2.0}] $root $head_net
+}
 
 # Spine
 # Four inverting stages from the root to the lane pins: a trunk up the

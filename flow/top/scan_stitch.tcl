@@ -191,6 +191,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # follows every change of clock root and every exit from a partition, and
 # takes the clock of the cell before it.
 set lockups 0
+set lane_root_net [[[$block findInst $lane_root] findITerm Y] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set lane [$block findInst "u_lane[expr {$chain / 2}]"]
     if {$lane eq "NULL"} {
@@ -203,9 +204,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set lane_clock [[$lane findITerm lane_clk] getNet]
 
     # The synthesized top wires scan_in[c] to the lane through its gate.
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
     set gate_in [chain_gate_input $lane_in $net]
     $gate_in disconnect
+
+    # Chain head: a lockup latch on the lane clock's root, ahead of its tree
+    # The tester drives scan_in against the clock at the pin, and the
+    # chain's first flop hangs at the end of the lane clock's tree, about
+    # 480 ps down at the fast corner in shift. The delay cells that hold
+    # needed there took about 930 ps at the slow corner, more than 1.6T
+    # mode leaves the scan inputs. The latch takes scan_in on the root's
+    # falling edge, and hold at the pin is met against the root instead.
+    set head [odb::dbInst_create $block $::lockup_master "scan_lockup_${chain}_head"]
+    [$head findITerm D] connect $net
+    [$head findITerm CLK] connect $lane_root_net
+    set net [odb::dbNet_create $block "scan_lockup_${chain}_head_q"]
+    [$head findITerm Q] connect $net
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $head setLocation [expr {[$box xMax] + round(2.0 * $dbu)}] [$box yMin]
+    $head setPlacementStatus PLACED
     set index 0
     set previous "NULL"
     foreach flop [lindex $segments $chain] {
