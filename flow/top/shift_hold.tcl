@@ -70,4 +70,16 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
+# The delay and hold cells of shift are kept as they stand. The repairs
+# that follow time 1.6T mode, where these paths have room, and their sizing
+# turned the scan inputs' HB4 cells into BUFx2 and downsized the hold
+# buffers between the roots: shift hold at the fast corner came out 58.6 ps
+# short at scan_in[1] and 99 ends short in all (second whole sign-off).
+set kept 0
+foreach inst [get_cells -quiet {scan_in_delay* hold*}] {
+    set_dont_touch $inst
+    incr kept
+}
+puts "Shift cells kept: $kept"
+
 write_db $::env(TOP_DB_OUT)
