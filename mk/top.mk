@@ -129,7 +129,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 		$(TOP_SDC),$(TOP_LOGS)/4_3_functional_repair.log)
 
 # Global route with repair
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl flow/top/grt_layers.tcl \
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb flow/top/route.mk flow/top/fastroute.tcl \
 	flow/top/grt_repair.tcl flow/top/slew_repair.tcl
 $(TOP_BUILD)/stamps/grt: FORCE_TOP $(TOP_GRT_INPUTS)
 	$(call top_stamp,grt,$(TOP_GRT_INPUTS))
@@ -138,7 +138,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log
 
 # Detailed route and filler cells
-TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb flow/top/route.mk flow/top/route_eco.tcl flow/top/slew_repair.tcl
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb flow/top/route.mk
 $(TOP_BUILD)/stamps/route: FORCE_TOP $(TOP_ROUTE_INPUTS)
 	$(call top_stamp,route,$(TOP_ROUTE_INPUTS))
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/route
@@ -180,6 +180,34 @@ doc/images/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture_routed.tc
 	LEF_FILES='$(TOP_LEFS)' \
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/top/picture_routed.tcl > $(TOP_REPORTS)/picture.log 2>&1
+
+# Hand-off views of the top, each corner in a session of its own, in 1.6T
+# mode; the SDCs of all three modes go with them.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_TYPICAL_LIBS = $(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_typical.lib \
+	$(TOP_BANK_LIB)
+.PHONY: views-top handoff-top
+views-top: $(addprefix $(TOP_VIEWS)/,fmap_top.lef fmap_top_slow.lib fmap_top_typical.lib fmap_top_fast.lib)
+handoff-top: views-top $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/fmap_top.v \
+	$(foreach mode,m1600 m800 shift,$(TOP_VIEWS)/fmap_top_$(mode).sdc)
+$(TOP_VIEWS)/views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+top_view = TOP_DB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS)/views.sdc) \
+	TOP_VIEWS=$(abspath $(TOP_VIEWS)) TOP_CORNER=$(1) TOP_LIBS='$(2)' \
+	$(call pnr_script,flow/top/views.tcl) > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; false; }
+$(TOP_VIEWS)/fmap_top_slow.lib $(TOP_VIEWS)/fmap_top.lef &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl
+	$(call top_view,slow,$(TOP_SLOW_LIBS))
+$(TOP_VIEWS)/fmap_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl
+	$(call top_view,fast,$(TOP_FAST_LIBS))
+$(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl
+	$(call top_view,typical,$(TOP_TYPICAL_LIBS))
+$(TOP_VIEWS)/fmap_top.v: $(TOP_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+$(TOP_VIEWS)/fmap_top_%.sdc: constraints/fmap_top_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
 
 # Feed points of the IR analysis, written again after a change of floorplan
 feed-points-top:

@@ -9,9 +9,15 @@ report_worst_slack -min -digits 1
 # The buffers that the repair put in after placement were sized on the M4
 # and M7 estimate, and the longest wires over the lanes came out slower on
 # their routes (up to 696 ps at SS against 320 ps in the first sign-off of
-# the routed top). Three rounds at most; the ECO after detailed routing
-# mends what the extracted wires still show.
+# the routed top). The loop aims at 80% of the limit: detailed routes
+# through the crowded channels came out slower than their global ones, and
+# the sign-off's extraction adds the metal fill's coupling (13 pins that
+# the extraction before fill had left under 320 ps read up to 464 ps at
+# sign-off). An ECO after detailed routing that rerouted the buffered nets
+# left the layout with markers and shorts, so the margin is taken here.
+# Three rounds at most.
 source $::env(TOP_FLOW_DIR)/slew_repair.tcl
+set_max_transition 256 [current_design]
 set slew_cells 0
 for {set round 0} {$round < 3} {incr round} {
     set violators [slew_violators]
@@ -25,6 +31,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "Slew repair: $slew_cells buffers added or resized"
 report_slew_left
+set_max_transition 320 [current_design]
 
 # Where hold misses before the repair, by start and end, for the run record
 proc hold_summary {margin} {

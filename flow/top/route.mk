@@ -5,7 +5,6 @@
 # buffers before it ran out of rows. Only a few scan ends miss there, by up
 # to 52 ps in 1.6T mode, so our own step repairs them by sizing.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 
 # The kit has no antenna rules, so the repair passes would only cost time.
@@ -16,9 +15,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # run is looked at instead.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# Slew that only the detailed routes show is mended by an ECO in the same
-# session, on the extracted wires.
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
 
 export SKIP_REPORT_METRICS = 1
 

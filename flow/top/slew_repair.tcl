@@ -1,15 +1,14 @@
-# Slew repair by buffers of our own
-# Used by the step after global routing and by the ECO after detailed
-# routing. The flow's repair_design on the global routes had not finished
-# its first pass after 15 minutes on this top, so each pin over its slew
-# limit gets a buffer of its own: loads in groups of up to eight, nearest
-# first along the row, each group with a BUFx12f at its centre (halfway
-# along the wire when there is one group, and at the pin of a lane that
-# drives it), and a BUFx16f for a buffer that
-# its own load slows. One buffer for all of a wide net's late loads had
-# left them as slow as before. Pins of the clock network are left to the
-# clock trees: a buffer there moves the clock (a bank's clock pin, buffered
-# for slew, put its write data 90 ps short of hold).
+# Slew repair by buffers of our own, for the step after global routing
+# The flow's repair_design on the global routes had not finished its first
+# pass after 15 minutes on this top, so each pin over its slew limit gets a
+# buffer of its own: loads in groups of up to eight, nearest first along
+# the row, each group with a BUFx12f at its centre (halfway along the wire
+# when there is one group, and at the pin of a lane that drives it), and a
+# BUFx16f for a buffer that its own load slows. One buffer for all of a
+# wide net's late loads had left them as slow as before. Pins of the clock
+# network are left to the clock trees: a buffer there moves the clock (a
+# bank's clock pin, buffered for slew, put its write data 90 ps short of
+# hold).
 
 # Pins over their slew limit, clock network aside
 proc slew_violators {} {
