@@ -51,16 +51,12 @@ set_output_delay {*}$lane -min 0 [get_ports trib*]
 
 # Lane clock: scan chains (west)
 # The chains carry nothing outside shift. The scan outputs keep the shift
-# share of the period from the mean arrival so that no port is left untimed.
-# The scan inputs count from the clock at its pin, as in shift, with 10% of
-# the period: in shift they need delay cells ahead of the chains' first
-# flops to meet hold against the scan clock's insertion at the fast corner
-# (about 480 ps there), and the same cells take about 930 ps at the slow
-# corner, where the lane clock reaches those flops after only about 450 ps.
-# With the shift share of 40% that missed 1.6T setup by 10.8 ps, and counted
-# from the mean arrival it would miss by more.
-set_input_delay -clock dsp_clk_b -max 177.78 [get_ports scan_in*]
-set_input_delay -clock dsp_clk_b -min 0 [get_ports scan_in*]
+# share of the period so that no port is left untimed. The scan inputs get
+# 10% of it: each enters its chain through a lockup latch on the lane
+# clock's root, ahead of the tree, which takes it about 470 ps before the
+# mean arrival at the registers that the budget counts from.
+set_input_delay {*}$lane -max 177.78 [get_ports scan_in*]
+set_input_delay {*}$lane -min 0 [get_ports scan_in*]
 set_output_delay {*}$lane -max 711.12 [get_ports scan_out*]
 set_output_delay {*}$lane -min 0 [get_ports scan_out*]
 

@@ -60,23 +60,26 @@ set fec_side [root_reference {u_slice0.m_valid$_SDFFE_PP0P_/CLK}]
 set lane_side [root_reference {u_xbar.trib_valid[0]$_SDFF_PP0_/CLK}]
 set ring_side [root_reference {u_ring_head.in_ready_q$_SDFF_PP0_/CLK}]
 
+# The registers of a root stand up to about 12 ps from the scan clock's mean
+# arrival over all three roots at the slow corner, against which the budget
+# is held, so each group keeps 15 ps inside it on both sides.
 set encoder_inputs [get_ports {s_axis*_tdata* s_axis*_tvalid s_axis*_tlast}]
-set_input_delay {*}$fec_side -max 4000 $encoder_inputs
-set_input_delay {*}$fec_side -min 0 $encoder_inputs
-set_output_delay {*}$fec_side -max 4000 [get_ports s_axis*_tready]
-set_output_delay {*}$fec_side -min 0 [get_ports s_axis*_tready]
+set_input_delay {*}$fec_side -max 4015 $encoder_inputs
+set_input_delay {*}$fec_side -min -15 $encoder_inputs
+set_output_delay {*}$fec_side -max 4015 [get_ports s_axis*_tready]
+set_output_delay {*}$fec_side -min -15 [get_ports s_axis*_tready]
 
-set_input_delay {*}$lane_side -max 4000 [get_ports sf_sync]
-set_input_delay {*}$lane_side -min 0 [get_ports sf_sync]
-set_output_delay {*}$lane_side -max 4000 [get_ports trib*]
-set_output_delay {*}$lane_side -min 0 [get_ports trib*]
+set_input_delay {*}$lane_side -max 4015 [get_ports sf_sync]
+set_input_delay {*}$lane_side -min -15 [get_ports sf_sync]
+set_output_delay {*}$lane_side -max 4015 [get_ports trib*]
+set_output_delay {*}$lane_side -min -15 [get_ports trib*]
 
 set ring_inputs [get_ports {ring_in_valid ring_in_flit* ring_out_ready}]
-set_input_delay {*}$ring_side -max 4000 $ring_inputs
-set_input_delay {*}$ring_side -min 0 $ring_inputs
+set_input_delay {*}$ring_side -max 4015 $ring_inputs
+set_input_delay {*}$ring_side -min -15 $ring_inputs
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_flit*}]
-set_output_delay {*}$ring_side -max 4000 $ring_outputs
-set_output_delay {*}$ring_side -min 0 $ring_outputs
+set_output_delay {*}$ring_side -max 4015 $ring_outputs
+set_output_delay {*}$ring_side -min -15 $ring_outputs
 
 # Raw resets
 # Each is asserted asynchronously and synchronized in every domain it

@@ -63,23 +63,31 @@ names = ["ring_in_flit[0]"]
 reason = "bit 0 of a flit is ack, which the ring head clears on entry and sets only when it answers the flit itself"
 
 # Scan ports outside shift
-# The chains carry nothing in these modes, and their ends keep the shift
+# The chains carry nothing in these modes. The scan outputs keep the shift
 # share of the lane period so that no port is left untimed. The scan inputs
-# have no entry here: their SDC counts them from the clock at the pin, as in
-# shift, so that the delay that they need for hold in shift also fits their
-# setup budget in these modes, and an entry against the pin in a file that
-# is not locked would move the locked budgets.
+# get 10% of it: each enters its chain through a lockup latch on the lane
+# clock's root, ahead of the tree, and the delay cells that hold at the pin
+# needs in shift leave no more.
+[[timing.port]]
+name = "scan_in*"
+modes = ["m1600", "m800"]
+input_pct = [0.0, 10.0]
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["m1600", "m800"]
 output_pct = [0.0, 40.0]
 
 # Functional ports in shift
-# Only the scan ports have a budget of the specification in shift. The
-# shift SDC gives the others 40% of scan_clk so that no register is left
-# untimed, each group counted from a register of the clock root that clocks
-# it in the functional modes rather than from the scan clock's mean over all
-# three roots, so no entry here holds them to that mean.
+# Only the scan ports have a budget of the specification in shift. The others
+# get the same share of scan_clk so that no register is left untimed; the
+# shift SDC counts each group from a register of the clock root that clocks
+# it in the functional modes.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 # Crossings
 # sf_sync needs no entry: it is sampled on the lane clock with an input delay.
