@@ -4,7 +4,8 @@
 # buffer of its own: loads in groups of up to eight, nearest first along
 # the row, each group with a BUFx12f at its centre (halfway along the wire
 # when there is one group, and at the pin of a lane that drives it), and a
-# BUFx16f for a buffer that its own load slows. One buffer for all of a
+# BUFx16f for a buffer that its own load slows; a buffer that drives late
+# loads becomes a BUFx12f before its loads are grouped. One buffer for all of a
 # wide net's late loads had left them as slow as before. Pins of the clock
 # network are left to the clock trees: a buffer there moves the clock (a
 # bank's clock pin, buffered for slew, put its write data 90 ps short of
@@ -75,6 +76,21 @@ proc buffer_slow_pins {violators} {
     dict for {net loads} $loads_by_net {
         set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
         if {[llength $driver] != 1} {
+            continue
+        }
+        # A buffer that drives late loads is made a BUFx12f first, kept
+        # cells too (most late loads at 80% of the limit hung on the
+        # egress's BUFx4 repeaters); its loads are grouped only if that
+        # does not do.
+        set driver_cell [get_property $driver instance]
+        set driver_master [get_property [get_property $driver_cell liberty_cell] name]
+        if {[regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $driver_master -> size tail] && $size < 12} {
+            set inst [[ord::get_db_block] findInst [get_full_name $driver_cell]]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            replace_cell $driver_cell "BUFx12f$tail"
+            $inst setDoNotTouch $kept
+            lappend touched [get_full_name $driver_cell]
             continue
         }
         lassign [pin_location [get_full_name $driver]] x0 y0
