@@ -49,14 +49,14 @@ set_input_delay {*}$lane -min 0 [get_ports sf_sync]
 set_output_delay {*}$lane -max 888.89 [get_ports trib*]
 set_output_delay {*}$lane -min 0 [get_ports trib*]
 
-# Lane clock: scan chains (west)
+# Scan chains (west)
 # The chains carry nothing outside shift. The scan outputs keep the shift
-# share of the period so that no port is left untimed. The scan inputs get
-# 10% of it: each enters its chain through a lockup latch on the lane
-# clock's root, ahead of the tree, which takes it about 470 ps before the
-# mean arrival at the registers that the budget counts from.
-set_input_delay {*}$lane -max 177.78 [get_ports scan_in*]
-set_input_delay {*}$lane -min 0 [get_ports scan_in*]
+# share of the lane period so that no port is left untimed. Each scan input
+# enters its chain through a lockup latch on scan_clk by its pin, so it is
+# timed on scan_clk, with 10% of its period from the latches' arrival.
+set scan_heads [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_heads -max 1000 [get_ports scan_in*]
+set_input_delay {*}$scan_heads -min 0 [get_ports scan_in*]
 set_output_delay {*}$lane -max 711.12 [get_ports scan_out*]
 set_output_delay {*}$lane -min 0 [get_ports scan_out*]
 
@@ -84,6 +84,11 @@ set_false_path -hold -from $resets
 # ring head and the lane clock. Each is bounded by the shorter period of its
 # pair, so that a synchronizer's input settles within one cycle of its reader.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks fec_clk]
+# The chains' head latches, on scan_clk, feed the first flops of the chains
+# on the lane clock. Outside shift scan_en is 0, so those flops take D and
+# the path carries nothing; it is bounded by the lane period.
+set_max_delay 1777.78 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks dsp_clk_b]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks dsp_clk_b]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fec_clk] -to [get_clocks dsp_clk_b]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks dsp_clk_b] -to [get_clocks fec_clk]
 set_max_delay 1777.78 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks dsp_clk_b]

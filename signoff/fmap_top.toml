@@ -64,10 +64,9 @@ reason = "bit 0 of a flit is ack, which the ring head clears on entry and sets o
 
 # Scan ports outside shift
 # The chains carry nothing in these modes. The scan outputs keep the shift
-# share of the lane period so that no port is left untimed. The scan inputs
-# get 10% of it: each enters its chain through a lockup latch on the lane
-# clock's root, ahead of the tree, and the delay cells that hold at the pin
-# needs in shift leave no more.
+# share of the lane period so that no port is left untimed. Each scan input
+# enters its chain through a lockup latch on scan_clk by its pin, and is
+# timed on scan_clk with 10% of its period.
 [[timing.port]]
 name = "scan_in*"
 modes = ["m1600", "m800"]
@@ -139,6 +138,15 @@ reason = "held, read by the ring head for the rate change"
 scheme = "synchroniser"
 from = ["u_ring_head.mirror_request", "u_calendar.mirror_acknowledge"]
 reason = "toggle handshake of the calendar's counter mirror"
+
+# Scan chain heads
+# Each chain starts with a lockup latch on scan_clk by its pin, whose output
+# goes to the first flop of the chain, on the lane clock in these modes.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_head"]
+modes = ["m1600", "m800"]
+reason = "the scan chains' head latches feed only the SI pins of the chains' first flops, which take D while scan_en is 0 outside shift"
 
 [[crossing]]
 scheme = "qualified"

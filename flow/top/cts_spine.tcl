@@ -37,7 +37,6 @@ set root [root_net u_lane_clk_mux.u_merge]
 set lane_pins {}
 set bank_pins {}
 set others {}
-set heads {}
 foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
@@ -52,13 +51,7 @@ foreach iterm [$root getITerms] {
             lappend bank_pins $iterm
         }
         default {
-            # The scan chains' head latches stay ahead of the tree
-            # (scan_stitch.tcl).
-            if {[string match scan_lockup_*_head [[$iterm getInst] getName]]} {
-                lappend heads $iterm
-            } else {
-                lappend others $iterm
-            }
+            lappend others $iterm
         }
     }
 }
@@ -85,17 +78,6 @@ foreach iterm $others {
 lassign $floorplan(south_region) x0 y0 x1 y1
 add_cell BUFx12_ASAP7_75t_L lane_clk_tap [expr {($x0 + $x1) / 2}] [expr {$y1 - 2.0}] $root $tap_net
 
-# The chains' head latches sit by the scan pins at the west edge. Hung on
-# the root itself, their wire slowed the root and put the lanes' flops
-# 125 ps later; they take the root through a buffer of their own.
-if {[llength $heads] > 0} {
-    set head_net [add_net scan_head_clk_out]
-    foreach iterm $heads {
-        $iterm disconnect
-        $iterm connect $head_net
-    }
-    add_cell BUFx4_ASAP7_75t_L scan_head_clk [expr {($x0 + $x1) / 2 - 2.0}] [expr {$y1 - 2.0}] $root $head_net
-}
 
 # Spine
 # Four inverting stages from the root to the lane pins: a trunk up the
@@ -185,9 +167,11 @@ if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] g
     set scan_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 }
 set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+# The chains' head latches also hang on scan_clk by its pin
+# (scan_stitch.tcl); only the test muxes take the branches.
 set scan_loads {}
 foreach iterm [$scan_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [string match u_*_clk_mux* [[$iterm getInst] getName]]} {
         lappend scan_loads $iterm
     }
 }

@@ -191,7 +191,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # follows every change of clock root and every exit from a partition, and
 # takes the clock of the cell before it.
 set lockups 0
-set lane_root_net [[[$block findInst $lane_root] findITerm Y] getNet]
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set lane [$block findInst "u_lane[expr {$chain / 2}]"]
     if {$lane eq "NULL"} {
@@ -209,16 +209,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set gate_in [chain_gate_input $lane_in $net]
     $gate_in disconnect
 
-    # Chain head: a lockup latch on the lane clock's root, ahead of its tree
-    # The tester drives scan_in against the clock at the pin, and the
-    # chain's first flop hangs at the end of the lane clock's tree, about
-    # 480 ps down at the fast corner in shift. The delay cells that hold
-    # needed there took about 930 ps at the slow corner, more than 1.6T
-    # mode leaves the scan inputs. The latch takes scan_in on the root's
-    # falling edge, and hold at the pin is met against the root instead.
+    # Chain head: a lockup latch on scan_clk itself
+    # The tester drives scan_in against scan_clk at the pin, and the chain's
+    # first flop hangs behind the scan branch and the whole lane clock tree
+    # (about 780 ps at SS in shift). The delay cells that hold needed there
+    # took more than 1.6T mode leaves the scan inputs, and a latch on the
+    # lane clock's root still stood 560 ps down in shift, behind the scan
+    # branch's matching delays. The latch takes scan_in straight from the
+    # scan clock by its pin, on the falling edge; the flop behind it takes
+    # the latch's output half a period later.
     set head [odb::dbInst_create $block $::lockup_master "scan_lockup_${chain}_head"]
     [$head findITerm D] connect $net
-    [$head findITerm CLK] connect $lane_root_net
+    [$head findITerm CLK] connect $scan_clock_net
     set net [odb::dbNet_create $block "scan_lockup_${chain}_head_q"]
     [$head findITerm Q] connect $net
     set box [[lindex [$port getBPins] 0] getBBox]
