@@ -8,13 +8,15 @@ design = "design.json"
 related_clocks = [["dsp_clk_a", "dsp_clk_b"]]
 
 # The lane flow's views; -D lane_views=DIR points at another set
+# -D top_build=DIR reads a top built in another folder (make TOP_BUILD=DIR).
 [vars]
 lane_views = "build/lane/views"
+top_build = "build/top"
 
 [files]
-synth = "build/top/synth/fmap_top.v"
-def = "build/top/results/asap7/fmap_top/base/6_final.def"
-gds = "build/top/results/asap7/fmap_top/base/6_final.gds"
+synth = "$top_build/synth/fmap_top.v"
+def = "$top_build/results/asap7/fmap_top/base/6_final.def"
+gds = "$top_build/results/asap7/fmap_top/base/6_final.gds"
 
 # Modes, 1.6T first
 [[mode]]
