@@ -28,7 +28,7 @@ place: place-lane views-lane picture-lane place-top picture-top
 # lane's own run.
 SIGNOFF_THREADS ?= 8
 
-signoff: handoff-lane final-top
+signoff: handoff-lane final-top handoff-top
 	signoff run signoff/fmap_lane.toml --out build/signoff/fmap_lane_full -j $(SIGNOFF_THREADS)
 	signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks sim-pulse-netlist \

@@ -179,11 +179,14 @@ low.
 Hand-off views
 --------------
 
-``make handoff-lane`` builds the lane's views from its final layout, and the
-top's will be built the same way once its layout is final. The parent needs
-only the top's set, and the lane's set is there for flat timing and for
-checks inside the block. The files below are those of the lane, relative to
-``build/lane/``, and the constraints are in the repository.
+``make handoff-lane`` builds the lane's views from its final layout, and
+``make handoff-top`` the top's the same way, in ``build/top/views/`` with
+the top's GDS in ``build/top/results/asap7/fmap_top/base/6_final.gds``. The
+parent needs only the top's set, and the lane's set is there for flat
+timing and for checks inside the block. The files below are those of the
+lane, relative to ``build/lane/``; the top's have the same names with
+``fmap_top``, and ``views/`` also holds copies of the top's three SDCs.
+The top's Liberty views are written in 1.6T mode.
 
 .. list-table::
    :header-rows: 1
