@@ -141,14 +141,9 @@ scheme = "synchroniser"
 from = ["u_ring_head.mirror_request", "u_calendar.mirror_acknowledge"]
 reason = "toggle handshake of the calendar's counter mirror"
 
-# Scan chain heads
-# Each chain starts with a lockup latch on scan_clk by its pin, whose output
-# goes to the first flop of the chain, on the lane clock in these modes.
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*_head"]
-modes = ["m1600", "m800"]
-reason = "the scan chains' head latches feed only the SI pins of the chains' first flops, which take D while scan_en is 0 outside shift"
+# The chains' head latches, on scan_clk, feed the chains' first flops, on
+# the lane clock outside shift. The crossing check does not judge scan
+# paths, so they need no entry; the SDCs bound them by the lane period.
 
 [[crossing]]
 scheme = "qualified"
