@@ -62,7 +62,10 @@ ci:
 	@$(call ci_step,early-lane,signoff run signoff/fmap_lane.toml --early $(LANE_PLACED)/fmap_lane.def -j $(CI_THREADS) --out $(CI_SIGNOFF)/lane_early)
 	@$(call ci_step,views-lane,$(MAKE) --no-print-directory views-lane $(CI_LANE_VIEWS))
 	@$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top $(CI_LANE_VIEWS))
-	@$(call ci_step,early-top,signoff run signoff/fmap_top.toml --early $(TOP_NETLIST) -D lane_views=$(CI_OUT)/lane_views \
+	@# The top is placed so that its early run sees the scan chains' head
+	@# latches, which the layout adds and one of its bounds is for.
+	@$(call ci_step,place-top,$(MAKE) --no-print-directory place-top $(CI_LANE_VIEWS))
+	@$(call ci_step,early-top,signoff run signoff/fmap_top.toml --early $(TOP_PLACED)/fmap_top.def -D lane_views=$(CI_OUT)/lane_views \
 	  -j $(CI_THREADS) --out $(CI_SIGNOFF)/top_early)
 
 	@# Floorplan, scan and cell flavour targets
