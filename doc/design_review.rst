@@ -91,9 +91,11 @@ been run.
      - Breaks the pulse requirement on timed netlists
      - Rise and fall balanced inverting stages from the switch to the lane
        pins.
-     - The pulse-width testbench on the RTL (``make sim-pulse``). On the final
-       netlist, and the pulse-width script on the timed netlist at both
-       corners (planned)
+     - The pulse-width testbench on the RTL (``make sim-pulse``) and on the
+       final netlist, and the pulse-width script on the timed netlist at
+       both corners (``make checks``). Open: the timed high phase is about
+       415 ps at SS; the stages were traced in :doc:`clocking` and no choice
+       of the kit's cells reaches the 0.4 ps that the limit leaves
    * - L5
      - With DEPTH 6 the pointers count modulo 12, and a plain Gray count
        steps from 1110 to 0000 at the wrap. A synchronizer that samples

@@ -45,8 +45,8 @@ on every side.
      - 87,020.6
 
 These are the outlines that were built. The routed lane has this die and core
-(run record "Whole sign-off of the routed lane"), and so does the routed top
-(run record "Routing the top").
+(run record "Second pass of the top", lane rebuilt for the bank gap), and so
+does the routed top of that pass (layout 14 there).
 
 The lane
 --------

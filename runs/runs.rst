@@ -112,3 +112,49 @@ is the cell area without fill, with the taps from the floorplan on.
      - 0 short
      - 16 router markers, 0 deck markers
      - 7,040 without macros
+   * - Lane rebuilt for the bank gap, whole sign-off (record "Second pass of
+       the top")
+     - 2026-12-21
+     - c476776
+     - lane
+     - GDS, whole sign-off: SIGNOFF PASS; again on the current RTL
+     - 26.0 (all modes)
+     - 0
+     - 9.6 (fast)
+     - not recorded
+     - 0
+     - 2,330
+   * - Second pass of the top, layouts A to 13
+     - 2026-12-21
+     - c476776 to 251ff84 and top stages
+     - top
+     - see the record's table; layouts 3, 8, 11 to GDS
+     - -570 to +10.8 (per layout)
+     - not recorded
+     - -0.6 to +11.1
+     - 0 to 3% of the die above 100%
+     - 0 (layouts 3, 8, 11)
+     - about 59,500 with macros
+   * - Second whole sign-off of the top (layout 11)
+     - 2026-12-21
+     - ffdb545 and its sign-off configuration
+     - top
+     - whole sign-off: SIGNOFF FAIL, 19 checks passed
+     - 10.2
+     - not recorded
+     - -58.6 (shift, FF)
+     - none
+     - 0
+     - 5,938 without macros
+   * - Third whole sign-off of the top (layout 14, record "Second pass of
+       the top")
+     - 2026-12-21
+     - 251ff84 and its sign-off configuration
+     - top
+     - whole sign-off: SIGNOFF FAIL, 23 checks passed
+     - 23.8
+     - 0
+     - -0.4 (shift, FF)
+     - 0 short, 25% reserve
+     - 0
+     - 6,049 without macros
