@@ -161,11 +161,11 @@ top_stage_report = mkdir -p $(@D) && \
 	TOP_LIBS='$(if $(filter slow,$(3)),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))' \
 	$(call pnr_script,flow/top/report_stage.tcl) > $@.log 2>&1 && mv $@.log $@ && \
 	grep -E '^(corner|worst slack|tns|Design area)' $@
-$(TOP_REPORTS)/cts_%.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl
+$(TOP_REPORTS)/cts_%.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl flow/top/timing_session.tcl
 	$(call top_stage_report,$<,placement,$*)
-$(TOP_REPORTS)/grt_%.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_stage.tcl
+$(TOP_REPORTS)/grt_%.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_stage.tcl flow/top/timing_session.tcl
 	$(call top_stage_report,$<,global_routing,$*)
-$(TOP_REPORTS)/final_%.txt: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl
+$(TOP_REPORTS)/final_%.txt: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl flow/top/timing_session.tcl
 	$(call top_stage_report,$<,extracted,$*)
 
 # Picture of the placed top
@@ -196,11 +196,11 @@ $(TOP_VIEWS)/views.sdc: $(TOP_SDC)
 top_view = TOP_DB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS)/views.sdc) \
 	TOP_VIEWS=$(abspath $(TOP_VIEWS)) TOP_CORNER=$(1) TOP_LIBS='$(2)' \
 	$(call pnr_script,flow/top/views.tcl) > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; false; }
-$(TOP_VIEWS)/fmap_top_slow.lib $(TOP_VIEWS)/fmap_top.lef &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl
+$(TOP_VIEWS)/fmap_top_slow.lib $(TOP_VIEWS)/fmap_top.lef &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl flow/top/timing_session.tcl
 	$(call top_view,slow,$(TOP_SLOW_LIBS))
-$(TOP_VIEWS)/fmap_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl
+$(TOP_VIEWS)/fmap_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl flow/top/timing_session.tcl
 	$(call top_view,fast,$(TOP_FAST_LIBS))
-$(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl
+$(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl flow/top/timing_session.tcl
 	$(call top_view,typical,$(TOP_TYPICAL_LIBS))
 $(TOP_VIEWS)/fmap_top.v: $(TOP_RESULTS)/6_final.v
 	mkdir -p $(@D)

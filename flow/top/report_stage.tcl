@@ -1,13 +1,6 @@
 # Top timing at one corner, after the trees
 
-read_db $::env(TOP_DB)
-foreach lib $::env(TOP_LIBS) {
-    read_liberty $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # Parasitics as far as the stage has wires
 switch $::env(TOP_PARASITICS) {

@@ -3,14 +3,7 @@
 # constraints without driving cells (a driver at a clock port would be
 # counted into every arc), and no source latency, which the parent's clock
 # tree supplies. The LEF is written once, with the slow corner.
-read_db $::env(TOP_DB)
-foreach lib $::env(TOP_LIBS) {
-    read_liberty $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source [file join [file dirname [info script]] timing_session.tcl]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set corner $::env(TOP_CORNER)
 set spef [file join $::env(TOP_VIEWS) fmap_top_$corner.spef]
