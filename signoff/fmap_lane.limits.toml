@@ -38,3 +38,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 54% utilization and 2:1 from the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 3573.3

@@ -97,3 +97,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ingress_accept_pct"
 min = 90.0
+
+# Outline at RTL freeze: eight lane tiles at 54%, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 88437.0
