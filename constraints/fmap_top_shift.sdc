@@ -42,44 +42,23 @@ set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
 
 # scan_clk: functional ports
 # Their registers shift with the chains, and the ports carry nothing in
-# shift. They keep the scan ports' share of the period so that no endpoint is
-# left untimed, each group counted from the scan clock at a register of the
-# root that clocks its port registers in the functional modes: the encoder
-# ports from a slice's register (fec_clk root), the tributaries and sf_sync
-# from a crossbar output register (lane clock root), and the ring ports from
-# the ring head (ring_clk root). The scan clock's branches to the three
-# roots are matched at the slow corner; at the fast corner the fec_clk
-# root's registers stand 27 ps after the lane clock root's. Counted from one
-# register of the whole scan clock, on another root, the encoder inputs and
-# the tributaries missed hold by up to 32 ps, which took 7,700 to 9,600 hold
-# buffers over the slices and the hub.
-proc root_reference {pin} {
-    list -clock scan_clk -reference_pin [get_pins $pin]
-}
-set fec_side [root_reference {u_slice0.m_valid$_SDFFE_PP0P_/CLK}]
-set lane_side [root_reference {u_xbar.trib_valid[0]$_SDFF_PP0_/CLK}]
-set ring_side [root_reference {u_ring_head.in_ready_q$_SDFF_PP0_/CLK}]
-
-# The registers of a root stand up to about 12 ps from the scan clock's mean
-# arrival over all three roots at the slow corner, against which the budget
-# is held, so each group keeps 15 ps inside it on both sides.
-set encoder_inputs [get_ports {s_axis*_tdata* s_axis*_tvalid s_axis*_tlast}]
-set_input_delay {*}$fec_side -max 4015 $encoder_inputs
-set_input_delay {*}$fec_side -min -15 $encoder_inputs
-set_output_delay {*}$fec_side -max 4015 [get_ports s_axis*_tready]
-set_output_delay {*}$fec_side -min -15 [get_ports s_axis*_tready]
-
-set_input_delay {*}$lane_side -max 4015 [get_ports sf_sync]
-set_input_delay {*}$lane_side -min -15 [get_ports sf_sync]
-set_output_delay {*}$lane_side -max 4015 [get_ports trib*]
-set_output_delay {*}$lane_side -min -15 [get_ports trib*]
-
-set ring_inputs [get_ports {ring_in_valid ring_in_flit* ring_out_ready}]
-set_input_delay {*}$ring_side -max 4015 $ring_inputs
-set_input_delay {*}$ring_side -min -15 $ring_inputs
-set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_flit*}]
-set_output_delay {*}$ring_side -max 4015 $ring_outputs
-set_output_delay {*}$ring_side -min -15 $ring_outputs
+# shift, since the parent holds them. They keep the scan ports' share of the
+# period so that no register is left untimed, counted from the scan clock's
+# mean arrival. Each budget stays 40 ps inside the share at both ends: in
+# shift the encoder ports' registers (fec_clk root) stand up to about 27 ps
+# after the tributaries' (lane clock root) at the fast corner, and with no
+# margin the hold checks on both sides of the mean took thousands of hold
+# buffers over the slices and the hub. The project's configuration holds
+# these ports to 0.5% to 39.5% of the period, which leaves 10 ps for the
+# reference register's distance from the mean.
+source /opt/signoff/sdc.tcl
+set shift_mean [at_mean_arrival scan_clk]
+set functional_inputs [get_ports {s_axis*_tdata* s_axis*_tvalid s_axis*_tlast sf_sync ring_in_valid ring_in_flit* ring_out_ready}]
+set functional_outputs [get_ports {s_axis*_tready trib* ring_in_ready ring_out_valid ring_out_flit*}]
+set_input_delay {*}$shift_mean -max 3960 $functional_inputs
+set_input_delay {*}$shift_mean -min 40 $functional_inputs
+set_output_delay {*}$shift_mean -max 3960 $functional_outputs
+set_output_delay {*}$shift_mean -min 40 $functional_outputs
 
 # Raw resets
 # Each is asserted asynchronously and synchronized in every domain it

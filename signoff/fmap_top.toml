@@ -81,14 +81,17 @@ output_pct = [0.0, 40.0]
 
 # Functional ports in shift
 # Only the scan ports have a budget of the specification in shift. The others
-# get the same share of scan_clk so that no register is left untimed; the
-# shift SDC counts each group from a register of the clock root that clocks
-# it in the functional modes.
+# carry nothing then, since the parent holds them, but they keep the scan
+# ports' share of scan_clk, counted from its mean arrival, so that no
+# register is left untimed. Half a percent at each end (50 ps) stays outside
+# the budget, because the encoder ports' and the tributaries' registers sit
+# on different clock roots, up to 27 ps apart at the fast corner, and hold
+# on either side of the mean would otherwise take thousands of buffers.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.5, 39.5]
+output_pct = [0.5, 39.5]
 
 # Crossings
 # sf_sync needs no entry: it is sampled on the lane clock with an input delay.
