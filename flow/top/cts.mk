@@ -19,8 +19,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 
 # The lane's own tree from its lane_clk pin to its flops, at the slow
-# corner, as its Liberty view gives it (115 to 124 ps)
-export LANE_TREE_PS = 120
+# corner: 132 ps on average in the flat timing of layout 14, where its
+# Liberty view gives 115 to 124 ps
+export LANE_TREE_PS = 132
 
 # The banks are clocked this far ahead of the lanes' flops.
 export BANK_LEAD_PS = 50

@@ -12,6 +12,43 @@ foreach entry $::bank_clock_pins {
     [[$block findInst $name] findITerm $pin] connect [dict get $::bank_drivers $lane]
 }
 
+# Clock buffers in the row channels
+# A channel gets one pair of M6 straps, 5 to 6 um from the lanes' edges, and
+# its outer rows are fed through the short M5 straps from there. Two tree
+# buffers in the top row of the channel between rows 2 and 3 drew the
+# largest static drop of the block (2.057% of VDD, first whole sign-off of
+# layout 14). Tree buffers in a channel move to the rows beside its pair.
+array set floorplan [exec $::env(PYTHON_EXE) $::env(TOP_FLOW_DIR)/floorplan.py tcl]
+lassign $floorplan(straps,M6) strap_width strap_spacing strap_pitch strap_offset
+set core_y [lindex $floorplan(core) 1]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    foreach box $floorplan(row_channels) {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            continue
+        }
+        set pair [expr {ceil(($y0 - $core_y - $strap_offset) / $strap_pitch)}]
+        set pair_y [expr {$core_y + $strap_offset + $pair * $strap_pitch + $strap_width + $strap_spacing / 2}]
+        if {$pair_y > $y1} {
+            continue
+        }
+        set row_y [expr {$core_y + round(($pair_y - $core_y) / 0.27 - 0.5) * 0.27}]
+        if {abs($y - $row_y) > 1.4} {
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
+            incr moved
+        }
+    }
+}
+puts "Clock buffers moved beside the channels' M6 straps: $moved"
+
 # Reading the constraints again lets the port delays count from the mean
 # arrival at each clock's registers.
 set ::clock_tree_built 1
@@ -53,7 +90,6 @@ foreach pin [all_registers -clock dsp_clk_a -clock_pins] {
 set target [expr {[mean_arrival $lane_pins] + $::env(LANE_TREE_PS)}]
 set tap [$block findInst lane_clk_tap]
 lassign [$tap getLocation] x y
-set dbu [$block getDbUnitsPerMicron]
 set delays 0
 set top [mean_arrival $top_pins]
 unset_dont_touch [get_cells lane_clk_tap]

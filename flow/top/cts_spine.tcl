@@ -32,6 +32,31 @@ proc add_net {name} {
     return $net
 }
 
+# Lane clock switch and test mux
+# Each NAND2 of the switch and the test mux rises far slower than it falls,
+# and the stages whose output rises with the clock carry the heavy loads, so
+# the high phase at the lane pins came out 416 ps at SS against the 444 ps
+# limit (flat timing of layout 14). The test mux's NAND-NAND pair becomes
+# the equivalent AND-OR pair, whose cells rise faster than they fall, and
+# the switch's gates are sized up. On layout 14's routed database this gave
+# 437 ps at SS and 439 ps at FF.
+foreach {name master} {
+    u_clk_switch.u_gate_a NAND2x2_ASAP7_75t_SL
+    u_clk_switch.u_gate_b NAND2x2_ASAP7_75t_SL
+    u_lane_clk_mux.u_gate_func AND2x4_ASAP7_75t_SL
+    u_lane_clk_mux.u_gate_scan AND2x4_ASAP7_75t_SL
+    u_lane_clk_mux.u_merge OR2x2_ASAP7_75t_SL
+} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 67 "no lane clock cell $name"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
+
 # Loads of the lane clock root
 set root [root_net u_lane_clk_mux.u_merge]
 set lane_pins {}
@@ -100,6 +125,17 @@ set stage CKINVDCx12_ASAP7_75t_L
 
 set trunk [add_net lane_clk_spine_1_out]
 add_cell $stage lane_clk_spine_1 $trunk_x [expr {[lindex $floorplan(hub) 3] - 3.0}] $root $trunk
+
+# A repeater halfway up the trunk, in the channel between rows 2 and 3
+# The trunk's 190 um reached the middle stage with about 160 ps of slew,
+# which that inverter turned into 15 ps of lost high phase, and made the
+# lanes' clock path a third wire, which the top's own registers, on cells,
+# did not follow from SS to FF. With the repeater the high phase gained
+# another 5 ps, the insertion fell to 541 ps at SS and the skew at FF from
+# 84 to 59 ps (layout 14's routed database).
+set lower_trunk $trunk
+set trunk [add_net lane_clk_trunk_repeater_out]
+add_cell BUFx12f_ASAP7_75t_L lane_clk_trunk_repeater $trunk_x $low_y $lower_trunk $trunk
 set middle [add_net lane_clk_spine_2_out]
 add_cell $stage lane_clk_spine_2 $trunk_x $middle_y $trunk $middle
 
@@ -204,6 +240,36 @@ foreach iterm $scan_loads {
     }
     $iterm disconnect
     $iterm connect $net
+}
+
+# Scan chain heads
+# The head latches take scan_in at the pins, but the port skew check holds
+# them within 500 ps of the scan clock's mean arrival, which lies about
+# 740 ps down the lane trees at SS. Straight off the port buffer they stood
+# 683 ps early. Four delay cells and a buffer put them about 330 ps down, and
+# shift hold pays for it with delay cells on the scan inputs.
+set heads {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal] && [string match scan_lockup_*_head [[$iterm getInst] getName]]} {
+        lappend heads $iterm
+    }
+}
+if {[llength $heads] != 16} {
+    utl::error FLW 65 "scan_clk drives [llength $heads] head latches, not 16"
+}
+set head_x [expr {[lindex $floorplan(core) 0] + 3.0}]
+set head_y [expr {double([$scan_box yMin]) / $dbu}]
+set net $scan_net
+foreach index {0 1 2 3} {
+    set next [add_net scan_clk_head_delay_${index}_out]
+    add_cell HB4xp67_ASAP7_75t_R scan_clk_head_delay_$index $head_x [expr {$head_y + 1.0 * $index}] $net $next
+    set net $next
+}
+set head_net [add_net scan_clk_head_out]
+add_cell BUFx4_ASAP7_75t_R scan_clk_head $head_x [expr {$head_y + 4.0}] $net $head_net
+foreach iterm $heads {
+    $iterm disconnect
+    $iterm connect $head_net
 }
 global_connect
 

@@ -215,9 +215,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # (about 780 ps at SS in shift). The delay cells that hold needed there
     # took more than 1.6T mode leaves the scan inputs, and a latch on the
     # lane clock's root still stood 560 ps down in shift, behind the scan
-    # branch's matching delays. The latch takes scan_in straight from the
-    # scan clock by its pin, on the falling edge; the flop behind it takes
-    # the latch's output half a period later.
+    # branch's matching delays. The latch takes scan_in on scan_clk, on the
+    # falling edge, and the flop behind it takes the latch's output half a
+    # period later. The tree step gives the latches a delayed branch of
+    # scan_clk of their own (cts_spine.tcl).
     set head [odb::dbInst_create $block $::lockup_master "scan_lockup_${chain}_head"]
     [$head findITerm D] connect $net
     [$head findITerm CLK] connect $scan_clock_net
