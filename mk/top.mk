@@ -23,7 +23,7 @@ top_flow = $(call pnr_make,$(TOP_CONFIG),$(TOP_BUILD),fmap_top,LANE_VIEWS=$(absp
 # makefile. The lane's views are added where they are used, from LANE_VIEWS.
 TOP_FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS HOLD_SLACK_MARGIN \
-	SETUP_SLACK_MARGIN
+	SETUP_SLACK_MARGIN FILL_CELLS
 $(TOP_BUILD)/flow_vars.mk: $(TOP_CONFIG) flow/top/cts.mk flow/top/route.mk mk/top.mk
 	mkdir -p $(@D)
 	$(call flow_vars,$(TOP_CONFIG),TOP,$(TOP_FLOW_VARS)) > $@
@@ -36,13 +36,14 @@ TOP_REPORTS := $(TOP_BUILD)/stages
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/fmap_top/base
 
 .PHONY: synth-top floorplan-top place-top picture-top feed-points-top FORCE_TOP
-.PHONY: cts-top grt-top route-top final-top picture-top-routed
+.PHONY: cts-top grt-top route-top eco-top final-top picture-top-routed
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_PLACED)/timing.txt
 cts-top: $(TOP_REPORTS)/cts_slow.txt $(TOP_REPORTS)/cts_fast.txt
 grt-top: $(TOP_REPORTS)/grt_slow.txt $(TOP_REPORTS)/grt_fast.txt
-route-top: $(TOP_RESULTS)/5_route.odb
+route-top: $(TOP_RESULTS)/5_3_fillcell.odb
+eco-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_REPORTS)/final_slow.txt $(TOP_REPORTS)/final_fast.txt $(TOP_RESULTS)/6_final.gds
 picture-top: doc/images/top_placed.png
 picture-top-routed: doc/images/top_routed.png
@@ -141,8 +142,30 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb flow/top/route.mk
 $(TOP_BUILD)/stamps/route: FORCE_TOP $(TOP_ROUTE_INPUTS)
 	$(call top_stamp,route,$(TOP_ROUTE_INPUTS))
-$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_BUILD)/stamps/route
+	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# ECO: buffers for the pins over the slew target on the routed wires,
+# applied to the global route, which is then routed again
+TOP_ECO := $(TOP_BUILD)/eco
+top_eco_env = TOP_SDC=$(abspath $(TOP_SDC)) TOP_LIBS='$(TOP_SLOW_LIBS)' TOP_FLOW_DIR=$(abspath flow/top) \
+	TOP_REPORTS=$(abspath $(TOP_ECO)) PYTHON_EXE=python3 FILL_CELLS='$(TOP_FILL_CELLS)' \
+	MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER)
+TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) flow/top/eco_plan.tcl \
+	flow/top/eco.tcl flow/top/fastroute.tcl flow/top/slew_repair.tcl flow/top/timing_session.tcl
+$(TOP_BUILD)/stamps/eco: FORCE_TOP $(TOP_ECO_INPUTS)
+	$(call top_stamp,eco,$(TOP_ECO_INPUTS))
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/eco
+	mkdir -p $(TOP_ECO)
+	TOP_DB=$(abspath $(TOP_RESULTS))/5_3_fillcell.odb TOP_ECO_SPEF=$(abspath $(TOP_ECO))/routed.spef \
+	TOP_ECO_PLAN=$(abspath $(TOP_ECO))/plan.tcl $(top_eco_env) \
+	$(call pnr_script,flow/top/eco_plan.tcl) > $(TOP_ECO)/plan.log 2>&1 || { tail -20 $(TOP_ECO)/plan.log; false; }
+	grep -E '^ECO plan' $(TOP_ECO)/plan.log
+	TOP_DB=$(abspath $(TOP_RESULTS))/5_1_grt.odb TOP_DB_OUT=$(abspath $@) TOP_ECO_PLAN=$(abspath $(TOP_ECO))/plan.tcl \
+	$(top_eco_env) $(call pnr_script,flow/top/eco.tcl) > $(TOP_LOGS)/5_4_eco.log 2>&1 \
+	|| { tail -20 $(TOP_LOGS)/5_4_eco.log; false; }
+	grep -E '^(ECO|Slew left)' $(TOP_LOGS)/5_4_eco.log
 
 # Final database, DEF, netlist and the GDS merged with the lane's
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb flow/top/route.mk

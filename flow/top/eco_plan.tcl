@@ -1,0 +1,131 @@
+# ECO plan: the pins over the slew target on the routed top's extracted wires
+# The slew repair after global routing aims at 80% of the limit, but a few
+# nets come out of the detailed router far longer than their global routes:
+# on layout 14 the ring hop from lane 5 into lane 6 ran 280 um where its
+# global route took 76 um, round the crowded channel between rows 2 and 3,
+# and 19 pins read up to 698 ps at sign-off against 320 ps; on layout 15 it
+# was lane 6's ingress wires, up to 327 um for 58 um. Each such net gets a
+# buffer at the middle of the route that the router took, and the plan is
+# written as commands for the ECO step, which applies them before routing
+# again.
+source $::env(TOP_FLOW_DIR)/timing_session.tcl
+source $::env(TOP_FLOW_DIR)/slew_repair.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# On layout 14 this extraction put 29 pins over 320 ps where the sign-off
+# found 19, and 92 over 288 ps, so the target is 95% of the limit, which
+# keeps the ECO to a few tens of nets.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(TOP_ECO_SPEF)
+read_spef $::env(TOP_ECO_SPEF)
+set_max_transition 304 [current_design]
+set violators [slew_violators]
+puts "ECO plan: [llength $violators] pins over 304 ps on the extracted wires"
+if {[llength $violators] > 80} {
+    utl::error FLW 80 "[llength $violators] pins over the slew target, too many for an ECO; the layout needs another look"
+}
+
+# The point of a routed wire farthest from both ends, in um: the middle of
+# a detour, where one buffer halves it
+proc wire_apex {net from to} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    set best -1
+    set apex {}
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $::dbu}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $::dbu}]
+        set near [expr {min(abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]), \
+                            abs($x - [lindex $to 0]) + abs($y - [lindex $to 1]))}]
+        if {$near > $best} {
+            set best $near
+            set apex [list $x $y]
+        }
+    }
+    return $apex
+}
+
+# A place inside a lane or a bank moves to the nearest point 1 um outside
+# it, since legalization would otherwise push the buffer out to wherever a
+# row has room.
+set blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    }
+}
+proc outside_blocks {location} {
+    lassign $location x y
+    foreach box $::blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves [list [list [expr {$x - $x0 + 1.0}] [expr {$x0 - 1.0}] $y] \
+                        [list [expr {$x1 - $x + 1.0}] [expr {$x1 + 1.0}] $y] \
+                        [list [expr {$y - $y0 + 1.0}] $x [expr {$y0 - 1.0}]] \
+                        [list [expr {$y1 - $y + 1.0}] $x [expr {$y1 + 1.0}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    return [list $x $y]
+}
+
+# Late loads by net; a slow output pin is sized up if it is a buffer's, or
+# gets a buffer at its pin if it is a lane's
+set plan [open $::env(TOP_ECO_PLAN) w]
+set loads_by_net {}
+foreach pin $violators {
+    set pin_object [get_pins $pin]
+    set net [get_full_name [get_nets -of_objects $pin_object]]
+    if {[get_property $pin_object direction] ne "output"} {
+        dict lappend loads_by_net $net $pin
+        continue
+    }
+    set inst [get_property $pin_object instance]
+    set master [get_property [get_property $inst liberty_cell] name]
+    if {[regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $master -> size tail] && $size < 16} {
+        puts $plan [list eco_resize [get_full_name $inst] BUFx16f$tail]
+    } elseif {[driven_by_block $pin_object]} {
+        set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+        dict set loads_by_net $net [lmap load $loads {get_full_name $load}]
+    }
+}
+
+# One buffer for the late loads of each net: at the middle of the route
+# where the route is a detour, at a lane's own output pin, and else halfway
+# between the driver and the loads
+dict for {net loads} $loads_by_net {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set from [pin_location [get_full_name $driver]]
+    set xs [lmap load $loads {lindex [pin_location $load] 0}]
+    set ys [lmap load $loads {lindex [pin_location $load] 1}]
+    set to [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set span [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+    set wire [[$block findNet $net] getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : double([odb::dbWire_getLength $wire]) / $dbu}]
+    if {$length > 2.0 * $span + 20.0} {
+        set location [wire_apex [$block findNet $net] $from $to]
+        set kind detour
+    } elseif {[driven_by_block $driver]} {
+        set location $from
+        set kind "lane output"
+    } else {
+        set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+        set kind halfway
+    }
+    set location [outside_blocks $location]
+    puts $plan [list eco_buffer $net $loads {*}$location]
+    puts [format "ECO plan: %s, %d late loads, %.0f um routed for %.0f um, %s buffer at %.1f %.1f" \
+        $net [llength $loads] $length $span $kind {*}$location]
+}
+close $plan
