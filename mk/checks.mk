@@ -38,35 +38,52 @@ $(CHECK_BUILD)/placed/fmap_top.v $(CHECK_BUILD)/placed/fmap_top.spef &: $(TOP_RE
 	VIEW_SPEF=$(abspath $(@D))/fmap_top.spef VIEW_NETLIST=$(abspath $(@D))/fmap_top.v \
 	$(call check_timer,scripts/placed_views.tcl) > $(@D)/fmap_top.log 2>&1
 
-# Flat timing, one session a corner
+# Flat timing, one session a mode and corner
 # The lane is read as its netlist, so its timing views stay out of the
 # library lists.
-CHECK_LIBS_slow = $(call flow_var,$(TOP_CONFIG),WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
-CHECK_LIBS_fast = $(call flow_var,$(TOP_CONFIG),BC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+# The library lists come from the top's cached flow variables, because asking
+# the flow's makefile takes half a minute for each session.
+CHECK_LIBS_slow = $(TOP_WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+CHECK_LIBS_fast = $(TOP_BC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
 CHECK_SDCS := $(foreach mode,$(CHECK_MODES),constraints/fmap_top_$(mode).sdc)
 
-# $(call flat_timing,CORNER,OUT,MODES,LANE_SPEF)
-flat_timing = FLAT_CORNER=$(1) FLAT_OUT=$(abspath $(2)) FLAT_MODES='$(3)' \
+# $(call flat_timing,CORNER,MODE,SDC,OUT,LANE_SPEF)
+flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(abspath $(3)) FLAT_OUT=$(abspath $(4)) \
 	FLAT_TOP_NETLIST=$(abspath $(CHECK_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(CHECK_TOP_SPEF)) \
-	FLAT_LANE_NETLIST=$(abspath $(CHECK_LANE_NETLIST)) FLAT_LANE_SPEF=$(abspath $(4)) \
+	FLAT_LANE_NETLIST=$(abspath $(CHECK_LANE_NETLIST)) FLAT_LANE_SPEF=$(abspath $(5)) \
 	FLAT_LIBS='$(CHECK_LIBS_$(1))' \
 	$(call check_timer,scripts/flat_timing.tcl)
-flat_modes = $(foreach mode,$(CHECK_MODES),$(mode) $(abspath constraints/fmap_top_$(mode).sdc))
 
-$(CHECK_OUT)/flat/%/summary.txt $(CHECK_OUT)/flat/%/arrivals.tsv $(CHECK_OUT)/flat/%/lane_pins.tsv: \
+# $(call flat_files,NAME) lists one output of every session
+flat_files = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_OUT)/flat/$(corner)/$(mode)/$(1)))
+
+# The stem is CORNER/MODE
+$(CHECK_OUT)/flat/%/summary.txt $(CHECK_OUT)/flat/%/arrivals.tsv $(CHECK_OUT)/flat/%/lane_pins.tsv $(CHECK_OUT)/flat/%/paths.rpt: \
 		$(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF) $(CHECK_SDCS) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
-	@echo "flat timing at the $* corner, log in $(@D).log"
-	@$(call flat_timing,$*,$(@D),$(flat_modes),$(CHECK_LANE_SPEF)) > $(@D).log 2>&1 || { tail -5 $(@D).log; false; }
+	@echo "flat timing of $(notdir $*) at the $(patsubst %/,%,$(dir $*)) corner, log in $(@D).log"
+	@$(call flat_timing,$(patsubst %/,%,$(dir $*)),$(notdir $*),constraints/fmap_top_$(notdir $*).sdc,$(@D),$(CHECK_LANE_SPEF)) \
+	  > $(@D).log 2>&1 || { rm -f $(@D)/*; tail -5 $(@D).log; false; }
 
-flat-timing: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/$(corner)/summary.txt)
+# $(call check_summary,CORNER,MODE,FILE) passes when the file holds exactly
+# a setup and a hold line of its mode and corner
+summary_line = (ok  |FAIL) $(2) +$(1) +$(3) +WNS +-?[0-9.]+ ps +TNS +-?[0-9.]+ ps
+check_summary = { { test -f $(3) && test "$$(wc -l < $(3))" -eq 2 \
+	  && grep -qxE '$(call summary_line,$(1),$(2),setup)' $(3) \
+	  && grep -qxE '$(call summary_line,$(1),$(2),hold)' $(3); } \
+	|| { echo "FAIL flat timing: $(3) lacks the setup and hold lines of $(2) at $(1)"; false; }; }
+check_summaries = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	$(call check_summary,$(corner),$(mode),$(CHECK_OUT)/flat/$(corner)/$(mode)/summary.txt) &&)) true
+
+flat-timing: $(call flat_files,summary.txt)
 	@cat $^
+	@$(check_summaries)
 	@! grep -q '^FAIL' $^
 
-clock-insertion: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/$(corner)/arrivals.tsv)
+clock-insertion: $(call flat_files,arrivals.tsv)
 	python3 scripts/clock_insertion.py $^
 
-pulse-width: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/flat/$(corner)/lane_pins.tsv)
+pulse-width: $(call flat_files,lane_pins.tsv)
 	python3 scripts/pulse_width.py $^
 
 # Scan shift through the lane's 4 chains and the block's 16
@@ -116,12 +133,32 @@ $(BAD_OUT)/lane_no_shift.v: $(CHECK_LANE_NETLIST)
 	sed '0,/\.SE([^)]*)/s//.SE(1'"'"'b0)/' $< > $@
 	! cmp -s $< $@
 
-checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/lane_cut.v $(BAD_OUT)/lane_no_shift.v $(CHECK_OUT)/scan/lane.args $(NETLIST_CELLS)
-	@$(call must_fail,flat-no-spef,$(call flat_timing,slow,$(BAD_OUT)/no_spef,$(flat_modes),$(BAD_OUT)/missing.spef),FAIL flat timing: .*missing.spef is missing)
-	@$(call must_fail,flat-no-sdc,$(call flat_timing,slow,$(BAD_OUT)/no_sdc,m1600 $(abspath $(BAD_OUT))/missing.sdc,$(CHECK_LANE_SPEF)),FAIL flat timing: .*missing.sdc is missing)
+# A session summary without its hold line
+$(BAD_OUT)/summary_no_hold.txt:
+	mkdir -p $(@D)
+	printf 'ok   m800   slow  setup WNS     53.00 ps  TNS         0.00 ps\n' > $@
+
+# Arrivals with a value that is no number
+$(BAD_OUT)/arrivals_unparsed.tsv: tests/cases/clock_arrivals_bad.tsv
+	mkdir -p $(@D)
+	sed '3s/\t[0-9.]*\t/\tn.a.\t/' $< > $@
+	! cmp -s $< $@
+
+checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/arrivals_unparsed.tsv \
+		$(BAD_OUT)/lane_cut.v $(BAD_OUT)/lane_no_shift.v $(CHECK_OUT)/scan/lane.args $(NETLIST_CELLS)
+	@$(call must_fail,flat-no-spef,$(call flat_timing,slow,m1600,constraints/fmap_top_m1600.sdc,$(BAD_OUT)/no_spef,$(BAD_OUT)/missing.spef),FAIL flat timing: .*missing.spef is missing)
+	@$(call must_fail,flat-no-sdc,$(call flat_timing,slow,m1600,$(BAD_OUT)/missing.sdc,$(BAD_OUT)/no_sdc,$(CHECK_LANE_SPEF)),FAIL flat timing: .*missing.sdc is missing)
+	@$(call must_fail,flat-summary,$(call check_summary,slow,m800,$(BAD_OUT)/summary_no_hold.txt),FAIL flat timing: .*summary_no_hold.txt lacks the setup and hold lines)
 	@$(call must_fail,insertion,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow dsp_clk_a: insertion 652.0 ps over 600)
 	@$(call must_fail,skew,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow fec_clk: skew 131.0 ps over 100)
-	@$(call must_fail,pulse-width,$(call flat_timing,slow,$(BAD_OUT)/short_high,m1600 $(abspath $(BAD_OUT))/short_high.sdc,$(CHECK_LANE_SPEF)) \
+	@$(call must_fail,insertion-no-mode,python3 scripts/clock_insertion.py tests/cases/clock_arrivals_bad.tsv,FAIL m800 slow dsp_clk_b: no register has an arrival)
+	@$(call must_fail,insertion-unparsed,python3 scripts/clock_insertion.py --mode m1600 $(BAD_OUT)/arrivals_unparsed.tsv,FAIL cannot read line 3 of)
+	@$(call must_fail,clock-table-mode,python3 scripts/clock_table.py tests/cases/clock_arrivals_bad.tsv,FAIL clock table: no arrivals in m800 at slow)
+	@$(call must_fail,clock-table-clock,python3 scripts/clock_table.py tests/cases/clock_table_bad.tsv,FAIL clock table: no register of scan_clk in shift at fast)
+	@$(call must_fail,clock-table-unparsed,python3 scripts/clock_table.py $(BAD_OUT)/arrivals_unparsed.tsv,FAIL clock table: cannot read line 3 of)
+	@$(call must_fail,pulse-width,$(call flat_timing,slow,m1600,$(BAD_OUT)/short_high.sdc,$(BAD_OUT)/short_high,$(CHECK_LANE_SPEF)) \
 	  && python3 scripts/pulse_width.py --mode m1600 $(BAD_OUT)/short_high/lane_pins.tsv,FAIL m1600 slow u_lane0: pulse)
+	@$(call must_fail,pulse-unparsed,sed '2s/\t[^\t]*$$//' $(BAD_OUT)/short_high/lane_pins.tsv > $(BAD_OUT)/lane_pins_unparsed.tsv \
+	  && python3 scripts/pulse_width.py --mode m1600 $(BAD_OUT)/lane_pins_unparsed.tsv,FAIL cannot read line 2 of)
 	@$(call must_fail,scan-cut,python3 scripts/scan_chains.py --top fmap_lane --chains 4 $(BAD_OUT)/lane_cut.v,FAIL chain [0-3]: no next chain elements)
 	@$(call must_fail,scan-no-shift,$(call scan_shift,$(CHECK_OUT)/scan/lane.args,$(BAD_OUT)/lane_no_shift.v,$(BAD_OUT)/lane_no_shift.sim.log),chains do not shift)

@@ -2,14 +2,16 @@
 """Clock insertion and skew over the top and its eight lanes, from flat timing."""
 
 import argparse
-import csv
 import sys
 from collections import defaultdict
+
+from flat_rows import read_rows
 
 INSERTION_LIMIT_PS = 600.0
 SKEW_LIMIT_PS = 100.0
 LANE_CLOCK = {"m1600": "dsp_clk_a", "m800": "dsp_clk_b"}
 INSTANCES = ["top"] + [f"u_lane{lane}" for lane in range(8)]
+COLUMNS = ["mode", "corner", "clock", "edge", "early_ps", "late_ps", "cell", "pin"]
 
 # The banks are tapped ahead of the flops on purpose, so they are no sinks
 # of the balanced tree.
@@ -26,15 +28,14 @@ def instance(pin):
 
 
 def read(paths):
-    rows = defaultdict(list)
-    for path in paths:
-        with open(path) as handle:
-            for row in csv.DictReader(handle, delimiter="\t"):
-                if row["cell"] in SKIPPED_CELLS or row["pin"].startswith(SOURCE_SIDE):
-                    continue
-                early, late = float(row["early_ps"]), float(row["late_ps"])
-                rows[(row["mode"], row["corner"], row["clock"])].append((instance(row["pin"]), early, late, row["pin"]))
-    return rows
+    """Arrivals by mode, corner and clock, and the lines that could not be read."""
+    found = defaultdict(list)
+    rows, failures = read_rows(paths, COLUMNS, lambda row: (float(row["early_ps"]), float(row["late_ps"])))
+    for row, (early, late) in rows:
+        if row["cell"] in SKIPPED_CELLS or row["pin"].startswith(SOURCE_SIDE):
+            continue
+        found[(row["mode"], row["corner"], row["clock"])].append((instance(row["pin"]), early, late, row["pin"]))
+    return found, failures
 
 
 def check_clock(rows, mode, corner, clock, limit_insertion):
@@ -77,15 +78,14 @@ def check_clock(rows, mode, corner, clock, limit_insertion):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("arrivals", nargs="+", help="arrivals.tsv of each corner from the flat timing")
+    parser.add_argument("arrivals", nargs="+", help="arrivals.tsv of each mode and corner from the flat timing")
     parser.add_argument("--mode", dest="modes", action="append", choices=list(LANE_CLOCK),
                         help="a mode to check, every mode if none is given")
     args = parser.parse_args()
     args.modes = args.modes or list(LANE_CLOCK)
 
-    rows = read(args.arrivals)
+    rows, failures = read(args.arrivals)
     corners = sorted({corner for _, corner, _ in rows})
-    failures = []
     if not corners:
         failures.append("no arrivals in " + " ".join(args.arrivals))
     for corner in corners:

@@ -1,8 +1,10 @@
-# Flat timing of the top with all eight lanes, one corner a session
+# Flat timing of the top with all eight lanes, one mode and corner a session
 
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set sdc $::env(FLAT_SDC)
 set out $::env(FLAT_OUT)
-set modes $::env(FLAT_MODES)
+set start [clock seconds]
 
 proc fail {text} {
     puts "FAIL flat timing: $text"
@@ -10,19 +12,20 @@ proc fail {text} {
 }
 
 # Inputs
-if {[llength $modes] < 2 || [llength $modes] % 2} {
-    fail "FLAT_MODES must pair each mode with its constraints"
-}
-set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF)]
-foreach {mode sdc} $modes {
-    lappend inputs $sdc
-}
+set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF) $sdc]
 foreach path [concat $inputs $::env(FLAT_LIBS)] {
     if {![file isfile $path]} {
         fail "$path is missing"
     }
 }
+
+# Outputs are written under temporary names and renamed at the end, so that
+# a session that stops early leaves none behind.
+set outputs {summary.txt arrivals.tsv lane_pins.tsv paths.rpt}
 file mkdir $out
+foreach name $outputs {
+    file delete -force $out/$name $out/$name.part
+}
 
 # Netlists, linked from the top
 foreach lib $::env(FLAT_LIBS) {
@@ -48,24 +51,35 @@ foreach lane $lanes {
     read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
 
-# Constraints of every mode
-# The constraints count the port budgets from the mean arrival of the built
-# tree only once this variable is set, as the layout flow does after the tree.
+# Constraints
+# The port budgets count from the mean arrival of the built tree only once
+# this variable is set, as the layout flow does after the tree. The mean is
+# taken over the scenes that exist when the file is read, so the file is read
+# once, into the one scene of this session.
 set ::clock_tree_built 1
-foreach {mode sdc} $modes {
-    read_sdc -mode $mode $sdc
-    define_scene ${mode}_$corner -mode $mode -liberty $::env(FLAT_LIBS)
-    set_mode $mode
-    set_propagated_clock [all_clocks]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set scenes [sta::scenes]
+if {[llength $scenes] != 1} {
+    fail "the session has [llength $scenes] scenes, not one"
 }
+set scene [[lindex $scenes 0] name]
 
 # Arrivals at a pin by clock, from report_arrival. Latencies are the
 # arrivals less the time of the source edge that launched them.
 proc arrivals {pin scene {latency 1}} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     set found {}
-    foreach {all name source rise_early rise_late fall_early fall_late} \
-        [regexp -all -inline {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line \
+                  all name source rise_early rise_late fall_early fall_late]} {
+            fail "cannot read the arrival at [get_full_name $pin]: $line"
+        }
         set shift 0.0
         if {$latency} {
             set waveform [[get_clocks $name] waveform]
@@ -77,7 +91,7 @@ proc arrivals {pin scene {latency 1}} {
                 continue
             }
             if {![string is double -strict $value]} {
-                fail "cannot read the arrival at [get_full_name $pin]: [string trim $text]"
+                fail "cannot read the arrival at [get_full_name $pin]: $line"
             }
             dict lappend found $name $key [expr {$value - $shift}]
         }
@@ -94,89 +108,94 @@ proc edge_time {found clock key} {
     return [expr {[string match *early $key] ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
 }
 
-set summary [open $out/summary.txt w]
-set arrivals [open $out/arrivals.tsv w]
-puts $arrivals "mode\tcorner\tclock\tedge\tearly_ps\tlate_ps\tcell\tpin"
-set pulses [open $out/lane_pins.tsv w]
-puts $pulses "mode\tcorner\tlane\tport\tclock\tperiod_ps\trise_early_ps\trise_late_ps\tfall_early_ps\tfall_late_ps\tpin"
-
-foreach {mode sdc} $modes {
-    set_mode $mode
-
-    # Slack
-    set scene ${mode}_$corner
-    foreach {check side} {setup -max hold -min} {
-        set wns [worst_slack $side -scene $scene]
-        set tns [total_negative_slack $side -scene $scene]
-        if {![string is double -strict $wns] || ![string is double -strict $tns]} {
-            fail "no $check slack in $scene"
-        }
-        set verdict [expr {$wns < 0 ? "FAIL" : "ok  "}]
-        set line [format "%s %-6s %-5s %-5s WNS %9.2f ps  TNS %12.2f ps" $verdict $mode $corner $check $wns $tns]
-        puts $line
-        puts $summary $line
+# Slack
+set summary [open $out/summary.txt.part w]
+foreach {check side} {setup -max hold -min} {
+    set wns [worst_slack $side -scene $scene]
+    set tns [total_negative_slack $side -scene $scene]
+    if {![string is double -strict $wns] || ![string is double -strict $tns]} {
+        fail "no $check slack in $mode at $corner"
     }
-    with_output_to_variable paths [list report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1]
-    with_output_to_variable hold_paths [list report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1]
-    set report [open $out/paths_$mode.rpt w]
-    puts $report $paths
-    puts $report $hold_paths
-    close $report
+    if {$wns > 1e6} {
+        fail "no constrained $check path in $mode at $corner"
+    }
+    set verdict [expr {$wns < 0 ? "FAIL" : "ok  "}]
+    set line [format "%s %-6s %-5s %-5s WNS %9.2f ps  TNS %12.2f ps" $verdict $mode $corner $check $wns $tns]
+    puts $line
+    puts $summary $line
+}
+close $summary
 
-    # Clock arrival at every register clock pin
-    set count 0
-    foreach clock [get_clocks *] {
-        set name [get_name $clock]
-        foreach {edge pins} [list rise [all_registers -edge_triggered -rise_clock $name -clock_pins] \
-                                  fall [all_registers -edge_triggered -fall_clock $name -clock_pins]] {
-            foreach pin $pins {
-                set found [arrivals $pin $scene]
-                set early [edge_time $found $name ${edge}_early]
-                set late [edge_time $found $name ${edge}_late]
-                if {$early eq "" || $late eq ""} {
+with_output_to_variable paths [list report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1]
+with_output_to_variable hold_paths [list report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1]
+set report [open $out/paths.rpt.part w]
+puts $report $paths
+puts $report $hold_paths
+close $report
+
+# Clock arrival at every register clock pin
+set arrival_file [open $out/arrivals.tsv.part w]
+puts $arrival_file "mode\tcorner\tclock\tedge\tearly_ps\tlate_ps\tcell\tpin"
+set count 0
+set unclocked 0
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    foreach {edge pins} [list rise [all_registers -edge_triggered -rise_clock $name -clock_pins] \
+                              fall [all_registers -edge_triggered -fall_clock $name -clock_pins]] {
+        foreach pin $pins {
+            set found [arrivals $pin $scene]
+            set early [edge_time $found $name ${edge}_early]
+            set late [edge_time $found $name ${edge}_late]
+            if {$early eq "" || $late eq ""} {
+                incr unclocked
+                continue
+            }
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            puts $arrival_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s" \
+                $mode $corner $name $edge $early $late $cell [get_full_name $pin]]
+            incr count
+        }
+    }
+}
+close $arrival_file
+if {$count == 0} {
+    fail "no register clock pin has an arrival in $mode at $corner"
+}
+puts "$mode $corner: arrivals at $count register clock pins, $unclocked without an arrival of their clock"
+
+# Both edges at the first cells behind each lane clock pin, as times within
+# the period
+set pulses [open $out/lane_pins.tsv.part w]
+puts $pulses "mode\tcorner\tlane\tport\tclock\tperiod_ps\trise_early_ps\trise_late_ps\tfall_early_ps\tfall_late_ps\tpin"
+foreach lane $lanes {
+    foreach port {lane_clk fec_clk ring_clk} {
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/$port]] {
+            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+                lappend loads $pin
+            }
+        }
+        if {[llength $loads] == 0} {
+            fail "nothing inside $lane is driven by its $port pin"
+        }
+        foreach pin $loads {
+            set found [arrivals $pin $scene 0]
+            foreach name [dict keys $found] {
+                set edges [lmap key {rise_early rise_late fall_early fall_late} {edge_time $found $name $key}]
+                if {"" in $edges} {
                     continue
                 }
-                set cell [get_property [get_cells -of_objects $pin] ref_name]
-                puts $arrivals [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s" \
-                    $mode $corner $name $edge $early $late $cell [get_full_name $pin]]
-                incr count
-            }
-        }
-    }
-    if {$count == 0} {
-        fail "no register clock pin has an arrival in $mode"
-    }
-    puts "$mode $corner: arrivals at $count register clock pins"
-
-    # Both edges at the first cells behind each lane clock pin, as times
-    # within the period
-    foreach lane $lanes {
-        foreach port {lane_clk fec_clk ring_clk} {
-            set loads {}
-            foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/$port]] {
-                if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
-                    lappend loads $pin
-                }
-            }
-            if {[llength $loads] == 0} {
-                fail "nothing inside $lane is driven by its $port pin"
-            }
-            foreach pin $loads {
-                set found [arrivals $pin $scene 0]
-                foreach name [dict keys $found] {
-                    set edges [lmap key {rise_early rise_late fall_early fall_late} {edge_time $found $name $key}]
-                    if {"" in $edges} {
-                        continue
-                    }
-                    set period [get_property [get_clocks $name] period]
-                    puts $pulses [format "%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%s" \
-                        $mode $corner $lane $port $name $period {*}$edges [get_full_name $pin]]
-                }
+                set period [get_property [get_clocks $name] period]
+                puts $pulses [format "%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%s" \
+                    $mode $corner $lane $port $name $period {*}$edges [get_full_name $pin]]
             }
         }
     }
 }
-
-close $arrivals
 close $pulses
-close $summary
+
+# Outputs under their own names
+foreach name $outputs {
+    file rename -force $out/$name.part $out/$name
+}
+puts "$mode $corner: done in [expr {[clock seconds] - $start}] s"

@@ -2,13 +2,16 @@
 """High and low pulse widths at every lane's lane_clk pin, from flat timing."""
 
 import argparse
-import csv
 import sys
 from collections import defaultdict
+
+from flat_rows import read_rows
 
 LIMIT_PS = 444.0
 LANE_CLOCK = {"m1600": "dsp_clk_a", "m800": "dsp_clk_b", "shift": "scan_clk"}
 LANES = [f"u_lane{lane}" for lane in range(8)]
+COLUMNS = ["mode", "corner", "lane", "port", "clock", "period_ps",
+           "rise_early_ps", "rise_late_ps", "fall_early_ps", "fall_late_ps", "pin"]
 
 
 def widths(row):
@@ -26,23 +29,26 @@ def widths(row):
     return min(highs), period - max(highs)
 
 
+def read(paths):
+    """Rows at lane_clk by mode, corner and lane, and the lines that could not be read."""
+    found = defaultdict(list)
+    rows, failures = read_rows(paths, COLUMNS, widths)
+    for row, _ in rows:
+        if row["port"] == "lane_clk" and LANE_CLOCK.get(row["mode"]) == row["clock"]:
+            found[(row["mode"], row["corner"], row["lane"])].append(row)
+    return found, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lane_pins", nargs="+", help="lane_pins.tsv of each corner from the flat timing")
+    parser.add_argument("lane_pins", nargs="+", help="lane_pins.tsv of each mode and corner from the flat timing")
     parser.add_argument("--mode", dest="modes", action="append", choices=list(LANE_CLOCK),
                         help="a mode to check, every mode if none is given")
     args = parser.parse_args()
     args.modes = args.modes or list(LANE_CLOCK)
 
-    found = defaultdict(list)
-    for path in args.lane_pins:
-        with open(path) as handle:
-            for row in csv.DictReader(handle, delimiter="\t"):
-                if row["port"] == "lane_clk" and LANE_CLOCK.get(row["mode"]) == row["clock"]:
-                    found[(row["mode"], row["corner"], row["lane"])].append(row)
-
+    found, failures = read(args.lane_pins)
     corners = sorted({corner for _, corner, _ in found})
-    failures = []
     if not corners:
         failures.append("no lane_clk arrivals in " + " ".join(args.lane_pins))
     for corner in corners:
