@@ -557,6 +557,11 @@ module fmap_top_tb;
     return trib_label[k][256 * (lane % 2) +: 256];
   endfunction
 
+  // A bad expectation on purpose (+corrupt_frame=N): bit 0 of lane 0's second
+  // word in the Nth data frame, to show that the comparison can fail. The
+  // first word can be a zero row after a stop, so the second one is taken.
+  int corrupt_frame = 0;
+
   function void check_content();
     int t;
     word_t expect_word;
@@ -610,6 +615,8 @@ module fmap_top_tb;
       for (int half = 0; half < 2; half++) begin
         lane = 2 * ((k + cur_m) % 4) + half;
         expect_word = frame_data ? lanes_exp[lane].word(t) : '0;
+        if (frame_data && data_frames_seen == corrupt_frame && lane == 0 && t == 1)
+          expect_word[0] = ~expect_word[0];
         seen = trib_label[k][256 * half +: 256];
         if (frame_data && seen === '0)
           zero_words[lane]++;
@@ -795,6 +802,18 @@ module fmap_top_tb;
       lanes_exp[lane].set_rot(rot_written[lane]);
   endfunction
 
+  // Waits until no lane offers a beat
+  task automatic wait_idle_inputs();
+    int guard;
+    guard = 0;
+    while (tvalid !== '0 && guard < 400) begin
+      @(posedge fec_clk);
+      guard++;
+    end
+    if (tvalid !== '0)
+      fail($sformatf("TVALID of lanes %b stays high", tvalid));
+  endtask
+
   // Sync and position helpers
   task automatic wait_words(input int count);
     repeat (count) @(word_sampled);
@@ -879,16 +898,24 @@ module fmap_top_tb;
   endtask
 
   // Rate control
-  task automatic wait_rate_status(input bit held, input bit clk_sel);
+  // With settled set, pending must read 0 as well. clk_sel reads 0 while the
+  // switch has both clocks stopped, so only pending shows that a change back
+  // to dsp_clk_a has finished.
+  task automatic wait_rate_status(input bit held, input bit clk_sel, input bit settled = 0);
     logic [31:0] data;
+    logic [2:0] want;
+    logic [2:0] mask;
     int tries;
+    want = {1'b0, clk_sel, held};
+    mask = {settled, 2'b11};
     tries = 0;
     do begin
       reg_read(0, HEAD_RATE_STATUS, data);
       tries++;
-    end while ((data[0] !== held || data[1] !== clk_sel) && tries < 40);
-    if (data[0] !== held || data[1] !== clk_sel)
-      fail($sformatf("RATE_STATUS stays %08h, expected held %0d clk_sel %0d", data, held, clk_sel));
+    end while ((data[2:0] & mask) !== want && tries < 40);
+    if ((data[2:0] & mask) !== want)
+      fail($sformatf("RATE_STATUS stays %08h, expected held %0d clk_sel %0d%s", data, held, clk_sel,
+                     settled ? " pending 0" : ""));
   endtask
 
   task automatic hold_on(input bit rate_sel);
@@ -907,7 +934,7 @@ module fmap_top_tb;
 
   task automatic switch_clock(input bit rate_sel);
     reg_write(0, HEAD_RATE_CTRL, {30'd0, rate_sel, 1'b1});
-    wait_rate_status(1, rate_sel);
+    wait_rate_status(1, rate_sel, 1);
     sel_b = rate_sel;
   endtask
 
@@ -1065,9 +1092,89 @@ module fmap_top_tb;
     expect_stopped();
     no_transfer = 1;
     sel_b = 1;
+
+    // Held on dsp_clk_b, rate_sel = 0 and rate_sel = 1 in consecutive flits.
+    // The second write meets the switch still busy with the first, so the
+    // switch reaches dsp_clk_a, then returns to dsp_clk_b.
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h1));
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h3));
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h1), data, ack);
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h3), data, ack);
+    wait_rate_status(1, 1, 1);
     hold_off(1);
     start_calendar();
     wait_data_frames(2);
+
+    // Held, hold = 0 and hold = 1 in consecutive flits. The release is under
+    // way when the hold arrives, so the hold waits until held reads 0 and the
+    // block ends held with nothing pending. The encoder pauses, because the
+    // bench cannot see whether the ingress opens in between.
+    driver_on = 0;
+    wait_idle_inputs();
+    hold_on(1);
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h2));
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h3));
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h2), data, ack);
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h3), data, ack);
+    wait_rate_status(1, 1, 1);
+    hold_off(1);
+    driver_on = 1;
+    start_calendar();
+    wait_data_frames(2);
+
+    // hold with rate_sel = 0, then hold = 0 in the next flit, while running
+    // in 800G. The release waits for held and for the switch, so the whole
+    // change runs without the host and the lanes resume on dsp_clk_a. The
+    // encoder pauses again.
+    driver_on = 0;
+    wait_idle_inputs();
+    begin_lane_stop();
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h1));
+    request_queue.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h0));
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h1), data, ack);
+    ring_check(flit(1, 0, HEAD_RATE_CTRL, 32'h0), data, ack);
+    wait_rate_status(0, 0, 1);
+    expect_stopped();
+    sel_b = 0;
+    end_lane_stop();
+    driver_on = 1;
+    start_calendar();
+    wait_data_frames(2);
+    drain_check();
+  endtask
+
+  // While held, the block must be in synchronous reset: the calendar stopped
+  // and every lane's ingress stopped with no full bank. The monitor checks
+  // that the outputs stay low and the driver that no beat is taken.
+  task automatic check_held(input string what);
+    reg_expect(0, HEAD_CAL_STATUS, 32'hFFFF_FFFF, 32'h0, {"CAL_STATUS ", what});
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(lane + 1, LANE_STATUS, 32'hE, 32'h2, {"LANE_STATUS ", what});
+  endtask
+
+  // The rate change as the specification gives it, 1.6T to 800G and back:
+  // hold, wait for held, rate_sel, wait for the new clock with nothing
+  // pending, release. Traffic is offered on every lane throughout.
+  task automatic run_rate_round_trip();
+    driver_on = 1;
+    bring_up(0);
+    wait_data_frames(3);
+
+    hold_on(0);
+    check_held("held in 1.6T");
+    switch_clock(1);
+    check_held("held in 800G");
+    hold_off(1);
+    start_calendar();
+    wait_data_frames(3);
+
+    hold_on(1);
+    check_held("held in 800G");
+    switch_clock(0);
+    check_held("held in 1.6T");
+    hold_off(0);
+    start_calendar();
+    wait_data_frames(3);
     drain_check();
   endtask
 
@@ -1170,6 +1277,25 @@ module fmap_top_tb;
       end
     end
     reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h2, "RATE_STATUS after rst_dsp_n in 800G");
+
+    // hold = 1 written during rst_dsp_n with the lanes released. The head
+    // sees held while the reset lasts, so the hold waits for the reset to
+    // end and the block ends held. The encoder pauses, because the lanes can
+    // run for a moment between the two.
+    driver_on = 0;
+    wait_idle_inputs();
+    rst_dsp_n = 0;
+    begin_lane_stop();
+    #(120.0);
+    expect_stopped();
+    reg_write(0, HEAD_RATE_CTRL, 32'h3);
+    reg_expect(0, HEAD_RATE_STATUS, 32'h7, 32'h7, "RATE_STATUS with a hold written in rst_dsp_n");
+    rst_dsp_n = 1;
+    wait_rate_status(1, 1, 1);
+    hold_off(1);
+    driver_on = 1;
+    start_calendar();
+    wait_data_frames(2);
     drain_check();
   endtask
 
@@ -1437,6 +1563,25 @@ module fmap_top_tb;
     if (!ack || data !== 32'h1000_0004)
       fail("third of three flits in flight");
 
+    // a write and reads of one register in flight together are served in the
+    // order in which they entered
+    request_queue.push_back(flit(1, 0, HEAD_SCRATCH, 32'h0F1E_2D3C));
+    request_queue.push_back(flit(0, 0, HEAD_SCRATCH, '0));
+    request_queue.push_back(flit(0, 6, LANE_SCRATCH, '0));
+    request_queue.push_back(flit(1, 6, LANE_SCRATCH, 32'h7777_0006));
+    request_queue.push_back(flit(0, 6, LANE_SCRATCH, '0));
+    ring_check(flit(1, 0, HEAD_SCRATCH, 32'h0F1E_2D3C), data, ack);
+    ring_check(flit(0, 0, HEAD_SCRATCH, '0), data, ack);
+    if (!ack || data !== 32'h0F1E_2D3C)
+      fail($sformatf("read behind a write of SCRATCH returns %08h", data));
+    ring_check(flit(0, 6, LANE_SCRATCH, '0), data, ack);
+    if (!ack || data !== 32'h1000_0005)
+      fail($sformatf("read ahead of a write of lane 5 SCRATCH returns %08h", data));
+    ring_check(flit(1, 6, LANE_SCRATCH, 32'h7777_0006), data, ack);
+    ring_check(flit(0, 6, LANE_SCRATCH, '0), data, ack);
+    if (!ack || data !== 32'h7777_0006)
+      fail($sformatf("read behind a write of lane 5 SCRATCH returns %08h", data));
+
     // Both banks of every lane fill before the first sync, and the bank that
     // filled first must go out first.
     driver_on = 1;
@@ -1540,6 +1685,8 @@ module fmap_top_tb;
       fec_phase_ps = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.88889;
+    if (!$value$plusargs("corrupt_frame=%d", corrupt_frame))
+      corrupt_frame = 0;
     a_high_ps = ($rtoi(period_ns * 1000.0 + 0.5) + 1) / 2;
     a_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - a_high_ps;
     fec_first_edge_ns = 0.5 + (fec_phase_ps % 1000) / 1000.0;
@@ -1568,6 +1715,7 @@ module fmap_top_tb;
       "workload": run_workload();
       "m800": run_m800();
       "rate_change": run_rate_change();
+      "rate_round_trip": run_rate_round_trip();
       "reset_fec": run_reset_fec();
       "reset_dsp": run_reset_dsp();
       "reset_ring": run_reset_ring();

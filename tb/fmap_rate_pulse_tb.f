@@ -1,4 +1,0 @@
-models/fakeram7_64x256.sv
--f rtl/files.f
-tb/fmap_pulse_meter.sv
-tb/fmap_rate_pulse_tb.sv
