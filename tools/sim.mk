@@ -6,8 +6,8 @@ SIM_PERIOD_NS ?= 0.88889
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Bench runs, named test.seed.fec_phase_ps (twelve at most)
-SIM_RUNS ?= workload.1.0 m800.1.0 rate_change.1.0 reset_fec.1.300 reset_dsp.1.0 reset_ring.1.0 \
-	framing.1.0 sync.1.0 regs.1.0 stalls.1.0 stalls.2.700
+SIM_RUNS ?= workload.1.0 m800.1.0 rate_change.1.0 rate_round_trip.1.0 reset_fec.1.300 reset_dsp.1.0 \
+	reset_ring.1.0 framing.1.0 sync.1.0 regs.1.0 stalls.1.0 stalls.2.700
 
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT models are
 # run-time copies with the flavour renamed, and with the UDPs and their
@@ -38,20 +38,34 @@ VERILATOR := verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -
 sim_check = if tail -n 1 $(1) | grep -qx 'BENCH PASS'; then echo "$(2): pass"; \
 	else echo "$(2): FAIL, see $(1)"; exit 1; fi
 
-.PHONY: sim sim-verilator sim-workload sim-pulse sim-pulse-netlist sim-xcheck
+# $(call bench_passed,LOG,STATUS) is true when the simulator exited with 0
+# and the bench printed BENCH PASS and no BENCH FAIL. The last line is not
+# used, because the pulse meter reports after the bench has finished.
+bench_passed = test $(2) -eq 0 && grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-sim: $(RTL_CELLS)
-	mkdir -p $(SIM_BUILD)/poppy
-	@failed=""; for run in $(SIM_RUNS); do \
+# $(call bench_runs,FILES,LOGDIR,RUNS) runs fmap_top_tb once for each run
+bench_runs = mkdir -p $(2); failed=""; for run in $(3); do \
 	  set -- $$(echo $$run | tr . ' '); \
-	  log=$(SIM_BUILD)/poppy/$$run.log; \
+	  log=$(2)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(POPPY) -f tb/fmap_top_tb.f $(RTL_CELLS) --top fmap_top_tb --seed $$2 \
+	  $(POPPY) $(1) --top fmap_top_tb --seed $$2 \
 	    +test=$$1 +seed=$$2 +fec_phase_ps=$$3 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
 	  took=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
-	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "$$run: pass in $$took s"; \
+	  if $(call bench_passed,$$log,$$status); then echo "$$run: pass in $$took s"; \
 	  else echo "$$run: FAIL, see $$log"; failed="$$failed $$run"; fi; \
 	done; test -z "$$failed"
+
+RTL_BENCH := -f tb/fmap_top_tb.f $(RTL_CELLS)
+PULSE_METER := tb/fmap_pulse_meter.sv tb/fmap_pulse_bind.sv
+PULSE_BENCH := $(RTL_BENCH) $(PULSE_METER)
+NETLIST_BENCH = -nospecify $(NETLIST_CELLS) models/fakeram7_64x256.sv $(PULSE_NETLIST) \
+	tb/fmap_tb_pkg.sv tb/fmap_lane_expect_pkg.sv tb/fmap_top_tb.sv $(PULSE_METER)
+
+.PHONY: sim sim-verilator sim-workload sim-pulse sim-pulse-netlist sim-pulse-bad sim-xcheck
+
+sim: $(RTL_CELLS)
+	@$(call bench_runs,$(RTL_BENCH),$(SIM_BUILD)/poppy,$(SIM_RUNS))
 
 $(SIM_BUILD)/verilator/Vfmap_top_tb: $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.v tb/*.f) rtl/files.f $(RTL_CELLS)
 	mkdir -p $(SIM_BUILD)/verilator
@@ -77,22 +91,42 @@ sim-workload: $(RTL_CELLS)
 	@grep '^FIGURE' $(SIM_BUILD)/poppy/workload.log || { echo "workload: no FIGURE line"; exit 1; }
 	@$(call sim_check,$(SIM_BUILD)/poppy/workload.log,workload)
 
-sim-pulse: $(RTL_CELLS)
-	mkdir -p $(SIM_BUILD)/poppy
-	$(POPPY) -f tb/fmap_rate_pulse_tb.f $(RTL_CELLS) --top fmap_rate_pulse_tb --seed 1 \
-	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/pulse.log 2>&1 || true
-	@grep 'lane_clk' $(SIM_BUILD)/poppy/pulse.log || true
-	@$(call sim_check,$(SIM_BUILD)/poppy/pulse.log,pulse)
+# Rate change 1.6T -> 800G -> 1.6T with traffic and the reference model,
+# and the ring reset in 800G, with the pulse meter bound into fmap_top on
+# the clock pins of every lane. The sign-off bench never compiles the meter,
+# because the meter reaches into the design. The netlist run takes the top's
+# and the lane's netlists: make sim-pulse-netlist PULSE_NETLIST="top.v lane.v"
+PULSE_RUNS ?= rate_round_trip.1.0 reset_ring.1.0
 
-# The same check on a netlist: make sim-pulse-netlist PULSE_NETLIST="top.v lane.v"
+pulse_report = for run in $(PULSE_RUNS); do \
+	  grep -h '^u_lane[0-9]\.lane_clk: \|pins of all lanes' $(1)/$$run.log | sed "s/^/$$run: /"; done
+
+sim-pulse: $(RTL_CELLS)
+	@$(call bench_runs,$(PULSE_BENCH),$(SIM_BUILD)/poppy/pulse,$(PULSE_RUNS)); \
+	  status=$$?; $(call pulse_report,$(SIM_BUILD)/poppy/pulse); exit $$status
+
 sim-pulse-netlist: $(NETLIST_CELLS)
 	test -n "$(PULSE_NETLIST)"
-	mkdir -p $(SIM_BUILD)/poppy
-	$(POPPY) -nospecify $(NETLIST_CELLS) models/fakeram7_64x256.sv $(PULSE_NETLIST) \
-	  tb/fmap_pulse_meter.sv tb/fmap_rate_pulse_tb.sv --top fmap_rate_pulse_tb --seed 1 \
-	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/pulse_netlist.log 2>&1 || true
-	@grep 'lane_clk' $(SIM_BUILD)/poppy/pulse_netlist.log || true
-	@$(call sim_check,$(SIM_BUILD)/poppy/pulse_netlist.log,pulse on the netlist)
+	@$(call bench_runs,$(NETLIST_BENCH),$(SIM_BUILD)/poppy/pulse_netlist,$(PULSE_RUNS)); \
+	  status=$$?; $(call pulse_report,$(SIM_BUILD)/poppy/pulse_netlist); exit $$status
+
+# Bad inputs of the rate change on the RTL, each of which must fail with its
+# own message: a pulse limit above the real 445 ps high phase, and one
+# expected word of the first data frame after the return to 1.6T inverted.
+PULSE_BAD := $(SIM_BUILD)/poppy/pulse_bad
+
+# $(call pulse_must_fail,NAME,PLUSARGS,MESSAGE)
+pulse_must_fail = $(POPPY) $(PULSE_BENCH) --top fmap_top_tb --seed 1 +test=rate_round_trip +seed=1 \
+	  +period_ns=$(SIM_PERIOD_NS) $(2) > $(PULSE_BAD)/$(1).log 2>&1; \
+	status=$$?; \
+	if $(call bench_passed,$(PULSE_BAD)/$(1).log,$$status); then echo "FAIL $(1): the bad input passed"; exit 1; \
+	elif ! grep -q '$(3)' $(PULSE_BAD)/$(1).log; then echo "FAIL $(1): failed without '$(3)'"; exit 1; \
+	else echo "ok   $(1): fails with '$$(grep -m1 '$(3)' $(PULSE_BAD)/$(1).log)'"; fi
+
+sim-pulse-bad: $(RTL_CELLS)
+	@mkdir -p $(PULSE_BAD)
+	@$(call pulse_must_fail,pulse-limit,+min_pulse_ps=446,lane_clk: high pulse of 445 ps)
+	@$(call pulse_must_fail,model-word,+corrupt_frame=7,lane 0 superframe .* (word 1): .*expected)
 
 sim-xcheck: $(RTL_CELLS)
 	mkdir -p $(SIM_BUILD)/poppy
