@@ -4,7 +4,8 @@
 #   make sim       every testbench run on the RTL
 #   make place     both levels through global placement, with pictures
 #   make checks    flat timing, clock insertion, pulse width and scan shift
-#   make signoff   both levels to GDS, the sign-off of each, and the own checks
+#   make signoff   both levels to GDS, the hand-off views, the sign-off of each,
+#                  the own checks and the power figures
 #   make all       simulation, both levels placed, views and pictures
 
 SHELL := /bin/bash
@@ -15,6 +16,8 @@ include mk/lane.mk
 include mk/top.mk
 include mk/ci.mk
 include mk/checks.mk
+-include mk/docs.mk
+-include mk/handoff.mk
 
 .PHONY: all test place signoff
 all: sim sim-pulse sim-xcheck place
@@ -28,8 +31,9 @@ place: place-lane views-lane picture-lane place-top picture-top
 # lane's own run.
 SIGNOFF_THREADS ?= 8
 
-signoff: handoff-lane final-top handoff-top
+signoff: handoff
 	signoff run signoff/fmap_lane.toml --out build/signoff/fmap_lane_full -j $(SIGNOFF_THREADS)
 	signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks sim-pulse-netlist \
 	  PULSE_NETLIST="$(TOP_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane.v"
+	$(MAKE) --no-print-directory power-figures
