@@ -10,10 +10,10 @@ times.
 
 All budgets count from the mean clock arrival at the registers of the level
 that is being timed, so neither level's clock insertion is part of them. The
-scan ports of the block are the exception: a tester drives them against the
-clock at the pin. Every clock carries 27 ps of setup and 8 ps of hold
-uncertainty, and every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded
-with 4 fF.
+scan ports of the block in shift are the exception: a tester drives them
+against the clock at the pin. Every clock carries 27 ps of setup and 8 ps of
+hold uncertainty, and every port is driven by a ``BUFx2_ASAP7_75t_R`` and
+loaded with 4 fF.
 
 Planning figures
 ----------------
@@ -105,21 +105,20 @@ uncertainty.
 
 The lane clock is ``dsp_clk_a`` in m1600 and ``dsp_clk_b`` in m800. The
 other ports only need a budget so that no endpoint is left untimed. In shift
-the functional ports get 40% of the ``scan_clk`` period, each group counted
-from the scan clock at a register of the clock root that clocks it in the
-functional modes (the encoder ports from a slice, the tributaries and
-``sf_sync`` from the crossbar, the ring ports from the ring head). The scan
-clock's branches to the three roots are matched at the slow corner, and at
-the fast corner the fec_clk root's registers stand 27 ps after the lane
-clock root's, so a single reference for all three left both the encoder
-inputs and the tributaries short of hold. In m1600 and m800 the scan ports
-get 40% of the lane period: the scan
-inputs from the clock at the pin, as in shift, and the scan outputs from the
-mean arrival. The scan inputs need about 700 ps of delay cells ahead of the
-chains' first flops to meet hold in shift against the lane clock's
-insertion; counted from the pin, that delay also fits their 1.6T setup
-budget, while counted from the mean arrival it broke it by up to 1,016 ps
-(run record "Whole sign-off of the routed top").
+the functional ports carry nothing, since the parent holds them, and get
+the scan ports' share of ``scan_clk`` counted from its mean arrival, with
+40 ps kept inside it at each end (input and output delays of 40 ps to
+3,960 ps, held to 0.5% to 39.5% of the period by the project's sign-off
+configuration). The encoder ports' registers (``fec_clk`` root) stand up
+to 27 ps after the tributaries' (lane clock root) at the fast corner, and
+with no margin the hold on either side of the mean took thousands of hold
+buffers. In m1600 and m800 the scan inputs are timed on ``scan_clk`` from
+its mean arrival, with 0 to 1,000 ps (10% of its period), since they enter
+each chain through a lockup latch on ``scan_clk``, and the scan outputs
+keep 40% of the lane period from the lane clock's mean arrival. The latch
+stands on a short delayed branch of ``scan_clk``, about 330 ps down at SS,
+so that the port skew check finds it within 500 ps of the scan clock's mean
+arrival in shift.
 
 Lane ports
 ----------

@@ -175,24 +175,43 @@ their test mux until the three roots reach their registers within about
 encoder clock's branch is mostly wire, so at the fast corner the fec_clk
 root's registers come about 27 ps after the lane clock root's (second top
 layout, placement estimates: 697.4 ps against 698.3 ps at SS, 406.7 ps
-against 433.3 ps at FF). The shift constraints therefore count each group of
-functional ports from a register of its own root.
+against 433.3 ps at FF). The shift constraints therefore keep the
+functional ports' budgets 40 ps inside their share of the scan clock's
+period, counted from its mean arrival.
 
-On flat timing of the routed top with its eight lanes (``make checks``) the
-lane clock reaches its last flop 537.5 ps after the pin at the slow corner,
-within the 600 ps cap. The skew over the nine instances is 45.3 ps on the
-lane clock in 1.6T mode and 86.3 ps in 800G mode, 48.0 ps on ``fec_clk`` and
-47.7 ps on ``ring_clk``, all at the slow corner and within the 100 ps limit.
-The pulse-width script on the same timing finds the high phase at the lane
-pins 415.2 ps wide at the slow corner and 422.7 ps at the fast corner in
-1.6T mode, under the 444 ps limit. Traced stage by stage on the second top
-layout at the slow corner (placement estimates, lane 0), the high phase
-loses 10.7 ps in the switch's merging NAND, 23.7 ps in the test mux's
-merging NAND (driven by a NAND2xp5 into the spine's first inverter) and
-11.9 and 5.2 ps in the second and fourth spine inverters, and gains 8.2,
-4.1, 3.5 and 8.4 ps in the stages between: every stage's rising output is
-slower than its falling one. A NAND2x1 in place of either NAND2xp5 gains
-about 7 ps. No choice of the kit's discrete cells brings nine pins at two
-corners within the 0.4 ps of distortion that 444 ps leaves of the
-444.44 ps half period, so this stays open. The zero-delay netlist run across a rate change shows 445 ps high and
-444 ps low at every lane pin.
+On flat timing of the routed top with its eight lanes (``make checks`` on
+layout 18, record "Third pass of the top") the lane clock reaches its last
+flop 547.1 ps after the pin at the slow corner and 354.3 ps at the fast
+corner, within the 600 ps cap. The skew over the nine instances is 51.4 ps
+on the lane clock at SS and 59.2 ps at FF, 56.0 and 39.1 ps on ``fec_clk``,
+and 64.5 and 45.2 ps on ``ring_clk``, all within the 100 ps limit.
+
+The high phase at the lane pins lost 28 ps at SS on layout 14 (416.2 ps),
+because every NAND2 of the switch and the test mux, and every spine
+inverter, rises slower than it falls, and the stages whose output rises
+with the clock carry the heavy loads (the test mux's merging NAND drives
+the spine, and the trunk's 190 um reached the middle stage with about
+160 ps of slew). Three changes took it back: the test mux's NAND-NAND pair
+became the equivalent AND-OR pair (``AND2x4`` gates, an ``OR2x2`` merge),
+whose cells rise faster than they fall; the switch's gates became
+``NAND2x2``; and a ``BUFx12f`` repeater now stands halfway up the trunk. On
+layout 18 the high phase is 442.1 to 446.0 ps and the low phase 442.6 to
+446.0 ps over the eight pins and both corners. The east column's leaf
+stages see about 114 ps of input slew against 74 ps on the west, which
+moves their lanes' duty cycle by about 4 ps at FF, and 444 ps leaves only
+0.44 ps either way of the 444.44 ps half period, so the check still fails
+by up to 1.9 ps. The attempts and their figures are in the run record. The
+zero-delay netlist run across a rate change shows 445 ps high and 444 ps
+low at every lane pin.
+
+The top's own registers on the lane clock hang on a tap beside the root,
+through cells only, while the lanes' path runs through the spine's long
+wires. Matched at SS, they come out about 30 ps ahead of the lanes' flops
+at FF, where the tributary outputs then miss hold by 15.2 ps against the
+block's mean arrival on flat timing. Taps on the trunk with more wire in
+their path left them as far behind the lanes at FF (record "Third pass of
+the top").
+
+The scan chains' head latches take ``scan_clk`` through four HB4 delay cells
+and a ``BUFx4`` beside the port, about 330 ps down at SS, so that they
+stand within the port skew limit of the scan clock's mean arrival in shift.

@@ -1,18 +1,19 @@
 Integration notes
 =================
 
-``fmap_top`` is delivered as one hard block, with its eight lanes and sixteen
-banks merged into its GDS. It takes coded rows from the staircase encoder at
-its north edge, drives the four DP-16QAM tributaries at its south edge, and is
-set up through the control ring at its west edge. Its outline is given in
-:doc:`floorplan`, and the LEF gives the exact size and every pin.
+``fmap_top`` is delivered as one hard block of 188.352 x 469.53 um, with its
+eight lanes merged into its GDS and its sixteen banks placed as macros. It
+takes coded rows from the staircase encoder at its north edge, drives the
+four DP-16QAM tributaries at its south edge, and is set up through the
+control ring at its west edge. Its floorplan is given in :doc:`floorplan`,
+and the LEF gives every pin.
 
 Pins
 ----
 
 The pins are placed by the floorplan from the data flow and fixed there, so
-later steps keep them. The counts below are those of the routed top (run
-record "Routing the top").
+later steps keep them. The counts below are those of the LEF of the top's
+layout 14, whose pins layout 18 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +54,49 @@ height of the core. The parent's M8 straps must cross them, because the
 block's IR drop is computed from feed points where they do.
 
 The feed points are listed in ``flow/top/feed_points.toml``, which
-``make feed-points-top`` writes from the floorplan. It assumes the parent's
-M8 straps of each rail on a 25 um pitch, those of ``VDD`` from 6.25 um above
-the die's south edge and those of ``VSS`` from 18.75 um, which gives 342
-points on ``VDD`` and 306 on ``VSS``. If the parent's straps lie elsewhere,
-the offsets in ``flow/top/floorplan.py`` are changed and the file written
-again. The block's share of the IR drop (see :doc:`floorplan`) is counted
-from those points, so the parent's drop down to them comes on top and is the
-parent's to budget.
+``make feed-points-top`` writes from the floorplan and the top's sign-off
+reads. The file assumes the parent's M8 straps of each rail on a 25 um
+pitch, those of ``VDD`` from 6.25 um above the die's south edge and those of
+``VSS`` from 18.75 um, which gives 342 points on ``VDD`` and 324 on ``VSS``.
+If the parent's straps lie elsewhere, the pitch and offsets in
+``flow/top/floorplan.py`` (``FEED_PITCH`` and ``FEED_OFFSET``) are changed,
+the file is written again and the IR drop is checked again.
 
-The block uses M1 to M7 inside its outline. M8 and M9 over it are free for
-the parent, apart from the M8 straps that feed it.
+The requirements allow an IR drop of 3% on each rail. Because the drops of
+the two levels add, the specification's limits share it out: 2% for the top,
+counted from the feed points, and 1% for the lane, counted from its own M6
+supply pins (see :doc:`floorplan`, "Power"). The parent's drop down to the
+feed points comes on top of the 3% and is the parent's to budget.
+
+.. list-table:: Static IR drop at sign-off
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop
+     - Run
+   * - top
+     - 2%
+     - 1.932% (13.5 mV) on ``VDD``, 1.847% (12.9 mV) on ``VSS``
+     - fourth whole sign-off of the top, layout 18 (run record "Third pass
+       of the top")
+   * - lane
+     - 1%
+     - 0.54% (3.8 mV)
+     - run record "Whole sign-off of the routed lane"
+
+The top's worst points are slew buffers in the row channel between rows 2
+and 3 of the east column, where layout 14 dropped 2.057% at a clock tree
+buffer before the tree buffers moved beside the channels' M6 straps. The top's figures are
+estimates, because the SRAM has a typical-only view, and they are
+pessimistic. The sign-off counts each bank at its Liberty power plus the
+3 mW per bank (``power.macro_mw``) of the specification's limits, which is
+about 6.2 mW at 1.6T (3.24 + 3.0), where the requirements give 3 mW per SRAM
+(``limits-bank-power`` in ``signoff/pending``).
+
+The block uses M1 to M7 inside its outline, and its LEF blocks those layers
+over the whole of it. M8 and M9 over it are free for the parent, apart from
+the M8 straps that feed it.
 
 Clocks
 ------
@@ -76,7 +109,7 @@ Clocks
      - What the parent provides
    * - ``dsp_clk_a``
      - 1.125 GHz
-     - From the DSP PLL
+     - From the DSP PLL, with a duty cycle as close to 50% as the PLL allows
    * - ``dsp_clk_b``
      - 562.5 MHz
      - The same PLL divided by two, in fixed phase, with its rising edges on
@@ -91,41 +124,145 @@ Clocks
      - 100 MHz
      - Shift only
 
-The lane clock's insertion from its pin to any flop is capped, and every
-clock is held to one skew limit across the top and the lanes (see
-:doc:`clocking`). The table gives the latest arrival at any flop of the
-routed top and its lanes, on flat timing in 1.6T mode (run record "Routing
-the top"). The parent should balance the DSP tributary blocks' clocks
-against the lane clock's figure, because the port budgets count from the
-mean clock arrival at the block's port registers.
+The lane clock may take at most 600 ps from its pin to any flop, and every
+functional clock is held to 100 ps of skew across the top and the eight
+lanes (see :doc:`clocking`). The table gives the arrival of each clock from
+its block pin at the flops of the top and its lanes, for the parent's
+balancing. The figures come from the project's flat timing
+(``make flat-timing``) of the top's layout 18 with the lane layout of its
+sign-off, on the final netlists and extracted parasitics of both levels,
+with the 5% derates. Earliest is the
+early arrival at the first flop and latest the late arrival at the last.
+The mean is the average over all flops of the midpoint between the early and
+the late arrival, which is how the constraints find a clock's mean arrival.
+Skew is the larger of the spread of the late arrivals and that of the early
+ones. The banks and the clock switch's own synchronizers are not sinks of
+the balanced tree and are left out.
 
-.. list-table:: Clock insertion, pin to the latest flop (ps)
+.. list-table:: Clock arrival from the block pin
    :header-rows: 1
 
    * - Clock
-     - Slow corner
-     - Fast corner
+     - Mode
+     - Corner
+     - Registers
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
    * - ``dsp_clk_a``
-     - 537.5
-     - 349.8
+     - m1600
+     - SS
+     - 16,204
+     - 423.7
+     - 486.7
+     - 547.1
+     - 51.4
+   * - ``dsp_clk_a``
+     - m1600
+     - FF
+     - 16,204
+     - 258.7
+     - 304.4
+     - 354.3
+     - 59.2
+   * - ``dsp_clk_b``
+     - m800
+     - SS
+     - 16,204
+     - 421.0
+     - 484.4
+     - 545.4
+     - 51.4
+   * - ``dsp_clk_b``
+     - m800
+     - FF
+     - 16,204
+     - 256.9
+     - 303.0
+     - 353.3
+     - 59.2
    * - ``fec_clk``
-     - 464.6
-     - 276.7
+     - m1600
+     - SS
+     - 18,734
+     - 374.5
+     - 432.8
+     - 490.9
+     - 56.0
+   * - ``fec_clk``
+     - m1600
+     - FF
+     - 18,734
+     - 220.7
+     - 256.7
+     - 294.6
+     - 39.1
    * - ``ring_clk``
-     - 423.9
-     - 261.9
+     - m1600
+     - SS
+     - 1,524
+     - 356.1
+     - 410.8
+     - 470.4
+     - 64.5
+   * - ``ring_clk``
+     - m1600
+     - FF
+     - 1,524
+     - 211.8
+     - 246.6
+     - 286.9
+     - 45.2
+   * - ``scan_clk``
+     - shift
+     - SS
+     - 36,462
+     - 643.4
+     - 732.2
+     - 858.4
+     - 108.4
+   * - ``scan_clk``
+     - shift
+     - FF
+     - 36,462
+     - 392.2
+     - 450.9
+     - 508.4
+     - 64.9
+
+The lane clock reaches its last flop 547.1 ps after the pin at SS, 52.9 ps
+inside the cap. ``fec_clk`` and ``ring_clk`` arrive the same in 800G mode.
+The skew limit applies to the functional clocks only.
+
+The block's port registers are top flops, and the port budgets count from
+the mean arrival over the top's own registers. On layout 18 the lane clock
+reaches those 513.6 to 543.4 ps after the pin at SS, among the lanes' flops,
+and 295.1 to 316.5 ps at FF, up to about 40 ps ahead of the lanes' flops
+(late arrivals). ``scripts/clock_insertion.py`` prints the
+range of every instance from the same files.
+
+The table is made again from a new layout with one command, once
+``make flat-timing`` has written the arrivals of every mode and corner::
+
+   python3 scripts/clock_table.py build/checks/final/flat/*/*/arrivals.tsv
+
+The script fails if a mode, a corner or one of the five clocks is missing,
+or if a line cannot be read.
 
 The pulse limit at the lane pins leaves almost no room for a duty-cycle
-error of ``dsp_clk_a`` at its pin (see :doc:`clocking`), so the parent should
-deliver it as close to 50% as its PLL allows.
+error of ``dsp_clk_a`` at its pin (see :doc:`clocking`). The high phase at
+the lane pins measures 442.1 ps at worst on the timed netlist of layout 18
+against the 444 ps limit, which stays open in ``signoff/pending``.
 
 Port timing
 -----------
 
 The share of each cycle that the parent may use outside the block is given
-port by port in :doc:`budgets`. The tributary ports are timed against
-``dsp_clk_b`` in ``m800``, so the parent's tributary blocks must capture them
-on that clock in 800G mode.
+port by port in :doc:`budgets`. The tributary ports and ``sf_sync`` are timed against
+``dsp_clk_b`` in ``m800``, so the parent's tributary blocks must capture
+and launch them on that clock in 800G mode. The raw resets are bounded by
+one lane period from their pins and are not timed against a clock.
 
 Resets and bring-up
 -------------------
@@ -141,15 +278,15 @@ The block comes out of reset held, with ``TREADY`` and every tributary output
 low. ``RATE_CTRL`` holds both ``hold`` (bit 0) and ``rate_sel`` (bit 1), so
 every write to it gives both. To start it:
 
-1. Write each lane's ``ROT_OFFSET``.
+1. Write each lane's ``ROT_OFFSET`` (node ``L + 1``, address 0x01).
 2. For 800G, wait for ``RATE_STATUS.held``, write ``RATE_CTRL`` = 0x3, and
    wait until ``RATE_STATUS`` reads ``clk_sel`` = 1 with ``pending`` = 0.
 3. Write ``RATE_CTRL`` = 0x0 for 1.6T or 0x2 for 800G. ``TREADY`` rises once
    every lane's ingress is out of reset.
 4. Send ``sf_sync``, low first and then high. The calendar starts superframe
    0 at the first sync event. Later events must come a whole number of
-   superframes after it, or not at all, because any other event restarts the
-   calendar.
+   superframes (1,152 lane clocks) after it, or not at all, because any
+   other event is counted in ``SYNC_ERRORS`` and restarts the calendar.
 
 The rate change
 ---------------
@@ -163,61 +300,170 @@ While the lanes are held, ``TREADY`` and the tributaries are low, and data
 accepted but not yet sent is dropped in every lane alike. The handshake
 behind each step is in :doc:`specification`, "The rate change".
 
+The hold and the release reach the lanes through the ``fec_clk`` side, and
+the switch synchronizes each enable on its own source clock, so ``fec_clk``
+and both DSP clocks must run until ``RATE_STATUS`` shows the change
+complete. A ring reset during a change returns ``hold`` to 1, ``rate_sel``
+to 0 and every ``ROT_OFFSET`` to 0, and the sequence then starts again from
+step 1 of the bring-up (see :doc:`interface`, "A ring reset during a rate
+change").
+
 Scan
 ----
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
-``scan_mode`` puts ``scan_clk`` on every clock root and ``scan_en`` selects
-shift. Both must be held low in normal operation. The scan inputs are timed
-against the clock at its pin in every mode, with a minimum input delay of 0:
-the block itself holds them to its first flops, so the parent may drive
-them from its own scan-clock register without delay cells. Each lane scan
-input and each ``scan_out`` is gated by ``scan_mode`` inside the top, so the
-chains into the lanes and the scan outputs stay at 0 while ``scan_mode`` is
-low.
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+shifted by ``scan_clk``. ``scan_mode`` puts ``scan_clk`` on every clock root
+and ``scan_en`` selects shift. Both must be held low in normal operation.
+The SDCs hold both by case analysis in every mode, so neither is timed, and
+they constrain shift only. Capture is not timed.
+
+Chain ``c`` runs from ``scan_in[c]`` through a lockup latch on ``scan_clk``
+beside the pin (``scan_lockup_c_head``), a segment of about 415 top flops,
+and lane ``floor(c / 2)``'s chains ``2 x (c mod 2)`` and
+``2 x (c mod 2) + 1``, to ``scan_out[c]``. Each chain has 12 lockup latches:
+the head latch and five more in the top where the chain changes clock root
+or partition, and three in each of its two lane chains. A latch adds no
+shift cycle, so a chain's length in ``scan_clk`` cycles is its count of scan
+flops. Tracing the routed netlists of layout 18 and the lane
+(``scripts/scan_chains.py --top fmap_top --chains 16`` on
+``build/top/results/asap7/fmap_top/base/6_final.v`` and
+``build/lane/views/fmap_lane.v``) gives the lengths below. The top has 6,650
+scan flops and a lane 3,707 (chains of 926, 927, 927 and 927), and every
+scan flop is on a chain. The script counts scan flops, and the lockup
+latches were counted along the same chains.
+
+.. list-table:: Scan chains of the block
+   :header-rows: 1
+
+   * - Chains
+     - Scan flops
+     - Lockup latches
+     - Inverted
+   * - 0, 2, 8, 10
+     - 2,268
+     - 12
+     - no
+   * - 1, 3, 7, 9, 11, 15
+     - 2,270
+     - 12
+     - no
+   * - 4, 5, 6, 12, 13, 14
+     - 2,269
+     - 12
+     - yes
+
+An inverted chain gives at ``scan_out`` the complement of the bits shifted
+into ``scan_in``. The shift simulation of the final netlists
+(``make scan-shift``) shifts a pattern through every chain of both levels
+with no mismatch.
+
+Each lane scan input and each ``scan_out`` is gated by ``scan_mode`` inside
+the top, so the chains into the lanes and the scan outputs stay at 0 while
+``scan_mode`` is low.
+
+.. list-table:: Scan port timing
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock and reference
+     - Delay outside the block (min / max)
+   * - ``scan_in``
+     - ``shift``
+     - ``scan_clk`` at its pin
+     - 0 / 4,000 ps (40%)
+   * - ``scan_out``
+     - ``shift``
+     - ``scan_clk`` at its pin
+     - 0 / 4,000 ps (40%)
+   * - ``scan_in``
+     - ``m1600``, ``m800``
+     - ``scan_clk``, mean arrival at the head latches
+     - 0 / 1,000 ps (10%)
+   * - ``scan_out``
+     - ``m1600``, ``m800``
+     - lane clock, mean arrival
+     - 0 / 40% of the lane period
+
+The head latches take the scan inputs on ``scan_clk`` close to its pin, and
+the shift constraints time them there with a minimum delay of 0, so the
+parent may drive ``scan_in`` from its own ``scan_clk`` register without
+delay cells. The latches take ``scan_clk`` about 58 ps after the pin at SS,
+while the scan clock's mean arrival is 742 ps in the top's sign-off. The
+sign-off counts that 683 ps gap against its 500 ps port skew limit in shift,
+and it stays open in ``signoff/pending``.
+
+What the parent must not do
+---------------------------
+
+- Drive ``scan_mode`` or ``scan_en`` high in operation.
+- Stop ``fec_clk`` or the selected DSP clock while a hold or a release is
+  under way, or either DSP clock during a clock change.
+- Deliver ``dsp_clk_a`` far from a 50% duty cycle, or ``dsp_clk_b`` with
+  another phase than the one given above.
+- Release ``rst_ring_n`` or ``rst_dsp_n`` at power-on before both have been
+  low together with the clocks running.
+- Route its own wires on M1 to M7 over the block.
+- Move its M8 straps without writing ``flow/top/feed_points.toml`` again and
+  checking the IR drop again.
+- Write ``hold`` = 0 before each lane's ``ROT_OFFSET`` has been written
+  after a ring reset.
 
 Hand-off views
 --------------
 
-``make handoff-lane`` builds the lane's views from its final layout, and
-``make handoff-top`` the top's the same way, in ``build/top/views/`` with
-the top's GDS in ``build/top/results/asap7/fmap_top/base/6_final.gds``. The
-parent needs only the top's set, and the lane's set is there for flat
-timing and for checks inside the block. The files below are those of the
-lane, relative to ``build/lane/``; the top's have the same names with
-``fmap_top``, and ``views/`` also holds copies of the top's three SDCs.
-The top's Liberty views are written in 1.6T mode.
+``make handoff`` gathers the views of both levels into ``build/handoff/``
+(or the folder given in ``HANDOFF_DIR``), one folder for each level. It
+first runs ``make handoff-lane`` and ``make handoff-top``, which build the
+views from the final layout of each level and so rebuild any stage whose
+inputs have changed. It fails if any file below is missing or empty. The parent needs only the top's set. The lane's set is
+there for flat timing and for checks inside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - File in ``fmap_top/`` (``fmap_lane/`` alike)
      - Contents
    * - GDS
-     - ``results/asap7/fmap_lane/base/6_final.gds``
-     - The layout with the cells' GDS merged in (for the top, the lanes and
-       banks too)
+     - ``fmap_top.gds``
+     - The layout with the cells' GDS merged in, and for the top the lanes'
+       too
    * - LEF
-     - ``views/fmap_lane.lef``
+     - ``fmap_top.lef``
      - Outline, pins, supply pins and obstructions
    * - Liberty
-     - ``views/fmap_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``fmap_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model at each corner, from the extracted layout with
        propagated clocks, so the arcs include the level's own clock tree
        from its clock pins. The views are written without driving cells on
        the ports and with no source latency, which the parent's tree gives.
    * - Netlist
-     - ``views/fmap_lane.v``
+     - ``fmap_top.v``
      - The final Verilog netlist, with the scan chains
    * - SPEF
-     - ``views/fmap_lane_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - Extracted parasitics of the final layout, one file for each corner
-       session
+     - ``fmap_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Extracted parasitics of the final layout at each corner
    * - SDC
-     - ``constraints/fmap_lane_m1600.sdc``, ``_m800.sdc``, ``_shift.sdc``
+     - ``fmap_top_m1600.sdc``, ``_m800.sdc``, ``_shift.sdc``
      - Constraints of each mode
 
-The constraints of both levels count the port delays from the mean clock
-arrival at the port registers with a helper of the sign-off command
-(``/opt/signoff/sdc.tcl``), so a tool that reads them needs that file too.
+The kit has no layout for the bank, only its LEF and a typical Liberty
+view, so each of the sixteen banks is an empty ``fakeram7_64x256`` cell in
+the top's GDS. The parent merges the memory's own layout under that name.
+
+The Liberty views of both levels are written in 1.6T mode. In the top's,
+the switch is held on ``dsp_clk_a``, so they hold no arcs from
+``dsp_clk_b``. The parent times 800G mode and shift on the netlists with
+their SPEF. The top's SPEF holds the top's own nets with the lanes as
+instances, and each lane's parasitics are read from the lane's SPEF under its
+instance (``u_lane0`` to ``u_lane7``), as the flat timing does. The
+constraints of both levels count the port delays from the mean clock arrival
+at the port registers with a Tcl procedure that the sign-off command
+supplies (``/opt/signoff/sdc.tcl``), so a tool that reads them needs that
+file too.
+
+The target was run on the views of the top's layout 18 and the lane's
+signed-off layout, with make told not to remake them, and it gathered all
+24 files. A missing lane SPEF and a missing lane LEF each stopped it with an
+error.

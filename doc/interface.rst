@@ -304,11 +304,42 @@ that the top and the lane can be built apart.
 Register map
 ------------
 
-Registers are 32 bits, reached by ring flits (see :doc:`specification`,
-"Control ring"). Bits that are not listed read as 0 and ignore writes. A write
-to a read-only register is acknowledged and has no effect, except that a write
-of any value to a counter clears it. A flit for an address that is not listed
-returns with ``ack`` low.
+Every register is 32 bits wide and is reached by a ring flit
+``{write, node[3:0], addr[5:0], data[31:0], ack}`` (see :doc:`specification`,
+"Control ring"). Node 0 is the ring head in the top, and node ``L + 1`` is
+lane ``L``. A node serves a flit at the ring clock edge at which it takes it.
+A read returns the register's value at that edge in ``data``. A write returns
+its own ``data`` unchanged. Both come back with ``ack`` set. A flit for an
+address that is not listed below, or for nodes 9 to 15, comes back unchanged
+with ``ack`` low and changes nothing. Bits that are not listed read as 0 and
+ignore writes.
+
+With ``ring_out_ready`` high, the response is offered at ``ring_out`` nine ring
+clocks after the edge at which the head took the request. A node takes a flit
+only when it is empty, so the ring takes at most one flit every two ring
+clocks. ``ring_out_ready`` low stalls the ring back to ``ring_in_ready``, and
+no flit is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Read
+     - Write
+   * - RO
+     - The current value
+     - Acknowledged, no effect
+   * - RW
+     - The value last written, whether or not it has taken effect
+     - Stores ``data`` and starts the side effect listed
+   * - WC
+     - The node's ring-clock copy of a lane-clock counter (see "Counters" in
+       :doc:`specification`)
+     - A write of any value clears the counter
+
+The RW registers are reset by ``rst_ring_n`` only. The counters are reset by
+``rst_dsp_n`` and by the hold, and ``rst_ring_n`` clears them through the hold
+that it sets. ``rst_fec_n`` alone resets no register.
 
 Ring head (node 0)
 ~~~~~~~~~~~~~~~~~~
@@ -318,53 +349,102 @@ Ring head (node 0)
 
    * - Addr
      - Name
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Field
    * - 0x00
      - ``ID``
+     - 31:0
      - RO
      - 0x464D0100
      - Block identifier and version
    * - 0x01
      - ``RATE_CTRL``
+     - 0
      - RW
-     - 0x00000001
-     - bit 0 ``hold``; bit 1 ``rate_sel`` (0: ``dsp_clk_a``, 1:
-       ``dsp_clk_b``). Reads return the values written.
+     - 1
+     - ``hold``. 1 holds the lane-clock domain of both levels in synchronous
+       reset and stops the ingress, and 0 releases it. The head changes the
+       effective hold only when ``held`` equals it and the switch is idle
+   * -
+     -
+     - 1
+     - RW
+     - 0
+     - ``rate_sel``, the lane clock: 0 for ``dsp_clk_a`` (1.6T), 1 for
+       ``dsp_clk_b`` (800G). The switch follows it only while the effective
+       hold is 1, ``held`` is 1 and the switch is idle
    * - 0x02
      - ``RATE_STATUS``
+     - 0
      - RO
-     - 
-     - bit 0 ``held``; bit 1 ``clk_sel``, the clock that the switch runs
-       (0 while it has both clocks stopped); bit 2 ``pending``, a written
-       ``hold`` or ``rate_sel`` not yet in effect, ``held`` not yet equal to
-       the effective hold, or the switch still changing clocks
+     - 0
+     - ``held``. The lane-clock domain of both levels is held or in reset. It
+       reads 1 once the flag, after its two-stage synchronizer, has been 1
+       for 16 ring clocks in a row, and 0 as soon as the synchronized flag
+       falls
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - ``clk_sel``. 1 while the switch runs ``dsp_clk_b``, 0 while it runs
+       ``dsp_clk_a`` or has both clocks stopped
+   * -
+     -
+     - 2
+     - RO
+     - 1
+     - ``pending``. 1 while ``hold`` differs from the effective hold,
+       ``rate_sel`` differs from the selected clock, ``held`` differs from the
+       effective hold, or the switch has not settled on the selected clock
    * - 0x03
      - ``CAL_STATUS``
+     - 0
      - RO
      - 0
-     - bit 0 ``running``; bits 2:1 crossbar rotation ``m mod 4``
+     - ``running``. The calendar has been started by ``sf_sync``
+   * -
+     -
+     - 2:1
+     - RO
+     - 0
+     - Crossbar rotation, ``m mod 4``
    * - 0x04
      - ``SYNC_ERRORS``
-     - counter
+     - 15:0
+     - WC
      - 0
-     - bits 15:0, off-schedule sync events, saturating
+     - Off-schedule sync events, saturating at 0xFFFF
    * - 0x05
      - ``DATA_FRAMES``
-     - counter
+     - 31:0
+     - WC
      - 0
-     - data frames started, wrapping
+     - Frames decided as data frames at slot 3, wrapping
    * - 0x06
      - ``IDLE_FRAMES``
-     - counter
+     - 31:0
+     - WC
      - 0
-     - idle frames started, wrapping
+     - Frames decided as idle at slot 3, wrapping
    * - 0x07
      - ``SCRATCH``
+     - 31:0
      - RW
      - 0
-     - no effect
+     - No effect
+
+``RATE_STATUS`` has no stored state of its own. It shows the handshake of
+"The rate change" in :doc:`specification` as the head sees it, through
+two-stage synchronizers. After power-on it reads 0x00000004 until ``held`` has
+been seen for 16 ring clocks, and 0x00000001 from then on. After
+``rst_ring_n`` alone in 800G it reads ``clk_sel`` = 1 with ``pending`` set
+until the switch is back on ``dsp_clk_a``.
+
+``CAL_STATUS`` and the three counters read 0 while ``held`` reads 1. Otherwise
+they return the head's copy, which is at most 32 lane clocks old.
 
 Lane (node L + 1)
 ~~~~~~~~~~~~~~~~~
@@ -374,47 +454,69 @@ Lane (node L + 1)
 
    * - Addr
      - Name
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Field
    * - 0x00
      - ``LANE_ID``
+     - 2:0
      - RO
-     - lane_id
-     - bits 2:0
+     - ``lane_id``
+     - Lane number, tied at the top
    * - 0x01
      - ``ROT_OFFSET``
+     - 7:0
      - RW
      - 0
-     - bits 7:0, rotation offset (see :doc:`specification`)
+     - Rotation offset (see :doc:`specification`). A write is sent to the
+       lane-clock copy, which every block read takes at its start
    * - 0x02
      - ``LANE_STATUS``
+     - 0
      - RO
-     - 
-     - bit 0 ``config_landed``; bit 1 ``ingress_stopped``; bits 3:2 number
-       of full banks waiting
+     - 0
+     - ``config_landed``. The lane-clock copy of the configuration has been
+       loaded since the lane-clock domain last left reset or hold
+   * -
+     -
+     - 1
+     - RO
+     - 1
+     - ``ingress_stopped``. The lane's ingress is stopped or still clearing
+       (``in_busy``)
+   * -
+     -
+     - 3:2
+     - RO
+     - 0
+     - Full banks waiting to be read, 0 to 2. Reads 0 while
+       ``config_landed`` is 0
    * - 0x03
      - ``FRAMING_ERRORS``
-     - counter
+     - 15:0
+     - WC
      - 0
-     - bits 15:0, bad row groups, saturating
+     - Bad row groups, one per group, saturating at 0xFFFF
    * - 0x04
      - ``ROWS``
-     - counter
+     - 31:0
+     - WC
      - 0
-     - rows completed, good and bad, wrapping
+     - Row places completed, good and bad, wrapping
    * - 0x05
      - ``SCRATCH``
+     - 31:0
      - RW
      - 0
-     - no effect
+     - No effect
 
-The counters live in the lane-clock domain. The ring node keeps a copy in
-``ring_clk``, refreshed by a handshake, and a read returns that copy, which is
-at most 32 lane clocks old. A write clears the counter in the lane-clock
-domain; an event in the same lane clock as the clear is counted after it, so
-the counter then reads 1. While the lane-clock domain is in reset or hold, the
-counters read 0.
+``config_landed`` and ``ingress_stopped`` pass to the ring clock through
+two-stage synchronizers, and the bank count comes with the counter snapshot.
+``LANE_STATUS`` reads 0x00000002 while the block is held, 0x00000001 while the
+lane runs with no full bank, and 0x00000009 with both banks full and waiting.
+``FRAMING_ERRORS`` and ``ROWS`` read 0 while ``config_landed`` reads 0, and
+otherwise return the node's copy, which is at most 32 lane clocks old.
 
 Where requests meet
 -------------------
@@ -424,27 +526,118 @@ FIFO entry, one bank or the clock switch at the same time. Each outcome
 follows from :doc:`specification`. Where the order is free, the testbench
 must accept every order.
 
+Two flits for one register
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flits never overtake one another, and a node serves one flit per edge, so
+two flits for one register are always served in the order in which the head
+took them. A read that follows a write returns the written value, and a read
+that is ahead of a write returns the value before it. This holds whether or
+not the read's response has left the ring when the write enters. For
+``RATE_CTRL`` the read returns the value written, not the effective state,
+which only ``RATE_STATUS`` shows. For example, three flits in flight, a read
+of lane 5's ``SCRATCH``, a write of 0x77770006 to it and a second read, return
+the old value, the written value and 0x77770006.
+
 A ring write and a counter update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to a counter clears it in the lane-clock domain, and an event in the
-clearing lane clock leaves it at 1, as the register map says. A read returns
-the ring node's copy, which can be up to 32 lane clocks old, so
-a read that closely follows the clearing write can still return the count
-from before the clear. Two ring requests never meet on one register, because
-every node holds one flit at a time and flits leave in the order they
-entered.
+clearing lane clock is counted after the clear, so the counter then reads 1.
+A read returns the node's copy, which can be up to 32 lane clocks old, so a
+read that closely follows the clearing write can still return the count from
+before the clear.
 
-The clear reaches the lane-clock domain within 16 lane clocks of
-the write being acknowledged at the node, as a ``ROT_OFFSET`` write does. A
-read that leaves the host 48 lane clocks or more after the write's response
-then returns the count since the clear.
+The clear reaches the lane-clock domain within 16 lane clocks of the write
+being acknowledged at the node, as a ``ROT_OFFSET`` write does. A read that
+leaves the host 48 lane clocks or more after the write's response then
+returns the count since the clear. Two clears of one counter in quick
+succession leave it counting from a point after the later write.
+
+A counter cleared while the lane-clock domain is held or in reset is already
+0 and stays 0 until the release, so the write has no effect beyond its
+acknowledgement.
 
 The ring head's counters (``SYNC_ERRORS``, ``DATA_FRAMES`` and
-``IDLE_FRAMES``) follow the same rules as the lanes' counters. They live in the
-lane-clock domain, are read through a copy at most 32 lane clocks old, count an
-event in the clearing cycle after the clear, and read 0 while the lane-clock
-domain is in reset or hold.
+``IDLE_FRAMES``) follow the same rules as the lanes' counters. Until a
+snapshot taken after the clear arrives, the head's copy of a cleared counter
+reads 0.
+
+RATE_CTRL written while a change is under way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RATE_CTRL`` stores every write at once, and the head compares it with the
+effective state at every ring clock. The effective hold changes only when
+``held`` equals it and the switch is idle, and the clock selection only when
+the effective hold and ``held`` are both 1 and the switch is idle. Where both
+are due, the clock changes first. A change that has started is therefore
+always completed, and a written value that is overwritten before it could take
+effect is never applied. The table gives the outcome for each state in which
+a write can arrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State when the write arrives
+     - Write
+     - Outcome
+     - Test
+   * - Running
+     - ``hold`` = 1
+     - Held at once. ``held`` reads 1 once every lane-clock register is held
+     - ``rate_round_trip``
+   * - Running
+     - ``rate_sel`` changed, ``hold`` = 0
+     - Stored, ``pending`` reads 1, nothing changes until the next hold.
+       Writing the old value back clears ``pending``
+     - ``rate_change``
+   * - Running
+     - ``hold`` = 1 with a new ``rate_sel``
+     - Held, then the switch moves once ``held`` reads 1
+     - ``rate_change``
+   * - Hold in progress (``held`` still 0)
+     - ``hold`` = 0, with or without a new ``rate_sel``
+     - The release waits until ``held`` reads 1, so the hold completes first
+       (banks dropped, calendar stopped). A new ``rate_sel`` is applied
+       before the release, and the lanes start on the new clock with no
+       further write
+     - ``rate_change``, with a new ``rate_sel``
+   * - Held, switch idle
+     - ``rate_sel`` changed
+     - The switch stops the running clock low and starts the other
+     - ``rate_round_trip``
+   * - Held, switch changing
+     - ``rate_sel`` changed again
+     - The change in progress completes, and the switch then changes back
+     - ``rate_change``
+   * - Held, switch changing
+     - ``hold`` = 0
+     - The release waits until the switch is idle, and the lanes start on
+       the new clock
+     - ``rate_change``
+   * - Release in progress (``held`` still 1)
+     - ``hold`` = 1
+     - The release completes and the lanes leave hold for a short time. The
+       hold follows once ``held`` reads 0
+     - ``rate_change``
+   * - Release in progress
+     - ``rate_sel`` changed
+     - Stored, applied at the next hold
+     - ``rate_change``
+   * - ``rst_dsp_n`` low
+     - any
+     - ``held`` reads 1 during the reset, so a ``hold`` = 1 written while
+       the lanes were released waits, with ``pending`` set, until the reset
+       has ended and ``held`` has fallen. The block ends held
+     - ``reset_dsp``
+
+For example, with the lanes held on ``dsp_clk_a``, ``hold`` = 0 followed 8 ns
+later by ``rate_sel`` = 1 releases the lanes on ``dsp_clk_a``, and the switch
+moves to ``dsp_clk_b`` only after the next ``hold`` = 1 has been acknowledged.
+The procedure of "The rate change" in :doc:`specification` waits for each
+step, so it never meets these cases. The hold and the release travel through
+``fec_clk`` (see :doc:`specification`, "The ingress stop"), so neither
+completes while ``fec_clk`` is stopped.
 
 FIFO write and read at full and at empty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,20 +699,6 @@ counters read 0, by the time ``held`` reads 1. After ``hold`` = 0 the lanes
 receive their configuration again, and the calendar waits for the next sync
 event, which starts superframe 0.
 
-rate_sel written without held
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``RATE_CTRL`` stores the written value at once and reads it back. The clock
-switch follows ``rate_sel`` only while the effective hold and ``held`` are
-both 1 and the switch is idle, so a ``rate_sel`` written while the lanes run,
-or while ``hold`` = 1 has not yet been acknowledged, changes nothing yet.
-``RATE_STATUS.pending`` then reads 1 and ``clk_sel`` keeps the running clock.
-The new value is applied at the next hold, once ``held`` reads 1. For
-example, with the lanes held on ``dsp_clk_a``, ``hold`` = 0 followed 4 ns
-later by ``rate_sel`` = 1 releases the lanes on ``dsp_clk_a``, and the switch
-moves to ``dsp_clk_b`` only after the next ``hold`` = 1 has been
-acknowledged.
-
 A flit to a missing node
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -541,6 +720,11 @@ use either value. The testbench must accept both there. The response leaves
 after the response is a safe bound for the bench. A write made while the
 lane-clock domain is in reset or hold lands when the domain leaves it, before
 the lane reports ``bank_ready``.
+
+A second ``ROT_OFFSET`` write that reaches the node before the first has
+landed waits for it, and the node then sends the value last written. The
+lane-clock copy ends with that value, and a block whose read starts between
+the two transfers uses the first.
 
 A ring reset during a rate change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -361,14 +361,20 @@ written. Their effect is a full handshake with the lane-clock domain:
   (the previous change has been acknowledged) and the switch is idle.
 - The effective clock selection follows ``rate_sel`` only while the effective
   hold is 1, ``held`` is 1 and the switch is idle.
+- Where both are due in one ring clock, the clock changes first.
 
-A write out of order therefore waits, and ``rate_sel`` written after
-``hold = 0`` is applied at the next hold. The procedure is to write
-``hold = 1``, wait for ``RATE_STATUS.held``, write ``rate_sel``, wait until
-``RATE_STATUS`` shows the new clock in ``clk_sel`` with ``pending`` at 0, and
-write ``hold = 0``. ``clk_sel`` reads 0 while the switch has both clocks
-stopped, so only ``pending`` shows that a change back to ``dsp_clk_a`` has
-finished. The calendar then waits for the next ``sf_sync``.
+The procedure is to write ``hold = 1``, wait for ``RATE_STATUS.held``, write
+``rate_sel``, wait until ``RATE_STATUS`` shows the new clock in ``clk_sel``
+with ``pending`` at 0, and write ``hold = 0``. ``clk_sel`` reads 0 while the
+switch has both clocks stopped, so only ``pending`` shows that a change back
+to ``dsp_clk_a`` has finished. The calendar then waits for the next
+``sf_sync``.
+
+A write out of order waits, and ``rate_sel`` written after ``hold = 0`` is
+applied at the next hold. The outcome of each write that meets a change under
+way is listed in :doc:`interface`. The hold and the release reach the lane
+clock through the ``fec_clk`` side (see "The ingress stop"), so ``fec_clk``
+must run during a rate change.
 
 The clock switch (``fmap_clk_switch``) is glitch-free. It stops the running
 clock low and then starts the other one, with each enable synchronized on its

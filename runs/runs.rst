@@ -10,6 +10,15 @@ edges over the global router's capacity after its reserve, and the DRC count
 is the router's and the deck's markers together, stock markers aside. Area
 is the cell area without fill, with the taps from the floorplan on.
 
+Eight commits that rows and records below name (0756147, bb62153, b6d5a2f,
+8f6feb7, c870262, cdec44d, 7883a4a and e7a26cc) were made in a working copy
+that was lost before they reached this history. Their content landed
+unchanged as the commits from 7e27ba5 ("Limits: the specification's outline
+goals on die area") to the commit that adds this paragraph; the rows keep
+the names under which the runs were made. The build folders of those runs
+are gone, so their figures stand as recorded and are not rerun here; the
+release run is recorded with commits of this history.
+
 .. list-table::
    :header-rows: 1
 
@@ -158,3 +167,63 @@ is the cell area without fill, with the taps from the floorplan on.
      - 0 short, 25% reserve
      - 0
      - 6,049 without macros
+   * - Flat timing check, one session for each mode and corner (layout 14,
+       record "Third pass of the top")
+     - 2026-12-21
+     - 0756147
+     - top and lanes, flat
+     - flat timing
+     - 7.1
+     - 0
+     - -111.9 (shift, SS); -32.2 (1.6T, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - Lane whole sign-off for the bench's rate round trip (record "Third
+       pass of the top")
+     - 2026-12-21
+     - c870262, layout of c476776
+     - lane
+     - whole sign-off: SIGNOFF PASS, 28 checks passed
+     - 26.0
+     - 0
+     - 9.6 (FF)
+     - n/a
+     - 0
+     - 2,330
+   * - Third pass of the top, layouts 15 to 18
+     - 2026-12-21
+     - bb62153 to b6d5a2f
+     - top
+     - layouts 17 and 18 to GDS; 15 and the two tap variants stopped
+     - 23.0 (flow's final report, layout 17)
+     - 0
+     - 10.1 (flow's final report, FF)
+     - 10 / 10 / 7,424 edges (layout 17)
+     - 0 (layouts 17 and 18)
+     - about 59,400 with macros
+   * - Fourth whole sign-off of the top (layout 18, record "Third pass of
+       the top")
+     - 2026-12-21
+     - 8f6feb7, stages of b6d5a2f
+     - top
+     - whole sign-off: SIGNOFF FAIL, 28 checks passed, slew open, record
+       failed
+     - 35.1
+     - 0
+     - 10.2 (FF)
+     - 10 / 10 / 7,424 edges, 25% reserve
+     - 0
+     - 5,812 without macros
+   * - Fifth whole sign-off of the top, with ``--record`` (layout 18,
+       record "Third pass of the top")
+     - 2026-12-21
+     - 8f6feb7, stages of b6d5a2f
+     - top
+     - whole sign-off: SIGNOFF OPEN, 28 checks passed, slew open
+     - 35.1
+     - 0
+     - 10.2 (FF)
+     - 10 / 10 / 7,424 edges, 25% reserve
+     - 0
+     - 5,812 without macros
