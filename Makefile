@@ -12,6 +12,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/sim.mk
+# Scripts that both levels run stand in flow/common, with the level as a
+# parameter; this is the timing session that several of them open.
+COMMON_SESSION := flow/common/level.tcl flow/common/timing_session.tcl
+
 include mk/lane.mk
 include mk/top.mk
 include mk/ci.mk

@@ -58,7 +58,7 @@ $(LANE_NETLIST): $(LANE_BUILD)/stamps/synth
 
 # Floorplan, scan swap and power grid
 LANE_FLOORPLAN_INPUTS := $(LANE_NETLIST) $(LANE_SDC) $(LANE_CONFIG) flow/lane/floorplan.mk \
-	flow/tile.py flow/lane/pins.tcl flow/lane/scan_swap.tcl flow/lane/pdn.tcl
+	flow/tile.py flow/lane/pins.tcl flow/common/scan_swap.tcl flow/common/level.tcl flow/lane/pdn.tcl
 $(eval $(call lane_stamp,floorplan,$(LANE_FLOORPLAN_INPUTS)))
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_BUILD)/stamps/floorplan
 	mkdir -p $(@D)
@@ -67,7 +67,7 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_BUILD)/stamps/floorplan
 	$(call pnr_make,$(LANE_CONFIG),$(LANE_BUILD),fmap_lane,SDC_FILE=$(abspath $(LANE_SDC)) do-1_synth do-floorplan)
 
 # Global placement with the scan chains stitched
-LANE_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/place.mk flow/lane/scan_stitch.tcl
+LANE_PLACE_INPUTS := $(LANE_RESULTS)/2_floorplan.odb flow/lane/place.mk flow/common/scan_stitch.tcl flow/common/level.tcl
 $(eval $(call lane_stamp,place,$(LANE_PLACE_INPUTS)))
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_BUILD)/stamps/place
 	$(call pnr_make,$(LANE_CONFIG),$(LANE_BUILD),fmap_lane,SDC_FILE=$(abspath $(LANE_SDC)) \
@@ -93,14 +93,14 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_BUILD)/stamps/legal
 # The flow's own copy to 4_cts.odb is replaced by the shift hold step.
 LANE_SHIFT_SDC := constraints/fmap_lane_shift.sdc
 LANE_CTS_INPUTS := $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane/cts.mk \
-	flow/lane/cts_wires.tcl flow/lane/cts_repair.tcl flow/lane/shift_hold.tcl
+	flow/lane/cts_wires.tcl flow/lane/cts_repair.tcl $(COMMON_SESSION) flow/common/shift_hold.tcl
 $(eval $(call lane_stamp,cts,$(LANE_CTS_INPUTS)))
 $(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/stamps/cts
 	$(call pnr_make,$(LANE_CONFIG),$(LANE_BUILD),fmap_lane,SDC_FILE=$(abspath $(LANE_SDC)) do-4_1_cts)
-	LANE_DB=$(@D)/4_1_cts.odb LANE_DB_OUT=$@ LANE_SDC=$(abspath $(LANE_SHIFT_SDC)) \
+	FLOW_LEVEL=lane LANE_DB=$(@D)/4_1_cts.odb LANE_DB_OUT=$@ LANE_SDC=$(abspath $(LANE_SHIFT_SDC)) \
 	LANE_SLOW_LIBS='$(LANE_SLOW_LIB_FILES)' LANE_FAST_LIBS='$(LANE_FAST_LIB_FILES)' \
 	LANE_DONT_USE='$(LANE_DONT_USE_CELLS)' LANE_HOLD_MARGIN=$(LANE_HOLD_SLACK_MARGIN) \
-	$(call pnr_script,flow/lane/shift_hold.tcl) > $(LANE_BUILD)/logs/asap7/fmap_lane/base/4_2_shift_hold.log 2>&1 \
+	$(call pnr_script,flow/common/shift_hold.tcl) > $(LANE_BUILD)/logs/asap7/fmap_lane/base/4_2_shift_hold.log 2>&1 \
 	|| { tail -20 $(LANE_BUILD)/logs/asap7/fmap_lane/base/4_2_shift_hold.log; false; }
 	grep -E '^worst slack' $(LANE_BUILD)/logs/asap7/fmap_lane/base/4_2_shift_hold.log
 
@@ -131,16 +131,16 @@ $(LANE_GDS): $(LANE_RESULTS)/6_final.def
 # Timing of a stage at each corner, in a session of its own
 # $(call lane_stage_report,DB,PARASITICS,CORNER)
 lane_stage_report = mkdir -p $(@D) && \
-	LANE_DB=$(abspath $(1)) LANE_SDC=$(abspath $(LANE_SDC)) LANE_PARASITICS=$(2) LANE_CORNER=$(3) \
+	FLOW_LEVEL=lane LANE_DB=$(abspath $(1)) LANE_SDC=$(abspath $(LANE_SDC)) LANE_PARASITICS=$(2) LANE_CORNER=$(3) \
 	LANE_SPEF=$(abspath $(@D))/$(basename $(@F)).spef \
 	LANE_LIBS='$(if $(filter slow,$(3)),$(LANE_SLOW_LIB_FILES),$(LANE_FAST_LIB_FILES))' \
-	$(call pnr_script,flow/lane/report_stage.tcl) > $@.log 2>&1 && mv $@.log $@ && \
+	$(call pnr_script,flow/common/report_stage.tcl) > $@.log 2>&1 && mv $@.log $@ && \
 	grep -E '^(corner|worst slack|tns|Design area)' $@
-$(LANE_REPORTS)/cts_%.txt: $(LANE_RESULTS)/4_cts.odb flow/lane/report_stage.tcl
+$(LANE_REPORTS)/cts_%.txt: $(LANE_RESULTS)/4_cts.odb $(COMMON_SESSION) flow/common/report_stage.tcl
 	$(call lane_stage_report,$<,placement,$*)
-$(LANE_REPORTS)/grt_%.txt: $(LANE_RESULTS)/5_1_grt.odb flow/lane/report_stage.tcl
+$(LANE_REPORTS)/grt_%.txt: $(LANE_RESULTS)/5_1_grt.odb $(COMMON_SESSION) flow/common/report_stage.tcl
 	$(call lane_stage_report,$<,global_routing,$*)
-$(LANE_REPORTS)/final_%.txt: $(LANE_FINAL) flow/lane/report_stage.tcl
+$(LANE_REPORTS)/final_%.txt: $(LANE_FINAL) $(COMMON_SESSION) flow/common/report_stage.tcl
 	$(call lane_stage_report,$<,extracted,$*)
 
 # Views for the top, each corner in a session of its own
@@ -152,14 +152,14 @@ LANE_VIEW_PARASITICS ?= extracted
 $(LANE_VIEWS)/views.sdc: $(LANE_SDC)
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
-lane_view = LANE_DB=$(abspath $(LANE_VIEW_DB)) LANE_SDC=$(abspath $(LANE_VIEWS)/views.sdc) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+lane_view = FLOW_LEVEL=lane LANE_DB=$(abspath $(LANE_VIEW_DB)) LANE_SDC=$(abspath $(LANE_VIEWS)/views.sdc) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
 	LANE_CORNER=$(1) LANE_LIBS='$(2)' LANE_PARASITICS=$(LANE_VIEW_PARASITICS) \
-	$(call pnr_script,flow/lane/views.tcl) > $(LANE_VIEWS)/$(1).log 2>&1 || { tail -20 $(LANE_VIEWS)/$(1).log; false; }
-$(LANE_VIEWS)/fmap_lane_slow.lib $(LANE_VIEWS)/fmap_lane.lef &: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc flow/lane/views.tcl
+	$(call pnr_script,flow/common/views.tcl) > $(LANE_VIEWS)/$(1).log 2>&1 || { tail -20 $(LANE_VIEWS)/$(1).log; false; }
+$(LANE_VIEWS)/fmap_lane_slow.lib $(LANE_VIEWS)/fmap_lane.lef &: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call lane_view,slow,$(LANE_SLOW_LIB_FILES))
-$(LANE_VIEWS)/fmap_lane_fast.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc flow/lane/views.tcl
+$(LANE_VIEWS)/fmap_lane_fast.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call lane_view,fast,$(LANE_FAST_LIB_FILES))
-$(LANE_VIEWS)/fmap_lane_typical.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc flow/lane/views.tcl
+$(LANE_VIEWS)/fmap_lane_typical.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call lane_view,typical,$(call flow_var,$(LANE_CONFIG),TC_NLDM_LIB_FILES))
 $(LANE_VIEWS)/fmap_lane.v: $(LANE_RESULTS)/6_final.v
 	mkdir -p $(@D)

@@ -66,7 +66,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 # The tile's outline follows the lane's netlist.
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_LANE_VIEWS) flow/tile.py \
 	build/lane/synth/fmap_lane.v \
-	$(addprefix flow/top/,floorplan.py scan_swap.tcl macros.tcl regions.tcl pins.tcl fastroute.tcl pdn.tcl \
+	$(addprefix flow/top/,floorplan.py macros.tcl regions.tcl pins.tcl fastroute.tcl pdn.tcl \
 	power_check.tcl feed_points.toml)
 $(TOP_BUILD)/stamps/floorplan: FORCE_TOP $(TOP_FLOORPLAN_INPUTS)
 	$(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS))
@@ -77,7 +77,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	$(call top_flow,do-1_synth do-floorplan)
 
 # Global placement with the scan chains stitched
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/top/scan_stitch.tcl
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/common/scan_stitch.tcl flow/common/level.tcl
 $(TOP_BUILD)/stamps/place: FORCE_TOP $(TOP_PLACE_INPUTS)
 	$(call top_stamp,place,$(TOP_PLACE_INPUTS))
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_BUILD)/stamps/place
@@ -108,23 +108,32 @@ $(TOP_PLACED)/timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/top/report_
 # The flow's own copy to 4_cts.odb is replaced by the shift hold step.
 TOP_SHIFT_SDC := constraints/fmap_top_shift.sdc
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) \
-	$(addprefix flow/top/,cts.mk cts_spine.tcl cts_repair.tcl shift_hold.tcl functional_repair.tcl)
+	$(addprefix flow/top/,cts.mk cts_spine.tcl cts_repair.tcl functional_repair.tcl) \
+	$(COMMON_SESSION) flow/common/shift_hold.tcl
 $(TOP_BUILD)/stamps/cts: FORCE_TOP $(TOP_CTS_INPUTS)
 	$(call top_stamp,cts,$(TOP_CTS_INPUTS))
 
+# The top's repairs estimate signal wires on M4 and M7, the layers that its
+# long wires take.
+TOP_SIGNAL_LAYERS := M4 M7
+
+# The top's shift hold puts delay cells beside the scan inputs and keeps its
+# cells from the later sizing (flow/common/shift_hold.tcl).
+TOP_SHIFT_HOLD_VARS := TOP_SCAN_IN_DELAY=HB4xp67_ASAP7_75t_R TOP_KEEP_SHIFT_CELLS=1
+
 # $(call top_cts_step,SCRIPT,DB,DB_OUT,SDC,LOG)
-top_cts_step = TOP_DB=$(strip $(2)) TOP_DB_OUT=$(strip $(3)) TOP_SDC=$(abspath $(strip $(4))) \
+top_cts_step = FLOW_LEVEL=top TOP_DB=$(strip $(2)) TOP_DB_OUT=$(strip $(3)) TOP_SDC=$(abspath $(strip $(4))) \
 	TOP_SLOW_LIBS='$(TOP_SLOW_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
 	TOP_DONT_USE='$(TOP_DONT_USE_CELLS)' TOP_HOLD_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
-	TOP_SETUP_MARGIN=$(TOP_SETUP_SLACK_MARGIN) \
+	TOP_SETUP_MARGIN=$(TOP_SETUP_SLACK_MARGIN) TOP_SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' \
 	$(call pnr_script,$(1)) > $(strip $(5)) 2>&1 && grep -E '^(worst slack|Scan inputs)' $(5) \
 	|| { tail -20 $(5); false; }
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call top_flow,do-4_1_cts)
-	TOP_LIBS='$(TOP_SLOW_LIBS)' $(call top_cts_step,flow/top/shift_hold.tcl,$(@D)/4_1_cts.odb,\
+	TOP_LIBS='$(TOP_SLOW_LIBS)' $(TOP_SHIFT_HOLD_VARS) $(call top_cts_step,flow/common/shift_hold.tcl,$(@D)/4_1_cts.odb,\
 		$(@D)/4_2_shift_hold_slow.odb,$(TOP_SHIFT_SDC),$(TOP_LOGS)/4_2_shift_hold_slow.log)
-	TOP_LIBS='$(TOP_FAST_LIBS)' $(call top_cts_step,flow/top/shift_hold.tcl,$(@D)/4_2_shift_hold_slow.odb,\
+	TOP_LIBS='$(TOP_FAST_LIBS)' $(TOP_SHIFT_HOLD_VARS) $(call top_cts_step,flow/common/shift_hold.tcl,$(@D)/4_2_shift_hold_slow.odb,\
 		$(@D)/4_2_shift_hold.odb,$(TOP_SHIFT_SDC),$(TOP_LOGS)/4_2_shift_hold_fast.log)
 	$(call top_cts_step,flow/top/functional_repair.tcl,$(@D)/4_2_shift_hold.odb,$@,\
 		$(TOP_SDC),$(TOP_LOGS)/4_3_functional_repair.log)
@@ -148,12 +157,12 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_BUILD)/stamps/route
 # ECO: buffers for the pins over the slew target on the routed wires,
 # applied to the global route, which is then routed again
 TOP_ECO := $(TOP_BUILD)/eco
-top_eco_env = TOP_SDC=$(abspath $(TOP_SDC)) TOP_LIBS='$(TOP_SLOW_LIBS)' TOP_FLOW_DIR=$(abspath flow/top) \
+top_eco_env = FLOW_LEVEL=top TOP_SDC=$(abspath $(TOP_SDC)) TOP_LIBS='$(TOP_SLOW_LIBS)' TOP_FLOW_DIR=$(abspath flow/top) \
 	TOP_REPORTS=$(abspath $(TOP_ECO)) PYTHON_EXE=python3 FILL_CELLS='$(TOP_FILL_CELLS)' \
 	MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) flow/top/eco_plan.tcl \
-	flow/top/eco.tcl flow/top/fastroute.tcl flow/top/slew_repair.tcl flow/top/timing_session.tcl
+	flow/top/eco.tcl flow/top/fastroute.tcl flow/top/slew_repair.tcl $(COMMON_SESSION)
 $(TOP_BUILD)/stamps/eco: FORCE_TOP $(TOP_ECO_INPUTS)
 	$(call top_stamp,eco,$(TOP_ECO_INPUTS))
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/eco
@@ -179,16 +188,17 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
 # Timing of a stage at each corner, in a session of its own
 # $(call top_stage_report,DB,PARASITICS,CORNER)
 top_stage_report = mkdir -p $(@D) && \
-	TOP_DB=$(abspath $(1)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_PARASITICS=$(2) TOP_CORNER=$(3) \
+	FLOW_LEVEL=top TOP_DB=$(abspath $(1)) TOP_SDC=$(abspath $(TOP_SDC)) TOP_PARASITICS=$(2) TOP_CORNER=$(3) \
+	TOP_SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' \
 	TOP_SPEF=$(abspath $(@D))/$(basename $(@F)).spef \
 	TOP_LIBS='$(if $(filter slow,$(3)),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))' \
-	$(call pnr_script,flow/top/report_stage.tcl) > $@.log 2>&1 && mv $@.log $@ && \
+	$(call pnr_script,flow/common/report_stage.tcl) > $@.log 2>&1 && mv $@.log $@ && \
 	grep -E '^(corner|worst slack|tns|Design area)' $@
-$(TOP_REPORTS)/cts_%.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl flow/top/timing_session.tcl
+$(TOP_REPORTS)/cts_%.txt: $(TOP_RESULTS)/4_cts.odb $(COMMON_SESSION) flow/common/report_stage.tcl
 	$(call top_stage_report,$<,placement,$*)
-$(TOP_REPORTS)/grt_%.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_stage.tcl flow/top/timing_session.tcl
+$(TOP_REPORTS)/grt_%.txt: $(TOP_RESULTS)/5_1_grt.odb $(COMMON_SESSION) flow/common/report_stage.tcl
 	$(call top_stage_report,$<,global_routing,$*)
-$(TOP_REPORTS)/final_%.txt: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl flow/top/timing_session.tcl
+$(TOP_REPORTS)/final_%.txt: $(TOP_RESULTS)/6_final.odb $(COMMON_SESSION) flow/common/report_stage.tcl
 	$(call top_stage_report,$<,extracted,$*)
 
 # Picture of the placed top
@@ -216,14 +226,14 @@ handoff-top: views-top $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/fmap_top.v \
 $(TOP_VIEWS)/views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
-top_view = TOP_DB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS)/views.sdc) \
+top_view = FLOW_LEVEL=top TOP_DB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS)/views.sdc) \
 	TOP_VIEWS=$(abspath $(TOP_VIEWS)) TOP_CORNER=$(1) TOP_LIBS='$(2)' \
-	$(call pnr_script,flow/top/views.tcl) > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; false; }
-$(TOP_VIEWS)/fmap_top_slow.lib $(TOP_VIEWS)/fmap_top.lef &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl flow/top/timing_session.tcl
+	$(call pnr_script,flow/common/views.tcl) > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; false; }
+$(TOP_VIEWS)/fmap_top_slow.lib $(TOP_VIEWS)/fmap_top.lef &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call top_view,slow,$(TOP_SLOW_LIBS))
-$(TOP_VIEWS)/fmap_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl flow/top/timing_session.tcl
+$(TOP_VIEWS)/fmap_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call top_view,fast,$(TOP_FAST_LIBS))
-$(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc flow/top/views.tcl flow/top/timing_session.tcl
+$(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call top_view,typical,$(TOP_TYPICAL_LIBS))
 $(TOP_VIEWS)/fmap_top.v: $(TOP_RESULTS)/6_final.v
 	mkdir -p $(@D)

@@ -2,6 +2,8 @@
 
 LANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT := $(abspath $(LANE_FLOW_DIR)/../..)
+# The level that the scripts in flow/common work on
+export FLOW_LEVEL = lane
 
 export DESIGN_NAME = fmap_lane
 export PLATFORM = asap7

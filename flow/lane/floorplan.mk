@@ -11,7 +11,7 @@ endif
 # The flow sources this script right after the tracks are made, and then
 # leaves the pins where it put them.
 export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/../common/scan_swap.tcl
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 
 # Timing-driven placement removes the synthesis buffers anyway, so the

@@ -1,6 +1,6 @@
 # Global placement and scan stitching of the lane
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/../common/scan_stitch.tcl
 
 # Just above the 61% that the scan swap leaves, so that the cells spread
 # over the whole lane.

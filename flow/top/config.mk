@@ -2,6 +2,8 @@
 
 export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+# The level that the scripts in flow/common work on
+export FLOW_LEVEL = top
 
 export DESIGN_NAME = fmap_top
 export PLATFORM = asap7
@@ -67,7 +69,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Scan flops go in before the macros are placed, so that the fences take
 # them in.
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../common/scan_swap.tcl
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -81,7 +83,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/../common/scan_stitch.tcl
 
 # The placer keeps none of the buffers of its timing passes. Kept, the
 # buffers of wires that pass over the lanes found free rows only in the hub

@@ -7,7 +7,7 @@
 # time, the plan costs one more detailed route of the usual length. The new
 # routes take a few detours of their own, but a second plan made on them
 # and applied with the first left the router with 46 shorts (layout 18).
-source $::env(TOP_FLOW_DIR)/timing_session.tcl
+source $::env(TOP_FLOW_DIR)/../common/timing_session.tcl
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 

@@ -8,7 +8,7 @@
 # buffer at the middle of the route that the router took, and the plan is
 # written as commands for the ECO step, which applies them before routing
 # again.
-source $::env(TOP_FLOW_DIR)/timing_session.tcl
+source $::env(TOP_FLOW_DIR)/../common/timing_session.tcl
 source $::env(TOP_FLOW_DIR)/slew_repair.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

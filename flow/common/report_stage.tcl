@@ -1,12 +1,16 @@
-# Top timing at one corner, after the trees
-
+# Timing of a level at one corner, after the trees
+# PARASITICS says how far the stage has wires: placement, global_routing or
+# extracted (written to SPEF and read back). SIGNAL_LAYERS, where the level
+# gives it, sets the estimated signal wires' layers, as the level's repairs
+# estimate them.
 source [file join [file dirname [info script]] timing_session.tcl]
 
-# Parasitics as far as the stage has wires
-switch $::env(TOP_PARASITICS) {
+switch [level_env PARASITICS] {
     placement {
         set_wire_rc -clock -layer M5
-        set_wire_rc -signal -layers {M4 M7}
+        if {[level_has SIGNAL_LAYERS]} {
+            set_wire_rc -signal -layers [level_env SIGNAL_LAYERS]
+        }
         estimate_parasitics -placement
     }
     global_routing {
@@ -14,12 +18,15 @@ switch $::env(TOP_PARASITICS) {
     }
     extracted {
         extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-        write_spef $::env(TOP_SPEF)
-        read_spef $::env(TOP_SPEF)
+        write_spef [level_env SPEF]
+        read_spef [level_env SPEF]
+    }
+    default {
+        error "unknown parasitics [level_env PARASITICS]"
     }
 }
 
-puts "corner $::env(TOP_CORNER)"
+puts "corner [level_env CORNER]"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
