@@ -155,26 +155,41 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_BUILD)/stamps/route
 	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
 # ECO: buffers for the pins over the slew target on the routed wires,
-# applied to the global route, which is then routed again
+# applied to the global route, which is then routed again; then two more
+# plans, each on the routes before it, put into the routed database, where
+# only the nets that they change are routed again
 TOP_ECO := $(TOP_BUILD)/eco
 top_eco_env = FLOW_LEVEL=top TOP_SDC=$(abspath $(TOP_SDC)) TOP_LIBS='$(TOP_SLOW_LIBS)' TOP_FLOW_DIR=$(abspath flow/top) \
 	TOP_REPORTS=$(abspath $(TOP_ECO)) PYTHON_EXE=python3 FILL_CELLS='$(TOP_FILL_CELLS)' \
 	MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) flow/top/eco_plan.tcl \
-	flow/top/eco.tcl flow/top/fastroute.tcl flow/top/slew_repair.tcl $(COMMON_SESSION)
+	flow/top/eco.tcl flow/top/eco_routed.tcl flow/top/eco_buffers.tcl flow/top/fastroute.tcl flow/top/slew_repair.tcl \
+	$(COMMON_SESSION)
 $(TOP_BUILD)/stamps/eco: FORCE_TOP $(TOP_ECO_INPUTS)
 	$(call top_stamp,eco,$(TOP_ECO_INPUTS))
-$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/eco
+
+# $(call top_eco_plan,DB,NAME) writes the plan NAME.tcl for a routed database
+top_eco_plan = TOP_DB=$(abspath $(1)) TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
+	TOP_ECO_PLAN=$(abspath $(TOP_ECO))/$(2).tcl $(top_eco_env) \
+	$(call pnr_script,flow/top/eco_plan.tcl) > $(TOP_ECO)/$(2).log 2>&1 || { tail -20 $(TOP_ECO)/$(2).log; false; }; \
+	grep -E '^ECO plan' $(TOP_ECO)/$(2).log
+
+# $(call top_eco_apply,SCRIPT,DB,DB_OUT,PLAN,LOG)
+top_eco_apply = TOP_DB=$(abspath $(2)) TOP_DB_OUT=$(abspath $(3)) TOP_ECO_PLAN=$(abspath $(TOP_ECO))/$(4).tcl \
+	$(top_eco_env) $(call pnr_script,$(1)) > $(5) 2>&1 || { tail -20 $(5); false; }; \
+	grep -E '^(ECO|Slew left)' $(5)
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_BUILD)/stamps/eco
 	mkdir -p $(TOP_ECO)
-	TOP_DB=$(abspath $(TOP_RESULTS))/5_3_fillcell.odb TOP_ECO_SPEF=$(abspath $(TOP_ECO))/routed.spef \
-	TOP_ECO_PLAN=$(abspath $(TOP_ECO))/plan.tcl $(top_eco_env) \
-	$(call pnr_script,flow/top/eco_plan.tcl) > $(TOP_ECO)/plan.log 2>&1 || { tail -20 $(TOP_ECO)/plan.log; false; }
-	grep -E '^ECO plan' $(TOP_ECO)/plan.log
-	TOP_DB=$(abspath $(TOP_RESULTS))/5_1_grt.odb TOP_DB_OUT=$(abspath $@) TOP_ECO_PLAN=$(abspath $(TOP_ECO))/plan.tcl \
-	$(top_eco_env) $(call pnr_script,flow/top/eco.tcl) > $(TOP_LOGS)/5_4_eco.log 2>&1 \
-	|| { tail -20 $(TOP_LOGS)/5_4_eco.log; false; }
-	grep -E '^(ECO|Slew left)' $(TOP_LOGS)/5_4_eco.log
+	$(call top_eco_plan,$(TOP_RESULTS)/5_3_fillcell.odb,plan)
+	$(call top_eco_apply,flow/top/eco.tcl,$(TOP_RESULTS)/5_1_grt.odb,$@,plan,$(TOP_LOGS)/5_4_eco.log)
+$(TOP_RESULTS)/5_5_eco_routed.odb: $(TOP_RESULTS)/5_4_eco.odb
+	$(call top_eco_plan,$<,plan_routed)
+	$(call top_eco_apply,flow/top/eco_routed.tcl,$<,$@,plan_routed,$(TOP_LOGS)/5_5_eco_routed.log)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_eco_routed.odb
+	$(call top_eco_plan,$<,plan_routed_again)
+	$(call top_eco_apply,flow/top/eco_routed.tcl,$<,$@,plan_routed_again,$(TOP_LOGS)/5_6_eco_routed_again.log)
 
 # Final database, DEF, netlist and the GDS merged with the lane's
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb flow/top/route.mk

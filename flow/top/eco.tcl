@@ -11,33 +11,7 @@ source $::env(TOP_FLOW_DIR)/../common/timing_session.tcl
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 
-# The new buffers are kept, so that no later repair takes them out again.
-proc eco_buffer {net loads x y} {
-    set kept {}
-    foreach load $loads {
-        set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_pins $load] instance]]]
-        if {[$inst isDoNotTouch]} {
-            $inst setDoNotTouch 0
-            lappend kept $inst
-        }
-    }
-    set buffer [insert_buffer -net [get_nets $net] -load_pins [get_pins $loads] -buffer_cell BUFx12f_ASAP7_75t_R \
-        -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net]
-    set_dont_touch $buffer
-    foreach inst $kept {
-        $inst setDoNotTouch 1
-    }
-}
-
-# A resized buffer is let go of its place, so that legalization can move it.
-proc eco_resize {name master} {
-    set inst [[ord::get_db_block] findInst $name]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
-    replace_cell [get_cells $name] $master
-    $inst setDoNotTouch $kept
-}
+source $::env(TOP_FLOW_DIR)/eco_buffers.tcl
 
 # Plan
 set locked {}

@@ -4,10 +4,9 @@
 # on layout 14 the ring hop from lane 5 into lane 6 ran 280 um where its
 # global route took 76 um, round the crowded channel between rows 2 and 3,
 # and 19 pins read up to 698 ps at sign-off against 320 ps; on layout 15 it
-# was lane 6's ingress wires, up to 327 um for 58 um. Each such net gets a
-# buffer at the middle of the route that the router took, and the plan is
-# written as commands for the ECO step, which applies them before routing
-# again.
+# was lane 6's ingress wires, up to 327 um for 58 um. Each such net gets
+# buffers along the route that the router took, and the plan is written as
+# commands for the ECO steps, which apply them before routing again.
 source $::env(TOP_FLOW_DIR)/../common/timing_session.tcl
 source $::env(TOP_FLOW_DIR)/slew_repair.tcl
 set block [ord::get_db_block]
@@ -98,34 +97,133 @@ foreach pin $violators {
     }
 }
 
-# One buffer for the late loads of each net: at the middle of the route
-# where the route is a detour, at a lane's own output pin, and else halfway
-# between the driver and the loads
+# Late loads in clusters
+# A net whose late loads lie far apart (a broadcast down a column) gets one
+# chain of buffers for each cluster of loads within 60 um of one another.
+# Taken as one, the loads' centroid lay near the driver and the route to
+# them looked like a detour, and one buffer at its apex sent the wire up
+# the column and back (slew_net135391 on layout 18, 572 um routed).
+proc clusters {loads} {
+    set groups {}
+    foreach load $loads {
+        set location [pin_location $load]
+        set joined {}
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach member $group {
+                lassign [lindex $member 1] x y
+                if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) <= 60.0} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend joined {*}$group
+            } else {
+                lappend rest $group
+            }
+        }
+        lappend rest [concat $joined [list [list $load $location]]]
+        set groups $rest
+    }
+    return $groups
+}
+
+# Points at most 120 um apart along a path of points, from its far end back
+# towards its start; a BUFx12f drove 207 um and four loads over the limit
+# (layout 18).
+set spacing 120.0
+proc stops_along {path count} {
+    set lengths {}
+    set total 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        lappend lengths $length
+        set total [expr {$total + $length}]
+    }
+    set stops {}
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set at [expr {$total * $index / ($count + 1.0)}]
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] length $lengths {
+            if {$at <= $length || $b eq [lindex $path end]} {
+                set share [expr {$length > 0 ? min(1.0, $at / $length) : 0.0}]
+                lappend stops [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+                                    [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+                break
+            }
+            set at [expr {$at - $length}]
+        }
+    }
+    return $stops
+}
+
+# Buffers planned at one spot crowd a narrow channel, and legalization then
+# pushes the later ones far away (one of eight buffers planned at (12, 80)
+# in the west edge channel came to rest at (7, 232) on layout 18). Each new
+# place keeps 3 um from the others, stepping along the channel.
+set used {}
+proc free_spot {location} {
+    lassign $location x y
+    for {set step 0} {$step < 40} {incr step} {
+        set offset [expr {3.0 * (($step + 1) / 2) * ($step % 2 ? 1 : -1)}]
+        set candidate [outside_blocks [list $x [expr {$y + $offset}]]]
+        set clear 1
+        foreach spot $::used {
+            if {abs([lindex $spot 0] - [lindex $candidate 0]) < 3.0 && abs([lindex $spot 1] - [lindex $candidate 1]) < 3.0} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend ::used $candidate
+            return $candidate
+        }
+    }
+    lappend ::used [list $x $y]
+    return [list $x $y]
+}
+
+# A chain for each cluster: at the middle of the route where the route is
+# a detour, from a lane's own output pin where a lane drives the net, and
+# otherwise along the way from the driver, with a stop each 120 um. The
+# plan lists a chain's buffers from the loads back to the driver.
 dict for {net loads} $loads_by_net {
     set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
     if {[llength $driver] != 1} {
         continue
     }
     set from [pin_location [get_full_name $driver]]
-    set xs [lmap load $loads {lindex [pin_location $load] 0}]
-    set ys [lmap load $loads {lindex [pin_location $load] 1}]
-    set to [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set span [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+    set groups [clusters $loads]
     set wire [[$block findNet $net] getWire]
     set length [expr {$wire eq "NULL" ? 0.0 : double([odb::dbWire_getLength $wire]) / $dbu}]
-    if {$length > 2.0 * $span + 20.0} {
-        set location [wire_apex [$block findNet $net] $from $to]
-        set kind detour
-    } elseif {[driven_by_block $driver]} {
-        set location $from
-        set kind "lane output"
-    } else {
-        set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
-        set kind halfway
+    foreach group $groups {
+        set pins [lmap member $group {lindex $member 0}]
+        set xs [lmap member $group {lindex $member 1 0}]
+        set ys [lmap member $group {lindex $member 1 1}]
+        set to [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set span [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+        if {[llength $groups] == 1 && $length > 2.0 * $span + 20.0} {
+            set path [list $from [wire_apex [$block findNet $net] $from $to] $to]
+            set kind detour
+        } else {
+            set path [list $from $to]
+            set kind [expr {[driven_by_block $driver] ? "lane output" : "direct"}]
+        }
+        set travel 0.0
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            set travel [expr {$travel + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        }
+        set count [expr {int(ceil($travel / $spacing)) - 1}]
+        if {$kind eq "lane output"} {
+            set stops [concat [stops_along $path $count] [list $from]]
+        } else {
+            set stops [stops_along $path [expr {max(1, $count)}]]
+        }
+        set stops [lmap stop $stops {free_spot [outside_blocks $stop]}]
+        puts $plan [list eco_chain $net $pins {*}$stops]
+        puts [format "ECO plan: %s, %d late loads, %.0f um routed for %.0f um, %s, %d buffers from %s" \
+            $net [llength $pins] $length $span $kind [llength $stops] [join [lmap stop $stops {format "(%.1f %.1f)" {*}$stop}] " "]]
     }
-    set location [outside_blocks $location]
-    puts $plan [list eco_buffer $net $loads {*}$location]
-    puts [format "ECO plan: %s, %d late loads, %.0f um routed for %.0f um, %s buffer at %.1f %.1f" \
-        $net [llength $loads] $length $span $kind {*}$location]
 }
 close $plan
