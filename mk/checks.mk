@@ -118,8 +118,10 @@ must_fail = if { $(2); } > $(BAD_OUT)/$(1).log 2>&1; then echo "FAIL $(1): the b
 	else echo "ok   $(1): fails with '$$(grep -m1 '$(3)' $(BAD_OUT)/$(1).log)'"; fi
 
 # The source of dsp_clk_a high for 400 ps instead of half its period, in 1.6T only
-$(BAD_OUT)/short_high.sdc: constraints/fmap_top_m1600.sdc
+# (the lane's SDC beside it, which the flat session reads too)
+$(BAD_OUT)/short_high.sdc: constraints/fmap_top_m1600.sdc constraints/fmap_lane_m1600.sdc
 	mkdir -p $(@D)
+	cp constraints/fmap_lane_m1600.sdc $(@D)/fmap_lane_m1600.sdc
 	sed 's/-period 888.89 \[get_ports dsp_clk_a\]/-period 888.89 -waveform {0 400} [get_ports dsp_clk_a]/' $< > $@
 	grep -q 'waveform {0 400}' $@
 
@@ -144,10 +146,20 @@ $(BAD_OUT)/arrivals_unparsed.tsv: tests/cases/clock_arrivals_bad.tsv
 	sed '3s/\t[0-9.]*\t/\tn.a.\t/' $< > $@
 	! cmp -s $< $@
 
+# The top's SDC beside a lane SDC that lacks the crossing that the flat
+# session applies to the lanes
+$(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc: constraints/fmap_top_m1600.sdc constraints/fmap_lane_m1600.sdc
+	mkdir -p $(@D)
+	cp constraints/fmap_top_m1600.sdc $@
+	sed '/-from \[get_clocks fec_clk\] -to \[get_clocks ring_clk\]/d' constraints/fmap_lane_m1600.sdc > $(@D)/fmap_lane_m1600.sdc
+	! cmp -s constraints/fmap_lane_m1600.sdc $(@D)/fmap_lane_m1600.sdc
+
 checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/arrivals_unparsed.tsv \
+		$(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc \
 		$(BAD_OUT)/lane_cut.v $(BAD_OUT)/lane_no_shift.v $(CHECK_OUT)/scan/lane.args $(NETLIST_CELLS)
 	@$(call must_fail,flat-no-spef,$(call flat_timing,slow,m1600,constraints/fmap_top_m1600.sdc,$(BAD_OUT)/no_spef,$(BAD_OUT)/missing.spef),FAIL flat timing: .*missing.spef is missing)
 	@$(call must_fail,flat-no-sdc,$(call flat_timing,slow,m1600,$(BAD_OUT)/missing.sdc,$(BAD_OUT)/no_sdc,$(CHECK_LANE_SPEF)),FAIL flat timing: .*missing.sdc is missing)
+	@$(call must_fail,flat-lane-sdc,$(call flat_timing,slow,m1600,$(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc,$(BAD_OUT)/lane_sdc/out,$(CHECK_LANE_SPEF)),FAIL flat timing: .*fmap_lane_m1600.sdc no longer holds)
 	@$(call must_fail,flat-summary,$(call check_summary,slow,m800,$(BAD_OUT)/summary_no_hold.txt),FAIL flat timing: .*summary_no_hold.txt lacks the setup and hold lines)
 	@$(call must_fail,insertion,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow dsp_clk_a: insertion 652.0 ps over 600)
 	@$(call must_fail,skew,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow fec_clk: skew 131.0 ps over 100)

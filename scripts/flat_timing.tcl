@@ -60,6 +60,38 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The lanes' own exceptions
+# The top's SDC names the pairs of clocks that meet at the top. Inside the
+# lanes the ingress status also crosses from fec_clk to ring_clk, and in
+# shift the synchronizers' first stages lose their hold check at D; each
+# lane's SDC of the mode holds these lines, which are applied to all eight.
+set lane_sdc [file join [file dirname $sdc] fmap_lane_$mode.sdc]
+if {$mode eq "shift"} {
+    set promoted {
+        {set_false_path -hold -to [get_pins *_sync.stage1*/D]}
+        {set_false_path -hold -to [get_pins u_lane*/*_sync.stage1*/D]}
+    }
+} else {
+    set promoted {
+        {set_max_delay 1000 -ignore_clock_latency -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
+        {set_max_delay 1000 -ignore_clock_latency -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
+        {set_false_path -hold -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
+        {set_false_path -hold -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
+    }
+}
+if {![file isfile $lane_sdc]} {
+    fail "$lane_sdc is missing"
+}
+set handle [open $lane_sdc]
+set lane_lines [split [read $handle] "\n"]
+close $handle
+foreach {line command} $promoted {
+    if {[lsearch -exact $lane_lines $line] < 0} {
+        fail "$lane_sdc no longer holds: $line"
+    }
+    eval $command
+}
+
 set scenes [sta::scenes]
 if {[llength $scenes] != 1} {
     fail "the session has [llength $scenes] scenes, not one"
