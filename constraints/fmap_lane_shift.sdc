@@ -73,15 +73,3 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set static_inputs [get_ports {rst_dsp_n rst_ring_n lane_id*}]
 set_max_delay 400 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
-
-# Synchronizer first stages
-# The top brings scan_clk to the three clock pins from three roots, which
-# stand up to about 120 ps apart at a lane's pins in shift. A synchronizer's
-# first stage takes D from another clock. In shift a scan flop takes SI, and
-# a first stage with an asynchronous reset has no scan twin and is on no
-# chain, so whatever it takes in during shift is never shifted out: each
-# chain runs from QN to SI through buffers and lockup latches only, as the
-# scan chain check traces it. The hold check at D is dropped in shift, as
-# the functional modes drop it on these crossings; setup stays timed, and so
-# do the chains' SI pins.
-set_false_path -hold -to [get_pins *_sync.stage1*/D]

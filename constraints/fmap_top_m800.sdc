@@ -47,12 +47,7 @@ set lane [at_mean_arrival dsp_clk_b]
 set_input_delay {*}$lane -max 490 [get_ports sf_sync]
 set_input_delay {*}$lane -min 0 [get_ports sf_sync]
 set_output_delay {*}$lane -max 888.89 [get_ports trib*]
-# The tributaries' registers in the hub hang on a tap beside the lane
-# clock's root, and at the fast corner they stand about 40 ps ahead of the
-# lanes' flops, which they meet at the slow corner; a parent that times the
-# block flat counts its budgets from the lanes' flops. The outputs keep 40 ps
-# of hold inside the budget for that.
-set_output_delay {*}$lane -min -40 [get_ports trib*]
+set_output_delay {*}$lane -min 0 [get_ports trib*]
 
 # Scan chains (west)
 # The chains carry nothing outside shift. The scan outputs keep the shift
