@@ -62,16 +62,12 @@ set_propagated_clock [all_clocks]
 
 # The lanes' own exceptions
 # The top's SDC names the pairs of clocks that meet at the top. Inside the
-# lanes the ingress status also crosses from fec_clk to ring_clk, and in
-# shift the synchronizers' first stages lose their hold check at D; each
-# lane's SDC of the mode holds these lines, which are applied to all eight.
+# lanes the ingress status also crosses from fec_clk to ring_clk in the
+# functional modes; each lane's SDC of the mode holds these lines, which are
+# applied to all eight. The lanes' shift SDC has no exception.
 set lane_sdc [file join [file dirname $sdc] fmap_lane_$mode.sdc]
-if {$mode eq "shift"} {
-    set promoted {
-        {set_false_path -hold -to [get_pins *_sync.stage1*/D]}
-        {set_false_path -hold -to [get_pins u_lane*/*_sync.stage1*/D]}
-    }
-} else {
+set promoted {}
+if {$mode ne "shift"} {
     set promoted {
         {set_max_delay 1000 -ignore_clock_latency -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
         {set_max_delay 1000 -ignore_clock_latency -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
