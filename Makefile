@@ -35,9 +35,14 @@ place: place-lane views-lane picture-lane place-top picture-top
 # lane's own run.
 SIGNOFF_THREADS ?= 8
 
+# Every step runs even when one before it fails, and the target fails at
+# the end if any did.
 signoff: handoff
-	signoff run signoff/fmap_lane.toml --out build/signoff/fmap_lane_full -j $(SIGNOFF_THREADS)
-	signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory checks sim-pulse-netlist \
-	  PULSE_NETLIST="$(TOP_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane.v"
-	$(MAKE) --no-print-directory power-figures
+	@failed=""; \
+	signoff run signoff/fmap_lane.toml --out build/signoff/fmap_lane_full -j $(SIGNOFF_THREADS) || failed="$$failed lane"; \
+	signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j $(SIGNOFF_THREADS) || failed="$$failed top"; \
+	$(MAKE) --no-print-directory -k checks sim-pulse-netlist \
+	  PULSE_NETLIST="$(TOP_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane.v" || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory power-figures || failed="$$failed power"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
