@@ -45,8 +45,8 @@ ci_must_fail = start=$$(date +%s); \
 	$(call ci_tally,$(1))
 
 # Mutants run once the level's bench passes, and count as failed otherwise.
-bench_passed = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' $(1)
-ci_mutants = if $(call bench_passed,$(CI_SIGNOFF)/$(1)/report.json); then \
+ci_bench_passed = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' $(1)
+ci_mutants = if $(call ci_bench_passed,$(CI_SIGNOFF)/$(1)/report.json); then \
 	  $(call ci_step,mutants-$(1),signoff run signoff/fmap_$(1).toml --only mutants -j $(2) --out $(CI_SIGNOFF)/$(1)_mutants); \
 	else \
 	  echo "FAIL mutants-$(1): not run, the bench does not pass"; echo "FAIL mutants-$(1) 0" >> $(CI_OUT)/tally; \
