@@ -179,12 +179,13 @@ against 433.3 ps at FF). The shift constraints therefore keep the
 functional ports' budgets 40 ps inside their share of the scan clock's
 period, counted from its mean arrival.
 
-On flat timing of the routed top with its eight lanes (``make checks`` on
-layout 18, record "Third pass of the top") the lane clock reaches its last
-flop 547.1 ps after the pin at the slow corner and 354.3 ps at the fast
-corner, within the 600 ps cap. The skew over the nine instances is 51.4 ps
-on the lane clock at SS and 59.2 ps at FF, 56.0 and 39.1 ps on ``fec_clk``,
-and 64.5 and 45.2 ps on ``ring_clk``, all within the 100 ps limit.
+On flat timing of the routed top with its eight lanes (``make checks`` in
+the release run, layout 22, record "Release pass") the lane clock reaches
+its last flop 554.3 ps after the pin at the slow corner and 358.8 ps at the
+fast corner, within the 600 ps cap. The skew over the nine instances is
+47.9 ps on the lane clock at SS and 64.8 ps at FF, 54.9 and 38.9 ps on
+``fec_clk``, and 67.3 and 47.5 ps on ``ring_clk``, all within the 100 ps
+limit.
 
 The high phase at the lane pins lost 28 ps at SS on layout 14 (416.2 ps),
 because every NAND2 of the switch and the test mux, and every spine
@@ -195,22 +196,31 @@ the spine, and the trunk's 190 um reached the middle stage with about
 became the equivalent AND-OR pair (``AND2x4`` gates, an ``OR2x2`` merge),
 whose cells rise faster than they fall; the switch's gates became
 ``NAND2x2``; and a ``BUFx12f`` repeater now stands halfway up the trunk. On
-layout 18 the high phase is 442.1 to 446.0 ps and the low phase 442.6 to
-446.0 ps over the eight pins and both corners. The east column's leaf
-stages see about 114 ps of input slew against 74 ps on the west, which
+the release layout the high phase is 441.2 to 446.1 ps and the low phase
+442.6 to 446.8 ps over the eight pins and both corners. The east column's
+leaf stages see about 114 ps of input slew against 74 ps on the west, which
 moves their lanes' duty cycle by about 4 ps at FF, and 444 ps leaves only
 0.44 ps either way of the 444.44 ps half period, so the check still fails
-by up to 1.9 ps. The attempts and their figures are in the run record. The
-zero-delay netlist run across a rate change shows 445 ps high and 444 ps
-low at every lane pin.
+by up to 2.9 ps. The attempts and their figures are in the record "Third
+pass of the top". The zero-delay netlist run across a rate change shows
+445 ps high and 444 ps low at every lane pin.
 
 The top's own registers on the lane clock hang on a tap beside the root,
 through cells only, while the lanes' path runs through the spine's long
-wires. Matched at SS, they come out about 30 ps ahead of the lanes' flops
-at FF, where the tributary outputs then miss hold by 15.2 ps against the
+wires. Matched at SS, they come out about 40 ps ahead of the lanes' flops
+at FF, where the tributary outputs then miss hold by 21.1 ps against the
 block's mean arrival on flat timing. Taps on the trunk with more wire in
 their path left them as far behind the lanes at FF (record "Third pass of
-the top").
+the top"), and a tributary hold budget of -40 ps made the miss larger
+(record "Release pass").
+
+In shift the three roots' branches of ``scan_clk`` are matched on each
+root's registers at the top. The ring head's registers stand about 115 ps
+earlier in the ring tree than the lanes' ring-clock registers, so inside a
+lane the ring-clock registers trail the lane-clock ones, and flat timing
+misses hold by 108.8 ps at SS on the crossings into the ring-clock
+synchronizers' first stages. Matching the branches on every register of
+each root, the lanes' included, is the open fix.
 
 The scan chains' head latches take ``scan_clk`` through four HB4 delay cells
 and a ``BUFx4`` beside the port, about 330 ps down at SS, so that they

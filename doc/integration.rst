@@ -13,7 +13,7 @@ Pins
 
 The pins are placed by the floorplan from the data flow and fixed there, so
 later steps keep them. The counts below are those of the LEF of the top's
-layout 14, whose pins layout 18 keeps.
+layout 14, whose pins the release layout (layout 22) keeps.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,31 @@ The ports are listed in :doc:`interface`.
 Power
 -----
 
+The block draws about 157 mW at TT in 1.6T mode on the sustained workload
+and 106 mW in 800G mode, with each bank counted at the 3 mW that the
+requirements give. These are estimates, since the bank has a typical-only
+view. The figures by level and by clock are in ``runs/power.rst`` (release
+run):
+
+.. list-table:: Power at TT
+   :header-rows: 1
+
+   * - Level
+     - 1.6T (mW)
+     - 800G (mW)
+   * - Top's own cells
+     - 43.1
+     - 24.8
+   * - Eight lanes
+     - 65.8
+     - 33.1
+   * - Sixteen banks at 3 mW
+     - 48.0
+     - 48.0
+   * - Block
+     - 156.8
+     - 105.9
+
 The block's supply pins are its M7 straps, 18 for ``VDD`` and 18 for
 ``VSS``, each 0.544 um wide, in pairs on a 10.8 um pitch across the whole
 height of the core. The parent's M8 straps must cross them, because the
@@ -77,9 +102,9 @@ feed points comes on top of the 3% and is the parent's to budget.
      - Run
    * - top
      - 2%
-     - 1.932% (13.5 mV) on ``VDD``, 1.847% (12.9 mV) on ``VSS``
-     - fourth whole sign-off of the top, layout 18 (run record "Third pass
-       of the top")
+     - 1.920% (13.4 mV) on ``VDD``, 1.831% (12.8 mV) on ``VSS``
+     - the release run's whole sign-off of the top, layout 22 (run record
+       "Release pass")
    * - lane
      - 1%
      - 0.54% (3.8 mV)
@@ -129,8 +154,8 @@ functional clock is held to 100 ps of skew across the top and the eight
 lanes (see :doc:`clocking`). The table gives the arrival of each clock from
 its block pin at the flops of the top and its lanes, for the parent's
 balancing. The figures come from the project's flat timing
-(``make flat-timing``) of the top's layout 18 with the lane layout of its
-sign-off, on the final netlists and extracted parasitics of both levels,
+(``make flat-timing``) of the release layout (layout 22, record "Release
+pass") with the lane layout of its sign-off, on the final netlists and extracted parasitics of both levels,
 with the 5% derates. Earliest is the
 early arrival at the first flop and latest the late arrival at the last.
 The mean is the average over all flops of the midpoint between the early and
@@ -154,91 +179,91 @@ the balanced tree and are left out.
      - m1600
      - SS
      - 16,204
-     - 423.7
-     - 486.7
-     - 547.1
-     - 51.4
+     - 428.0
+     - 492.1
+     - 554.3
+     - 47.9
    * - ``dsp_clk_a``
      - m1600
      - FF
      - 16,204
-     - 258.7
-     - 304.4
-     - 354.3
-     - 59.2
-   * - ``dsp_clk_b``
-     - m800
-     - SS
-     - 16,204
-     - 421.0
-     - 484.4
-     - 545.4
-     - 51.4
-   * - ``dsp_clk_b``
-     - m800
-     - FF
-     - 16,204
      - 256.9
-     - 303.0
-     - 353.3
-     - 59.2
+     - 308.2
+     - 358.8
+     - 64.8
+   * - ``dsp_clk_b``
+     - m800
+     - SS
+     - 16,204
+     - 425.0
+     - 489.6
+     - 552.3
+     - 47.9
+   * - ``dsp_clk_b``
+     - m800
+     - FF
+     - 16,204
+     - 255.0
+     - 306.7
+     - 357.6
+     - 64.8
    * - ``fec_clk``
      - m1600
      - SS
      - 18,734
-     - 374.5
-     - 432.8
-     - 490.9
-     - 56.0
+     - 373.5
+     - 433.3
+     - 489.1
+     - 54.9
    * - ``fec_clk``
      - m1600
      - FF
      - 18,734
-     - 220.7
-     - 256.7
-     - 294.6
-     - 39.1
+     - 219.6
+     - 256.9
+     - 293.1
+     - 38.9
    * - ``ring_clk``
      - m1600
      - SS
      - 1,524
-     - 356.1
-     - 410.8
-     - 470.4
-     - 64.5
+     - 354.9
+     - 410.4
+     - 471.8
+     - 67.3
    * - ``ring_clk``
      - m1600
      - FF
      - 1,524
-     - 211.8
-     - 246.6
-     - 286.9
-     - 45.2
+     - 211.1
+     - 246.5
+     - 288.5
+     - 47.5
    * - ``scan_clk``
      - shift
      - SS
      - 36,462
-     - 643.4
-     - 732.2
-     - 858.4
-     - 108.4
+     - 648.1
+     - 737.9
+     - 860.7
+     - 105.7
    * - ``scan_clk``
      - shift
      - FF
      - 36,462
-     - 392.2
-     - 450.9
-     - 508.4
-     - 64.9
+     - 390.9
+     - 454.9
+     - 510.3
+     - 67.5
 
-The lane clock reaches its last flop 547.1 ps after the pin at SS, 52.9 ps
+The lane clock reaches its last flop 554.3 ps after the pin at SS, 45.7 ps
 inside the cap. ``fec_clk`` and ``ring_clk`` arrive the same in 800G mode.
 The skew limit applies to the functional clocks only.
 
 The block's port registers are top flops, and the port budgets count from
-the mean arrival over the top's own registers. On layout 18 the lane clock
-reaches those 513.6 to 543.4 ps after the pin at SS, among the lanes' flops,
-and 295.1 to 316.5 ps at FF, up to about 40 ps ahead of the lanes' flops
+the mean arrival over the top's own registers. On the release layout the lane
+clock reaches those 511.0 to 544.5 ps after the pin at SS, among the lanes'
+flops, and 294.0 to 316.8 ps at FF, up to about 40 ps ahead of the lanes' flops
 (late arrivals). ``scripts/clock_insertion.py`` prints the
 range of every instance from the same files.
 
@@ -252,7 +277,7 @@ or if a line cannot be read.
 
 The pulse limit at the lane pins leaves almost no room for a duty-cycle
 error of ``dsp_clk_a`` at its pin (see :doc:`clocking`). The high phase at
-the lane pins measures 442.1 ps at worst on the timed netlist of layout 18
+the lane pins measures 441.2 ps at worst on the timed netlist of the release layout
 against the 444 ps limit, which stays open in ``signoff/pending``.
 
 Port timing
@@ -324,7 +349,7 @@ and lane ``floor(c / 2)``'s chains ``2 x (c mod 2)`` and
 the head latch and five more in the top where the chain changes clock root
 or partition, and three in each of its two lane chains. A latch adds no
 shift cycle, so a chain's length in ``scan_clk`` cycles is its count of scan
-flops. Tracing the routed netlists of layout 18 and the lane
+flops. Tracing the routed netlists of the release layout and the lane
 (``scripts/scan_chains.py --top fmap_top --chains 16`` on
 ``build/top/results/asap7/fmap_top/base/6_final.v`` and
 ``build/lane/views/fmap_lane.v``) gives the lengths below. The top has 6,650
@@ -463,7 +488,7 @@ at the port registers with a Tcl procedure that the sign-off command
 supplies (``/opt/signoff/sdc.tcl``), so a tool that reads them needs that
 file too.
 
-The target was run on the views of the top's layout 18 and the lane's
-signed-off layout, with make told not to remake them, and it gathered all
-24 files. A missing lane SPEF and a missing lane LEF each stopped it with an
-error.
+The release run (``make signoff`` in a clean clone, record "Release pass")
+built the views of both levels from scratch and gathered all 24 files. A
+missing lane SPEF and a missing lane LEF each stopped the target with an
+error (layout 18's views, with make told not to remake them).

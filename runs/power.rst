@@ -14,40 +14,21 @@ with ``scripts/clock_domains.tcl``.
 Runs
 ----
 
-- Date 2026-12-21, on the top's layout 18 and the lane's layout of
-  c476776.
-- 1.6T, top: the power check of the top's fourth whole sign-off (layout 18,
-  ``build/signoff/fmap_top_full4``, ``SIGNOFF FAIL`` on other checks,
-  power passed).
-- 1.6T, lane: the power check of the lane's whole sign-off on c870262
-  (``build/signoff/fmap_lane_full5``, ``SIGNOFF PASS``), which the top's run
-  counts for every lane.
+- Date 2026-12-21, the release run (``make signoff`` in a clean clone of
+  fa47373, record "Release pass"): the top's layout 22 and the lane's
+  layout of c476776.
+- 1.6T, top: the power check of the release run's whole sign-off of the top
+  (``build/signoff/fmap_top_full``, ``SIGNOFF FAIL`` on slew, power
+  passed).
+- 1.6T, lane: the power check of the release run's whole sign-off of the
+  lane (``build/signoff/fmap_lane_full``, ``SIGNOFF PASS``), which the top's
+  run counts for every lane.
 - 800G, both levels: ``signoff run --only power -j 4`` on a configuration
   that adds ``[power] workload = "test=m800"`` and ``mode = "m800"`` to the
-  level's own (``make power-figures`` writes it), on the same layouts. Each
-  run ended ``SIGNOFF PARTIAL`` with the power check passed.
-- The tables were made by
-  ``make power-figures POWER_TOP_RUN=build/signoff/fmap_top_full4 POWER_LANE_RUN=build/signoff/fmap_lane_full5``.
-  The first tables of this record, on layout 14, differed by less than
-  1 mW in every row.
-
-From the top's 800G run:
-
-.. code-block:: text
-
-   PASS  power        6 of 6 items passed, 288 s
-           note: each fmap_lane counts with the 8.222 mW of its own run
-           note: the power of fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   figures: power_mw=169.48
-
-By level
---------
-
-The lane figure is that of ``u_lane0`` in the top's bench. The workload
-loads every lane alike, so it is counted eight times. The banks are counted
-at the specification's 3 mW each in both modes. That figure rests on the
-SRAM's typical-only abstract view, so every total that holds it is an
-estimate.
+  level's own (``make power-figures`` writes it), on the same layouts.
+- The tables are those that ``make power-figures`` wrote in that run
+  (``build/docs/power/power.rst``). The figures of layout 18 were the same
+  to 0.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +37,7 @@ estimate.
      - 1.6T (mW)
      - 800G (mW)
    * - Top's own cells
-     - 43.0
+     - 43.1
      - 24.8
    * - One lane
      - 8.22
@@ -64,39 +45,18 @@ estimate.
    * - Eight lanes
      - 65.8
      - 33.1
-   * - Sixteen banks at 3 mW (estimate)
+   * - Sixteen banks at 3 mW
      - 48.0
      - 48.0
-   * - Block (estimate)
+   * - Block
      - 156.8
-     - 105.8
-   * - One bank by its Liberty view (estimate)
+     - 105.9
+   * - Bank by its Liberty view
      - 3.24
      - 1.93
-   * - Sign-off's ``power_mw`` (estimate)
-     - 208.6
+   * - Sign-off's power_mw
+     - 208.7
      - 169.5
-
-The sign-off's figure is higher than ours for two reasons. It counts each
-bank twice over, with its Liberty view's power (nearly all of it clock pin
-energy) plus the 3 mW that the configuration adds for it, which is 100 mW
-for the sixteen banks at 1.6T instead of 48 mW. It also counts every lane at
-its own run's 1.6T figure of 8.22 mW, in the 800G run too. Note that the IR
-drop check works from the same power, so its drop is computed with about
-6.2 mW for each bank.
-
-By clock
---------
-
-A register, a clock gate or a clock-tree cell belongs to the clocks that
-reach its clock pins in the mode's constraints, and any other cell to the
-clocks that launch its inputs. The banks are on the lane clock. In the lane,
-the cells on two clocks are the ingress FIFO's read multiplexer and the
-row writer's input behind it, where entries written on fec_clk are selected
-by the read pointer on the lane clock. In
-the top they are gates and hold buffers on paths from both ring_clk and the
-lane clock, which seldom switch and draw under 0.01 mW. The lane clock that
-is not selected stops at the clock switch and also draws under 0.01 mW.
 
 .. list-table::
    :header-rows: 1
@@ -106,25 +66,40 @@ is not selected stops at the clock switch and also draws under 0.01 mW.
      - Eight lanes (mW)
      - Banks (mW)
      - Total (mW)
-   * - dsp_clk_a (lane clock)
-     - 20.73
+   * - dsp_clk_a
+     - 20.76
      - 51.96
      - 48.0
-     - 120.7 (estimate)
+     - 120.7
+   * - dsp_clk_b
+     - 0.00
+     - 0.00
+     - 0.0
+     - 0.0
    * - fec_clk
-     - 22.05
+     - 22.08
      - 10.72
-     - 0
+     - 0.0
      - 32.8
    * - ring_clk
      - 0.22
      - 0.62
-     - 0
+     - 0.0
      - 0.8
-   * - Two clocks
+   * - scan_clk
+     - 0.00
+     - 0.00
+     - 0.0
+     - 0.0
+   * - no clock
+     - 0.00
+     - 0.00
+     - 0.0
+     - 0.0
+   * - two clocks or more
      - 0.00
      - 2.48
-     - 0
+     - 0.0
      - 2.5
 
 .. list-table::
@@ -135,29 +110,44 @@ is not selected stops at the clock switch and also draws under 0.01 mW.
      - Eight lanes (mW)
      - Banks (mW)
      - Total (mW)
-   * - dsp_clk_b (lane clock)
-     - 9.80
+   * - dsp_clk_b
+     - 9.81
      - 26.28
      - 48.0
-     - 84.1 (estimate)
+     - 84.1
+   * - dsp_clk_a
+     - 0.01
+     - 0.00
+     - 0.0
+     - 0.0
    * - fec_clk
-     - 14.73
+     - 14.75
      - 5.12
-     - 0
-     - 19.8
+     - 0.0
+     - 19.9
    * - ring_clk
      - 0.22
      - 0.61
-     - 0
+     - 0.0
      - 0.8
-   * - Two clocks
+   * - scan_clk
+     - 0.00
+     - 0.00
+     - 0.0
+     - 0.0
+   * - no clock
+     - 0.00
+     - 0.00
+     - 0.0
+     - 0.0
+   * - two clocks or more
      - 0.00
      - 1.07
-     - 0
+     - 0.0
      - 1.1
 
-dsp_clk_b in 1.6T, dsp_clk_a in 800G, scan_clk and the cells with no clock
-are below 0.01 mW each and are left out of the tables.
+A row of 0.00 mW is below 0.01 mW. "Two clocks or more" counts the cells
+that the clock assignment finds on more than one clock.
 
 What was not run
 ----------------

@@ -227,3 +227,52 @@ release run is recorded with commits of this history.
      - 10 / 10 / 7,424 edges, 25% reserve
      - 0
      - 5,812 without macros
+   * - Rebuild from scratch, old and shared scripts side by side (layout
+       19, record "Release pass")
+     - 2026-12-21
+     - d192cb6 and 2e06455
+     - lane and top
+     - GDS; every stage's database equal between the two builds
+     - lane +21.3 (flow's final report)
+     - 0
+     - lane +10.0 (flow's final report, FF)
+     - as layout 18
+     - 0
+     - lane 2,352; top as layout 18
+   * - ECO planned by load cluster (layout 20, record "Release pass")
+     - 2026-12-21
+     - faa43e8 (first round only)
+     - top
+     - ECO's first round: 77 pins over 304 ps before it, 10 over the limit
+       after it (ECO's extraction)
+     - 21.2 (flat, SS)
+     - 0
+     - -20.9 (flat, FF); -109.5 (flat shift, SS)
+     - as layout 18
+     - 0 (router)
+     - about 59,400 with macros
+   * - Tributary hold budget and lane shift cut (layout 21, record
+       "Release pass"; reverted)
+     - 2026-12-21
+     - fa2e9ea
+     - lane and top
+     - ``--only electrical,routing,slack,sdc,clocks``: slew and routing
+       passed, shift hold failed at TT and FF
+     - 19.0 (flat, SS)
+     - 0
+     - -19.6 (top sign-off, shift, FF); -35.1 (flat, FF)
+     - n/a
+     - 0
+     - n/a
+   * - Release run: ``make signoff`` in a clean clone (layout 22, record
+       "Release pass")
+     - 2026-12-21
+     - fa47373
+     - lane and top
+     - whole sign-offs: lane SIGNOFF PASS; top SIGNOFF FAIL, 29 checks passed, electrical failed on two slew pins
+     - lane +26.0; top +35.2; flat +21.2
+     - 0
+     - lane +9.6; top +10.1 (FF); flat -21.1 (FF), -108.8 (shift, SS)
+     - as layout 18
+     - 0
+     - lane 2,330; top 5,820 without macros
