@@ -168,3 +168,18 @@ The step ``sim-pulse-netlist`` failed although both of its runs printed
 make include defined ``bench_passed`` as well, and its version, which reads
 a sign-off report, replaced the simulator's. The clash is fixed (7764f3d),
 and the step was run again on the release build after it.
+
+After the release
+-----------------
+
+The two ECO scripts' shared steps (locking the placed cells around the
+plan's legalization, and the detailed route, fill and slew report) became
+two procedures in ``flow/top/eco_buffers.tcl`` after the tag. Run again on
+the release build with ``make eco-top``, the three rounds wrote databases
+byte for byte equal to the release run's (``5_4_eco.odb``,
+``5_5_eco_routed.odb`` and ``5_route.odb``, by MD5).
+
+Left as they are: the release of kept loads around a buffer insertion,
+which ``flow/top/eco_buffers.tcl`` and ``flow/top/slew_repair.tcl`` both
+write (changing the latter redoes the top from its global route), and a
+repeated step pattern in the bench's rate-change sequences.

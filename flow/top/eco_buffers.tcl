@@ -50,3 +50,40 @@ proc eco_resize {name master} {
     }
     $inst setDoNotTouch $kept
 }
+
+# Every placed cell is locked while the plan's buffers are legalized, so
+# that only new and resized cells move.
+proc eco_place {plan} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    source $plan
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Detailed route and filler cells, as the flow runs them, and the slew on
+# the new routes for the log
+proc eco_finish {name} {
+    detailed_route -output_drc $::env(TOP_REPORTS)/${name}_drc.rpt -droute_end_iter 30 -verbose 1 -drc_report_iter_step 5
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db $::env(TOP_DB_OUT)
+
+    source $::env(TOP_FLOW_DIR)/slew_repair.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(TOP_REPORTS)/$name.spef
+    read_spef $::env(TOP_REPORTS)/$name.spef
+    puts "ECO: [llength [slew_violators]] pins over their slew limit after it"
+    report_slew_left
+}
