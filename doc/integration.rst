@@ -114,10 +114,10 @@ The top's worst points are slew buffers in the row channel between rows 2
 and 3 of the east column, where layout 14 dropped 2.057% at a clock tree
 buffer before the tree buffers moved beside the channels' M6 straps. The top's figures are
 estimates, because the SRAM has a typical-only view, and they are
-pessimistic. The sign-off counts each bank at its Liberty power plus the
-3 mW per bank (``power.macro_mw``) of the specification's limits, which is
-about 6.2 mW at 1.6T (3.24 + 3.0), where the requirements give 3 mW per SRAM
-(``limits-bank-power`` in ``signoff/pending``).
+pessimistic. The sign-off counts each bank at the SRAM's own Liberty power
+(3.24 mW a bank on the 1.6T workload), which covers the specification's 3 mW
+per SRAM; the figures above are from a run that still added 3 mW a bank, and
+the next whole sign-off replaces them.
 
 The block uses M1 to M7 inside its outline, and its LEF blocks those layers
 over the whole of it. M8 and M9 over it are free for the parent, apart from

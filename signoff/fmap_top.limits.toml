@@ -9,8 +9,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
-[power]
-macro_mw.fakeram7_64x256 = 3.0
+# Banks: the SRAM's own Liberty power (3.24 mW a bank on the sustained 1.6T
+# workload) covers the 3 mW per SRAM of the specification, so none is added
 
 # Clocks: every mode's SDC defines all five
 [[timing.clock]]
