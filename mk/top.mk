@@ -165,12 +165,21 @@ top_eco_env = FLOW_LEVEL=top TOP_SDC=$(abspath $(TOP_SDC)) TOP_LIBS='$(TOP_SLOW_
 	MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) flow/top/eco_plan.tcl \
 	flow/top/eco.tcl flow/top/eco_routed.tcl flow/top/eco_buffers.tcl flow/top/fastroute.tcl flow/top/slew_repair.tcl \
+	flow/top/eco_def.tcl flow/top/eco_extract.tcl \
 	$(COMMON_SESSION)
 $(TOP_BUILD)/stamps/eco: FORCE_TOP $(TOP_ECO_INPUTS)
 	$(call top_stamp,eco,$(TOP_ECO_INPUTS))
 
 # $(call top_eco_plan,DB,NAME) writes the plan NAME.tcl for a routed database
-top_eco_plan = TOP_DB=$(abspath $(1)) TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
+# Its parasitics are extracted from the DEF by OpenROAD, as the sign-off
+# extracts them (eco_extract.tcl).
+top_eco_plan = TOP_DB=$(abspath $(1)) TOP_ECO_DEF=$(abspath $(TOP_ECO))/$(2).def $(top_eco_env) \
+	$(call pnr_script,flow/top/eco_def.tcl) > $(TOP_ECO)/$(2)_def.log 2>&1 || { tail -20 $(TOP_ECO)/$(2)_def.log; false; }; \
+	FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(TOP_LEFS)' TOP_ECO_DEF=$(abspath $(TOP_ECO))/$(2).def \
+	TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
+	openroad -no_splash -no_init -threads $(PNR_CORES) -exit flow/top/eco_extract.tcl > $(TOP_ECO)/$(2)_extract.log 2>&1 \
+	|| { tail -20 $(TOP_ECO)/$(2)_extract.log; false; }; \
+	TOP_DB=$(abspath $(1)) TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
 	TOP_ECO_PLAN=$(abspath $(TOP_ECO))/$(2).tcl $(top_eco_env) \
 	$(call pnr_script,flow/top/eco_plan.tcl) > $(TOP_ECO)/$(2).log 2>&1 || { tail -20 $(TOP_ECO)/$(2).log; false; }; \
 	grep -E '^ECO plan' $(TOP_ECO)/$(2).log

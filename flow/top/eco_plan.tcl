@@ -12,17 +12,22 @@ source $::env(TOP_FLOW_DIR)/slew_repair.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# On layout 14 this extraction put 29 pins over 320 ps where the sign-off
-# found 19, and 92 over 288 ps, so the target is 95% of the limit, which
-# keeps the ECO to a few tens of nets.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(TOP_ECO_SPEF)
+# Pins over 95% of their own limit on the sign-off's parasitics
+# (eco_extract.tcl): 304 ps for the cells (320 ps) and 302 ps for the
+# lanes' inputs (318.1 ps in the lane's view). The 5% is for the routes
+# that the ECO's own routing changes after its plan.
 read_spef $::env(TOP_ECO_SPEF)
 set_max_transition 304 [current_design]
 set violators [slew_violators]
-puts "ECO plan: [llength $violators] pins over 304 ps on the extracted wires"
-if {[llength $violators] > 80} {
+set_max_transition 302 [current_design]
+foreach pin [slew_violators] {
+    if {[regexp {^u_lane[0-7]/} $pin]} {
+        lappend violators $pin
+    }
+}
+set violators [lsort -unique $violators]
+puts "ECO plan: [llength $violators] pins over 95% of their limit on the extracted wires"
+if {[llength $violators] > 160} {
     utl::error FLW 80 "[llength $violators] pins over the slew target, too many for an ECO; the layout needs another look"
 }
 
