@@ -216,6 +216,30 @@ $(TOP_REPORTS)/grt_%.txt: $(TOP_RESULTS)/5_1_grt.odb $(COMMON_SESSION) flow/comm
 $(TOP_REPORTS)/final_%.txt: $(TOP_RESULTS)/6_final.odb $(COMMON_SESSION) flow/common/report_stage.tcl
 	$(call top_stage_report,$<,extracted,$*)
 
+# Wires by class against the tracks of the channels between rows, on the
+# global and on the detailed routes of a layout (by default our own build)
+CHANNEL_GRT_DB ?= $(TOP_RESULTS)/5_1_grt.odb
+CHANNEL_ROUTED_DB ?= $(TOP_RESULTS)/6_final.odb
+CHANNEL_CONGESTION ?= $(subst /results/,/reports/,$(dir $(abspath $(CHANNEL_GRT_DB))))congestion_post_repair.rpt
+CHANNEL_OUT := $(TOP_BUILD)/channels
+
+# $(call channel_count,DB,ROUTES)
+channel_count = CHANNEL_DB=$(abspath $(1)) CHANNEL_ROUTES=$(2) CHANNEL_OUT=$(abspath $(CHANNEL_OUT))/$(2).tsv \
+	MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	$(call pnr_script,scripts/channel_count.tcl) > $(CHANNEL_OUT)/$(2).log 2>&1 \
+	|| { tail -3 $(CHANNEL_OUT)/$(2).log; false; }
+
+# The count runs in one thread and needs no more.
+.PHONY: channel-count
+channel-count: PNR_CORES = 2
+channel-count:
+	mkdir -p $(CHANNEL_OUT)
+	rm -f $(CHANNEL_OUT)/*.tsv $(CHANNEL_OUT)/channels.txt
+	$(call channel_count,$(CHANNEL_GRT_DB),global)
+	$(call channel_count,$(CHANNEL_ROUTED_DB),detailed)
+	python3 scripts/channel_table.py --congestion $(CHANNEL_CONGESTION) --details $(CHANNEL_OUT)/channels.txt \
+		$(CHANNEL_OUT)/global.tsv $(CHANNEL_OUT)/detailed.tsv
+
 # Picture of the placed top
 doc/images/top_placed.png: $(TOP_PLACED)/timing.txt flow/top/picture.tcl
 	LEF_FILES='$(TOP_LEFS)' \
