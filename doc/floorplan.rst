@@ -298,6 +298,269 @@ the top").
 
 Lanes route on M1 to M6 and the top on M1 to M7.
 
+Channels between rows as routed
+-------------------------------
+
+``make channel-count`` counts the wires in every channel between rows the
+way the channel between lane and banks was sized above. A channel is the
+box between the lanes of two rows, from the west edge of its column to the
+east edge of the column's banks, so it takes in the side channel, the
+stretch between the two lanes, the channel between lane and banks and the
+gap between two bank stacks. Each layer gives the tracks across the channel that the power
+grid and the banks' obstructions leave free. A cut across the channel
+counts the wires that cross it against the free tracks there, and the
+densest cut of a part is the one where the wires take the largest share.
+A net runs along the channel when it has more east-west wire in the box
+than north-south. A wire with a repeater in the channel is two nets, so the
+class table also counts signals.
+
+The figures come from the release run (record "Release pass", layout 22,
+built from commit fa47373), from its global route after repair and from its
+final routed layout with the ECO's buffers. No layout was run for them.
+
+.. list-table:: Densest cuts of the channels between rows, as wires on free
+   tracks (detailed routes unless the column says global)
+   :header-rows: 1
+
+   * - Channel
+     - Side channel, horizontal
+     - Lanes, horizontal, global
+     - Lanes, horizontal
+     - Lane to banks, vertical
+     - Bank gap, horizontal
+     - Gcells over the global router's adjusted capacity
+   * - rows 0-1, west
+     - 443 / 659
+     - 505 / 657
+     - 509 / 657
+     - 195 / 308
+     - 154 / 283
+     - 702
+   * - rows 1-2, west
+     - 332 / 659
+     - 495 / 725
+     - 500 / 725
+     - 190 / 308
+     - 205 / 282
+     - 6
+   * - rows 2-3, west
+     - 508 / 657
+     - 615 / 725
+     - 614 / 725
+     - 259 / 308
+     - 260 / 282
+     - 595
+   * - rows 0-1, east
+     - 159 / 728
+     - 411 / 652
+     - 412 / 652
+     - 184 / 321
+     - 117 / 289
+     - 0
+   * - rows 1-2, east
+     - 259 / 729
+     - 415 / 719
+     - 412 / 719
+     - 182 / 321
+     - 200 / 288
+     - 2
+   * - rows 2-3, east
+     - 569 / 729
+     - 620 / 690
+     - 611 / 690
+     - 247 / 321
+     - 261 / 288
+     - 576
+
+.. list-table:: Channel between rows 2 and 3 of the west column by class
+   (detailed routes; wire in um; the cut lies at x = 54.76 um, at the
+   north-east corner of lane 6)
+   :header-rows: 1
+
+   * - Class
+     - Nets along
+     - Nets across
+     - Signals
+     - Wire on M2, M4, M6
+     - Wire on M3, M5, M7
+     - Wires at the densest horizontal cut
+   * - ingress of lane 6
+     - 249
+     - 254
+     - 260
+     - 9,321
+     - 4,221
+     - 251
+   * - egress of lane 4
+     - 252
+     - 252
+     - 258
+     - 4,747
+     - 3,302
+     - 126
+   * - egress of lane 0
+     - 206
+     - 307
+     - 258
+     - 3,240
+     - 3,290
+     - 84
+   * - egress of lane 2
+     - 162
+     - 354
+     - 258
+     - 2,522
+     - 3,190
+     - 51
+   * - ring, lane 4 to lane 5
+     - 42
+     - 1
+     - 22
+     - 1,673
+     - 151
+     - 22
+   * - ring, lane 5 to lane 6
+     - 61
+     - 33
+     - 46
+     - 2,481
+     - 545
+     - 35
+   * - ring, lane 6 to lane 7
+     - 42
+     - 17
+     - 24
+     - 1,601
+     - 329
+     - 24
+   * - ring, head to lane 0
+     - 28
+     - 66
+     - 46
+     - 387
+     - 560
+     - 0
+   * - banks of lane 4
+     - 38
+     - 53
+     - 90
+     - 167
+     - 204
+     - 0
+   * - calendar
+     - 16
+     - 18
+     - 16
+     - 256
+     - 210
+     - 1
+   * - clocks
+     - 8
+     - 17
+     - 3
+     - 271
+     - 183
+     - 9
+   * - resets, scan, crossbar and the rest
+     - 67
+     - 96
+     - 90
+     - 1,058
+     - 810
+     - 11
+   * - total
+     - 1,171
+     - 1,468
+     - 1,371
+     - 27,722
+     - 16,996
+     - 614
+
+.. list-table:: Tracks of that channel by layer (power grid and banks in
+   tracks lost over the channel's length; use is the wire in the layer's
+   direction over the free track length)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Tracks
+     - Power grid
+     - Banks
+     - Free
+     - Use, global
+     - Use, detailed
+     - Densest cut by the lanes, detailed
+   * - M2
+     - horizontal
+     - 311
+     - 23.9
+     - 89.0
+     - 198.1
+     - 55%
+     - 41%
+     - 253 / 303
+   * - M3
+     - vertical
+     - 2,572
+     - 12.4
+     - 733.4
+     - 1,826.2
+     - 28%
+     - 20%
+     - 247 / 1,151
+   * - M4
+     - horizontal
+     - 249
+     - 2.2
+     - 70.2
+     - 176.6
+     - 56%
+     - 59%
+     - 223 / 248
+   * - M5
+     - vertical
+     - 1,929
+     - 113.1
+     - 5.3
+     - 1,810.6
+     - 31%
+     - 33%
+     - 299 / 839
+   * - M6
+     - horizontal
+     - 187
+     - 12.0
+     - 0.5
+     - 174.6
+     - 55%
+     - 65%
+     - 143 / 174
+   * - M7
+     - vertical
+     - 1,447
+     - 180.0
+     - 0.0
+     - 1,267.0
+     - 30%
+     - 35%
+     - 261 / 591
+
+The channel between rows 2 and 3 is short of horizontal tracks in both
+columns. At the north-east corner of lane 6 the detailed routes put 614
+wires on 725 free horizontal tracks (85%). The global router keeps a
+quarter of them in reserve and plans for 544, so 595 of its gcells in this
+channel lie over its adjusted capacity. The east column's channel is as
+full at the west end of lane 7 (611 of 690), and both bank gaps are over
+90%. The other four channels stay at or under 78% horizontally. Lane 6's
+ingress takes 251 of the 614 tracks and lane 4's egress 126, as the plan
+expected. The egress of lanes 0 and 2 adds 135 where it runs along the
+channel on its way down, and three ring hops (lane 4 to 5, 5 to 6 and 6 to
+7) add 81, so the densest cut holds 614 wires where the plan counted about
+400 bends against about 550 tracks. Vertically only the channel between
+lane 6 and its banks is full, where lane 6's ingress and the egress of
+lanes 0 and 2 come down (259 of 308 tracks), and M3, M5 and M7 carry at
+most 35% of their free length.
+
 Power
 -----
 
