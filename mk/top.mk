@@ -23,7 +23,7 @@ top_flow = $(call pnr_make,$(TOP_CONFIG),$(TOP_BUILD),fmap_top,LANE_VIEWS=$(absp
 # makefile. The lane's views are added where they are used, from LANE_VIEWS.
 TOP_FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS HOLD_SLACK_MARGIN \
-	SETUP_SLACK_MARGIN FILL_CELLS
+	SETUP_SLACK_MARGIN FILL_CELLS TRIB_LEAD_PS
 $(TOP_BUILD)/flow_vars.mk: $(TOP_CONFIG) flow/top/cts.mk flow/top/route.mk mk/top.mk
 	mkdir -p $(@D)
 	$(call flow_vars,$(TOP_CONFIG),TOP,$(TOP_FLOW_VARS)) > $@
@@ -126,7 +126,8 @@ top_cts_step = FLOW_LEVEL=top TOP_DB=$(strip $(2)) TOP_DB_OUT=$(strip $(3)) TOP_
 	TOP_SLOW_LIBS='$(TOP_SLOW_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
 	TOP_DONT_USE='$(TOP_DONT_USE_CELLS)' TOP_HOLD_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
 	TOP_SETUP_MARGIN=$(TOP_SETUP_SLACK_MARGIN) TOP_SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' \
-	$(call pnr_script,$(1)) > $(strip $(5)) 2>&1 && grep -E '^(worst slack|Scan inputs)' $(5) \
+	TOP_TRIB_DELAY=HB4xp67_ASAP7_75t_R TOP_TRIB_LEAD_PS=$(TOP_TRIB_LEAD_PS) \
+	$(call pnr_script,$(1)) > $(strip $(5)) 2>&1 && grep -E '^(worst slack|Scan inputs|Tributary hold)' $(5) \
 	|| { tail -20 $(5); false; }
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts

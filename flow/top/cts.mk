@@ -23,6 +23,18 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # Liberty view gives 115 to 124 ps
 export LANE_TREE_PS = 132
 
+# The lane's other two trees at the slow corner, and its registers on each
+# clock (late arrival, flat timing of the release layout), for matching the
+# scan clock's branches on every register of each root
+export LANE_FEC_TREE_PS = 152
+export LANE_RING_TREE_PS = 71
+export LANE_REGISTERS = lane_clk 1739 fec_clk 1823 ring_clk 161
+
+# At the fast corner the lanes' flops come this far after the hub's
+# registers (flat timing of the release layout), and the tributary outputs
+# get hold cells for it (functional_repair.tcl).
+export TRIB_LEAD_PS = 33
+
 # The banks are clocked this far ahead of the lanes' flops.
 export BANK_LEAD_PS = 50
 

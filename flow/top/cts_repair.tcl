@@ -108,22 +108,37 @@ puts [format "Lane clock: lane flops at %.1f ps, top registers at %.1f ps after 
 # Scan clock branches
 # In shift each root's registers see scan_clk at its arrival at the root's
 # test mux plus the root's own tree, which is the same in the functional
-# mode. The branches of the earlier roots get delay buffers at their test
-# mux until all three meet within about 15 ps.
-set roots {u_lane_clk_mux dsp_clk_a u_fec_clk_mux fec_clk u_ring_clk_mux ring_clk}
+# mode. A root's arrival is the mean over all its registers, the lanes'
+# included: a lane's registers on a clock sit the lane's own tree behind
+# its pin. Matched on the top's registers alone, the ring head's, which sit
+# early in the ring tree, left the lanes' ring-clock registers about 55 ps
+# after their lane-clock registers in shift (flat timing of the release
+# layout, 108.8 ps short of hold at SS). The branches of the earlier roots
+# get delay buffers at their test mux until all three meet within about
+# 15 ps.
+set roots {u_lane_clk_mux dsp_clk_a lane_clk LANE_TREE_PS
+           u_fec_clk_mux fec_clk fec_clk LANE_FEC_TREE_PS
+           u_ring_clk_mux ring_clk ring_clk LANE_RING_TREE_PS}
+set lane_registers $::env(LANE_REGISTERS)
 set shift_arrival {}
-foreach {mux clock} $roots {
+foreach {mux clock lane_pin lane_tree} $roots {
     set registers {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {![regexp {^u_(lane|bank|clk_switch)} [get_full_name [get_cells -of_objects $pin]]]} {
             lappend registers $pin
         }
     }
-    set tree [expr {[mean_arrival $registers $clock] - [mean_arrival [get_pins $mux.u_gate_func/A] $clock]}]
+    set lane_count [expr {8 * [dict get $lane_registers $lane_pin]}]
+    set lane_arrival [expr {[mean_arrival [get_pins u_lane*/$lane_pin] $clock] + $::env($lane_tree)}]
+    set all [expr {([llength $registers] * [mean_arrival $registers $clock] + $lane_count * $lane_arrival) \
+        / ([llength $registers] + $lane_count)}]
+    set tree [expr {$all - [mean_arrival [get_pins $mux.u_gate_func/A] $clock]}]
+    puts [format "Root %s: %d registers of its own at %.1f ps, %d in the lanes at %.1f ps" \
+        $clock [llength $registers] [mean_arrival $registers $clock] $lane_count $lane_arrival]
     dict set shift_arrival $mux [expr {[mean_arrival [get_pins $mux.u_gate_scan/A] scan_clk] + $tree}]
 }
 set latest [tcl::mathfunc::max {*}[dict values $shift_arrival]]
-foreach {mux clock} $roots {
+foreach {mux clock lane_pin lane_tree} $roots {
     set delays 0
     set arrival [dict get $shift_arrival $mux]
     while {$latest - $arrival > 15.0 && $delays < 12} {
