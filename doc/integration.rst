@@ -458,9 +458,9 @@ there for flat timing and for checks inside the block.
      - ``fmap_top.lef``
      - Outline, pins, supply pins and obstructions
    * - Liberty
-     - ``fmap_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing model at each corner, from the extracted layout with
-       propagated clocks, so the arcs include the level's own clock tree
+     - ``fmap_top_m1600_slow.lib`` and so on, one for each mode and corner
+     - Timing model of the mode at the corner, from the extracted layout
+       with propagated clocks, so the arcs include the level's own clock tree
        from its clock pins. The views are written without driving cells on
        the ports and with no source latency, which the parent's tree gives.
    * - Netlist
@@ -477,16 +477,64 @@ The kit has no layout for the bank, only its LEF and a typical Liberty
 view, so each of the sixteen banks is an empty ``fakeram7_64x256`` cell in
 the top's GDS. The parent merges the memory's own layout under that name.
 
-The Liberty views of both levels are written in 1.6T mode. In the top's,
-the switch is held on ``dsp_clk_a``, so they hold no arcs from
-``dsp_clk_b``. The parent times 800G mode and shift on the netlists with
-their SPEF. The top's SPEF holds the top's own nets with the lanes as
-instances, and each lane's parasitics are read from the lane's SPEF under its
-instance (``u_lane0`` to ``u_lane7``), as the flat timing does. The
-constraints of both levels count the port delays from the mean clock arrival
-at the port registers with a Tcl procedure that the sign-off command
-supplies (``/opt/signoff/sdc.tcl``), so a tool that reads them needs that
-file too.
+Liberty views by mode
+~~~~~~~~~~~~~~~~~~~~~
+
+The parent times each mode with that mode's views, so every level has a
+Liberty view for each of the three modes at each corner. Each is written in
+a timing session of its own on the level's final layout, with the corner's
+cell libraries, the SPEF of that corner and the mode's SDC without its
+``set_driving_cell`` lines. The top's sessions read the lane's view of the
+same mode and corner. One session per corner matters, because with several
+corners loaded the fast view would get the slow delays.
+
+.. list-table:: Liberty views, with their arcs by related clock (setup / hold / clock to output)
+   :header-rows: 1
+
+   * - Files (``_slow``, ``_typical``, ``_fast``)
+     - Made from
+     - Arcs
+   * - ``fmap_top_m1600_*.lib``
+     - ``constraints/fmap_top_m1600.sdc``, the switch held on ``dsp_clk_a``
+     - ``dsp_clk_a`` 18 / 1 / 2,056, ``fec_clk`` 2,066 / 2,064 / 8,
+       ``ring_clk`` 47 / 45 / 46, ``scan_clk`` 16 / 16 / 0
+   * - ``fmap_top_m800_*.lib``
+     - ``constraints/fmap_top_m800.sdc``, the switch held on ``dsp_clk_b``
+     - ``dsp_clk_b`` 18 / 1 / 2,056, and the other clocks as in ``m1600``
+   * - ``fmap_top_shift_*.lib``
+     - ``constraints/fmap_top_shift.sdc``, ``scan_mode`` and ``scan_en``
+       held high
+     - ``scan_clk`` 2,129 / 2,126 / 2,126, and none from another clock
+   * - ``fmap_lane_m1600_*.lib``, ``fmap_lane_m800_*.lib``,
+       ``fmap_lane_shift_*.lib``
+     - ``constraints/fmap_lane_MODE.sdc`` of each mode
+     - ``lane_clk`` 536 / 532 / 791, ``fec_clk`` 259 / 259 / 2,
+       ``ring_clk`` 50 / 46 / 46
+
+The counts are the same at all three corners. In the top's ``m1600`` and
+``m800`` views the 16 ``scan_clk`` setup arcs are the scan inputs' head
+latches, and the lane clock's 18 setup arcs are ``sf_sync``, ``rst_dsp_n``
+and the scan inputs through those latches. In shift the test
+muxes put ``scan_clk`` on every root, so all arcs of the top's shift view
+are related to ``scan_clk``. The lane's three modes give the same arcs,
+because the lane's clocks enter at the same pins in every mode and its scan
+flops keep both their data and their scan arcs whatever ``scan_en`` holds.
+``make handoff`` counts the arcs of every view with
+``scripts/liberty_arcs.py`` and fails if a mode's view has none from one of
+its clocks (the lane's three, ``dsp_clk_a``, ``fec_clk`` and ``ring_clk``
+in ``m1600``, ``dsp_clk_b`` in their place in ``m800``, ``scan_clk`` in
+shift).
+
+The top's layout reads the lane's 1.6T views under their own names
+(``build/lane/views/fmap_lane_slow.lib``, ``fmap_lane_fast.lib`` and
+``fmap_lane.lef``), which the views step keeps as they are. The ``m1600``
+views are made again beside them from the SPEF that step wrote, and agree
+with them to 0.15 ps wherever their tables share breakpoints (67 of the
+top's 17,020 tables at SS have other output load breakpoints).
+
+The top's SPEF holds the top's own nets with the lanes as instances. For
+timing on the netlists, each lane's parasitics are read from the lane's SPEF
+under its instance (``u_lane0`` to ``u_lane7``), as the flat timing does.
 
 The release run (``make signoff`` in a clean clone, record "Release pass")
 built the views of both levels from scratch and gathered all 24 files. A

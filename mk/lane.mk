@@ -165,6 +165,32 @@ $(LANE_VIEWS)/fmap_lane.v: $(LANE_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
+# Views of every mode for the parent, each mode and corner in a session of
+# its own
+# The three files above stay in 1.6T mode under their own names, because the
+# top's layout reads them. These read the SPEF that those sessions wrote.
+LANE_MODES := m1600 m800 shift
+LANE_MODE_VIEWS := $(foreach mode,$(LANE_MODES),$(foreach corner,slow typical fast,$(LANE_VIEWS)/fmap_lane_$(mode)_$(corner).lib))
+handoff-lane: $(LANE_MODE_VIEWS)
+.SECONDARY: $(LANE_MODE_VIEWS) $(foreach mode,$(LANE_MODES),$(LANE_VIEWS)/views_$(mode).sdc)
+$(LANE_VIEWS)/views_%.sdc: constraints/fmap_lane_%.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+# $(call lane_mode_view,MODE,CORNER,LIBS)
+lane_mode_view = FLOW_LEVEL=lane LANE_DB=$(abspath $(LANE_VIEW_DB)) LANE_SDC=$(abspath $(LANE_VIEWS))/views_$(1).sdc \
+	LANE_VIEWS=$(abspath $(LANE_VIEWS)) LANE_MODE=$(1) LANE_CORNER=$(2) LANE_LIBS='$(3)' \
+	LANE_SPEF=$(abspath $(LANE_VIEWS))/fmap_lane_$(2).spef \
+	$(call pnr_script,flow/common/mode_views.tcl) > $(LANE_VIEWS)/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(LANE_VIEWS)/$(1)_$(2).log; false; }
+LANE_MODE_VIEW_INPUTS := $(LANE_VIEW_DB) $(COMMON_SESSION) flow/common/mode_views.tcl
+$(LANE_VIEWS)/fmap_lane_%_slow.lib: $(LANE_VIEWS)/views_%.sdc $(LANE_VIEWS)/fmap_lane_slow.spef $(LANE_MODE_VIEW_INPUTS)
+	$(call lane_mode_view,$*,slow,$(LANE_SLOW_LIB_FILES))
+$(LANE_VIEWS)/fmap_lane_%_fast.lib: $(LANE_VIEWS)/views_%.sdc $(LANE_VIEWS)/fmap_lane_fast.spef $(LANE_MODE_VIEW_INPUTS)
+	$(call lane_mode_view,$*,fast,$(LANE_FAST_LIB_FILES))
+$(LANE_VIEWS)/fmap_lane_%_typical.lib: $(LANE_VIEWS)/views_%.sdc $(LANE_VIEWS)/fmap_lane_typical.spef $(LANE_MODE_VIEW_INPUTS)
+	$(call lane_mode_view,$*,typical,$(call flow_var,$(LANE_CONFIG),TC_NLDM_LIB_FILES))
+
 # Pictures of the placed and the routed lane
 lane_picture = TECH_LEF=$(LANE_TECH_LEF) CELL_LEFS='$(LANE_SC_LEF) $(LANE_ADDITIONAL_LEFS)' \
 	LANE_DEF=$(abspath $(1)) LANE_IMAGE=$(abspath $@) LANE_SIGNALS=$(2) LANE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \

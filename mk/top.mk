@@ -263,8 +263,9 @@ doc/images/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture_routed.tc
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/top/picture_routed.tcl > $(TOP_REPORTS)/picture.log 2>&1
 
-# Hand-off views of the top, each corner in a session of its own, in 1.6T
-# mode; the SDCs of all three modes go with them.
+# Views of the top in 1.6T mode, each corner in a session of its own; the
+# hand-off takes the views of every mode below, and the SDCs of all three
+# modes.
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_TYPICAL_LIBS = $(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_typical.lib \
 	$(TOP_BANK_LIB)
@@ -287,6 +288,36 @@ $(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views
 $(TOP_VIEWS)/fmap_top.v: $(TOP_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
+
+# Views of every mode for the parent, each mode and corner in a session of
+# its own, with the lane's view of the same mode and corner
+# They read the SPEF that the 1.6T sessions above wrote.
+TOP_MODES := m1600 m800 shift
+TOP_MODE_VIEWS := $(foreach mode,$(TOP_MODES),$(foreach corner,slow typical fast,$(TOP_VIEWS)/fmap_top_$(mode)_$(corner).lib))
+handoff-top: $(TOP_MODE_VIEWS)
+.SECONDARY: $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/views_$(mode).sdc)
+$(TOP_VIEWS)/views_%.sdc: constraints/fmap_top_%.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+# $(call top_mode_view,MODE,CORNER,LIBS)
+top_mode_view = FLOW_LEVEL=top TOP_DB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS))/views_$(1).sdc \
+	TOP_VIEWS=$(abspath $(TOP_VIEWS)) TOP_MODE=$(1) TOP_CORNER=$(2) TOP_LIBS='$(3)' \
+	TOP_SPEF=$(abspath $(TOP_VIEWS))/fmap_top_$(2).spef \
+	$(call pnr_script,flow/common/mode_views.tcl) > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(TOP_VIEWS)/$(1)_$(2).log; false; }
+TOP_MODE_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(COMMON_SESSION) flow/common/mode_views.tcl
+$(TOP_VIEWS)/fmap_top_%_slow.lib: $(TOP_VIEWS)/views_%.sdc $(TOP_VIEWS)/fmap_top_slow.spef \
+		$(LANE_VIEWS)/fmap_lane_%_slow.lib $(TOP_MODE_VIEW_INPUTS)
+	$(call top_mode_view,$*,slow,$(TOP_WC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_$*_slow.lib $(TOP_BANK_LIB))
+$(TOP_VIEWS)/fmap_top_%_fast.lib: $(TOP_VIEWS)/views_%.sdc $(TOP_VIEWS)/fmap_top_fast.spef \
+		$(LANE_VIEWS)/fmap_lane_%_fast.lib $(TOP_MODE_VIEW_INPUTS)
+	$(call top_mode_view,$*,fast,$(TOP_BC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_$*_fast.lib $(TOP_BANK_LIB))
+$(TOP_VIEWS)/fmap_top_%_typical.lib: $(TOP_VIEWS)/views_%.sdc $(TOP_VIEWS)/fmap_top_typical.spef \
+		$(LANE_VIEWS)/fmap_lane_%_typical.lib $(TOP_MODE_VIEW_INPUTS)
+	$(call top_mode_view,$*,typical,$(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) \
+		$(abspath $(LANE_VIEWS))/fmap_lane_$*_typical.lib $(TOP_BANK_LIB))
+
 $(TOP_VIEWS)/fmap_top_%.sdc: constraints/fmap_top_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
