@@ -38,8 +38,11 @@ report_worst_slack -min -digits 1
 # wires and the hub's on cells (flat timing of the release layout: 21.1 ps
 # short of hold at FF). The wire estimates of this step put the lead at
 # 11 ps only, so the lead is taken from the flat timing. Each tributary
-# output that then misses hold gets a delay cell beside its pin; the
-# committed constraints keep their 0 ps budget against the hub's registers.
+# output that then misses hold gets a delay cell ahead of the cell that
+# drives its pin, in the hub. Beside the pins, 818 of them filled the rows
+# along the south edge, and the first ECO round's detailed routing then ran
+# 38 minutes against 10 on the release layout. The committed constraints
+# keep their 0 ps budget against the hub's registers.
 set lead $::env(TOP_TRIB_LEAD_PS)
 set_output_delay {*}[at_mean_arrival dsp_clk_a] -min [expr {-$lead}] [get_ports trib*]
 puts "Tributary hold: $lead ps of lead for the lanes' flops at the fast corner"
@@ -64,9 +67,15 @@ foreach pass {1 2} {
         }
     }
     foreach port $short {
-        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-        insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(TOP_TRIB_DELAY) \
-            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]] \
+        set net [get_nets -of_objects [get_ports $port]]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set inputs [get_pins -of_objects $driver -filter "direction == input"]
+        if {[llength $driver] != 1 || [llength $inputs] != 1} {
+            utl::error FLW 69 "$port is not driven by a single-input cell"
+        }
+        lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+        insert_buffer -load_pins $inputs -buffer_cell $::env(TOP_TRIB_DELAY) \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name trib_hold -net_name trib_hold
     }
     incr inserted [llength $short]
