@@ -9,22 +9,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Skew between the three pins in shift
-# The parent's three roots take scan_clk over branches of their own, with
-# about 650 ps of tree at SS that the pins do not share. In the flat timing
-# of the parent (layout 23), a capture pin's late arrival came after a
-# launch pin's early arrival by up to 202 ps from lane_clk to ring_clk,
-# 226 ps from fec_clk to ring_clk, 127 ps from fec_clk to lane_clk, 87 ps
-# from lane_clk to fec_clk, 63 ps from ring_clk to lane_clk and 28 ps from
-# ring_clk to fec_clk, at SS or FF, whichever was larger. Paths between the
-# clocks keep that skew for hold, with the 8 ps above and 15 ps of margin.
-set_clock_uncertainty -hold 110 -from [get_clocks lane_clk] -to [get_clocks fec_clk]
-set_clock_uncertainty -hold 225 -from [get_clocks lane_clk] -to [get_clocks ring_clk]
-set_clock_uncertainty -hold 150 -from [get_clocks fec_clk] -to [get_clocks lane_clk]
-set_clock_uncertainty -hold 250 -from [get_clocks fec_clk] -to [get_clocks ring_clk]
-set_clock_uncertainty -hold 85 -from [get_clocks ring_clk] -to [get_clocks lane_clk]
-set_clock_uncertainty -hold 50 -from [get_clocks ring_clk] -to [get_clocks fec_clk]
-
 # Test controls
 # Shift only: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

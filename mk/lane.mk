@@ -90,8 +90,6 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_BUILD)/stamps/legal
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # Clock tree, timing repair against the built tree, and hold in shift
-# The hold cells of shift are kept from the later sizing, since the
-# functional modes leave those paths room and would size them down.
 # The flow's own copy to 4_cts.odb is replaced by the shift hold step.
 LANE_SHIFT_SDC := constraints/fmap_lane_shift.sdc
 LANE_CTS_INPUTS := $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane/cts.mk \
@@ -101,7 +99,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/stamps/cts
 	$(call pnr_make,$(LANE_CONFIG),$(LANE_BUILD),fmap_lane,SDC_FILE=$(abspath $(LANE_SDC)) do-4_1_cts)
 	FLOW_LEVEL=lane LANE_DB=$(@D)/4_1_cts.odb LANE_DB_OUT=$@ LANE_SDC=$(abspath $(LANE_SHIFT_SDC)) \
 	LANE_SLOW_LIBS='$(LANE_SLOW_LIB_FILES)' LANE_FAST_LIBS='$(LANE_FAST_LIB_FILES)' \
-	LANE_DONT_USE='$(LANE_DONT_USE_CELLS)' LANE_HOLD_MARGIN=$(LANE_HOLD_SLACK_MARGIN) LANE_KEEP_SHIFT_CELLS=1 \
+	LANE_DONT_USE='$(LANE_DONT_USE_CELLS)' LANE_HOLD_MARGIN=$(LANE_HOLD_SLACK_MARGIN) \
 	$(call pnr_script,flow/common/shift_hold.tcl) > $(LANE_BUILD)/logs/asap7/fmap_lane/base/4_2_shift_hold.log 2>&1 \
 	|| { tail -20 $(LANE_BUILD)/logs/asap7/fmap_lane/base/4_2_shift_hold.log; false; }
 	grep -E '^worst slack' $(LANE_BUILD)/logs/asap7/fmap_lane/base/4_2_shift_hold.log
