@@ -7,7 +7,7 @@ HANDOFF_MODES := m1600 m800 shift
 # $(call handoff_files,LEVEL) lists one level's files in the hand-off folder
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib $(1)_$(mode)_$(corner).sdc)))
 HANDOFF_FILES = $(call handoff_files,fmap_lane) $(call handoff_files,fmap_top)
 
 # Clocks from which each mode's Liberty views must hold arcs
@@ -49,15 +49,65 @@ $(HANDOFF_DIR)/fmap_lane/fmap_lane.gds: $(LANE_GDS)
 $(HANDOFF_DIR)/fmap_top/fmap_top.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/fmap_lane/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/fmap_top/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
 $(HANDOFF_DIR)/fmap_lane/%: $(LANE_VIEWS)/%
 	mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_DIR)/fmap_top/%: $(TOP_VIEWS)/%
 	mkdir -p $(@D)
 	cp $< $@
+
+# Constraints that stand alone
+# Each mode's SDC counts the port budgets from the clocks' mean arrival at the
+# registers, with a procedure of the sign-off command that the parent's tools
+# lack. A session on the final netlist with the SPEF of each corner reads the
+# file as the sign-off does and keeps the port slacks as the reference. It
+# then writes the file again with every port delay a number against its
+# clock's edge at the port, for that corner.
+# These sessions run in OpenROAD, whose timer the sign-off uses. The
+# place-and-route tool's timer takes another register near the mean, and
+# counts an output delay from the early arrival of its reference pin with
+# pessimism removal, which put the top's tributary outputs 30 ps away from
+# the sign-off's setup slack.
+HANDOFF_THREADS ?= 4
+HANDOFF_TIMER = openroad -threads $(HANDOFF_THREADS) -no_init -exit scripts/handoff_timing.tcl
+
+# Cell libraries of each level at each corner, and its LEFs, which the timer
+# needs to link the netlist. The top reads the lane as a macro, with the
+# lane's LEF and its Liberty view of the same mode and corner.
+HANDOFF_LIBS_fmap_lane_slow = $(LANE_SLOW_LIB_FILES)
+HANDOFF_LIBS_fmap_lane_fast = $(LANE_FAST_LIB_FILES)
+HANDOFF_LIBS_fmap_lane_typical = $(call flow_var,$(LANE_CONFIG),TC_NLDM_LIB_FILES)
+HANDOFF_LIBS_fmap_top_slow = $(TOP_WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+HANDOFF_LIBS_fmap_top_fast = $(TOP_BC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+HANDOFF_LIBS_fmap_top_typical = $(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+HANDOFF_LEFS_fmap_lane = $(LANE_TECH_LEF) $(LANE_SC_LEF) $(LANE_ADDITIONAL_LEFS)
+HANDOFF_LEFS_fmap_top = $(filter-out %/fmap_lane.lef,$(TOP_LEFS))
+
+# $(call handoff_session,LEVEL,MODE,CORNER,FOLDER,LANE_FOLDER,SDC,SLACKS,LOG)
+# times a level from the netlist and SPEF in FOLDER, the top with the lane's
+# views in LANE_FOLDER
+handoff_session = HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(3) \
+	HANDOFF_NETLIST=$(abspath $(4))/$(1).v HANDOFF_SPEF=$(abspath $(4))/$(1)_$(3).spef \
+	HANDOFF_LEFS='$(HANDOFF_LEFS_$(1)) $(if $(filter fmap_top,$(1)),$(abspath $(5))/fmap_lane.lef)' \
+	HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(3)) $(if $(filter fmap_top,$(1)),$(abspath $(5))/fmap_lane_$(2)_$(3).lib)' \
+	HANDOFF_SDC=$(6) HANDOFF_SLACKS=$(abspath $(7)) $(HANDOFF_TIMER) > $(8) 2>&1 || { tail -5 $(8); false; }
+
+# $(call handoff_resolve_rule,LEVEL,FOLDER,CORNER) writes a level's resolved
+# constraints and reference slacks of every mode at one corner
+define handoff_resolve_rule
+$(2)/$(1)_%_$(3).sdc $(2)/$(1)_%_$(3)_ports.tsv: constraints/$(1)_%.sdc $(2)/$(1).v $(2)/$(1)_$(3).spef \
+		$(if $(filter fmap_top,$(1)),$(LANE_VIEWS)/fmap_lane_%_$(3).lib $(LANE_VIEWS)/fmap_lane.lef) scripts/handoff_timing.tcl
+	HANDOFF_RESOLVED=$$(abspath $(2))/$(1)_$$*_$(3).sdc \
+	$$(call handoff_session,$(1),$$*,$(3),$(2),$(LANE_VIEWS),$$<,$(2)/$(1)_$$*_$(3)_ports.tsv,$(2)/$(1)_$$*_$(3)_sdc.log)
+	grep -E '^resolved' $(2)/$(1)_$$*_$(3)_sdc.log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_resolve_rule,fmap_lane,$(LANE_VIEWS),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_resolve_rule,fmap_top,$(TOP_VIEWS),$(corner))))
+
+# $(call handoff_resolved,LEVEL,FOLDER,SUFFIX) lists a level's resolved files
+handoff_resolved = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(mode)_$(corner)$(3)))
+handoff-lane: $(call handoff_resolved,fmap_lane,$(LANE_VIEWS),.sdc)
+handoff-top: $(call handoff_resolved,fmap_top,$(TOP_VIEWS),.sdc)
+.SECONDARY: $(foreach suffix,.sdc _ports.tsv,$(call handoff_resolved,fmap_lane,$(LANE_VIEWS),$(suffix)) \
+	$(call handoff_resolved,fmap_top,$(TOP_VIEWS),$(suffix)))
+

@@ -264,15 +264,13 @@ doc/images/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture_routed.tc
 	openroad -no_init -exit flow/top/picture_routed.tcl > $(TOP_REPORTS)/picture.log 2>&1
 
 # Views of the top in 1.6T mode, each corner in a session of its own; the
-# hand-off takes the views of every mode below, and the SDCs of all three
-# modes.
+# hand-off takes the views of every mode below.
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_TYPICAL_LIBS = $(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_typical.lib \
 	$(TOP_BANK_LIB)
 .PHONY: views-top handoff-top
 views-top: $(addprefix $(TOP_VIEWS)/,fmap_top.lef fmap_top_slow.lib fmap_top_typical.lib fmap_top_fast.lib)
-handoff-top: views-top $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/fmap_top.v \
-	$(foreach mode,m1600 m800 shift,$(TOP_VIEWS)/fmap_top_$(mode).sdc)
+handoff-top: views-top $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/fmap_top.v
 $(TOP_VIEWS)/views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
@@ -295,7 +293,7 @@ $(TOP_VIEWS)/fmap_top.v: $(TOP_RESULTS)/6_final.v
 TOP_MODES := m1600 m800 shift
 TOP_MODE_VIEWS := $(foreach mode,$(TOP_MODES),$(foreach corner,slow typical fast,$(TOP_VIEWS)/fmap_top_$(mode)_$(corner).lib))
 handoff-top: $(TOP_MODE_VIEWS)
-.SECONDARY: $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/views_$(mode).sdc)
+.SECONDARY: $(TOP_MODE_VIEWS) $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/views_$(mode).sdc)
 $(TOP_VIEWS)/views_%.sdc: constraints/fmap_top_%.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
@@ -317,10 +315,6 @@ $(TOP_VIEWS)/fmap_top_%_typical.lib: $(TOP_VIEWS)/views_%.sdc $(TOP_VIEWS)/fmap_
 		$(LANE_VIEWS)/fmap_lane_%_typical.lib $(TOP_MODE_VIEW_INPUTS)
 	$(call top_mode_view,$*,typical,$(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) \
 		$(abspath $(LANE_VIEWS))/fmap_lane_$*_typical.lib $(TOP_BANK_LIB))
-
-$(TOP_VIEWS)/fmap_top_%.sdc: constraints/fmap_top_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
 
 # Feed points of the IR analysis, written again after a change of floorplan
 feed-points-top:
