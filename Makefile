@@ -5,7 +5,7 @@
 #   make place     both levels through global placement, with pictures
 #   make checks    flat timing, clock insertion, pulse width and scan shift
 #   make signoff   both levels to GDS, the hand-off views, the sign-off of each,
-#                  the own checks and the power figures
+#                  the own checks, the hand-off check and the power figures
 #   make all       simulation, both levels placed, views and pictures
 
 SHELL := /bin/bash
@@ -43,6 +43,7 @@ signoff: handoff
 	signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j $(SIGNOFF_THREADS) || failed="$$failed top"; \
 	$(MAKE) --no-print-directory -k checks sim-pulse-netlist \
 	  PULSE_NETLIST="$(TOP_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane.v" || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory -k handoff-check || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory power-figures || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

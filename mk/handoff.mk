@@ -111,3 +111,77 @@ handoff-top: $(call handoff_resolved,fmap_top,$(TOP_VIEWS),.sdc)
 .SECONDARY: $(foreach suffix,.sdc _ports.tsv,$(call handoff_resolved,fmap_lane,$(LANE_VIEWS),$(suffix)) \
 	$(call handoff_resolved,fmap_top,$(TOP_VIEWS),$(suffix)))
 
+# Check of the resolved constraints
+# A fresh session reads the hand-off folder alone: the level's netlist, the
+# SPEF of the corner and the resolved file, with the kit's cell libraries and
+# LEFs, and for the top the lane's LEF and views. Each port's setup and hold
+# slack must agree with the reference, and the sign-off's own output slacks
+# are printed beside it.
+# The resolved delays carry 0.001 ps and both sessions use one timer, so they
+# agree to well under 0.01 ps. 1 ps leaves room for the timer's rounding and
+# still fails any budget that moved by more.
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_TOLERANCE := 1
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_SCENE_slow := SS
+HANDOFF_SCENE_typical := TT
+HANDOFF_SCENE_fast := FF
+
+# $(call handoff_compare,LEVEL,MODE,CORNER,REFERENCE,SLACKS)
+handoff_compare = python3 scripts/handoff_compare.py --label "$(1) $(2) $(3)" --tolerance $(HANDOFF_TOLERANCE) \
+	--signoff $(HANDOFF_SIGNOFF)/$(1)_full/report.json --signoff-scene $(2) $(HANDOFF_SCENE_$(3)) $(4) $(5)
+
+# $(call handoff_check_rule,LEVEL,FOLDER,CORNER) checks a level's resolved
+# constraints of every mode at one corner
+define handoff_check_rule
+$(HANDOFF_CHECK)/$(1)/%_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_%_$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+		$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(2)/$(1)_%_$(3)_ports.tsv \
+		$(if $(filter fmap_top,$(1)),$(HANDOFF_DIR)/fmap_lane/fmap_lane_%_$(3).lib $(HANDOFF_DIR)/fmap_lane/fmap_lane.lef) \
+		scripts/handoff_timing.tcl scripts/handoff_compare.py
+	@mkdir -p $$(@D)
+	@$$(call handoff_session,$(1),$$*,$(3),$(HANDOFF_DIR)/$(1),$(HANDOFF_DIR)/fmap_lane,$$(abspath $$<),$$(@D)/$$*_$(3).tsv,$$(@D)/$$*_$(3).log)
+	@$$(call handoff_compare,$(1),$$*,$(3),$(2)/$(1)_$$*_$(3)_ports.tsv,$$(@D)/$$*_$(3).tsv) > $$@.part \
+	  || { cat $$@.part; rm -f $$@.part; false; }
+	@mv $$@.part $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_rule,fmap_lane,$(LANE_VIEWS),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_rule,fmap_top,$(TOP_VIEWS),$(corner))))
+
+HANDOFF_CHECKS := $(foreach level,fmap_lane fmap_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_CHECK)/$(level)/$(mode)_$(corner).txt)))
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check: $(HANDOFF_CHECKS)
+	@cat $^
+	@! grep -q '^FAIL' $^
+	@echo "hand-off check: $(words $^) sessions agree with the committed constraints within $(HANDOFF_TOLERANCE) ps"
+
+# Bad inputs, each of which must fail with its own message
+# They reuse the lane's 1.6T session at SS.
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+$(HANDOFF_BAD)/shifted.sdc: $(HANDOFF_DIR)/fmap_lane/fmap_lane_m1600_slow.sdc tests/cases/handoff_shifted.awk
+	mkdir -p $(@D)
+	awk -f tests/cases/handoff_shifted.awk $< > $@
+
+# The same file with a command that the timer does not know
+$(HANDOFF_BAD)/broken.sdc: $(HANDOFF_DIR)/fmap_lane/fmap_lane_m1600_slow.sdc
+	mkdir -p $(@D)
+	{ cat $<; echo 'set_input_budget -clock fec_clk 600 [get_ports in_valid]'; } > $@
+
+# The lane's slack table with a setup slack that is no number
+$(HANDOFF_BAD)/unparsed.tsv: $(HANDOFF_CHECK)/fmap_lane/m1600_slow.txt
+	mkdir -p $(@D)
+	awk 'BEGIN { FS = OFS = "\t" } NR == 3 { $$3 = "n.a." } { print }' $(HANDOFF_CHECK)/fmap_lane/m1600_slow.tsv > $@
+	! cmp -s $(HANDOFF_CHECK)/fmap_lane/m1600_slow.tsv $@
+
+# $(call handoff_bad_session,SDC,NAME) times the lane's 1.6T view at SS with
+# another SDC, and compares it with the reference
+handoff_bad_session = $(call handoff_session,fmap_lane,m1600,slow,$(HANDOFF_DIR)/fmap_lane,,$(abspath $(1)),$(HANDOFF_BAD)/$(2).tsv,$(HANDOFF_BAD)/$(2)_session.log) \
+	&& $(call handoff_compare,fmap_lane,m1600,slow,$(LANE_VIEWS)/fmap_lane_m1600_slow_ports.tsv,$(HANDOFF_BAD)/$(2).tsv)
+
+handoff-check-bad: BAD_OUT := $(HANDOFF_BAD)
+handoff-check-bad: $(HANDOFF_BAD)/shifted.sdc $(HANDOFF_BAD)/broken.sdc $(HANDOFF_BAD)/unparsed.tsv
+	@$(call must_fail,handoff-shifted,$(call handoff_bad_session,$(HANDOFF_BAD)/shifted.sdc,shifted),FAIL fmap_lane m1600 slow: in_valid setup)
+	@$(call must_fail,handoff-missing,$(call handoff_bad_session,$(HANDOFF_BAD)/missing.sdc,missing),FAIL hand-off timing: .*missing.sdc is missing)
+	@$(call must_fail,handoff-broken,$(call handoff_bad_session,$(HANDOFF_BAD)/broken.sdc,broken),invalid command name "set_input_budget")
+	@$(call must_fail,handoff-unparsed,$(call handoff_compare,fmap_lane,m1600,slow,$(LANE_VIEWS)/fmap_lane_m1600_slow_ports.tsv,$(HANDOFF_BAD)/unparsed.tsv),FAIL hand-off check: cannot read line 3 of)

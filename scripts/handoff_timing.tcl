@@ -2,6 +2,10 @@
 # With HANDOFF_RESOLVED set, the session reads the committed constraints as
 # the sign-off does and also writes them resolved for the corner. Otherwise
 # HANDOFF_SDC is a resolved file, read alone.
+# It runs in OpenROAD, whose timer the sign-off uses, and not in the
+# place-and-route tool. That tool's timer picks other reference registers and
+# counts an output delay from its reference pin's early arrival, so its port
+# slacks differ from the sign-off's by up to 30 ps.
 
 set design $::env(HANDOFF_DESIGN)
 set corner $::env(HANDOFF_CORNER)
@@ -56,7 +60,8 @@ if {$resolving} {
 
 # Port slacks
 # A clock port's slack is that of its whole domain, and a port held by case
-# analysis has none, so both are marked and left to the reader.
+# analysis or left unconnected has none (the timer gives an unconnected input
+# its arrival, negated), so these are marked and left to the reader.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -70,6 +75,8 @@ foreach port [get_ports *] {
         set kind clock
     } elseif {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
         set kind constant
+    } elseif {[set net [get_nets -quiet $name]] eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+        set kind unconnected
     } else {
         set kind [get_property $port direction]
     }
