@@ -287,7 +287,10 @@ The share of each cycle that the parent may use outside the block is given
 port by port in :doc:`budgets`. The tributary ports and ``sf_sync`` are timed against
 ``dsp_clk_b`` in ``m800``, so the parent's tributary blocks must capture
 and launch them on that clock in 800G mode. The raw resets are bounded by
-one lane period from their pins and are not timed against a clock.
+one lane period from their pins and are not timed against a clock. The
+budgets count from the clock's mean arrival inside the block, and the
+hand-off's SDC gives them as delays from the clock's edge at the block pin
+for each corner (see "Constraints for the parent" below).
 
 Resets and bring-up
 -------------------
@@ -441,8 +444,12 @@ Hand-off views
 (or the folder given in ``HANDOFF_DIR``), one folder for each level. It
 first runs ``make handoff-lane`` and ``make handoff-top``, which build the
 views from the final layout of each level and so rebuild any stage whose
-inputs have changed. It fails if any file below is missing or empty. The parent needs only the top's set. The lane's set is
-there for flat timing and for checks inside the block.
+inputs have changed. Each folder holds 24 files: GDS, LEF and netlist, the
+SPEF of each corner, and a Liberty view and an SDC for each of the three
+modes at each of the three corners. The target fails if any of them is
+missing or empty, and removes any other file from the folders. The parent
+needs only the top's set. The lane's set is there for flat timing and for
+checks inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -470,12 +477,26 @@ there for flat timing and for checks inside the block.
      - ``fmap_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Extracted parasitics of the final layout at each corner
    * - SDC
-     - ``fmap_top_m1600.sdc``, ``_m800.sdc``, ``_shift.sdc``
-     - Constraints of each mode
+     - ``fmap_top_m1600_slow.sdc`` and so on, one for each mode and corner
+     - Constraints of the mode with every port delay resolved at the corner,
+       which a timer reads with nothing else
 
 The kit has no layout for the bank, only its LEF and a typical Liberty
 view, so each of the sixteen banks is an empty ``fakeram7_64x256`` cell in
 the top's GDS. The parent merges the memory's own layout under that name.
+
+The top's SPEF holds the top's own nets with the lanes as instances. For
+timing on the netlists, each lane's parasitics are read from the lane's SPEF
+under its instance (``u_lane0`` to ``u_lane7``), as the flat timing does.
+
+The release run (``make signoff`` in a clean clone, record "Release pass")
+built the views of both levels from scratch and gathered the 24 files that
+the hand-off held then. A missing lane SPEF and a missing lane LEF each
+stopped the target with an error (layout 18's views, with make told not to
+remake them). The views of every mode and the resolved constraints were
+made later on the release layout, with make told not to remake the layouts
+or the 1.6T views (record "Hand-off views of every mode"), and the hand-off
+then held all 48 files.
 
 Liberty views by mode
 ~~~~~~~~~~~~~~~~~~~~~
@@ -511,19 +532,18 @@ corners loaded the fast view would get the slow delays.
      - ``lane_clk`` 536 / 532 / 791, ``fec_clk`` 259 / 259 / 2,
        ``ring_clk`` 50 / 46 / 46
 
-The counts are the same at all three corners. In the top's ``m1600`` and
-``m800`` views the 16 ``scan_clk`` setup arcs are the scan inputs' head
-latches, and the lane clock's 18 setup arcs are ``sf_sync``, ``rst_dsp_n``
-and the scan inputs through those latches. In shift the test
-muxes put ``scan_clk`` on every root, so all arcs of the top's shift view
-are related to ``scan_clk``. The lane's three modes give the same arcs,
-because the lane's clocks enter at the same pins in every mode and its scan
-flops keep both their data and their scan arcs whatever ``scan_en`` holds.
-``make handoff`` counts the arcs of every view with
+The counts are those of the release layout's views, the same at all three
+corners. In the top's ``m1600`` and ``m800`` views the 16 ``scan_clk`` setup
+arcs are the scan inputs' head latches, and the lane clock's 18 setup arcs
+are ``sf_sync``, ``rst_dsp_n`` and the scan inputs through those latches. In
+shift the test muxes put ``scan_clk`` on every root, so all arcs of the
+top's shift view are related to ``scan_clk``. The lane's three modes give
+the same arcs, because the lane's clocks enter at the same pins in every
+mode and its scan flops keep both their data and their scan arcs whatever
+``scan_en`` holds. ``make handoff`` counts the arcs of every view with
 ``scripts/liberty_arcs.py`` and fails if a mode's view has none from one of
-its clocks (the lane's three, ``dsp_clk_a``, ``fec_clk`` and ``ring_clk``
-in ``m1600``, ``dsp_clk_b`` in their place in ``m800``, ``scan_clk`` in
-shift).
+its clocks (the lane's three, ``dsp_clk_a``, ``fec_clk`` and ``ring_clk`` in
+``m1600``, ``dsp_clk_b`` in their place in ``m800``, ``scan_clk`` in shift).
 
 The top's layout reads the lane's 1.6T views under their own names
 (``build/lane/views/fmap_lane_slow.lib``, ``fmap_lane_fast.lib`` and
@@ -532,11 +552,196 @@ views are made again beside them from the SPEF that step wrote, and agree
 with them to 0.15 ps wherever their tables share breakpoints (67 of the
 top's 17,020 tables at SS have other output load breakpoints).
 
-The top's SPEF holds the top's own nets with the lanes as instances. For
-timing on the netlists, each lane's parasitics are read from the lane's SPEF
-under its instance (``u_lane0`` to ``u_lane7``), as the flat timing does.
+Constraints for the parent
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run (``make signoff`` in a clean clone, record "Release pass")
-built the views of both levels from scratch and gathered all 24 files. A
-missing lane SPEF and a missing lane LEF each stopped the target with an
-error (layout 18's views, with make told not to remake them).
+The committed constraints count every port budget from the clock's mean
+arrival at the block's registers. They find it with a procedure of the
+sign-off command (``at_mean_arrival``), which picks the register clock pin
+nearest the mean once the trees are built and gives each delay against that
+pin (``-reference_pin``). A parent's tool has neither the procedure nor,
+with the Liberty view, that register. So the hand-off holds each mode's
+constraints once for each corner, resolved by a timing session on the final
+netlist with that corner's SPEF (``scripts/handoff_timing.tcl``).
+
+In a resolved file every port delay is a number against ``-clock``, counted
+from the clock's edge at the block pin. The timer counts a delay from the
+reference pin's late arrival for setup and from its early arrival for hold,
+so each ``-max`` input delay gets the reference's late arrival added and
+each ``-min`` its early one, and output delays lose the same arrivals. The
+file's header names the reference registers with both arrivals. The
+``source`` line of the committed file is gone and the rest is kept, with
+two lines added at the end that propagate every clock and ask for on-chip
+variation, so that a timer needs no setting of its own.
+
+For example, at SS in 1.6T mode the top's ``dsp_clk_a`` reference is
+``scan_lockup_3_0/CLK``, which the clock reaches 454.049 ps (early) to
+523.970 ps (late) after its edge at ``dsp_clk_a``. The tributaries' budget
+of half the lane period, ``-max 444.45``, becomes
+``set_output_delay -clock dsp_clk_a -max -79.520``, and ``-min 0`` becomes
+``-min -454.049``. The references move with the corner and the mode (in
+shift at SS, ``scan_clk`` reaches its reference 678.9 ps to 773.8 ps after
+its pin), so each file holds for its own corner only.
+
+Check of the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` shows that the resolved files give the port slacks
+of the committed ones. For each level, mode and corner, the session that
+resolves a file first records every port's worst setup and hold slack with
+the committed file, read as the sign-off reads it, as the reference. A fresh
+session then reads the hand-off folder alone (the level's netlist, the
+corner's SPEF and the resolved file, with the kit's cell libraries and LEFs,
+and for the top the lane's LEF and Liberty view of the mode). It must give
+each port the reference's slacks within 1 ps. Clock ports, whose slack is
+their whole domain's, the ports held by case analysis, and the one input
+that is left unconnected (``ring_in_flit[0]``) are left out. The delays are
+written to 0.001 ps and both sessions use the same timer, so 1 ps is far
+above their rounding and far below any budget error that matters.
+
+The check fails if a file is missing, a session stops or a table cannot be
+read. ``make handoff-check-bad`` shows it failing on four bad inputs, each
+with its own message: the lane's 1.6T file at SS with the setup budget of
+``in_valid`` alone 20 ps later (``in_valid setup 39.88 ps against 59.88
+ps``), a missing file, a command that the timer does not know, and a slack
+table with a word in place of a number.
+
+We compare with a reference session on the hand-off views and not with the
+sign-off's report, for two reasons. The report gives the worst slack of the
+output ports, but none for the paths from the input ports. And the hand-off
+SPEF is the layout flow's own extraction, while the sign-off extracts the
+layout again with its own via resistances. With the committed constraints,
+the two SPEFs put single ports up to 19.8 ps apart in setup
+(``ring_in_valid``) and 12.6 ps in hold (``trib1_label[276]``) at SS in 1.6T
+mode, and in shift they move the top's reference register by 21 ps. On the
+sign-off's own SPEF, a session of this kind on the hand-off netlist gave the
+sign-off's figures exactly (worst output setup 89.22 ps and hold 96.36 ps,
+and 65.80 ps at ``s_axis2_tdata[71]``, against 75.25 ps on the hand-off
+SPEF). That session was run once by hand and is not a target. The check
+prints the sign-off's worst output slacks beside its own.
+
+On the release layout every one of the 18 sessions agreed with its
+reference to 0.002 ps or better. The table gives the worst port slacks that
+the resolved files give.
+
+.. list-table:: Worst port slacks with the resolved constraints, release layout (ps, setup / hold)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Input ports
+     - Output ports
+     - Sign-off, output ports
+   * - ``fmap_lane``
+     - ``m1600``
+     - SS
+     - 44.3 / 34.8
+     - 58.8 / 98.0
+     - 60.4 / 97.5
+   * - ``fmap_lane``
+     - ``m1600``
+     - TT
+     - 154.1 / 19.1
+     - 109.4 / 62.7
+     - 110.5 / 61.2
+   * - ``fmap_lane``
+     - ``m1600``
+     - FF
+     - 186.8 / 9.7
+     - 138.4 / 36.0
+     - 139.0 / 34.9
+   * - ``fmap_lane``
+     - ``m800``
+     - SS
+     - 44.3 / 34.8
+     - 165.8 / 98.0
+     - 168.2 / 97.5
+   * - ``fmap_lane``
+     - ``m800``
+     - TT
+     - 154.1 / 19.1
+     - 233.4 / 62.7
+     - 235.2 / 61.2
+   * - ``fmap_lane``
+     - ``m800``
+     - FF
+     - 208.3 / 9.7
+     - 271.4 / 36.0
+     - 272.6 / 34.9
+   * - ``fmap_lane``
+     - ``shift``
+     - SS
+     - 44.3 / 36.1
+     - 3,750.2 / 98.0
+     - 3,755.3 / 97.5
+   * - ``fmap_lane``
+     - ``shift``
+     - TT
+     - 154.1 / 19.6
+     - 3,829.3 / 62.7
+     - 3,831.1 / 61.2
+   * - ``fmap_lane``
+     - ``shift``
+     - FF
+     - 208.3 / 9.7
+     - 3,873.1 / 36.0
+     - 3,873.8 / 34.9
+   * - ``fmap_top``
+     - ``m1600``
+     - SS
+     - 75.2 / 56.1
+     - 89.1 / 93.6
+     - 89.2 / 96.4
+   * - ``fmap_top``
+     - ``m1600``
+     - TT
+     - 180.3 / 29.9
+     - 171.9 / 63.2
+     - 168.1 / 62.8
+   * - ``fmap_top``
+     - ``m1600``
+     - FF
+     - 231.9 / 16.3
+     - 216.3 / 42.9
+     - 212.2 / 42.8
+   * - ``fmap_top``
+     - ``m800``
+     - SS
+     - 75.2 / 56.1
+     - 314.6 / 93.6
+     - 313.3 / 93.8
+   * - ``fmap_top``
+     - ``m800``
+     - TT
+     - 226.7 / 29.9
+     - 405.5 / 63.2
+     - 403.9 / 62.4
+   * - ``fmap_top``
+     - ``m800``
+     - FF
+     - 305.1 / 16.3
+     - 455.8 / 42.9
+     - 454.9 / 42.5
+   * - ``fmap_top``
+     - ``shift``
+     - SS
+     - 296.7 / 24.4
+     - 4,358.5 / 129.2
+     - 4,327.3 / 114.7
+   * - ``fmap_top``
+     - ``shift``
+     - TT
+     - 491.6 / 28.6
+     - 4,813.4 / 89.1
+     - 4,782.9 / 76.0
+   * - ``fmap_top``
+     - ``shift``
+     - FF
+     - 598.2 / 30.6
+     - 5,058.0 / 68.5
+     - 5,026.0 / 56.0
+
+The lane's worst input in setup is ``lane_id``, bounded by its 400 ps
+maximum delay, and the top's is ``s_axis2_tdata[71]`` into the slice of
+lane 2.

@@ -276,3 +276,16 @@ release run is recorded with commits of this history.
      - as layout 18
      - 0
      - lane 2,330; top 5,820 without macros
+   * - Hand-off views of every mode and resolved constraints on the release
+       layout (record "Hand-off views of every mode")
+     - 2026-12-21
+     - f4c0448 to the record
+     - lane and top
+     - hand-off views and their check; no layout step
+     - as the release run
+     - as the release run
+     - port slacks of the resolved constraints within 0.002 ps of the
+       committed ones
+     - as the release run
+     - as the release run
+     - as the release run
