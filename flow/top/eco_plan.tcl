@@ -166,25 +166,71 @@ proc stops_along {path count} {
 # Buffers planned at one spot crowd a narrow channel, and legalization then
 # pushes the later ones far away (one of eight buffers planned at (12, 80)
 # in the west edge channel came to rest at (7, 232) on layout 18). Each new
-# place keeps 3 um from the others, stepping along the channel.
+# place keeps 3 um from the others. Where the rows are full, legalization
+# also moves a buffer to the next free site, which in the hub, among the
+# tributary outputs' hold cells, lay 50 um away (layout 27: the buffer of
+# _28701_ twice, which left its driver and the buffer's input over the
+# limit). So each place is checked against the cells' area in the 3 um
+# square around it, fillers and taps aside, and the search takes the
+# nearest square that is less than 70% full, out to 30 um either way.
+set bin 3.0
+set occupied {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
+        || [string match DECAP* [$master getName]] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set key [list [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]]
+    set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    dict incr occupied $key 0
+    dict set occupied $key [expr {[dict get $occupied $key] + $area}]
+}
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
+proc has_room {location} {
+    set key [list [expr {int(floor([lindex $location 0] / $::bin))}] [expr {int(floor([lindex $location 1] / $::bin))}]]
+    set used [expr {[dict exists $::occupied $key] ? [dict get $::occupied $key] : 0.0}]
+    return [expr {$used + $::buffer_area <= 0.7 * $::bin * $::bin}]
+}
+proc take_room {location} {
+    set key [list [expr {int(floor([lindex $location 0] / $::bin))}] [expr {int(floor([lindex $location 1] / $::bin))}]]
+    set used [expr {[dict exists $::occupied $key] ? [dict get $::occupied $key] : 0.0}]
+    dict set ::occupied $key [expr {$used + $::buffer_area}]
+}
+# Offsets of the search, nearest first, in steps of 3 um
+set offsets {}
+for {set i -10} {$i <= 10} {incr i} {
+    for {set j -10} {$j <= 10} {incr j} {
+        lappend offsets [list [expr {abs($i) + abs($j)}] [expr {3.0 * $i}] [expr {3.0 * $j}]]
+    }
+}
+set offsets [lsort -integer -index 0 $offsets]
 set used {}
 proc free_spot {location} {
     lassign $location x y
-    for {set step 0} {$step < 40} {incr step} {
-        set offset [expr {3.0 * (($step + 1) / 2) * ($step % 2 ? 1 : -1)}]
-        set candidate [outside_blocks [list $x [expr {$y + $offset}]]]
-        set clear 1
+    foreach offset $::offsets {
+        lassign $offset - dx dy
+        set candidate [outside_blocks [list [expr {$x + $dx}] [expr {$y + $dy}]]]
+        set clear [has_room $candidate]
         foreach spot $::used {
+            if {!$clear} {
+                break
+            }
             if {abs([lindex $spot 0] - [lindex $candidate 0]) < 3.0 && abs([lindex $spot 1] - [lindex $candidate 1]) < 3.0} {
                 set clear 0
-                break
             }
         }
         if {$clear} {
             lappend ::used $candidate
+            take_room $candidate
             return $candidate
         }
     }
+    puts "ECO plan: no room within 30 um of ([format %.1f $x] [format %.1f $y]), the buffer is left to legalization there"
     lappend ::used [list $x $y]
     return [list $x $y]
 }
