@@ -175,19 +175,19 @@ $(TOP_BUILD)/stamps/eco: FORCE_TOP $(TOP_ECO_INPUTS)
 # Its parasitics are extracted from the DEF by OpenROAD, as the sign-off
 # extracts them (eco_extract.tcl).
 top_eco_plan = TOP_DB=$(abspath $(1)) TOP_ECO_DEF=$(abspath $(TOP_ECO))/$(2).def $(top_eco_env) \
-	$(call pnr_script,flow/top/eco_def.tcl) > $(TOP_ECO)/$(2)_def.log 2>&1 || { tail -20 $(TOP_ECO)/$(2)_def.log; false; }; \
+	$(call pnr_script,flow/top/eco_def.tcl) > $(TOP_ECO)/$(2)_def.log 2>&1 || { tail -20 $(TOP_ECO)/$(2)_def.log; exit 1; }; \
 	FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(TOP_LEFS)' TOP_ECO_DEF=$(abspath $(TOP_ECO))/$(2).def \
 	TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
 	openroad -no_splash -no_init -threads $(PNR_CORES) -exit flow/top/eco_extract.tcl > $(TOP_ECO)/$(2)_extract.log 2>&1 \
-	|| { tail -20 $(TOP_ECO)/$(2)_extract.log; false; }; \
+	|| { tail -20 $(TOP_ECO)/$(2)_extract.log; exit 1; }; \
 	TOP_DB=$(abspath $(1)) TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
 	TOP_ECO_PLAN=$(abspath $(TOP_ECO))/$(2).tcl $(top_eco_env) \
-	$(call pnr_script,flow/top/eco_plan.tcl) > $(TOP_ECO)/$(2).log 2>&1 || { tail -20 $(TOP_ECO)/$(2).log; false; }; \
+	$(call pnr_script,flow/top/eco_plan.tcl) > $(TOP_ECO)/$(2).log 2>&1 || { tail -20 $(TOP_ECO)/$(2).log; exit 1; }; \
 	grep -E '^ECO plan' $(TOP_ECO)/$(2).log
 
 # $(call top_eco_apply,SCRIPT,DB,DB_OUT,PLAN,LOG)
 top_eco_apply = TOP_DB=$(abspath $(2)) TOP_DB_OUT=$(abspath $(3)) TOP_ECO_PLAN=$(abspath $(TOP_ECO))/$(4).tcl \
-	$(top_eco_env) $(call pnr_script,$(1)) > $(5) 2>&1 || { tail -20 $(5); false; }; \
+	$(top_eco_env) $(call pnr_script,$(1)) > $(5) 2>&1 || { tail -20 $(5); exit 1; }; \
 	grep -E '^(ECO|Slew left)' $(5)
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_BUILD)/stamps/eco

@@ -186,8 +186,10 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set key [list [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]]
     set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-    dict incr occupied $key 0
-    dict set occupied $key [expr {[dict get $occupied $key] + $area}]
+    if {[dict exists $occupied $key]} {
+        set area [expr {$area + [dict get $occupied $key]}]
+    }
+    dict set occupied $key $area
 }
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
