@@ -65,6 +65,16 @@ foreach inst [$block getInsts] {
         lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
     }
 }
+# Hard placement blockages hold no cell either: legalization moved a buffer
+# planned inside the one between the hub's bank stacks 50 um away (layout
+# 27, the buffer of _28701_ in two rounds), which left its driver and the
+# buffer's input over the limit.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    }
+}
 proc outside_blocks {location} {
     lassign $location x y
     foreach box $::blocks {
@@ -166,13 +176,12 @@ proc stops_along {path count} {
 # Buffers planned at one spot crowd a narrow channel, and legalization then
 # pushes the later ones far away (one of eight buffers planned at (12, 80)
 # in the west edge channel came to rest at (7, 232) on layout 18). Each new
-# place keeps 3 um from the others. Where the rows are full, legalization
-# also moves a buffer to the next free site, which in the hub, among the
-# tributary outputs' hold cells, lay 50 um away (layout 27: the buffer of
-# _28701_ twice, which left its driver and the buffer's input over the
-# limit). So each place is checked against the cells' area in the 3 um
-# square around it, fillers and taps aside, and the search takes the
-# nearest square that is less than 70% full, out to 30 um either way.
+# place keeps 3 um from the others, stepping along the channel. A place
+# must also have room: it lies outside every block and hard blockage, and
+# the cells in the 3 um square around it, fillers and taps aside, fill at
+# most 70% of it with the buffer. Where no step
+# along the channel has room, the nearest square with room within 30 um
+# serves.
 set bin 3.0
 set occupied {}
 foreach inst [$block getInsts] {
@@ -193,17 +202,37 @@ foreach inst [$block getInsts] {
 }
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
+proc bin_of {location} {
+    return [list [expr {int(floor([lindex $location 0] / $::bin))}] [expr {int(floor([lindex $location 1] / $::bin))}]]
+}
 proc has_room {location} {
-    set key [list [expr {int(floor([lindex $location 0] / $::bin))}] [expr {int(floor([lindex $location 1] / $::bin))}]]
+    lassign $location x y
+    foreach box $::blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 0
+        }
+    }
+    set key [bin_of $location]
     set used [expr {[dict exists $::occupied $key] ? [dict get $::occupied $key] : 0.0}]
     return [expr {$used + $::buffer_area <= 0.7 * $::bin * $::bin}]
 }
-proc take_room {location} {
-    set key [list [expr {int(floor([lindex $location 0] / $::bin))}] [expr {int(floor([lindex $location 1] / $::bin))}]]
+proc clear_of_others {location} {
+    foreach spot $::used {
+        if {abs([lindex $spot 0] - [lindex $location 0]) < 3.0 && abs([lindex $spot 1] - [lindex $location 1]) < 3.0} {
+            return 0
+        }
+    }
+    return 1
+}
+proc take {location} {
+    lappend ::used $location
+    set key [bin_of $location]
     set used [expr {[dict exists $::occupied $key] ? [dict get $::occupied $key] : 0.0}]
     dict set ::occupied $key [expr {$used + $::buffer_area}]
+    return $location
 }
-# Offsets of the search, nearest first, in steps of 3 um
+# Offsets of the wider search, nearest first, in steps of 3 um
 set offsets {}
 for {set i -10} {$i <= 10} {incr i} {
     for {set j -10} {$j <= 10} {incr j} {
@@ -214,27 +243,22 @@ set offsets [lsort -integer -index 0 $offsets]
 set used {}
 proc free_spot {location} {
     lassign $location x y
+    for {set step 0} {$step < 40} {incr step} {
+        set offset [expr {3.0 * (($step + 1) / 2) * ($step % 2 ? 1 : -1)}]
+        set candidate [outside_blocks [list $x [expr {$y + $offset}]]]
+        if {[clear_of_others $candidate] && [has_room $candidate]} {
+            return [take $candidate]
+        }
+    }
     foreach offset $::offsets {
         lassign $offset - dx dy
         set candidate [outside_blocks [list [expr {$x + $dx}] [expr {$y + $dy}]]]
-        set clear [has_room $candidate]
-        foreach spot $::used {
-            if {!$clear} {
-                break
-            }
-            if {abs([lindex $spot 0] - [lindex $candidate 0]) < 3.0 && abs([lindex $spot 1] - [lindex $candidate 1]) < 3.0} {
-                set clear 0
-            }
-        }
-        if {$clear} {
-            lappend ::used $candidate
-            take_room $candidate
-            return $candidate
+        if {[clear_of_others $candidate] && [has_room $candidate]} {
+            return [take $candidate]
         }
     }
     puts "ECO plan: no room within 30 um of ([format %.1f $x] [format %.1f $y]), the buffer is left to legalization there"
-    lappend ::used [list $x $y]
-    return [list $x $y]
+    return [take [list $x $y]]
 }
 
 # A chain for each cluster: at the middle of the route where the route is
