@@ -65,9 +65,9 @@ foreach inst [$block getInsts] {
         lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
     }
 }
-# Hard placement blockages hold no cell either: legalization moved a buffer
-# planned inside the one between the hub's bank stacks 50 um away (layout
-# 27, the buffer of _28701_ in two rounds), which left its driver and the
+# Hard placement blockages hold no cell either. A buffer planned inside the
+# one between the hub's bank stacks was legalized 50 um away in two rounds
+# (layout 27, the buffer of _28701_), which left its driver and the
 # buffer's input over the limit.
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
@@ -75,18 +75,38 @@ foreach blockage [$block getBlockages] {
         lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
     }
 }
+set core [$block getCoreArea]
+set core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
 proc outside_blocks {location} {
     lassign $location x y
-    foreach box $::blocks {
-        lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-            continue
+    lassign $::core cx0 cy0 cx1 cy1
+    # A move out of one box can end in the next, so the boxes are read again
+    # until none holds the place.
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach box $::blocks {
+            lassign $box x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+                continue
+            }
+            set moves {}
+            foreach move [list [list [expr {$x - $x0 + 1.0}] [expr {$x0 - 1.0}] $y] \
+                               [list [expr {$x1 - $x + 1.0}] [expr {$x1 + 1.0}] $y] \
+                               [list [expr {$y - $y0 + 1.0}] $x [expr {$y0 - 1.0}]] \
+                               [list [expr {$y1 - $y + 1.0}] $x [expr {$y1 + 1.0}]]] {
+                lassign $move - mx my
+                if {$mx > $cx0 && $mx < $cx1 && $my > $cy0 && $my < $cy1} {
+                    lappend moves $move
+                }
+            }
+            if {[llength $moves] > 0} {
+                lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+                set moved 1
+            }
         }
-        set moves [list [list [expr {$x - $x0 + 1.0}] [expr {$x0 - 1.0}] $y] \
-                        [list [expr {$x1 - $x + 1.0}] [expr {$x1 + 1.0}] $y] \
-                        [list [expr {$y - $y0 + 1.0}] $x [expr {$y0 - 1.0}]] \
-                        [list [expr {$y1 - $y + 1.0}] $x [expr {$y1 + 1.0}]]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+        if {!$moved} {
+            break
+        }
     }
     return [list $x $y]
 }
@@ -176,89 +196,27 @@ proc stops_along {path count} {
 # Buffers planned at one spot crowd a narrow channel, and legalization then
 # pushes the later ones far away (one of eight buffers planned at (12, 80)
 # in the west edge channel came to rest at (7, 232) on layout 18). Each new
-# place keeps 3 um from the others, stepping along the channel. A place
-# must also have room: it lies outside every block and hard blockage, and
-# the cells in the 3 um square around it, fillers and taps aside, fill at
-# most 70% of it with the buffer. Where no step
-# along the channel has room, the nearest square with room within 30 um
-# serves.
-set bin 3.0
-set occupied {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
-        || [string match DECAP* [$master getName]] || ![$inst isPlaced]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set key [list [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]]
-    set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-    if {[dict exists $occupied $key]} {
-        set area [expr {$area + [dict get $occupied $key]}]
-    }
-    dict set occupied $key $area
-}
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
-proc bin_of {location} {
-    return [list [expr {int(floor([lindex $location 0] / $::bin))}] [expr {int(floor([lindex $location 1] / $::bin))}]]
-}
-proc has_room {location} {
-    lassign $location x y
-    foreach box $::blocks {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            return 0
-        }
-    }
-    set key [bin_of $location]
-    set used [expr {[dict exists $::occupied $key] ? [dict get $::occupied $key] : 0.0}]
-    return [expr {$used + $::buffer_area <= 0.7 * $::bin * $::bin}]
-}
-proc clear_of_others {location} {
-    foreach spot $::used {
-        if {abs([lindex $spot 0] - [lindex $location 0]) < 3.0 && abs([lindex $spot 1] - [lindex $location 1]) < 3.0} {
-            return 0
-        }
-    }
-    return 1
-}
-proc take {location} {
-    lappend ::used $location
-    set key [bin_of $location]
-    set used [expr {[dict exists $::occupied $key] ? [dict get $::occupied $key] : 0.0}]
-    dict set ::occupied $key [expr {$used + $::buffer_area}]
-    return $location
-}
-# Offsets of the wider search, nearest first, in steps of 3 um
-set offsets {}
-for {set i -10} {$i <= 10} {incr i} {
-    for {set j -10} {$j <= 10} {incr j} {
-        lappend offsets [list [expr {abs($i) + abs($j)}] [expr {3.0 * $i}] [expr {3.0 * $j}]]
-    }
-}
-set offsets [lsort -integer -index 0 $offsets]
+# place keeps 3 um from the others, stepping along the channel.
 set used {}
 proc free_spot {location} {
     lassign $location x y
     for {set step 0} {$step < 40} {incr step} {
         set offset [expr {3.0 * (($step + 1) / 2) * ($step % 2 ? 1 : -1)}]
         set candidate [outside_blocks [list $x [expr {$y + $offset}]]]
-        if {[clear_of_others $candidate] && [has_room $candidate]} {
-            return [take $candidate]
+        set clear 1
+        foreach spot $::used {
+            if {abs([lindex $spot 0] - [lindex $candidate 0]) < 3.0 && abs([lindex $spot 1] - [lindex $candidate 1]) < 3.0} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend ::used $candidate
+            return $candidate
         }
     }
-    foreach offset $::offsets {
-        lassign $offset - dx dy
-        set candidate [outside_blocks [list [expr {$x + $dx}] [expr {$y + $dy}]]]
-        if {[clear_of_others $candidate] && [has_room $candidate]} {
-            return [take $candidate]
-        }
-    }
-    puts "ECO plan: no room within 30 um of ([format %.1f $x] [format %.1f $y]), the buffer is left to legalization there"
-    return [take [list $x $y]]
+    lappend ::used [list $x $y]
+    return [list $x $y]
 }
 
 # A chain for each cluster: at the middle of the route where the route is
