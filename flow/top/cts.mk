@@ -31,14 +31,9 @@ export LANE_RING_TREE_PS = 71
 export LANE_REGISTERS = lane_clk 1739 fec_clk 1823 ring_clk 161
 
 # At the fast corner the lanes' flops come this far after the hub's
-# registers, and the tributary outputs get hold cells for it
-# (functional_repair.tcl). The release layout's flat timing gave 33 ps. With
-# that lead, flat timing of layout 26 at FF in 1.6T mode still found 633 of
-# the 669 outputs without a cell (of 1,023 read) short of hold, by up to
-# 24.0 ps, and every output with a cell met it (+8.9 ps at worst): this
-# step's wire estimates read the lead shorter than the routed wires give it.
-# The lead is 33 ps, the 24 ps missed and 8 ps of margin.
-export TRIB_LEAD_PS = 65
+# registers (flat timing of the release layout), and the tributary outputs
+# get hold cells for it (functional_repair.tcl).
+export TRIB_LEAD_PS = 33
 
 # The banks are clocked this far ahead of the lanes' flops.
 export BANK_LEAD_PS = 50

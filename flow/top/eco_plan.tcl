@@ -65,48 +65,18 @@ foreach inst [$block getInsts] {
         lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
     }
 }
-# Hard placement blockages hold no cell either. A buffer planned inside the
-# one between the hub's bank stacks was legalized 50 um away in two rounds
-# (layout 27, the buffer of _28701_), which left its driver and the
-# buffer's input over the limit.
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-    }
-}
-set core [$block getCoreArea]
-set core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
 proc outside_blocks {location} {
     lassign $location x y
-    lassign $::core cx0 cy0 cx1 cy1
-    # A move out of one box can end in the next, so the boxes are read again
-    # until none holds the place.
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set moved 0
-        foreach box $::blocks {
-            lassign $box x0 y0 x1 y1
-            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-                continue
-            }
-            set moves {}
-            foreach move [list [list [expr {$x - $x0 + 1.0}] [expr {$x0 - 1.0}] $y] \
-                               [list [expr {$x1 - $x + 1.0}] [expr {$x1 + 1.0}] $y] \
-                               [list [expr {$y - $y0 + 1.0}] $x [expr {$y0 - 1.0}]] \
-                               [list [expr {$y1 - $y + 1.0}] $x [expr {$y1 + 1.0}]]] {
-                lassign $move - mx my
-                if {$mx > $cx0 && $mx < $cx1 && $my > $cy0 && $my < $cy1} {
-                    lappend moves $move
-                }
-            }
-            if {[llength $moves] > 0} {
-                lassign [lindex [lsort -real -index 0 $moves] 0] - x y
-                set moved 1
-            }
+    foreach box $::blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
         }
-        if {!$moved} {
-            break
-        }
+        set moves [list [list [expr {$x - $x0 + 1.0}] [expr {$x0 - 1.0}] $y] \
+                        [list [expr {$x1 - $x + 1.0}] [expr {$x1 + 1.0}] $y] \
+                        [list [expr {$y - $y0 + 1.0}] $x [expr {$y0 - 1.0}]] \
+                        [list [expr {$y1 - $y + 1.0}] $x [expr {$y1 + 1.0}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
     }
     return [list $x $y]
 }

@@ -37,8 +37,7 @@ report_worst_slack -min -digits 1
 # come about 33 ps later, since the lanes' clock runs on the spine's long
 # wires and the hub's on cells (flat timing of the release layout: 21.1 ps
 # short of hold at FF). The wire estimates of this step put the lead at
-# 11 ps only, so the lead is taken from the flat timing, with what these
-# estimates still missed on a routed layout (TRIB_LEAD_PS in cts.mk). Each tributary
+# 11 ps only, so the lead is taken from the flat timing. Each tributary
 # output that then misses hold gets a delay cell ahead of the cell that
 # drives its pin, in the hub. Beside the pins, 818 of them filled the rows
 # along the south edge, and the first ECO round's detailed routing then ran
