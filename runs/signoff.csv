@@ -14,16 +14,16 @@ fmap_lane,synth_cells,10418
 fmap_lane,timed_endpoints,24906
 fmap_lane,wire_length_um,94920.2
 fmap_top,bench_ingress_accept_pct,99.97
-fmap_top,cell_area_um2,5812.32
+fmap_top,cell_area_um2,5903.78
 fmap_top,core_area_um2,87020.6
 fmap_top,die_area_um2,88436.9
 fmap_top,excepted_endpoints,1342
 fmap_top,exceptions,44
-fmap_top,hold_slack_ns,0.010209
+fmap_top,hold_slack_ns,0.008653
 fmap_top,max_delays_ns,3.66667
 fmap_top,period_ns,0.88889
-fmap_top,power_mw,208.609
-fmap_top,setup_slack_ns,0.035136
+fmap_top,power_mw,160.739
+fmap_top,setup_slack_ns,0.014548
 fmap_top,synth_cells,22549
 fmap_top,timed_endpoints,79416
-fmap_top,wire_length_um,1.34245e+06
+fmap_top,wire_length_um,1.35929e+06
