@@ -289,3 +289,79 @@ release run is recorded with commits of this history.
      - as the release run
      - as the release run
      - as the release run
+   * - ECO on the sign-off's parasitics and shift branches matched on every
+       register (layout 23, record "Release 1.1")
+     - 2026-12-21
+     - 3045b5a and 78b8b1d, without the tributary hold cells
+     - top
+     - ``--only electrical,slack``: electrical passed (20 items); flat
+       timing (``make checks``)
+     - top +73.7; flat +21.2
+     - 0
+     - top +8.4; flat -21.3 (FF), -79.3 (shift, SS), -49.1 (shift, FF)
+     - as layout 22
+     - 0 (router)
+     - n/a
+   * - Tributary hold cells beside the pins (layout 24, record
+       "Release 1.1"; stopped)
+     - 2026-12-21
+     - 78b8b1d
+     - top
+     - ECO's first round in detailed routing, stopped after 38 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Lane shift skew budgets between the clocks (layout 25, record
+       "Release 1.1"; reverted)
+     - 2026-12-21
+     - 2504a78
+     - lane and top
+     - lane whole sign-off SIGNOFF PASS; top ``--only slack``; flat timing
+     - lane +45.6
+     - 0
+     - lane +8.2; top -23.3 (FF); flat -51.9 (FF), +14.5 (shift, SS),
+       -4.4 (shift, FF)
+     - n/a
+     - 0 (router)
+     - lane 2,558
+   * - The release's flow from scratch (layout 26, record "Release 1.1")
+     - 2026-12-21
+     - 2ed7def
+     - lane and top
+     - whole sign-offs: lane SIGNOFF PASS; top SIGNOFF PASS, 28 checks
+       passed (lock not applicable in that clone); flat timing
+     - lane +26.0; top +14.5; flat +21.2
+     - 0
+     - lane +9.6; top +8.7; flat -24.0 (FF), -78.1 (shift, SS), -62.0
+       (shift, FF)
+     - as layout 22
+     - 0
+     - lane 2,330; top 5,904 without macros
+   * - Tributary lead of 65 ps (layout 27, record "Release 1.1"; reverted)
+     - 2026-12-21
+     - a4a8a82
+     - lane and top
+     - to GDS through the ECO; two pins left over the slew limit by the
+       ECO's own extraction; flat hold at the tributary outputs at FF
+     - n/a
+     - n/a
+     - flat +9.7 (FF, tributary outputs)
+     - n/a
+     - 0 (router)
+     - n/a
+   * - ECO places with room, and out of blockages (layouts 28 and 29,
+       record "Release 1.1"; stopped)
+     - 2026-12-21
+     - 86b3bc0, b884533
+     - top
+     - ECO's first round: 91 pins over after it (layout 28); 115 routing
+       violations at the 21st iteration (layout 29)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
