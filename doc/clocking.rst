@@ -180,12 +180,13 @@ functional ports' budgets 40 ps inside their share of the scan clock's
 period, counted from its mean arrival.
 
 On flat timing of the routed top with its eight lanes (``make checks`` in
-the release run, layout 22, record "Release pass") the lane clock reaches
-its last flop 554.3 ps after the pin at the slow corner and 358.8 ps at the
-fast corner, within the 600 ps cap. The skew over the nine instances is
-47.9 ps on the lane clock at SS and 64.8 ps at FF, 54.9 and 38.9 ps on
-``fec_clk``, and 67.3 and 47.5 ps on ``ring_clk``, all within the 100 ps
-limit.
+the release 1.1 run, layout 26, record "Release 1.1") the lane clock
+reaches its last flop 573.5 ps after the pin at the slow corner and
+371.9 ps at the fast corner, within the 600 ps cap. The skew over the nine
+instances is 60.0 ps on the lane clock at SS and 82.2 ps at FF, 56.7 and
+40.2 ps on ``fec_clk``, and 61.7 and 44.7 ps on ``ring_clk``, all within
+the 100 ps limit (release 1.0, layout 22: 554.3 and 358.8 ps of insertion,
+47.9 and 64.8 ps of lane clock skew).
 
 The high phase at the lane pins lost 28 ps at SS on layout 14 (416.2 ps),
 because every NAND2 of the switch and the test mux, and every spine
@@ -196,31 +197,58 @@ the spine, and the trunk's 190 um reached the middle stage with about
 became the equivalent AND-OR pair (``AND2x4`` gates, an ``OR2x2`` merge),
 whose cells rise faster than they fall; the switch's gates became
 ``NAND2x2``; and a ``BUFx12f`` repeater now stands halfway up the trunk. On
-the release layout the high phase is 441.2 to 446.1 ps and the low phase
-442.6 to 446.8 ps over the eight pins and both corners. The east column's
+the release 1.1 layout the high phase is 440.8 to 445.5 ps and the low
+phase 443.2 to 447.1 ps over the eight pins and both corners in 1.6T mode
+(441.2 to 446.1 ps and 442.6 to 446.8 ps on release 1.0). The east column's
 leaf stages see about 114 ps of input slew against 74 ps on the west, which
 moves their lanes' duty cycle by about 4 ps at FF, and 444 ps leaves only
 0.44 ps either way of the 444.44 ps half period, so the check still fails
-by up to 2.9 ps. The attempts and their figures are in the record "Third
+by up to 3.2 ps. The attempts and their figures are in the record "Third
 pass of the top". The zero-delay netlist run across a rate change shows
 445 ps high and 444 ps low at every lane pin.
 
 The top's own registers on the lane clock hang on a tap beside the root,
 through cells only, while the lanes' path runs through the spine's long
-wires. Matched at SS, they come out about 40 ps ahead of the lanes' flops
-at FF, where the tributary outputs then miss hold by 21.1 ps against the
-block's mean arrival on flat timing. Taps on the trunk with more wire in
-their path left them as far behind the lanes at FF (record "Third pass of
-the top"), and a tributary hold budget of -40 ps made the miss larger
-(record "Release pass").
+wires. Matched at SS, they come out ahead of the lanes' flops at FF, where
+the tributary outputs then miss hold against the block's mean arrival on
+flat timing. Stage by stage on the release 1.0 layout (run record "Release
+1.1"), the hub's branch scales by 1.72 from FF to SS and the lane's own
+tree by 1.71, both cells, while the spine to the lane pins scales by 1.42:
+its stages drive long M5 wires. Taps on the trunk with more wire in their
+path left the hub as far ahead at FF (record "Third pass of the top"), and
+a tributary hold budget of -40 ps made the miss larger (record "Release
+pass").
 
-In shift the three roots' branches of ``scan_clk`` are matched on each
-root's registers at the top. The ring head's registers stand about 115 ps
-earlier in the ring tree than the lanes' ring-clock registers, so inside a
-lane the ring-clock registers trail the lane-clock ones, and flat timing
-misses hold by 108.8 ps at SS on the crossings into the ring-clock
-synchronizers' first stages. Matching the branches on every register of
-each root, the lanes' included, is the open fix.
+The flow therefore gives each tributary output that misses hold against the
+lanes' flops, with a lead that ``TRIB_LEAD_PS`` in ``flow/top/cts.mk`` sets,
+a delay cell ahead of the cell that drives its pin, in the hub
+(``flow/top/functional_repair.tcl``). The lead is 33 ps, as the release 1.0
+layout's flat timing gave it; with it, 818 outputs got a cell, and on the
+release 1.1 layout those met hold at FF (+8.9 ps at worst) while 633 of the
+669 others read missed it, by up to 24.0 ps: the flow's placement estimates
+read the lead shorter than the routed wires give it. A lead of 65 ps met
+hold at every tributary output (+9.7 ps), but its 2,519 cells crowded the
+hub and the slew ECO then left two pins over the limit there (layout 27),
+so the release keeps 33 ps. Judging the lead on the routed wires, or a hold
+ECO on the routed database from flat timing, is the open fix.
+
+In shift the three roots' branches of ``scan_clk`` are matched on the mean
+arrival over every register of each root, the lanes' included: each lane's
+registers count at its pin plus the lane's own tree at SS (132, 152 and
+71 ps on the lane, fec and ring clocks, with 1,739, 1,823 and 161 registers
+a lane; ``flow/top/cts.mk``). Before, the branches were matched on the top's
+registers only and the ring head's registers sat about 115 ps earlier in
+the ring tree than the lanes' ring-clock registers. The match is made on
+the tree step's placement estimates. On the routed release 1.1 layout a
+lane's ``ring_clk`` pin still comes up to 236 ps after its ``fec_clk`` pin
+at SS (late against early arrival), and flat timing misses hold by 78.1 ps
+at SS and 62.0 ps at FF on crossings inside the lanes into the ring-clock
+synchronizers' first stages (108.8 and 59.3 ps on release 1.0). Giving the
+lane's shift repair the skew between its pins closed flat shift at SS
+(+14.5 ps) but moved the top's own registers about 60 ps against the lanes'
+flops, because the top is matched to new lane views on placement estimates,
+and was reverted (record "Release 1.1"). Matching the branches on the
+routed wires comes first.
 
 The scan chains' head latches take ``scan_clk`` through four HB4 delay cells
 and a ``BUFx4`` beside the port, about 330 ps down at SS, so that they

@@ -93,9 +93,10 @@ been run.
        pins.
      - The pulse-width testbench on the RTL (``make sim-pulse``) and on the
        final netlist, and the pulse-width script on the timed netlist at
-       both corners (``make checks``). Open: the timed high phase is about
-       415 ps at SS; the stages were traced in :doc:`clocking` and no choice
-       of the kit's cells reaches the 0.4 ps that the limit leaves
+       both corners (``make checks``). Open: the timed high phase is
+       440.8 ps at worst (FF) on the release 1.1 layout; the stages were
+       traced in :doc:`clocking` and no choice of the kit's cells reaches
+       the 0.4 ps that the limit leaves
    * - L5
      - With DEPTH 6 the pointers count modulo 12, and a plain Gray count
        steps from 1110 to 0000 at the wrap. A synchronizer that samples
@@ -108,7 +109,7 @@ been run.
      - The assertions ``write_code_one_bit`` and ``read_code_one_bit`` in
        ``fmap_ingress_fifo`` on every pointer step of every run, and
        ``+test=workload``, in which each pointer wraps about 230 times. The
-       sign-off crossings check (planned)
+       sign-off's crossings check at both levels (run record "Release 1.1")
    * - B1
      - With the ``fec_clk`` test mux at the south, ``fec_clk`` ran about
        500 um south and 550 um back, about 724 ps of insertion. With no top
@@ -120,7 +121,8 @@ been run.
        lane's FIFO write side and ``fec_clk`` pin are on its north edge. The
        top gains about 6,000 cells.
      - The top's placed and final timing of the ``s_axis`` ports at both
-       corners, and the sign-off port-register skew (planned)
+       corners, and the sign-off's clocks check, which holds each port's
+       register near the clock's mean arrival (run record "Release 1.1")
    * - B2
      - About 780 top wires pass over each row of lanes in each column,
        against about 860 M7 tracks over a 55 um lane. That is 90% of M7
@@ -130,8 +132,10 @@ been run.
        M7 are free over the SRAMs) and the channels, with at most about 60%
        of M7 over a lane for signals. The north pins of rows 1 to 3 sit above
        the bank columns.
-     - The top's global route without overflow, with its congestion map in
-       the run record (planned)
+     - The top's global route without overflow (run records "Routing the
+       top" and "Release 1.1"), and the routed wires of each channel between
+       rows counted against its tracks (``make channel-count``,
+       :doc:`floorplan`)
    * - B3
      - ASAP7 has no clock mux cell. An AND-OR switch and a test mux take
        120 ps in RVT, 90 in LVT and 73 in SLVT, which with the rest of the
@@ -140,7 +144,7 @@ been run.
      - Switch and test mux at most 120 ps, top spine at most 280 ps and lane
        tree at most 200 ps, with clock cells of the faster flavours.
      - The insertion and skew script on flat timing over all nine instances
-       (planned)
+       (``make checks``, run record "Release 1.1")
    * - B4
      - A top grid with M8 and M9 straps goes beyond the top's M7 and takes
        layers that belong to the parent.
@@ -149,7 +153,7 @@ been run.
        IR drop is computed from feed points where the parent's M8 crosses
        them, on a 25 um pitch for each rail.
      - The floorplan and layer check in CI, and the sign-off IR check with
-       those feed points (planned)
+       those feed points (run record "Release 1.1")
    * - B5
      - Two readings counted the output registers' 560 ps of insertion
        against the 417 ps that a half-period output delay leaves, and found
@@ -162,7 +166,9 @@ been run.
        blocks balance their trees to the same 600 ps cap. The part that
        stands is taken: :doc:`integration` gives the measured insertion, so
        that the parent can balance against it.
-     - The top's timing of the ``trib`` ports at both corners (planned)
+     - The top's timing of the ``trib`` ports at SS, TT and FF in its
+       sign-off, and flat timing with the lanes (``make checks``; open at
+       FF, see ``signoff/pending``; run record "Release 1.1")
    * - R1
      - A row with ``TLAST`` on its third beat was dropped, and the writer
        reused its place. That lane then ran one row behind the other seven

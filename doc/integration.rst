@@ -13,7 +13,7 @@ Pins
 
 The pins are placed by the floorplan from the data flow and fixed there, so
 later steps keep them. The counts below are those of the LEF of the top's
-layout 14, whose pins the release layout (layout 22) keeps.
+layout 14, whose pins the release layout (layout 26) keeps.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,8 @@ run):
      - 48.0
      - 48.0
    * - Block
-     - 156.8
-     - 105.9
+     - 156.9
+     - 105.8
 
 The block's supply pins are its M7 straps, 18 for ``VDD`` and 18 for
 ``VSS``, each 0.544 um wide, in pairs on a 10.8 um pitch across the whole
@@ -102,22 +102,22 @@ feed points comes on top of the 3% and is the parent's to budget.
      - Run
    * - top
      - 2%
-     - 1.920% (13.4 mV) on ``VDD``, 1.831% (12.8 mV) on ``VSS``
-     - the release run's whole sign-off of the top, layout 22 (run record
-       "Release pass")
+     - 1.957% (13.7 mV) on ``VDD``, 1.858% (13.0 mV) on ``VSS``
+     - the release 1.1 run's whole sign-off of the top, layout 26 (run
+       record "Release 1.1")
    * - lane
      - 1%
-     - 0.54% (3.8 mV)
-     - run record "Whole sign-off of the routed lane"
+     - 0.53% (3.7 mV) on ``VDD``, 0.55% (3.8 mV) on ``VSS``
+     - the release 1.1 run's whole sign-off of the lane
 
-The top's worst points are slew buffers in the row channel between rows 2
-and 3 of the east column, where layout 14 dropped 2.057% at a clock tree
-buffer before the tree buffers moved beside the channels' M6 straps. The top's figures are
-estimates, because the SRAM has a typical-only view, and they are
-pessimistic. The sign-off counts each bank at the SRAM's own Liberty power
-(3.24 mW a bank on the 1.6T workload), which covers the specification's 3 mW
-per SRAM; the figures above are from a run that still added 3 mW a bank, and
-the next whole sign-off replaces them.
+The top's worst points are slew buffers in the row channels of the east
+column, at about (140, 137) um on ``VDD`` and (140, 232) um on ``VSS``
+(layout 26); layout 14 had dropped 2.057% there at a clock tree buffer
+before the tree buffers moved beside the channels' M6 straps. The top's
+figures are estimates, because the SRAM has a typical-only view, and they
+are pessimistic. The sign-off counts each bank at the SRAM's own Liberty
+power (3.24 mW a bank on the 1.6T workload), which covers the
+specification's 3 mW per SRAM.
 
 The block uses M1 to M7 inside its outline, and its LEF blocks those layers
 over the whole of it. M8 and M9 over it are free for the parent, apart from
@@ -154,8 +154,8 @@ functional clock is held to 100 ps of skew across the top and the eight
 lanes (see :doc:`clocking`). The table gives the arrival of each clock from
 its block pin at the flops of the top and its lanes, for the parent's
 balancing. The figures come from the project's flat timing
-(``make flat-timing``) of the release layout (layout 22, record "Release
-pass") with the lane layout of its sign-off, on the final netlists and extracted parasitics of both levels,
+(``make flat-timing``) of the release 1.1 layout (layout 26, record
+"Release 1.1") with the lane layout of its sign-off, on the final netlists and extracted parasitics of both levels,
 with the 5% derates. Earliest is the
 early arrival at the first flop and latest the late arrival at the last.
 The mean is the average over all flops of the midpoint between the early and
@@ -179,92 +179,93 @@ the balanced tree and are left out.
      - m1600
      - SS
      - 16,204
-     - 428.0
-     - 492.1
-     - 554.3
-     - 47.9
+     - 440.4
+     - 502.6
+     - 573.5
+     - 60.0
    * - ``dsp_clk_a``
      - m1600
      - FF
      - 16,204
-     - 256.9
-     - 308.2
-     - 358.8
-     - 64.8
+     - 254.5
+     - 315.5
+     - 371.9
+     - 82.2
    * - ``dsp_clk_b``
      - m800
      - SS
      - 16,204
-     - 425.0
-     - 489.6
-     - 552.3
-     - 47.9
+     - 437.4
+     - 500.1
+     - 571.5
+     - 60.0
    * - ``dsp_clk_b``
      - m800
      - FF
      - 16,204
-     - 255.0
-     - 306.7
-     - 357.6
-     - 64.8
+     - 252.6
+     - 314.0
+     - 370.7
+     - 82.2
    * - ``fec_clk``
      - m1600
      - SS
      - 18,734
-     - 373.5
-     - 433.3
+     - 371.9
+     - 433.1
      - 489.1
-     - 54.9
+     - 56.7
    * - ``fec_clk``
      - m1600
      - FF
      - 18,734
-     - 219.6
-     - 256.9
+     - 218.4
+     - 256.8
      - 293.1
-     - 38.9
+     - 40.2
    * - ``ring_clk``
      - m1600
      - SS
      - 1,524
-     - 354.9
-     - 410.4
-     - 471.8
-     - 67.3
+     - 364.7
+     - 418.0
+     - 477.2
+     - 61.7
    * - ``ring_clk``
      - m1600
      - FF
      - 1,524
-     - 211.1
-     - 246.5
-     - 288.5
-     - 47.5
+     - 215.7
+     - 251.0
+     - 290.8
+     - 44.7
    * - ``scan_clk``
      - shift
      - SS
      - 36,462
-     - 648.1
-     - 737.9
-     - 860.7
-     - 105.7
+     - 671.2
+     - 760.8
+     - 868.0
+     - 95.3
    * - ``scan_clk``
      - shift
      - FF
      - 36,462
-     - 390.9
-     - 454.9
-     - 510.3
-     - 67.5
+     - 405.6
+     - 467.9
+     - 539.8
+     - 82.2
 
-The lane clock reaches its last flop 554.3 ps after the pin at SS, 45.7 ps
+
+The lane clock reaches its last flop 573.5 ps after the pin at SS, 26.5 ps
 inside the cap. ``fec_clk`` and ``ring_clk`` arrive the same in 800G mode.
 The skew limit applies to the functional clocks only.
 
 The block's port registers are top flops, and the port budgets count from
 the mean arrival over the top's own registers. On the release layout the lane
-clock reaches those 511.0 to 544.5 ps after the pin at SS, among the lanes'
-flops, and 294.0 to 316.8 ps at FF, up to about 40 ps ahead of the lanes' flops
-(late arrivals). ``scripts/clock_insertion.py`` prints the
+clock reaches those 513.6 to 540.4 ps after the pin at SS, among the lanes'
+flops (527.8 to 573.5 ps), and 289.7 to 312.0 ps at FF, 17 to 82 ps ahead
+of the lanes' flops (328.8 to 371.9 ps; late arrivals). ``scripts/clock_insertion.py`` prints the
 range of every instance from the same files.
 
 The table is made again from a new layout with one command, once
@@ -496,7 +497,11 @@ stopped the target with an error (layout 18's views, with make told not to
 remake them). The views of every mode and the resolved constraints were
 made later on the release layout, with make told not to remake the layouts
 or the 1.6T views (record "Hand-off views of every mode"), and the hand-off
-then held all 48 files.
+then held all 48 files. The release 1.1 run (``make signoff`` in a clean
+clone of c4e1680 with an empty ``build/``, record "Release 1.1") built all
+48 from scratch, and its hand-off check timed each level, mode and corner
+from the hand-off folder alone: 18 sessions agreed with the committed
+constraints within 0.002 ps.
 
 Liberty views by mode
 ~~~~~~~~~~~~~~~~~~~~~
