@@ -14,12 +14,11 @@ with ``scripts/clock_domains.tcl``.
 Runs
 ----
 
-- Date 2026-12-21, the release run (``make signoff`` in a clean clone of
-  fa47373, record "Release pass"): the top's layout 22 and the lane's
-  layout of c476776.
+- Date 2026-12-21 and 22, the release 1.1 run (``make signoff`` in a clean
+  clone of c4e1680, record "Release 1.1"): the top's layout 26 and the
+  lane's layout of c476776.
 - 1.6T, top: the power check of the release run's whole sign-off of the top
-  (``build/signoff/fmap_top_full``, ``SIGNOFF FAIL`` on slew, power
-  passed).
+  (``build/signoff/fmap_top_full``, ``SIGNOFF PASS``).
 - 1.6T, lane: the power check of the release run's whole sign-off of the
   lane (``build/signoff/fmap_lane_full``, ``SIGNOFF PASS``), which the top's
   run counts for every lane.
@@ -27,8 +26,10 @@ Runs
   that adds ``[power] workload = "test=m800"`` and ``mode = "m800"`` to the
   level's own (``make power-figures`` writes it), on the same layouts.
 - The tables are those that ``make power-figures`` wrote in that run
-  (``build/docs/power/power.rst``). The figures of layout 18 were the same
-  to 0.1 mW.
+  (``build/docs/power/power.rst``).
+- The sign-off's own ``power_mw`` counts each bank at the SRAM's Liberty
+  power (3.24 mW a bank in 1.6T), as the specification's limits now do;
+  release 1.0's run had added 3 mW a bank to that, hence its 208.7 mW.
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +50,14 @@ Runs
      - 48.0
      - 48.0
    * - Block
-     - 156.8
-     - 105.9
+     - 156.9
+     - 105.8
    * - Bank by its Liberty view
      - 3.24
      - 1.93
    * - Sign-off's power_mw
-     - 208.7
-     - 169.5
+     - 160.7
+     - 121.5
 
 .. list-table::
    :header-rows: 1
@@ -67,17 +68,17 @@ Runs
      - Banks (mW)
      - Total (mW)
    * - dsp_clk_a
-     - 20.76
+     - 20.85
      - 51.96
      - 48.0
-     - 120.7
+     - 120.8
    * - dsp_clk_b
      - 0.00
      - 0.00
      - 0.0
      - 0.0
    * - fec_clk
-     - 22.08
+     - 22.06
      - 10.72
      - 0.0
      - 32.8
@@ -111,7 +112,7 @@ Runs
      - Banks (mW)
      - Total (mW)
    * - dsp_clk_b
-     - 9.81
+     - 9.84
      - 26.28
      - 48.0
      - 84.1
@@ -121,10 +122,10 @@ Runs
      - 0.0
      - 0.0
    * - fec_clk
-     - 14.75
+     - 14.69
      - 5.12
      - 0.0
-     - 19.9
+     - 19.8
    * - ring_clk
      - 0.22
      - 0.61

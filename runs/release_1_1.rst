@@ -14,7 +14,8 @@ layout step ran on 8 threads.
 Run
 ---
 
-- Date 2026-12-21, on commits 56e8197 to the commit that adds this record.
+- Date 2026-12-21 and 22, on commits 56e8197 to c4e1680, the release
+  commit.
 - Candidate layouts 23 to 25 were built in a copy of the release build
   folder, each from the stage that its change touched: layout 23 (8da6c3e's
   parent with the ECO and clock changes), layout 24 (tributary cells beside
@@ -223,3 +224,134 @@ went back to layout 26's (57191ab). A first attempt at layout 28 also
 showed that a failing step of the ECO stage did not stop it: the plan's
 script stopped on an error and the stage applied the partial plan (no
 buffer added). Each step now ends the stage when it fails (0725f8d).
+
+Release run (layout 26)
+-----------------------
+
+``make signoff`` ran in a clean clone of c4e1680 with an empty ``build/``,
+8 threads, from 23:28 to 00:52: both levels to GDS with the ECO stage, the
+hand-off views, the whole sign-off of each level, the own checks, the
+hand-off check and the power figures. The top's final DEF came out byte for
+byte as layout 26's (MD5), and the lane's as the release 1.0 lane's. The
+ECO's rounds planned 54, 77 and 3 pins and left none over the limit. The
+run ended ``make signoff: not passed: checks``, the flat timing and pulse
+width checks that ``signoff/pending`` lists; every other step passed.
+
+Lane sign-off (``build/signoff/fmap_lane_full``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fmap_lane: 28 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults
+   setup +26.0 ps, hold +9.6 ps; IR 0.53% VDD, 0.55% VSS; mutants 90% and
+   95%; lines 99.5%, branches 99.4%; lock and record passed
+
+Top sign-off (``build/signoff/fmap_top_full``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+     slew/m1600/SS: 0 pins over; worst _31289_/B 0.3057 ns (at most 0.32)
+   PASS  slack        72 of 72 items passed
+     setup/m1600/SS: 0.014548 ns, u_slice6.m_valid to u_lane6/in_valid
+     output_hold/m1600/FF: 0.046523 ns, u_xbar.trib_label[582] to
+       trib1_label[70]
+     hold/shift/FF: 0.008653 ns, u_calendar.mirror_idle_frames[7] to
+       u_ring_head.copy_idle_frames[7]
+   PASS  ir           drop/VDD 1.9574 % (at most 2), drop/VSS 1.8584 %
+   SIGNOFF PASS fmap_top: 30 passed; not applicable: frozen, antenna,
+     rebuilt, faults
+   mutants 86.7% and 90%; lines 99.7%, branches 99.7%; lock, levels and
+   record passed; power 160.7 mW
+
+Own checks (``make checks``):
+
+.. code-block:: text
+
+   ok   m1600  slow  setup WNS     21.20 ps    hold WNS     29.82 ps
+   ok   m800   slow  setup WNS     38.49 ps    hold WNS     29.82 ps
+   ok   shift  slow  setup WNS    198.52 ps
+   FAIL shift  slow  hold  WNS    -78.09 ps
+   ok   m1600  fast  setup WNS    191.66 ps
+   FAIL m1600  fast  hold  WNS    -23.98 ps
+   ok   m800   fast  setup WNS    243.03 ps
+   FAIL m800   fast  hold  WNS    -23.98 ps
+   ok   shift  fast  setup WNS    381.58 ps
+   FAIL shift  fast  hold  WNS    -62.02 ps
+   m1600 slow dsp_clk_a: insertion 573.5 ps, skew 60.0 ps
+   m1600 fast dsp_clk_a: insertion 371.9 ps, skew 82.2 ps
+   fec_clk skew 56.7 / 40.2 ps, ring_clk 61.7 / 44.7 ps (SS / FF)
+   pulse at lane_clk: 440.77 ps high at FF (lane 3), 443.23 ps low at SS
+     (lane 4), limit 444; 14 of 48 pin, mode and corner items fail
+   scan shift of the lane and of the block: ok
+   sim-pulse-netlist: both runs pass, 445 ps high and 444 ps low at every
+     lane pin
+   hand-off check: 18 sessions agree with the committed constraints within
+     1 ps (0.002 ps at most)
+
+CI (``.ci/run``) in another clean clone of c4e1680, with an empty ``HOME``,
+passed its 17 steps in 9.4 minutes, beside the release run's power step.
+
+Before and after
+----------------
+
+Release 1.0 is the run of fa47373 on layout 22 (record "Release pass");
+release 1.1 the run of c4e1680 on layout 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Lane sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Top sign-off
+     - SIGNOFF FAIL (electrical, two slew pins)
+     - SIGNOFF PASS
+   * - Top's worst slew at SS (limit 320 ps)
+     - 327.3 ps
+     - 305.7 ps
+   * - Top setup / hold (sign-off)
+     - +35.2 / +10.1 ps
+     - +14.5 / +8.7 ps
+   * - Flat setup, 1.6T at SS
+     - +21.2 ps
+     - +21.2 ps
+   * - Flat hold, 1.6T and 800G at SS / FF
+     - +34.6 / -21.1 ps
+     - +29.8 / -24.0 ps
+   * - Flat hold, shift at SS / FF
+     - -108.8 / -59.3 ps
+     - -78.1 / -62.0 ps
+   * - Lane clock insertion at SS / FF (limit 600 ps)
+     - 554.3 / 358.8 ps
+     - 573.5 / 371.9 ps
+   * - Lane clock skew at SS / FF (limit 100 ps)
+     - 47.9 / 64.8 ps
+     - 60.0 / 82.2 ps
+   * - Narrowest lane clock phase, timed (limit 444 ps)
+     - 441.2 ps high (FF)
+     - 440.8 ps high (FF)
+   * - Top's IR drop, VDD / VSS (limit 2%)
+     - 1.920% / 1.831% (banks at Liberty power plus 3 mW)
+     - 1.957% / 1.858% (banks at Liberty power)
+   * - Sign-off's power_mw of the top
+     - 208.6 mW
+     - 160.7 mW
+   * - Block power at TT, banks at 3 mW (1.6T / 800G)
+     - 156.8 / 105.9 mW
+     - 156.9 / 105.8 mW
+   * - Top's cells in the final netlist
+     - 38,569 (as release 1.0's README counted them)
+     - 39,391
+   * - Liberty views in the hand-off
+     - 1.6T only
+     - every mode at every corner (48 files)
+   * - Hand-off constraints
+     - source a procedure file of the sign-off command
+     - stand alone, port delays resolved at each corner
+   * - CI on the release commit
+     - 12.9 minutes, 17 passed
+     - 9.4 minutes, 17 passed

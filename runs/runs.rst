@@ -365,3 +365,17 @@ release run is recorded with commits of this history.
      - n/a
      - n/a
      - n/a
+   * - Release 1.1 run: ``make signoff`` in a clean clone (layout 26, record
+       "Release 1.1")
+     - 2026-12-22
+     - c4e1680
+     - lane and top
+     - whole sign-offs: lane SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30
+       checks; own checks fail as listed (flat hold, pulse width)
+     - lane +26.0; top +14.5; flat +21.2
+     - 0
+     - lane +9.6; top +8.7; flat -24.0 (FF), -78.1 (shift, SS), -62.0
+       (shift, FF)
+     - as layout 22
+     - 0
+     - lane 2,330; top 5,904 without macros
