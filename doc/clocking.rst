@@ -224,10 +224,12 @@ lanes' flops, with a lead that ``TRIB_LEAD_PS`` in ``flow/top/cts.mk`` sets,
 a delay cell ahead of the cell that drives its pin, in the hub
 (``flow/top/functional_repair.tcl``). The lead is 33 ps, as the release 1.0
 layout's flat timing gave it; with it, 818 outputs got a cell, and on the
-release 1.1 layout those met hold at FF (+8.9 ps at worst) while 633 of the
-669 others read missed it, by up to 24.0 ps: the flow's placement estimates
+release 1.1 layout the 354 of them read met hold at FF (+8.9 ps at worst) while 633 of the
+669 others read missed it, by up to 24.0 ps (a one-off flat session at FF
+in 1.6T mode, run record "Release 1.1"): the flow's placement estimates
 read the lead shorter than the routed wires give it. A lead of 65 ps met
-hold at every tributary output (+9.7 ps), but its 2,519 cells crowded the
+hold at every tributary output at FF in 1.6T mode (+9.7 ps, the same kind
+of session), but its 2,519 cells crowded the
 hub and the slew ECO then left two pins over the limit there (layout 27),
 so the release keeps 33 ps. Judging the lead on the routed wires, or a hold
 ECO on the routed database from flat timing, is the open fix.

@@ -314,8 +314,8 @@ A net runs along the channel when it has more east-west wire in the box
 than north-south. A wire with a repeater in the channel is two nets, so the
 class table also counts signals.
 
-The figures come from the release run (record "Release pass", layout 22,
-built from commit fa47373), from its global route after repair and from its
+The figures come from the release 1.0 run (record "Release pass", layout
+22, built from commit fa47373), from its global route after repair and from its
 final routed layout with the ECO's buffers. No layout was run for them.
 
 .. list-table:: Densest cuts of the channels between rows, as wires on free
