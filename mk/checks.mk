@@ -58,7 +58,8 @@ flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(abspath $(3)) FLAT_OUT=
 flat_files = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_OUT)/flat/$(corner)/$(mode)/$(1)))
 
 # The stem is CORNER/MODE
-$(CHECK_OUT)/flat/%/summary.txt $(CHECK_OUT)/flat/%/arrivals.tsv $(CHECK_OUT)/flat/%/lane_pins.tsv $(CHECK_OUT)/flat/%/paths.rpt: \
+$(CHECK_OUT)/flat/%/summary.txt $(CHECK_OUT)/flat/%/endpoints.tsv $(CHECK_OUT)/flat/%/tributaries.tsv \
+		$(CHECK_OUT)/flat/%/arrivals.tsv $(CHECK_OUT)/flat/%/lane_pins.tsv $(CHECK_OUT)/flat/%/paths.rpt: \
 		$(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF) $(CHECK_SDCS) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	@echo "flat timing of $(notdir $*) at the $(patsubst %/,%,$(dir $*)) corner, log in $(@D).log"
@@ -75,10 +76,15 @@ check_summary = { { test -f $(3) && test "$$(wc -l < $(3))" -eq 2 \
 check_summaries = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
 	$(call check_summary,$(corner),$(mode),$(CHECK_OUT)/flat/$(corner)/$(mode)/summary.txt) &&)) true
 
-flat-timing: $(call flat_files,summary.txt)
-	@cat $^
+# Every failing endpoint and every tributary output is listed by each session;
+# the table counts them by kind and fails on a listing that does not read or
+# does not reach its session's worst slack.
+flat-timing: $(call flat_files,summary.txt) $(call flat_files,endpoints.tsv) $(call flat_files,tributaries.tsv)
+	@cat $(call flat_files,summary.txt)
 	@$(check_summaries)
-	@! grep -q '^FAIL' $^
+	@python3 scripts/flat_endpoints.py $(dir $(call flat_files,summary.txt)) | tee $(CHECK_OUT)/flat/endpoints.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@! grep -q '^FAIL' $(call flat_files,summary.txt)
 
 clock-insertion: $(call flat_files,arrivals.tsv)
 	python3 scripts/clock_insertion.py $^
@@ -154,13 +160,25 @@ $(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc: constraints/fmap_top_m1600.sdc constrain
 	sed '/-from \[get_clocks fec_clk\] -to \[get_clocks ring_clk\]/d' constraints/fmap_lane_m1600.sdc > $(@D)/fmap_lane_m1600.sdc
 	! cmp -s constraints/fmap_lane_m1600.sdc $(@D)/fmap_lane_m1600.sdc
 
-checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/arrivals_unparsed.tsv \
+# A session whose listing has a line that does not read, misses its worst
+# endpoint and one tributary output
+$(BAD_OUT)/endpoints/fast/m1600/tributaries.tsv: $(CHECK_OUT)/flat/fast/m1600/tributaries.tsv
+	mkdir -p $(@D)
+	printf 'FAIL m1600  fast  setup WNS     -1.00 ps  TNS        -1.00 ps\nok   m1600  fast  hold  WNS      5.00 ps  TNS         0.00 ps\n' > $(@D)/summary.txt
+	printf 'mode\tcorner\tcheck\tslack_ps\tendpoint\tcell\tend_clock\tstartpoint\tstart_clock\n' > $(@D)/endpoints.tsv
+	printf 'm1600\tfast\tsetup\tn.a.\ttrib0_label[0]\tport\tdsp_clk_a\tu_xbar/QN\tdsp_clk_a\n' >> $(@D)/endpoints.tsv
+	sed '$$d' $< > $@
+
+checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/endpoints/fast/m1600/tributaries.tsv $(BAD_OUT)/arrivals_unparsed.tsv \
 		$(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc \
 		$(BAD_OUT)/lane_cut.v $(BAD_OUT)/lane_no_shift.v $(CHECK_OUT)/scan/lane.args $(NETLIST_CELLS)
 	@$(call must_fail,flat-no-spef,$(call flat_timing,slow,m1600,constraints/fmap_top_m1600.sdc,$(BAD_OUT)/no_spef,$(BAD_OUT)/missing.spef),FAIL flat timing: .*missing.spef is missing)
 	@$(call must_fail,flat-no-sdc,$(call flat_timing,slow,m1600,$(BAD_OUT)/missing.sdc,$(BAD_OUT)/no_sdc,$(CHECK_LANE_SPEF)),FAIL flat timing: .*missing.sdc is missing)
 	@$(call must_fail,flat-lane-sdc,$(call flat_timing,slow,m1600,$(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc,$(BAD_OUT)/lane_sdc/out,$(CHECK_LANE_SPEF)),FAIL flat timing: .*fmap_lane_m1600.sdc no longer holds)
 	@$(call must_fail,flat-summary,$(call check_summary,slow,m800,$(BAD_OUT)/summary_no_hold.txt),FAIL flat timing: .*summary_no_hold.txt lacks the setup and hold lines)
+	@$(call must_fail,endpoints-unparsed,python3 scripts/flat_endpoints.py $(BAD_OUT)/endpoints/fast/m1600,FAIL flat endpoints: cannot read line 2 of)
+	@$(call must_fail,endpoints-incomplete,python3 scripts/flat_endpoints.py $(BAD_OUT)/endpoints/fast/m1600,FAIL flat endpoints: m1600 fast setup: WNS -1.00 ps but the listing.s worst is missing)
+	@$(call must_fail,endpoints-tributaries,python3 scripts/flat_endpoints.py $(BAD_OUT)/endpoints/fast/m1600,FAIL flat endpoints: m1600 fast: 2055 tributary outputs listed)
 	@$(call must_fail,insertion,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow dsp_clk_a: insertion 652.0 ps over 600)
 	@$(call must_fail,skew,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow fec_clk: skew 131.0 ps over 100)
 	@$(call must_fail,insertion-no-mode,python3 scripts/clock_insertion.py tests/cases/clock_arrivals_bad.tsv,FAIL m800 slow dsp_clk_b: no register has an arrival)

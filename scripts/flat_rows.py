@@ -1,7 +1,7 @@
 """Rows of the flat timing check's tables, read strictly."""
 
 
-def read_rows(paths, columns, parse):
+def read_rows(paths, columns, parse, allow_empty=False):
     """Each row that reads, with what parse made of it, and a message for each line that does not."""
     rows = []
     failures = []
@@ -15,7 +15,7 @@ def read_rows(paths, columns, parse):
         if not lines or lines[0].split("\t") != columns:
             failures.append(f"{path} does not start with the columns {' '.join(columns)}")
             continue
-        if len(lines) == 1:
+        if len(lines) == 1 and not allow_empty:
             failures.append(f"{path} holds no arrivals")
         for number, line in enumerate(lines[1:], start=2):
             fields = line.split("\t")

@@ -21,7 +21,7 @@ foreach path [concat $inputs $::env(FLAT_LIBS)] {
 
 # Outputs are written under temporary names and renamed at the end, so that
 # a session that stops early leaves none behind.
-set outputs {summary.txt arrivals.tsv lane_pins.tsv paths.rpt}
+set outputs {summary.txt endpoints.tsv tributaries.tsv arrivals.tsv lane_pins.tsv paths.rpt}
 file mkdir $out
 foreach name $outputs {
     file delete -force $out/$name $out/$name.part
@@ -153,6 +153,76 @@ foreach {check side} {setup -max hold -min} {
     puts $summary $line
 }
 close $summary
+
+# One path as fields: slack, endpoint, its cell, its clock, startpoint and
+# its clock. A point that the timer cannot name stops the check.
+proc path_fields {path what} {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+        fail "no slack on the $what path"
+    }
+    set fields [list [format %.2f $slack]]
+    foreach side {endpoint startpoint} {
+        set pin [get_property $path $side]
+        if {$pin eq "" || [catch {get_full_name $pin} name] || $name eq ""} {
+            fail "the $what path has a $side without a pin"
+        }
+        set clock [get_property $path ${side}_clock]
+        set clock_name [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        if {$side eq "endpoint"} {
+            if {[llength [get_ports -quiet $name]] == 1} {
+                set cell port
+            } elseif {[catch {get_property [get_cells -of_objects $pin] ref_name} cell] || $cell eq ""} {
+                fail "cannot read the cell of $name on the $what path"
+            }
+            lappend fields $name $cell $clock_name
+        } else {
+            lappend fields $name $clock_name
+        }
+    }
+    return $fields
+}
+
+# Every failing endpoint with its worst path
+set endpoint_file [open $out/endpoints.tsv.part w]
+puts $endpoint_file "mode\tcorner\tcheck\tslack_ps\tendpoint\tcell\tend_clock\tstartpoint\tstart_clock"
+foreach {check side} {setup max hold min} {
+    set failing 0
+    foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        set fields [path_fields $path "$check"]
+        if {[lindex $fields 0] >= 0} {
+            continue
+        }
+        puts $endpoint_file [join [concat $mode $corner $check $fields] \t]
+        incr failing
+    }
+    puts "$mode $corner: $failing endpoints short of $check"
+}
+close $endpoint_file
+
+# Worst setup and hold path of every tributary output
+set trib_file [open $out/tributaries.tsv.part w]
+puts $trib_file "mode\tcorner\tport\tsetup_ps\thold_ps\thold_startpoint\thold_start_clock"
+set tributaries [lsort -dictionary [lmap port [get_ports trib*] {get_full_name $port}]]
+if {[llength $tributaries] != 2056} {
+    fail "the top has [llength $tributaries] tributary outputs, not 2056"
+}
+foreach port $tributaries {
+    set row [list $mode $corner $port]
+    foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -scenes $scene -path_delay $side -to [get_ports $port] \
+                       -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] != 1} {
+            fail "no $check path to $port in $mode at $corner"
+        }
+        set fields [path_fields [lindex $paths 0] "$check path to $port"]
+        lappend row [lindex $fields 0]
+    }
+    lappend row {*}[lrange $fields 4 5]
+    puts $trib_file [join $row \t]
+}
+close $trib_file
 
 with_output_to_variable paths [list report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1]
 with_output_to_variable hold_paths [list report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1]
