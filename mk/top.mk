@@ -197,9 +197,56 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_BUILD)/stamps/eco
 $(TOP_RESULTS)/5_5_eco_routed.odb: $(TOP_RESULTS)/5_4_eco.odb
 	$(call top_eco_plan,$<,plan_routed)
 	$(call top_eco_apply,flow/top/eco_routed.tcl,$<,$@,plan_routed,$(TOP_LOGS)/5_5_eco_routed.log)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_eco_routed.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_clock_match.odb
 	$(call top_eco_plan,$<,plan_routed_again)
 	$(call top_eco_apply,flow/top/eco_routed.tcl,$<,$@,plan_routed_again,$(TOP_LOGS)/5_6_eco_routed_again.log)
+
+# Clock match on the routed wires, ahead of the last slew round
+# The top's lane-clock registers and the three roots' scan branches were
+# matched at the tree step on placement estimates. Here the routed top is
+# extracted as the sign-off extracts it and timed flat with the lanes' routed
+# netlist and parasitics, in 1.6T mode and in shift at both corners, and the
+# delay buffers at the tap and on the scan branches are corrected.
+TOP_MATCH := $(TOP_BUILD)/clock_match
+TOP_MATCH_INPUTS = $(TOP_RESULTS)/5_5_eco_routed.odb $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	$(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(TOP_LANE_VIEWS) \
+	$(addprefix flow/top/,clock_match.tcl clock_match_views.tcl clock_match_timing.tcl clock_match_plan.py \
+	eco_extract.tcl eco_buffers.tcl fastroute.tcl slew_repair.tcl) $(COMMON_SESSION)
+$(TOP_BUILD)/stamps/clock_match: FORCE_TOP $(TOP_MATCH_INPUTS)
+	$(call top_stamp,clock_match,$(TOP_MATCH_INPUTS))
+
+# $(call top_match_timing,MODE,CORNER,LIBS) times the top flat in one session
+top_match_timing = TOP_MATCH_MODE=$(1) TOP_MATCH_CORNER=$(2) TOP_MATCH_SDC=$(abspath constraints/fmap_top_$(1).sdc) \
+	TOP_MATCH_OUT=$(abspath $(TOP_MATCH))/$(1)_$(2).tsv TOP_LIBS='$(3) $(TOP_BANK_LIB)' \
+	TOP_MATCH_NETLIST=$(abspath $(TOP_MATCH))/fmap_top.v TOP_MATCH_SPEF=$(abspath $(TOP_MATCH))/fmap_top.spef \
+	TOP_MATCH_LANE_NETLIST=$(LANE_RESULTS)/6_final.v TOP_MATCH_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	$(call pnr_script,flow/top/clock_match_timing.tcl) > $(TOP_MATCH)/$(1)_$(2).log 2>&1 \
+	|| { tail -5 $(TOP_MATCH)/$(1)_$(2).log; exit 1; }; grep -E '^Clock match timing' $(TOP_MATCH)/$(1)_$(2).log
+
+$(TOP_RESULTS)/5_5_clock_match.odb: $(TOP_BUILD)/stamps/clock_match
+	rm -rf $(TOP_MATCH)
+	mkdir -p $(TOP_MATCH)
+	TOP_DB=$(abspath $(TOP_RESULTS))/5_5_eco_routed.odb TOP_MATCH_DEF=$(abspath $(TOP_MATCH))/fmap_top.def \
+	TOP_MATCH_NETLIST=$(abspath $(TOP_MATCH))/fmap_top.v \
+	$(call pnr_script,flow/top/clock_match_views.tcl) > $(TOP_MATCH)/views.log 2>&1 || { tail -20 $(TOP_MATCH)/views.log; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(TOP_LEFS)' TOP_ECO_DEF=$(abspath $(TOP_MATCH))/fmap_top.def \
+	TOP_ECO_SPEF=$(abspath $(TOP_MATCH))/fmap_top.spef \
+	openroad -no_splash -no_init -threads $(PNR_CORES) -exit flow/top/eco_extract.tcl > $(TOP_MATCH)/extract.log 2>&1 \
+	|| { tail -20 $(TOP_MATCH)/extract.log; exit 1; }
+	$(call top_match_timing,m1600,slow,$(TOP_WC_NLDM_LIB_FILES))
+	$(call top_match_timing,m1600,fast,$(TOP_BC_NLDM_LIB_FILES))
+	$(call top_match_timing,shift,slow,$(TOP_WC_NLDM_LIB_FILES))
+	$(call top_match_timing,shift,fast,$(TOP_BC_NLDM_LIB_FILES))
+	python3 flow/top/clock_match_plan.py --plan $(TOP_MATCH)/plan.tcl \
+		--functional $(TOP_MATCH)/m1600_slow.tsv $(TOP_MATCH)/m1600_fast.tsv \
+		--shift $(TOP_MATCH)/shift_slow.tsv $(TOP_MATCH)/shift_fast.tsv > $(TOP_MATCH)/plan.txt \
+		|| { cat $(TOP_MATCH)/plan.txt; exit 1; }
+	cat $(TOP_MATCH)/plan.txt
+	TOP_DB=$(abspath $(TOP_RESULTS))/5_5_eco_routed.odb TOP_DB_OUT=$(abspath $@) \
+	TOP_MATCH_PLAN=$(abspath $(TOP_MATCH))/plan.tcl $(top_eco_env) \
+	$(call pnr_script,flow/top/clock_match.tcl) > $(TOP_LOGS)/5_5_clock_match.log 2>&1 \
+	|| { tail -20 $(TOP_LOGS)/5_5_clock_match.log; exit 1; }
+	grep -E '^(ECO|Slew left)' $(TOP_LOGS)/5_5_clock_match.log
 
 # Final database, DEF, netlist and the GDS merged with the lane's
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb flow/top/route.mk
