@@ -122,11 +122,13 @@ def main():
           + f", with the top's latest register {headroom:.1f} ps before the lanes' latest flop now")
 
     # Each root's mean over all its registers in shift, with the top's change
+    now = {}
     base = {}
     for corner in CORNERS:
         groups = shift[corner]["group"]
         top_share = groups[("lane", "top")][0] / mean(groups, [key for key in groups if key[0] == "lane"])[1]
-        base[corner] = {root: root_mean(groups, root) for root in ROOTS}
+        now[corner] = {root: root_mean(groups, root) for root in ROOTS}
+        base[corner] = dict(now[corner])
         base[corner]["lane"] += top_share * top_shift(top_added, corner)
 
     def shifts(counts, corner):
@@ -134,9 +136,9 @@ def main():
         moved["lane_top"] = moved["lane"] + top_shift(top_added, corner)
         return moved
 
-    def spread(counts):
-        return max(max(base[corner][root] + counts[root] * step[corner] for root in ROOTS)
-                   - min(base[corner][root] + counts[root] * step[corner] for root in ROOTS) for corner in CORNERS)
+    def spread(counts, start=base):
+        return max(max(start[corner][root] + counts[root] * step[corner] for root in ROOTS)
+                   - min(start[corner][root] + counts[root] * step[corner] for root in ROOTS) for corner in CORNERS)
 
     def worst_hold(counts):
         worst = None
@@ -163,9 +165,9 @@ def main():
                                                                for corner in CORNERS))
     for root in ROOTS:
         print(f"  {root:6s}{len(chains[root]):9d}{counts[root]:+8d}" + "".join(
-            f"{base[corner][root]:11.1f}{base[corner][root] + counts[root] * step[corner]:11.1f}"
+            f"{now[corner][root]:11.1f}{base[corner][root] + counts[root] * step[corner]:11.1f}"
             for corner in CORNERS))
-    print(f"  spread {spread(dict.fromkeys(ROOTS, 0)):.1f} ps now, {spread(counts):.1f} ps planned "
+    print(f"  spread {spread(dict.fromkeys(ROOTS, 0), now):.1f} ps now, {spread(counts):.1f} ps planned "
           f"(the worse corner), one buffer {step['slow']:.1f} ps at slow and {step['fast']:.1f} ps at fast")
 
     print("Worst hold in shift between registers of two roots (ps):")
