@@ -249,9 +249,150 @@ synchronizers' first stages (108.8 and 59.3 ps on release 1.0). Giving the
 lane's shift repair the skew between its pins closed flat shift at SS
 (+14.5 ps) but moved the top's own registers about 60 ps against the lanes'
 flops, because the top is matched to new lane views on placement estimates,
-and was reverted (record "Release 1.1"). Matching the branches on the
-routed wires comes first.
+and was reverted (record "Release 1.1"). Both matches are now made again
+on the routed wires (below).
 
 The scan chains' head latches take ``scan_clk`` through four HB4 delay cells
 and a ``BUFx4`` beside the port, about 330 ps down at SS, so that they
 stand within the port skew limit of the scan clock's mean arrival in shift.
+
+Matching on the routed wires
+----------------------------
+
+The routed wires move the arrivals that the tree step matched on placement
+estimates. On layout 26 the top's lane-clock registers came 46.5 ps ahead of
+the lanes' flops at SS, where the tree step had put them 20 ps behind. A
+stage on the routed database (``flow/top/clock_match.tcl``, between the
+second and the last slew round) therefore extracts the top as the sign-off
+extracts it, times it flat with the lanes' routed netlist and parasitics in
+1.6T mode and in shift at both corners, and corrects two sets of ``BUFx4``
+delay buffers:
+
+- behind the tap of the top's lane-clock registers (``lane_clk_delay*``),
+  until those registers meet the lanes' flops at SS within 12 ps, as at the
+  tree step, but never later than the lanes' latest flop;
+- on each root's scan input (``scan_clk_delay_*``), added or removed so that
+  the three roots' mean arrivals in shift, over every register of each root
+  with the lanes' included, meet as closely as SS and FF both allow.
+
+We correct the tap on the routed wires too, because the top's registers set
+the tributary outputs' hold at FF, and the hold delay on those paths is
+sized from flat timing after this stage. The delay comes off the setup
+of their paths at SS, which had over 100 ps to spare into the lanes on
+layout 26 and less at the tributary outputs (below). The roots cannot meet at both
+corners: the ring clock's branch is mostly delay buffers and the encoder
+clock's mostly wire, so one buffer moves the ring root 25.8 ps at SS and
+only 15.0 ps at FF, and the ring root stays about 24 ps ahead at FF.
+
+On layout 26 the stage put two buffers behind the tap and took one off the
+lane clock's scan branch. The stage's own sessions give these mean late
+arrivals (ps), before it and on the final database after it.
+
+.. list-table:: Mean late arrival, sign-off extraction of the top
+   :header-rows: 1
+
+   * - Registers
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - top's lane-clock registers, 1.6T
+     - 526.7
+     - 577.5
+     - 305.9
+     - 335.3
+   * - lanes' lane-clock flops, 1.6T
+     - 573.2
+     - 573.2
+     - 370.3
+     - 370.3
+   * - lane clock root, shift
+     - 850.7
+     - 832.0
+     - 533.4
+     - 522.5
+   * - ``fec_clk`` root, shift
+     - 838.6
+     - 838.6
+     - 524.1
+     - 524.1
+   * - ``ring_clk`` root, shift
+     - 846.1
+     - 846.1
+     - 500.2
+     - 500.2
+
+Matching the means does not close flat hold in shift. The crossings that
+fail lie inside the lanes, between a lane's registers on two roots, and
+they are set by the skew between that lane's own clock pins and by the 5%
+derates on the 700 ps or so of tree that two roots do not share. The project's
+flat timing (``make checks`` after ``make final-top`` on the release 1.1
+database) gives:
+
+.. list-table:: Flat timing in shift and 1.6T mode, layout 26
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - worst hold in shift, SS
+     - -78.1 ps (``fec_clk`` to ``ring_clk``)
+     - -94.0 ps (``lane_clk`` to ``ring_clk``)
+   * - worst hold in shift, FF
+     - -62.0 ps (``fec_clk`` to ``lane_clk``)
+     - -50.2 ps (``lane_clk`` to ``ring_clk``)
+   * - worst hold in 1.6T mode, FF (tributary outputs)
+     - -24.0 ps
+     - -3.4 ps
+   * - worst setup in 1.6T mode, SS
+     - 21.2 ps
+     - 11.7 ps (a tributary output)
+   * - lane clock insertion, SS
+     - 573.5 ps
+     - 592.0 ps (a top register)
+   * - lane clock skew, SS and FF
+     - 60.0 and 82.2 ps
+     - 77.4 and 52.3 ps
+
+The worst late arrival at one of a lane's clock pins less the earliest at
+another, over the eight lanes in shift after the stage, is what the lane's
+hold budgets between its three clocks must cover:
+
+.. list-table:: Late less early arrival between a lane's clock pins in shift (ps)
+   :header-rows: 1
+
+   * - Late pin
+     - Early pin
+     - SS
+     - FF
+   * - ``lane_clk``
+     - ``fec_clk``
+     - 118.7
+     - 82.2
+   * - ``lane_clk``
+     - ``ring_clk``
+     - 27.8
+     - 59.0
+   * - ``fec_clk``
+     - ``lane_clk``
+     - 106.2
+     - 66.8
+   * - ``fec_clk``
+     - ``ring_clk``
+     - 0.5
+     - 28.1
+   * - ``ring_clk``
+     - ``lane_clk``
+     - 217.3
+     - 106.1
+   * - ``ring_clk``
+     - ``fec_clk``
+     - 231.9
+     - 115.7
+
+Note that the project's flat timing reads the router's extraction of the
+top, and the stage reads the sign-off's, which gives the top's long clock
+wires more delay. The two disagree by up to 30 ps on a root. In the stage's
+sessions the lanes' latest lane-clock flop is at 600.2 ps at SS before and
+after the stage, against 573.5 ps in the flat timing, and the ring root
+sits 7.5 ps after the ``fec_clk`` root at SS, against 31.0 ps.
