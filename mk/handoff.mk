@@ -33,13 +33,39 @@ handoff: handoff-lane handoff-top $(HANDOFF_FILES)
 	@$(foreach level,fmap_lane fmap_top,$(foreach mode,$(HANDOFF_MODES),$(call handoff_arcs,$(level),$(mode)) &&)) true
 	@echo "hand-off views of both levels in $(HANDOFF_DIR): $(words $(HANDOFF_FILES)) files"
 
+# Cell libraries of each level at each corner, and its LEFs, which the
+# extraction reads with the DEF and the timer needs to link the netlist. The
+# top reads the lane as a macro, with the lane's LEF and its Liberty view of
+# the same mode and corner.
+HANDOFF_LIBS_fmap_lane_slow = $(LANE_SLOW_LIB_FILES)
+HANDOFF_LIBS_fmap_lane_fast = $(LANE_FAST_LIB_FILES)
+HANDOFF_LIBS_fmap_lane_typical = $(call flow_var,$(LANE_CONFIG),TC_NLDM_LIB_FILES)
+HANDOFF_LIBS_fmap_top_slow = $(TOP_WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+HANDOFF_LIBS_fmap_top_fast = $(TOP_BC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+HANDOFF_LIBS_fmap_top_typical = $(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+HANDOFF_LEFS_fmap_lane = $(LANE_TECH_LEF) $(LANE_SC_LEF) $(LANE_ADDITIONAL_LEFS)
+HANDOFF_LEFS_fmap_top = $(filter-out %/fmap_lane.lef,$(TOP_LEFS))
+
 # SPEF of the final layout
-# The views step of each level writes the SPEF of a corner in the same session
-# as its Liberty view, so the Liberty rule makes it.
-$(LANE_VIEWS)/fmap_lane_%.spef: $(LANE_VIEWS)/fmap_lane_%.lib
-	@test -s $@ || { echo "FAIL hand-off: $@ is missing beside $<"; false; }
-$(TOP_VIEWS)/fmap_top_%.spef: $(TOP_VIEWS)/fmap_top_%.lib
-	@test -s $@ || { echo "FAIL hand-off: $@ is missing beside $<"; false; }
+# OpenROAD extracts each level's routed DEF as the sign-off does
+# (scripts/extract_spef.tcl), so the views of every mode, the resolved
+# constraints and the parent all read the sign-off's parasitics.
+HANDOFF_THREADS ?= 4
+HANDOFF_EXTRACT = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/extract_spef.tcl
+
+# $(call handoff_spef_rule,LEVEL,FOLDER,DEF,LEFS) writes one extraction as
+# the SPEF of every corner
+define handoff_spef_rule
+$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).spef) &: $(3) $(4) scripts/extract_spef.tcl
+	mkdir -p $(2)
+	SPEF_LEFS='$(4)' SPEF_DEF=$(abspath $(3)) \
+	SPEF_FILES='$(foreach corner,$(HANDOFF_CORNERS),$(abspath $(2))/$(1)_$(corner).spef)' \
+	$(HANDOFF_EXTRACT) > $(2)/extract.log 2>&1 || { tail -5 $(2)/extract.log; false; }
+	grep -E '^extracted' $(2)/extract.log
+endef
+$(eval $(call handoff_spef_rule,fmap_lane,$(LANE_VIEWS),$(LANE_RESULTS)/6_final.def,$(HANDOFF_LEFS_fmap_lane)))
+$(eval $(call handoff_spef_rule,fmap_top,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.def,\
+	$(HANDOFF_LEFS_fmap_top) $(abspath $(LANE_VIEWS))/fmap_lane.lef))
 
 # Copies under the level's name
 # The top's GDS has the lanes' layout merged in.
@@ -68,20 +94,7 @@ $(HANDOFF_DIR)/fmap_top/%: $(TOP_VIEWS)/%
 # counts an output delay from the early arrival of its reference pin with
 # pessimism removal, which put the top's tributary outputs 30 ps away from
 # the sign-off's setup slack.
-HANDOFF_THREADS ?= 4
 HANDOFF_TIMER = openroad -threads $(HANDOFF_THREADS) -no_init -exit scripts/handoff_timing.tcl
-
-# Cell libraries of each level at each corner, and its LEFs, which the timer
-# needs to link the netlist. The top reads the lane as a macro, with the
-# lane's LEF and its Liberty view of the same mode and corner.
-HANDOFF_LIBS_fmap_lane_slow = $(LANE_SLOW_LIB_FILES)
-HANDOFF_LIBS_fmap_lane_fast = $(LANE_FAST_LIB_FILES)
-HANDOFF_LIBS_fmap_lane_typical = $(call flow_var,$(LANE_CONFIG),TC_NLDM_LIB_FILES)
-HANDOFF_LIBS_fmap_top_slow = $(TOP_WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
-HANDOFF_LIBS_fmap_top_fast = $(TOP_BC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
-HANDOFF_LIBS_fmap_top_typical = $(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
-HANDOFF_LEFS_fmap_lane = $(LANE_TECH_LEF) $(LANE_SC_LEF) $(LANE_ADDITIONAL_LEFS)
-HANDOFF_LEFS_fmap_top = $(filter-out %/fmap_lane.lef,$(TOP_LEFS))
 
 # $(call handoff_session,LEVEL,MODE,CORNER,FOLDER,LANE_FOLDER,SDC,SLACKS,LOG)
 # times a level from the netlist and SPEF in FOLDER, the top with the lane's

@@ -168,7 +168,8 @@ $(LANE_VIEWS)/fmap_lane.v: $(LANE_RESULTS)/6_final.v
 # Views of every mode for the parent, each mode and corner in a session of
 # its own
 # The three files above stay in 1.6T mode under their own names, because the
-# top's layout reads them. These read the SPEF that those sessions wrote.
+# top's layout reads them. These read the hand-off's SPEF, the sign-off's
+# extraction of the routed DEF (mk/handoff.mk).
 LANE_MODES := m1600 m800 shift
 LANE_MODE_VIEWS := $(foreach mode,$(LANE_MODES),$(foreach corner,slow typical fast,$(LANE_VIEWS)/fmap_lane_$(mode)_$(corner).lib))
 handoff-lane: $(LANE_MODE_VIEWS)

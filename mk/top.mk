@@ -336,7 +336,8 @@ $(TOP_VIEWS)/fmap_top.v: $(TOP_RESULTS)/6_final.v
 
 # Views of every mode for the parent, each mode and corner in a session of
 # its own, with the lane's view of the same mode and corner
-# They read the SPEF that the 1.6T sessions above wrote.
+# They read the hand-off's SPEF, the sign-off's extraction of the routed DEF
+# (mk/handoff.mk).
 TOP_MODES := m1600 m800 shift
 TOP_MODE_VIEWS := $(foreach mode,$(TOP_MODES),$(foreach corner,slow typical fast,$(TOP_VIEWS)/fmap_top_$(mode)_$(corner).lib))
 handoff-top: $(TOP_MODE_VIEWS)
