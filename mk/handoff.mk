@@ -163,14 +163,32 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_rule,fmap_top,$(
 HANDOFF_CHECKS := $(foreach level,fmap_lane fmap_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_CHECK)/$(level)/$(mode)_$(corner).txt)))
 
+# Check of the SPEF
+# Each level's SPEF must equal the sign-off's own extraction of the corner,
+# apart from the date in its header. The sign-off's file is a prerequisite
+# only where it exists, so that a missing one fails in the script with its
+# name.
+handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)_full/parasitics/$(HANDOFF_SCENE_$(2)).spef
+define handoff_spef_check_rule
+$(HANDOFF_CHECK)/$(1)/spef_$(2).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(wildcard $(call handoff_signoff_spef,$(1),$(2))) \
+		scripts/spef_compare.py
+	@mkdir -p $$(@D)
+	@python3 scripts/spef_compare.py --label "$(1) $(2)" $$< $(call handoff_signoff_spef,$(1),$(2)) > $$@.part \
+	  || { cat $$@.part; rm -f $$@.part; false; }
+	@mv $$@.part $$@
+endef
+$(foreach level,fmap_lane fmap_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_check_rule,$(level),$(corner)))))
+HANDOFF_SPEF_CHECKS := $(foreach level,fmap_lane fmap_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(level)/spef_$(corner).txt))
+
 .PHONY: handoff-check handoff-check-bad
-handoff-check: $(HANDOFF_CHECKS)
+handoff-check: $(HANDOFF_SPEF_CHECKS) $(HANDOFF_CHECKS)
 	@cat $^
 	@! grep -q '^FAIL' $^
-	@echo "hand-off check: $(words $^) sessions agree with the committed constraints within $(HANDOFF_TOLERANCE) ps"
+	@echo "hand-off check: $(words $(HANDOFF_SPEF_CHECKS)) SPEFs equal the sign-off's, and" \
+	  "$(words $(HANDOFF_CHECKS)) sessions agree with the committed constraints within $(HANDOFF_TOLERANCE) ps"
 
 # Bad inputs, each of which must fail with its own message
-# They reuse the lane's 1.6T session at SS.
+# They reuse the lane's 1.6T session and its SPEF at SS.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 $(HANDOFF_BAD)/shifted.sdc: $(HANDOFF_DIR)/fmap_lane/fmap_lane_m1600_slow.sdc tests/cases/handoff_shifted.awk
 	mkdir -p $(@D)
@@ -187,14 +205,24 @@ $(HANDOFF_BAD)/unparsed.tsv: $(HANDOFF_CHECK)/fmap_lane/m1600_slow.txt
 	awk 'BEGIN { FS = OFS = "\t" } NR == 3 { $$3 = "n.a." } { print }' $(HANDOFF_CHECK)/fmap_lane/m1600_slow.tsv > $@
 	! cmp -s $(HANDOFF_CHECK)/fmap_lane/m1600_slow.tsv $@
 
+# The lane's SPEF at SS with its first resistor 1 ohm larger
+$(HANDOFF_BAD)/resistor.spef: $(HANDOFF_DIR)/fmap_lane/fmap_lane_slow.spef
+	mkdir -p $(@D)
+	awk 'changed == 1 { $$4 += 1; changed = 2 } /^\*RES/ && !changed { changed = 1 } { print }' $< > $@
+	! cmp -s $< $@
+
 # $(call handoff_bad_session,SDC,NAME) times the lane's 1.6T view at SS with
 # another SDC, and compares it with the reference
 handoff_bad_session = $(call handoff_session,fmap_lane,m1600,slow,$(HANDOFF_DIR)/fmap_lane,,$(abspath $(1)),$(HANDOFF_BAD)/$(2).tsv,$(HANDOFF_BAD)/$(2)_session.log) \
 	&& $(call handoff_compare,fmap_lane,m1600,slow,$(LANE_VIEWS)/fmap_lane_m1600_slow_ports.tsv,$(HANDOFF_BAD)/$(2).tsv)
 
 handoff-check-bad: BAD_OUT := $(HANDOFF_BAD)
-handoff-check-bad: $(HANDOFF_BAD)/shifted.sdc $(HANDOFF_BAD)/broken.sdc $(HANDOFF_BAD)/unparsed.tsv
+handoff-check-bad: $(HANDOFF_BAD)/shifted.sdc $(HANDOFF_BAD)/broken.sdc $(HANDOFF_BAD)/unparsed.tsv $(HANDOFF_BAD)/resistor.spef
 	@$(call must_fail,handoff-shifted,$(call handoff_bad_session,$(HANDOFF_BAD)/shifted.sdc,shifted),FAIL fmap_lane m1600 slow: in_valid setup)
 	@$(call must_fail,handoff-missing,$(call handoff_bad_session,$(HANDOFF_BAD)/missing.sdc,missing),FAIL hand-off timing: .*missing.sdc is missing)
 	@$(call must_fail,handoff-broken,$(call handoff_bad_session,$(HANDOFF_BAD)/broken.sdc,broken),invalid command name "set_input_budget")
 	@$(call must_fail,handoff-unparsed,$(call handoff_compare,fmap_lane,m1600,slow,$(LANE_VIEWS)/fmap_lane_m1600_slow_ports.tsv,$(HANDOFF_BAD)/unparsed.tsv),FAIL hand-off check: cannot read line 3 of)
+	@$(call must_fail,handoff-spef-changed,python3 scripts/spef_compare.py --label "fmap_lane slow" $(HANDOFF_BAD)/resistor.spef \
+	  $(call handoff_signoff_spef,fmap_lane,slow),FAIL hand-off SPEF: fmap_lane slow: line [0-9]* of .*resistor.spef differs)
+	@$(call must_fail,handoff-spef-missing,python3 scripts/spef_compare.py --label "fmap_lane slow" \
+	  $(HANDOFF_DIR)/fmap_lane/fmap_lane_slow.spef $(HANDOFF_BAD)/missing.spef,FAIL hand-off SPEF: .*missing.spef: No such file)
