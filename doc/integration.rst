@@ -476,7 +476,8 @@ checks inside the block.
      - The final Verilog netlist, with the scan chains
    * - SPEF
      - ``fmap_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - Extracted parasitics of the final layout at each corner
+     - Parasitics of the final layout, extracted as the sign-off extracts
+       them (see "Parasitics" below)
    * - SDC
      - ``fmap_top_m1600_slow.sdc`` and so on, one for each mode and corner
      - Constraints of the mode with every port delay resolved at the corner,
@@ -501,7 +502,34 @@ then held all 48 files. The release 1.1 run (``make signoff`` in a clean
 clone of c4e1680 with an empty ``build/``, record "Release 1.1") built all
 48 from scratch, and its hand-off check timed each level, mode and corner
 from the hand-off folder alone: 18 sessions agreed with the committed
-constraints within 0.002 ps.
+constraints within 0.002 ps. The SPEF was then still the layout flow's own
+extraction. It was made the sign-off's extraction afterwards, on the release
+1.1 layout with make told not to remake the layouts (record "Hand-off views
+of every mode", section "The sign-off's parasitics").
+
+Parasitics
+~~~~~~~~~~
+
+Each level's SPEF is OpenROAD's extraction of the level's routed DEF
+(``6_final.def``), made as the sign-off makes its own
+(``scripts/extract_spef.tcl``). The DEF is read with the kit's LEFs, each
+via gets the kit's resistance for its cut layer, which the technology LEF
+lacks, and the kit's extraction rules are applied. ASAP7 has one set of
+rules, so the sign-off times SS, TT and FF with one extraction. The three
+files of a level are that one extraction under each corner's name, the
+typical one included, and they equal the sign-off's files of the same
+corner apart from the date in the header.
+
+We do not hand off the layout flow's own extraction. It splits a wire into
+pieces of about 50 ohm, each with its share of the coupling, where the
+sign-off keeps a wire between two vias as one resistor with its coupling at
+the far node. On the release 1.1 layout the two put single port slacks up
+to 18.3 ps apart at the top in 1.6T and 800G mode (setup of
+``trib1_label[325]`` at TT), 12.4 ps in the lane (``bank_a_wd[41]`` at SS),
+and 42.3 ps at the top in shift, where they also chose another reference
+register. The flow's extraction still stands beside the 1.6T views of each
+level (``fmap_lane_slow_flow.spef`` and so on), because those views are
+made from it and the top's layout and sign-off read the lane's.
 
 Liberty views by mode
 ~~~~~~~~~~~~~~~~~~~~~
@@ -509,8 +537,8 @@ Liberty views by mode
 The parent times each mode with that mode's views, so every level has a
 Liberty view for each of the three modes at each corner. Each is written in
 a timing session of its own on the level's final layout, with the corner's
-cell libraries, the SPEF of that corner and the mode's SDC without its
-``set_driving_cell`` lines. The top's sessions read the lane's view of the
+cell libraries, the hand-off SPEF of that corner and the mode's SDC without
+its ``set_driving_cell`` lines. The top's sessions read the lane's view of the
 same mode and corner. One session per corner matters, because with several
 corners loaded the fast view would get the slow delays.
 
@@ -553,9 +581,14 @@ its clocks (the lane's three, ``dsp_clk_a``, ``fec_clk`` and ``ring_clk`` in
 The top's layout reads the lane's 1.6T views under their own names
 (``build/lane/views/fmap_lane_slow.lib``, ``fmap_lane_fast.lib`` and
 ``fmap_lane.lef``), which the views step keeps as they are. The ``m1600``
-views are made again beside them from the SPEF that step wrote, and agree
-with them to 0.15 ps wherever their tables share breakpoints (67 of the
-top's 17,020 tables at SS have other output load breakpoints).
+views are made again beside them from the hand-off SPEF, so the two differ
+where the extractions differ. At SS, and at the breakpoints that their
+tables share (all but the first load, which is the pin's own extracted
+load), the lane's differ by up to 13.1 ps (clock to ``bank_b_wd[41]``) and
+the top's by up to 25.2 ps (clock to ``trib1_label[325]``), and the top's
+minimum period arc of ``fec_clk`` by 43.3 ps. Making the 1.6T views from
+the sign-off's extraction too would change the inputs of the top's layout,
+and so needs a layout of its own.
 
 Constraints for the parent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,56 +613,72 @@ two lines added at the end that propagate every clock and ask for on-chip
 variation, so that a timer needs no setting of its own.
 
 For example, at SS in 1.6T mode the top's ``dsp_clk_a`` reference is
-``scan_lockup_3_0/CLK``, which the clock reaches 454.049 ps (early) to
-523.970 ps (late) after its edge at ``dsp_clk_a``. The tributaries' budget
-of half the lane period, ``-max 444.45``, becomes
-``set_output_delay -clock dsp_clk_a -max -79.520``, and ``-min 0`` becomes
-``-min -454.049``. The references move with the corner and the mode (in
-shift at SS, ``scan_clk`` reaches its reference 678.9 ps to 773.8 ps after
-its pin), so each file holds for its own corner only.
+``u_xbar.trib_label[1104]$_SDFF_PP0_/CLK``, which the clock reaches
+455.506 ps (early) to 531.928 ps (late) after its edge at ``dsp_clk_a``.
+The tributaries' budget of half the lane period, ``-max 444.45``, becomes
+``set_output_delay -clock dsp_clk_a -max -87.478``, and ``-min 0`` becomes
+``-min -455.506``. The references move with the corner and the mode (in
+shift at SS, ``scan_clk`` reaches its reference 708.9 ps to 815.5 ps after
+its pin), so each file holds for its own corner only. On the release 1.1
+layout the sessions take the sign-off's own reference registers in every
+mode and corner, but for the lane's ``fec_clk`` in shift (see below).
 
-Check of the constraints
-~~~~~~~~~~~~~~~~~~~~~~~~
+Checks of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` shows that the resolved files give the port slacks
-of the committed ones. For each level, mode and corner, the session that
-resolves a file first records every port's worst setup and hold slack with
-the committed file, read as the sign-off reads it, as the reference. A fresh
-session then reads the hand-off folder alone (the level's netlist, the
-corner's SPEF and the resolved file, with the kit's cell libraries and LEFs,
-and for the top the lane's LEF and Liberty view of the mode). It must give
-each port the reference's slacks within 1 ps. Clock ports, whose slack is
-their whole domain's, the ports held by case analysis, and the one input
-that is left unconnected (``ring_in_flit[0]``) are left out. The delays are
-written to 0.001 ps and both sessions use the same timer, so 1 ps is far
-above their rounding and far below any budget error that matters.
+``make handoff-check`` runs after the sign-off of both levels. It first
+compares each level's SPEF at each corner with the sign-off's file of that
+corner (``parasitics/SS.spef`` and so on in the level's sign-off folder),
+line by line apart from the date in the header
+(``scripts/spef_compare.py``).
 
-The check fails if a file is missing, a session stops or a table cannot be
-read. ``make handoff-check-bad`` shows it failing on four bad inputs, each
-with its own message: the lane's 1.6T file at SS with the setup budget of
-``in_valid`` alone 20 ps later (``in_valid setup 39.88 ps against 59.88
-ps``), a missing file, a command that the timer does not know, and a slack
-table with a word in place of a number.
+It then shows that the resolved files give the port slacks of the committed
+ones. For each level, mode and corner, the session that resolves a file
+first records every port's worst setup and hold slack with the committed
+file, read as the sign-off reads it, as the reference. A fresh session then
+reads the hand-off folder alone (the level's netlist, the corner's SPEF and
+the resolved file, with the kit's cell libraries and LEFs, and for the top
+the lane's LEF and Liberty view of the mode). It must give each port the
+reference's slacks within 1 ps. Clock ports, whose slack is their whole
+domain's, the ports held by case analysis, and the one input that is left
+unconnected (``ring_in_flit[0]``) are left out. The delays are written to
+0.001 ps and both sessions use the same timer, so 1 ps is far above their
+rounding and far below any budget error that matters.
 
-We compare with a reference session on the hand-off views and not with the
-sign-off's report, for two reasons. The report gives the worst slack of the
-output ports, but none for the paths from the input ports. And the hand-off
-SPEF is the layout flow's own extraction, while the sign-off extracts the
-layout again with its own via resistances. With the committed constraints,
-the two SPEFs put single ports up to 19.8 ps apart in setup
-(``ring_in_valid``) and 12.6 ps in hold (``trib1_label[276]``) at SS in 1.6T
-mode, and in shift they move the top's reference register by 21 ps. On the
-sign-off's own SPEF, a session of this kind on the hand-off netlist gave the
-sign-off's figures exactly (worst output setup 89.22 ps and hold 96.36 ps,
-and 65.80 ps at ``s_axis2_tdata[71]``, against 75.25 ps on the hand-off
-SPEF). That session was run once by hand and is not a target. The check
-prints the sign-off's worst output slacks beside its own.
+The check fails if a file is missing, a session stops, a table cannot be
+read or a SPEF differs from the sign-off's. ``make handoff-check-bad``
+shows it failing on six bad inputs, each with its own message: the lane's
+1.6T file at SS with the setup budget of ``in_valid`` alone 20 ps later
+(``in_valid setup 42.87 ps against 62.87 ps``), a missing file, a command
+that the timer does not know, a slack table with a word in place of a
+number, the lane's SPEF at SS with its first resistor 1 ohm larger (line
+42,718 differs), and a missing sign-off SPEF.
 
-On the release layout every one of the 18 sessions agreed with its
+The reference is a session on the hand-off views, because the sign-off's
+report gives the worst slack of the output ports but none for the paths
+from the input ports. The check prints the sign-off's worst output slacks
+beside the reference's. With the sign-off's SPEF the two agree, and in 1.6T
+and 800G mode every output port of both levels had the sign-off's setup and
+hold slack within 0.001 ps on the release 1.1 layout (compared once with
+the per-port slacks of the sign-off's timing tables, not a target). In
+shift they differ by up to 5.8 ps in the lane (``in_busy`` setup at SS) and
+4.4 ps at the top (``scan_out[15]``). The lane's clock gates cause the
+first. With ``scan_en`` high, the timer passes no rising edge through a
+clock gate as the kit's Liberty describes it, so the session leaves the
+gated registers out of the mean and takes another ``fec_clk`` reference
+(``u_fifo.write_select[0]`` against the sign-off's
+``u_fifo.g_entry[2].stored[219]`` at SS). The sign-off times such gates as
+passing the clock, and a session with its Liberty gave the lane's shift
+outputs within 0.001 ps. At the top, the sign-off times shift with the
+lane's 1.6T view, where the hand-off uses the lane's shift view.
+
+On the release 1.1 layout (``make handoff-check`` in a copy of the release
+run's build folder, record "Hand-off views of every mode") all six SPEFs
+equalled the sign-off's, and every one of the 18 sessions agreed with its
 reference to 0.002 ps or better. The table gives the worst port slacks that
-the resolved files give.
+the resolved files gave there, beside the release run's sign-off.
 
-.. list-table:: Worst port slacks with the resolved constraints, release layout (ps, setup / hold)
+.. list-table:: Worst port slacks with the resolved constraints, release 1.1 layout (ps, setup / hold)
    :header-rows: 1
 
    * - Level
@@ -641,112 +690,112 @@ the resolved files give.
    * - ``fmap_lane``
      - ``m1600``
      - SS
-     - 44.3 / 34.8
-     - 58.8 / 98.0
+     - 47.0 / 34.4
+     - 60.4 / 97.5
      - 60.4 / 97.5
    * - ``fmap_lane``
      - ``m1600``
      - TT
-     - 154.1 / 19.1
-     - 109.4 / 62.7
+     - 155.0 / 17.9
+     - 110.5 / 61.2
      - 110.5 / 61.2
    * - ``fmap_lane``
      - ``m1600``
      - FF
-     - 186.8 / 9.7
-     - 138.4 / 36.0
+     - 187.0 / 9.6
+     - 139.0 / 34.9
      - 139.0 / 34.9
    * - ``fmap_lane``
      - ``m800``
      - SS
-     - 44.3 / 34.8
-     - 165.8 / 98.0
+     - 47.0 / 34.4
+     - 168.2 / 97.5
      - 168.2 / 97.5
    * - ``fmap_lane``
      - ``m800``
      - TT
-     - 154.1 / 19.1
-     - 233.4 / 62.7
+     - 155.0 / 17.9
+     - 235.2 / 61.2
      - 235.2 / 61.2
    * - ``fmap_lane``
      - ``m800``
      - FF
-     - 208.3 / 9.7
-     - 271.4 / 36.0
+     - 209.0 / 9.6
+     - 272.6 / 34.9
      - 272.6 / 34.9
    * - ``fmap_lane``
      - ``shift``
      - SS
-     - 44.3 / 36.1
-     - 3,750.2 / 98.0
+     - 47.0 / 35.4
+     - 3,755.3 / 97.5
      - 3,755.3 / 97.5
    * - ``fmap_lane``
      - ``shift``
      - TT
-     - 154.1 / 19.6
-     - 3,829.3 / 62.7
+     - 155.0 / 19.0
+     - 3,831.1 / 61.2
      - 3,831.1 / 61.2
    * - ``fmap_lane``
      - ``shift``
      - FF
-     - 208.3 / 9.7
-     - 3,873.1 / 36.0
+     - 209.0 / 9.6
+     - 3,873.8 / 34.9
      - 3,873.8 / 34.9
    * - ``fmap_top``
      - ``m1600``
      - SS
-     - 75.2 / 56.1
-     - 89.1 / 93.6
-     - 89.2 / 96.4
+     - 60.6 / 43.6
+     - 102.9 / 101.6
+     - 102.9 / 101.6
    * - ``fmap_top``
      - ``m1600``
      - TT
-     - 180.3 / 29.9
-     - 171.9 / 63.2
-     - 168.1 / 62.8
+     - 182.4 / 22.9
+     - 175.3 / 66.6
+     - 175.3 / 66.6
    * - ``fmap_top``
      - ``m1600``
      - FF
-     - 231.9 / 16.3
-     - 216.3 / 42.9
-     - 212.2 / 42.8
+     - 233.2 / 11.4
+     - 215.2 / 46.5
+     - 215.2 / 46.5
    * - ``fmap_top``
      - ``m800``
      - SS
-     - 75.2 / 56.1
-     - 314.6 / 93.6
-     - 313.3 / 93.8
+     - 60.6 / 43.6
+     - 326.6 / 101.6
+     - 326.6 / 101.6
    * - ``fmap_top``
      - ``m800``
      - TT
-     - 226.7 / 29.9
-     - 405.5 / 63.2
-     - 403.9 / 62.4
+     - 217.0 / 22.9
+     - 413.1 / 66.5
+     - 413.1 / 66.5
    * - ``fmap_top``
      - ``m800``
      - FF
-     - 305.1 / 16.3
-     - 455.8 / 42.9
-     - 454.9 / 42.5
+     - 299.3 / 11.4
+     - 461.1 / 46.5
+     - 461.1 / 46.5
    * - ``fmap_top``
      - ``shift``
      - SS
-     - 296.7 / 24.4
-     - 4,358.5 / 129.2
-     - 4,327.3 / 114.7
+     - 315.4 / 26.8
+     - 4,252.9 / 144.2
+     - 4,249.8 / 144.2
    * - ``fmap_top``
      - ``shift``
      - TT
-     - 491.6 / 28.6
-     - 4,813.4 / 89.1
-     - 4,782.9 / 76.0
+     - 492.8 / 39.2
+     - 4,710.2 / 93.5
+     - 4,708.4 / 93.5
    * - ``fmap_top``
      - ``shift``
      - FF
-     - 598.2 / 30.6
-     - 5,058.0 / 68.5
-     - 5,026.0 / 56.0
+     - 590.4 / 41.1
+     - 4,955.2 / 70.5
+     - 4,954.1 / 70.5
 
 The lane's worst input in setup is ``lane_id``, bounded by its 400 ps
-maximum delay, and the top's is ``s_axis2_tdata[71]`` into the slice of
-lane 2.
+maximum delay, and the top's is ``s_axis7_tvalid`` into the slice of
+lane 7.

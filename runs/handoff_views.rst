@@ -110,3 +110,125 @@ CI and ``make signoff`` were not run, and CI does not run the check, because
 it has no routed layout. The resolved files were read only by OpenROAD, not
 by another vendor's timer. The hand-off SPEF still differs from the
 sign-off's extraction as above.
+
+The sign-off's parasitics
+-------------------------
+
+The hand-off still carried the SPEF that the views step writes, which is the
+router's own extraction, although OpenROAD's extraction of the routed DEF
+gives the sign-off's SPEF byte for byte (record "Release 1.1"). And
+``make handoff`` deleted ``build/lane/views/*.spef`` and
+``build/top/views/*.spef`` at its end, because a pattern rule made them and
+make took them for intermediate files. The release 1.1 run printed:
+
+.. code-block:: text
+
+   rm build/lane/views/fmap_lane_slow.spef build/top/views/fmap_top_typical.spef ...
+
+The sign-off extracts each level once, in OpenROAD, from the DEF read with
+the kit's LEFs, with each cut layer given the kit's via resistance and with
+the kit's one set of extraction rules. It times SS, TT and FF on that one
+file, and its ``SS.spef``, ``TT.spef`` and ``FF.spef`` are the same.
+``scripts/extract_spef.tcl`` now does the same for both levels, and one
+rule of ``mk/handoff.mk`` writes its result as the SPEF of each corner in
+the views folder, as named targets that make keeps. The views of every mode
+and the resolved constraints read these files. The 1.6T views, which the
+top's layout and its sign-off read, keep the router's extraction, written
+beside them as ``fmap_lane_slow_flow.spef`` and so on. ``make handoff-check``
+now also compares each hand-off SPEF with the sign-off's of the same corner
+(``scripts/spef_compare.py``).
+
+Run
+~~~
+
+- Date 2026-12-22, on the commits that add this section, in a copy of the
+  release 1.1 run's build folder (the lane's layout and the top's layout
+  26). make was told with ``-o`` not to remake the final databases, DEFs,
+  netlists and GDS of either level.
+- ``make handoff`` (17 minutes), ``make handoff-check`` (7 minutes) and
+  ``make handoff-check-bad``, with ``PNR_CORES=4 HANDOFF_THREADS=4
+  CHECK_THREADS=4``. The check compared with the release run's sign-off,
+  which read the same DEFs.
+- The 1.6T views and LEFs of both levels were made again with the changed
+  views step and are byte for byte the release run's, so the inputs of the
+  top's layout did not move. The ``_flow.spef`` files equal the release
+  hand-off's SPEFs. make removed no file.
+
+.. code-block:: text
+
+   extracted 14555 nets of fmap_lane into 3 files
+   extracted 52338 nets of fmap_top into 3 files
+   ok   fmap_top slow: the SPEF equals build/signoff/fmap_top_full/parasitics/SS.spef apart from its date, 52327 nets
+   note fmap_top m1600 slow: the sign-off's outputs setup 102.86, hold 101.62 ps; here 102.86, 101.62 ps
+   hand-off check: 6 SPEFs equal the sign-off's, and 18 sessions agree with the committed constraints within 1 ps
+   ok   handoff-spef-changed: fails with 'FAIL hand-off SPEF: fmap_lane slow: line 42718 of build/handoff_check/bad/resistor.spef differs ...
+
+Results
+~~~~~~~
+
+All six SPEFs (two levels, three corners) equal the sign-off's apart from
+the date line, and all 18 check sessions agreed with their references to
+0.002 ps. The six bad inputs of ``make handoff-check-bad`` each failed with
+their own message, the lane's shifted ``in_valid`` now with ``in_valid
+setup 42.87 ps against 62.87 ps``.
+
+Against the old hand-off, single port slacks with the committed constraints
+moved by up to 12.4 ps in the lane (``bank_a_wd[41]`` at SS, every mode)
+and 18.3 ps at the top in 1.6T and 800G mode (setup of ``trib1_label[325]``
+at TT, and 17.3 ps at ``ring_in_valid`` at SS). In shift the top's output
+``scan_out[7]`` moved by up to 42.3 ps, since the session now takes the
+sign-off's ``scan_clk`` reference (``u_slice4.spare_data[231]`` in place of
+``scan_lockup_9_3`` at SS). The resolved files' references are now the
+sign-off's in every mode and corner, but for the lane's ``fec_clk`` in
+shift.
+
+The sign-off's report holds every output port's slack in its timing tables
+(``timing/MODE/CORNER/sta.tsv``), which were read once for this table; the
+check itself reads only the worst.
+
+.. list-table:: Largest difference of a single output port's slack from the sign-off, over every corner (ps)
+   :header-rows: 1
+
+   * - Level, modes
+     - Before (router's extraction)
+     - After (sign-off's extraction)
+   * - Lane, 1.6T and 800G
+     - 12.37 (``bank_a_wd[41]`` setup, 800G, SS)
+     - 0.001
+   * - Lane, shift
+     - 12.37 (``bank_a_wd[41]`` setup, SS)
+     - 5.82 (``in_busy`` setup, SS)
+   * - Top, 1.6T and 800G
+     - 18.26 (``trib1_label[325]`` setup, 1.6T, TT)
+     - 0.001
+   * - Top, shift
+     - 43.88 (``scan_out[7]`` setup, FF)
+     - 4.38 (``scan_out[15]`` setup, SS)
+
+What is left in shift has two causes that the SPEF does not touch. In the
+lane, with ``scan_en`` high, the timer passes no rising edge through a
+clock gate as the kit's Liberty describes it, so the session leaves the
+gated registers out of the mean and takes ``u_fifo.write_select[0]`` as the
+``fec_clk`` reference where the sign-off takes
+``u_fifo.g_entry[2].stored[219]``. A session by hand with the sign-off's
+own copy of the Liberty, which passes the clock there, took the sign-off's
+register and gave every lane output in shift at SS within 0.001 ps. At the
+top, the sign-off times shift with the lane's 1.6T view and the hand-off
+with its shift view.
+
+The ``m1600`` views moved from the 1.6T views, with which they had agreed
+to 0.18 ps in the lane and 0.65 ps at the top. At SS, at the breakpoints
+that the tables share, the lane's now differ by up to 13.1 ps (clock to
+``bank_b_wd[41]``) and the top's by up to 25.2 ps (clock to
+``trib1_label[325]``) and 43.3 ps on the minimum period of ``fec_clk``.
+These comparisons were made by hand and are not kept.
+
+Not run
+~~~~~~~
+
+CI, ``make signoff`` and the sign-off were not run. Flat timing
+(``make checks``) still reads each level's ``6_final.spef`` from the layout
+flow and was not run again. The hand-off sessions still read the kit's
+Liberty for the clock gates, so the lane's shift constraints keep their own
+``fec_clk`` reference. The 1.6T views of both levels rest on the router's
+extraction until a new layout is made from views on the sign-off's.
