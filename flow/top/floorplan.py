@@ -29,13 +29,22 @@ SIDE_CHANNEL = 11.664
 HUB_HEIGHT = 45.0
 
 # Eight two-entry slices of 258 bits, about 260 um2 of cells each. Each
-# slice sits under its own pins, so the three slices of rows 1 to 3 share
-# the width of the bank column and its channel, about 12 um each, and the
-# strip is tall enough for them at about 60%. The lowest 3 um of the strip
-# stay out of the fences for the buffers of later steps.
+# slice sits under its own pins in a fence about 12 um wide, and the strip
+# is tall enough for that at about 60%. The lowest 3 um of the strip stay
+# out of the fences for the buffers of later steps.
 NORTH_HEIGHT = 39.0
 NORTH_FREE = 3.0
 NORTH_CENTRE = 6.0
+NORTH_SLICE = 12.0
+
+# Row 3's ingress would fill the channel above row 3 if it all turned there
+# from the bank column. Half of its bits come straight down over the lanes
+# of their column on M7 instead, with their pins right above the lane's own
+# pins, and the rest keep the bank column, with their pins in a band of this
+# width east of the lane. Row 0's slice moves over the side channel to make
+# room.
+ROW3_OVER_LANES = 1 / 2
+ROW3_EAST = 12.0
 
 # The clock switch, the lane clock's test mux and the calendar sit in a
 # fence at the south centre, beside the lane clock pins.
@@ -184,40 +193,50 @@ class Floorplan:
             gaps[lane] = (lower[0], lower[3], lower[2], upper[1])
         return {k: tuple(round(v, 4) for v in box) for k, box in gaps.items()}
 
-    def north_bands(self):
-        """Part of the north edge for each lane's ingress pins."""
-        bands = {}
+    def north_spans(self, column, west, east):
+        """West to east parts of a column's strip between west and east, by
+        row: row 0 above the side channel, row 3 above the lane and the
+        band east of it, and rows 1 and 2 above the rest of the bank column."""
+        lane_west, lane_east = self.lane_box(column)[0], self.lane_box(column)[2]
+        row0_end = max(lane_west, self.north_edges(column)[0] + NORTH_SLICE)
+        row3_end = lane_east + ROW3_EAST
+        width = (east - row3_end) / 2
+        return {0: (west, row0_end), 3: (row0_end, row3_end),
+                1: (row3_end, row3_end + width), 2: (row3_end + width, east)}
+
+    def north_edges(self, column):
+        """West and east edge of a column's fences in the strip."""
         middle = self.width / 2
+        if column == 0:
+            return (self.core[0], middle - NORTH_CENTRE / 2)
+        return (middle + NORTH_CENTRE / 2, self.core[2])
+
+    def north_bands(self):
+        """Part of the north edge for each lane's ingress pins. Row 0's band
+        ends at its lane and row 3's holds only the pins of the bits that keep
+        the bank column, since the others sit right above the lane's own pins.
+        The encoder clock and reset take the centre."""
+        middle = self.width / 2
+        bands = {"centre": (middle - 1.0, middle + 1.0)}
         for column in range(COLUMNS):
-            x0, x1 = self.lane_box(column)[0], self.lane_box(column)[2]
-            bands[column] = (x0, x1)
-            # Rows 1 to 3 sit above the bank column, up to the middle channel
-            # for the west column and to the core edge for the east one.
-            end = middle - 1.0 if column == 0 else self.core[2]
-            width = (end - x1) / (ROWS - 1)
-            for row in range(1, ROWS):
-                a = x1 + (row - 1) * width
-                bands[row * COLUMNS + column] = (a, a + width)
+            west, east = (self.core[0], middle - 1.0) if column == 0 else (middle + 1.0, self.core[2])
+            for row, span in self.north_spans(column, west, east).items():
+                bands[row * COLUMNS + column] = span
+            lane_west, lane_east = self.lane_box(column)[0], self.lane_box(column)[2]
+            bands[column] = (west, lane_west)
+            bands[3 * COLUMNS + column] = (lane_east, lane_east + ROW3_EAST)
         return {k: (round(a, 4), round(b, 4)) for k, (a, b) in bands.items()}
 
     def north_regions(self):
         """Fences of the slices in the north strip, each under its lane's
-        pins, and of the encoder clock's logic at the centre. Row 0's slice
-        spans its column up to the lane's east edge, and the slices of rows 1
-        to 3 share the rest of the column in row order from the lane out, so
-        that their wires run down over the bank column."""
+        pins, and of the encoder clock's logic at the centre."""
         middle = self.width / 2
         y0 = self.north[1] + NORTH_FREE
         y1 = self.core[3]
-        spans = [(self.core[0], middle - NORTH_CENTRE / 2), (middle + NORTH_CENTRE / 2, self.core[2])]
         regions = {"centre": (middle - NORTH_CENTRE / 2, y0, middle + NORTH_CENTRE / 2, y1)}
-        for column, (a, b) in enumerate(spans):
-            lane_east = self.lane_box(column)[2]
-            regions[column] = (a, y0, lane_east, y1)
-            width = (b - lane_east) / (ROWS - 1)
-            for row in range(1, ROWS):
-                x0 = lane_east + (row - 1) * width
-                regions[row * COLUMNS + column] = (x0, y0, x0 + width, y1)
+        for column in range(COLUMNS):
+            for row, (x0, x1) in self.north_spans(column, *self.north_edges(column)).items():
+                regions[row * COLUMNS + column] = (x0, y0, x1, y1)
         return {k: tuple(round(v, 4) for v in box) for k, box in regions.items()}
 
     def south_region(self):
@@ -280,6 +299,7 @@ def tcl_array(fp):
         "side_channels": "{" + " ".join(tcl_list(b) for b in fp.side_channels()) + "}",
         "row_channels": "{" + " ".join(tcl_list(b) for b in fp.row_channels()) + "}",
         "lane_m7_share": f"{LANE_M7_SHARE:g}",
+        "row3_over_lanes": f"{ROW3_OVER_LANES:g}",
         "west_band": tcl_list(fp.west_band()),
     }
     for lane, origin in fp.lanes.items():
