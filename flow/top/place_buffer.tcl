@@ -113,13 +113,46 @@ for {set lane 0} {$lane < 6} {incr lane} {
                 $half $count [expr {$bank_x0 + 0.5}] [expr {$bank_x1 - 0.5}]]
         }
     }
+    # Row 0's wires keep to the side channel all the way down: a repeater
+    # in each lower row channel and one at the top of the hub, in line with
+    # the first. With the first alone, the repair's buffers followed the
+    # wire's other bend, east along the channel below the lane and down
+    # over the lanes of rows 1 to 3 on M7, and that bend took 150 of the
+    # lane's 258 wires (release 1.1).
+    # The 258 repeaters of one row channel would all ask for one row, and
+    # legalization moved about 30 of them in each channel out over the lane
+    # beside it, so they are spread over nine rows three rows apart.
+    # Those four repeaters in a row are low-threshold cells, since with the
+    # regular ones the way down from the east end of lane 1 met setup with
+    # nothing to spare at global route.
+    set below {}
+    set cell BUFx4_ASAP7_75t_R
+    if {$row == 0} {
+        set cell BUFx4_ASAP7_75t_L
+        foreach gap_lane [list [expr {$lane + 4}] [expr {$lane + 6}]] {
+            lassign $floorplan(bank_gap,$gap_lane) - low - high
+            lappend below [expr {($low + $high) / 2}]
+        }
+        lappend below [expr {[lindex $floorplan(hub) 3] - 4.5}]
+    }
+
+    set wire 0
     foreach {first last x0 x1} $plan {
         foreach iterm [lrange $pins $first [expr {$last - 1}]] x [spread [expr {$last - $first}] $x0 $x1] {
             set net [get_nets [[$iterm getNet] getName]]
-            set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net \
-                -location [list $x $y] -buffer_name egress_repeater -net_name egress_repeater]
-            set_dont_touch $repeater
-            incr repeaters
+            set chain [list [insert_buffer -buffer_cell $cell -net $net \
+                -location [list $x $y] -buffer_name egress_repeater -net_name egress_repeater]]
+            set step [expr {($wire % 9 - 4) * 3 * 0.27}]
+            incr wire
+            foreach y_below $below {
+                set net [get_nets -of_objects [get_pins -of_objects [lindex $chain end] -filter "direction == output"]]
+                lappend chain [insert_buffer -buffer_cell $cell -net $net \
+                    -location [list $x [expr {$y_below + $step}]] -buffer_name egress_repeater -net_name egress_repeater]
+            }
+            foreach repeater $chain {
+                set_dont_touch $repeater
+                incr repeaters
+            }
         }
     }
 }
