@@ -200,21 +200,28 @@ The slice strip
 
 The eight slices are about 6,000 cells, most of them the flops of two 258-bit
 entries a lane, or about 260 um2 a slice. Lane ``i``'s encoder pins lie above
-its own column, those of row 0 above the lane and those of rows 1 to 3 above
-the bank column and its channel, so that their wires can run down over the
-banks. That puts 777 pins into about 38 um of the west column and 40 um of
-the east one, more than M5's 21 tracks per um can hold, so the pins alternate
-between M5 and M7.
+its own column. Those of row 0 sit above the side channel west of the lane,
+and those of rows 1 and 2 above the bank column, so that their wires run
+down over the banks. Row 3 is split. Half of its pins (130 of 259, the
+westmost by the place of the lane pin that each bit reaches) sit right above
+their lane pins, so that these bits come straight down over the three lanes
+above on M7 and reach the lane without turning (see "Wires over the lanes").
+The other half take a 12 um band east of the lane, over the channel between
+lane and banks. A band of about 12 um holds 260 pins only with M5 and M7 in
+turn, since M5 alone gives 21 tracks per um.
 
-Each slice is fenced right under its own pins. Row 0's slice spans its column
-from the west up to the lane's east edge, and the slices of rows 1 to 3 share
-the rest of the column, about 12 um each in the west column and 13 um in the
-east one. The fences run from 3 um above the tile rows to the core edge,
-leaving the lowest 3 um free for the buffers of later steps, and a 6 um fence
-at the centre holds the ``fec_clk`` test mux beside its pin. A 12 um fence
-holds a slice at 60% when it is 36 um tall, which sets the strip at 39.06 um.
-With the slices spread evenly along the strip instead, the wires of rows 1 to
-3 left their slices above the lanes of row 0 and ran down over them.
+Each slice is fenced right under its own pins. Row 0's slice takes a 12 um
+fence at the west end of its column, above the side channel (in the east
+column it reaches 3.8 um over lane 1, since the centre fence takes part of
+the middle channel). Row 3's fence spans the lane and the band east of it,
+and rows 1 and 2 share the rest of the column, 12 um each in the west column
+and 13.8 um in the east one. The fences run from 3 um above the tile rows to
+the core edge, leaving the lowest 3 um free for the buffers of later steps,
+and a 6 um fence at the centre holds the ``fec_clk`` test mux beside its pin.
+A 12 um fence holds a slice at 60% when it is 36 um tall, which sets the
+strip at 39.06 um. With the slices spread evenly along the strip instead,
+the wires of rows 1 to 3 left their slices above the lanes of row 0 and ran
+down over them.
 
 The south hub
 -------------
@@ -264,12 +271,17 @@ the middle channel in place of the west channel.
    * - Wires
      - Way
      - First repeater
-   * - ingress of lanes 2, 4 and 6
+   * - ingress of lanes 2 and 4
      - over the bank column, straight below the slice
      - in the gap between the bank stacks beside the lane's own row channel
+   * - ingress of lane 6
+     - half straight down over lanes 0, 2 and 4 on M7, half over the bank
+       column
+     - in the row channel above the lane, straight below the slice
    * - egress of lane 0
-     - the west channel
-     - in the row channel below the lane, under the west channel
+     - the west channel, on M4 to M7
+     - in the row channel below the lane, under the west channel, and again
+       in each lower row channel and at the top of the hub
    * - egress of lane 2
      - over the lanes below on M7, the 68 eastmost wires in the channel
        between lane and banks
@@ -279,10 +291,21 @@ the middle channel in place of the west channel.
      - half the west channel, half the bank column
      - in the gap between the bank stacks below the lane
 
-So no channel between rows takes more than about 400 of these wires' bends,
-against the roughly 550 horizontal tracks that a 12 um channel gives the
-router after its reserve. The ingress of a lane needs its 258 bends in the
-channel above it in any case, on the way from the bank column to the pins.
+Lane 0's egress needs a repeater in every row channel on its way. With the
+first one alone, the repair after placement buffered each wire along its
+other bend, east along the channel below lane 0 and straight down over
+lanes 2, 4 and 6, and in release 1.1 about 150 of the 258 wires ran over the
+lanes on M7. The four repeaters of a wire stand in line under the west
+channel, low-threshold cells spread over nine rows of each row channel, and
+the router keeps these nets on M4 to M7, because the side channel's M3 made
+a 96 um hop between two repeaters take over 100 ps at SS.
+
+Row 3's ingress would otherwise take its 258 bends in the channel above row
+3, on the way from the bank column to the lane's pins. Half of it comes down
+over the lanes instead. It is only half because lane 4's M7 also carries
+lane 2's egress, and at the 60% share about 250 wires pass over a lane.
+Lane 2's egress and row 3's ingress that don't fit there turn into the west
+channel at row 2 and back along the channel above row 3.
 
 Rows stop 0.5 um above and below every macro, so the 2.592 um gap between two
 bank stacks holds five rows, and those rows run on from the rows of the
@@ -292,9 +315,9 @@ column. Beside the lanes the side channels have no rows, since rows keep
 12 um clear of a macro's side.
 
 With these ways the global route of the top, after its clock trees and hold
-cells, left no gcell edge short of tracks, and 704 edges over the router's
-reserve by 1,068 tracks in all, each with free tracks (run record "Routing
-the top").
+cells, left no gcell edge short of tracks, and 278 edges over the router's
+reserve by 318 tracks in all, each with free tracks (the layout of commit
+e0c2cbb, see "Channels between rows as routed").
 
 Lanes route on M1 to M6 and the top on M1 to M7.
 
@@ -314,9 +337,11 @@ A net runs along the channel when it has more east-west wire in the box
 than north-south. A wire with a repeater in the channel is two nets, so the
 class table also counts signals.
 
-The figures come from the release 1.0 run (record "Release pass", layout
-22, built from commit fa47373), from its global route after repair and from its
-final routed layout with the ECO's buffers. No layout was run for them.
+The figures come from the layout of commit e0c2cbb, built from its
+floorplan with the release 1.1 lane (``make final-top`` on 4 threads), from
+its global route after repair and from its final routed layout with the
+ECO's buffers. The release 1.1 figures are ``make channel-count`` on the
+release layout (layout 26).
 
 .. list-table:: Densest cuts of the channels between rows, as wires on free
    tracks (detailed routes unless the column says global)
@@ -330,51 +355,51 @@ final routed layout with the ECO's buffers. No layout was run for them.
      - Bank gap, horizontal
      - Gcells over the global router's adjusted capacity
    * - rows 0-1, west
-     - 443 / 659
-     - 505 / 657
-     - 509 / 657
-     - 195 / 308
-     - 154 / 283
-     - 702
-   * - rows 1-2, west
-     - 332 / 659
-     - 495 / 725
-     - 500 / 725
+     - 429 / 659
+     - 446 / 692
+     - 466 / 720
      - 190 / 308
-     - 205 / 282
-     - 6
-   * - rows 2-3, west
-     - 508 / 657
-     - 615 / 725
-     - 614 / 725
-     - 259 / 308
-     - 260 / 282
-     - 595
-   * - rows 0-1, east
-     - 159 / 728
-     - 411 / 652
-     - 412 / 652
-     - 184 / 321
-     - 117 / 289
+     - 195 / 283
+     - 1
+   * - rows 1-2, west
+     - 323 / 659
+     - 471 / 725
+     - 466 / 725
+     - 192 / 308
+     - 202 / 282
      - 0
+   * - rows 2-3, west
+     - 443 / 657
+     - 453 / 690
+     - 456 / 690
+     - 179 / 308
+     - 199 / 282
+     - 3
+   * - rows 0-1, east
+     - 351 / 728
+     - 388 / 692
+     - 396 / 692
+     - 203 / 321
+     - 198 / 289
+     - 1
    * - rows 1-2, east
-     - 259 / 729
-     - 415 / 719
-     - 412 / 719
-     - 182 / 321
-     - 200 / 288
-     - 2
+     - 405 / 729
+     - 431 / 690
+     - 432 / 690
+     - 141 / 321
+     - 193 / 288
+     - 0
    * - rows 2-3, east
-     - 569 / 729
-     - 620 / 690
-     - 611 / 690
-     - 247 / 321
-     - 261 / 288
-     - 576
+     - 517 / 729
+     - 562 / 690
+     - 567 / 690
+     - 161 / 321
+     - 190 / 288
+     - 42
 
 .. list-table:: Channel between rows 2 and 3 of the west column by class
-   (detailed routes; wire in um; the cut lies at x = 54.76 um, at the
-   north-east corner of lane 6)
+   (detailed routes; wire in um; the cut lies at x = 13.26 um, at the
+   north-west corner of lane 6)
    :header-rows: 1
 
    * - Class
@@ -385,96 +410,89 @@ final routed layout with the ECO's buffers. No layout was run for them.
      - Wire on M3, M5, M7
      - Wires at the densest horizontal cut
    * - ingress of lane 6
-     - 249
-     - 254
+     - 201
+     - 321
      - 260
-     - 9,321
-     - 4,221
-     - 251
-   * - egress of lane 4
-     - 252
-     - 252
-     - 258
-     - 4,747
-     - 3,302
-     - 126
-   * - egress of lane 0
-     - 206
-     - 307
-     - 258
-     - 3,240
-     - 3,290
-     - 84
-   * - egress of lane 2
-     - 162
-     - 354
-     - 258
-     - 2,522
+     - 2,981
      - 3,190
-     - 51
+     - 80
+   * - egress of lane 4
+     - 265
+     - 251
+     - 258
+     - 5,819
+     - 3,366
+     - 138
+   * - egress of lane 2
+     - 114
+     - 393
+     - 258
+     - 1,732
+     - 3,041
+     - 77
+   * - egress of lane 0
+     - 31
+     - 485
+     - 258
+     - 488
+     - 2,955
+     - 13
    * - ring, lane 4 to lane 5
-     - 42
+     - 45
      - 1
      - 22
-     - 1,673
-     - 151
-     - 22
+     - 1,650
+     - 120
+     - 23
    * - ring, lane 5 to lane 6
-     - 61
-     - 33
+     - 70
+     - 23
      - 46
-     - 2,481
-     - 545
-     - 35
+     - 2,669
+     - 547
+     - 45
    * - ring, lane 6 to lane 7
-     - 42
-     - 17
-     - 24
-     - 1,601
-     - 329
-     - 24
-   * - ring, head to lane 0
-     - 28
-     - 66
-     - 46
-     - 387
-     - 560
-     - 0
-   * - banks of lane 4
      - 38
-     - 53
+     - 26
+     - 24
+     - 1,671
+     - 292
+     - 21
+   * - ring, head to lane 0
+     - 32
+     - 60
+     - 46
+     - 398
+     - 513
+     - 34
+   * - banks of lane 4
+     - 45
+     - 46
      - 90
-     - 167
-     - 204
+     - 205
+     - 201
      - 0
-   * - calendar
-     - 16
-     - 18
-     - 16
-     - 256
-     - 210
-     - 1
    * - clocks
-     - 8
-     - 17
-     - 3
-     - 271
-     - 183
-     - 9
-   * - resets, scan, crossbar and the rest
-     - 67
-     - 96
-     - 90
-     - 1,058
-     - 810
-     - 11
+     - 20
+     - 14
+     - 4
+     - 464
+     - 209
+     - 5
+   * - resets, scan, calendar, crossbar and the rest
+     - 144
+     - 258
+     - 213
+     - 1,579
+     - 1,887
+     - 20
    * - total
-     - 1,171
-     - 1,468
-     - 1,371
-     - 27,722
-     - 16,996
-     - 614
+     - 1,005
+     - 1,878
+     - 1,479
+     - 19,655
+     - 16,323
+     - 456
 
 .. list-table:: Tracks of that channel by layer (power grid and banks in
    tracks lost over the channel's length; use is the wire in the layer's
@@ -496,45 +514,45 @@ final routed layout with the ECO's buffers. No layout was run for them.
      - 23.9
      - 89.0
      - 198.1
-     - 55%
-     - 41%
-     - 253 / 303
+     - 36%
+     - 22%
+     - 161 / 268
    * - M3
      - vertical
      - 2,572
      - 12.4
      - 733.4
      - 1,826.2
-     - 28%
-     - 20%
-     - 247 / 1,151
+     - 25%
+     - 18%
+     - 251 / 1,147
    * - M4
      - horizontal
      - 249
      - 2.2
      - 70.2
      - 176.6
-     - 56%
-     - 59%
-     - 223 / 248
+     - 39%
+     - 47%
+     - 180 / 248
    * - M5
      - vertical
      - 1,929
      - 113.1
      - 5.3
      - 1,810.6
+     - 29%
      - 31%
-     - 33%
-     - 299 / 839
+     - 289 / 860
    * - M6
      - horizontal
      - 187
      - 12.0
      - 0.5
      - 174.6
-     - 55%
-     - 65%
-     - 143 / 174
+     - 42%
+     - 49%
+     - 118 / 174
    * - M7
      - vertical
      - 1,447
@@ -542,24 +560,51 @@ final routed layout with the ECO's buffers. No layout was run for them.
      - 0.0
      - 1,267.0
      - 30%
-     - 35%
-     - 261 / 591
+     - 37%
+     - 242 / 591
 
-The channel between rows 2 and 3 is short of horizontal tracks in both
-columns. At the north-east corner of lane 6 the detailed routes put 614
-wires on 725 free horizontal tracks (85%). The global router keeps a
-quarter of them in reserve and plans for 544, so 595 of its gcells in this
-channel lie over its adjusted capacity. The east column's channel is as
-full at the west end of lane 7 (611 of 690), and both bank gaps are over
-90%. The other four channels stay at or under 78% horizontally. Lane 6's
-ingress takes 251 of the 614 tracks and lane 4's egress 126, as the plan
-expected. The egress of lanes 0 and 2 adds 135 where it runs along the
-channel on its way down, and three ring hops (lane 4 to 5, 5 to 6 and 6 to
-7) add 81, so the densest cut holds 614 wires where the plan counted about
-400 bends against about 550 tracks. Vertically only the channel between
-lane 6 and its banks is full, where lane 6's ingress and the egress of
-lanes 0 and 2 come down (259 of 308 tracks), and M3, M5 and M7 carry at
-most 35% of their free length.
+Before row 0's egress was kept to the side channels and half of row 3's
+ingress was taken over the lanes, the channel between rows 2 and 3 was the
+crowded one in both columns.
+
+.. list-table:: Densest cut by the lanes, channel between rows 2 and 3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (layout 26)
+     - Commit e0c2cbb
+   * - west, rows 2-3, global
+     - 606 / 725 (84%)
+     - 453 / 690 (66%)
+   * - west, rows 2-3, detailed
+     - 614 / 725 (85%)
+     - 456 / 690 (66%)
+   * - east, rows 2-3, global
+     - 612 / 690 (89%)
+     - 562 / 690 (81%)
+   * - east, rows 2-3, detailed
+     - 615 / 690 (89%)
+     - 567 / 690 (82%)
+   * - gcell edges over the global router's reserve
+     - 5,030 by 7,352 tracks
+     - 278 by 318 tracks
+   * - gcell edges short of free tracks
+     - 2
+     - 0
+
+On the release layout the densest cut of the west channel lay at the
+north-east corner of lane 6 (x = 54.76 um), where 240 wires of lane 6's
+ingress turned west from the bank column and 103 of lane 0's egress crossed,
+since 137 to 150 of its wires came down over lanes 2, 4 and 6 on M7. Now lane
+0's egress runs down the west channel on M5 and M7 (258 wires beside lanes
+2, 4 and 6 at global route) and 13 of its wires cross the cut. The
+horizontal wire over the stretch between the lanes fell from 17,838 um to
+10,955 um. The densest cut has moved to the
+west end of the channel. There, lane 4's egress turns into the west channel
+(138), and 80 of lane 6's and 77 of lane 2's wires come back from it, since
+M7 over lane 4 holds about 255 wires and these took the side channel past
+lane 4. The west channel stays under 75% of its free tracks, and the east
+one stays above it (82%) with lane 1's egress, 203 wires at its densest cut.
 
 Power
 -----
