@@ -209,7 +209,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_clock_match.odb
 # delay buffers at the tap and on the scan branches are corrected.
 TOP_MATCH := $(TOP_BUILD)/clock_match
 TOP_MATCH_INPUTS = $(TOP_RESULTS)/5_5_eco_routed.odb $(TOP_SDC) $(TOP_SHIFT_SDC) \
-	$(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(TOP_LANE_VIEWS) \
+	$(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane_slow.spef $(TOP_LANE_VIEWS) \
 	$(addprefix flow/top/,clock_match.tcl clock_match_views.tcl clock_match_timing.tcl clock_match_plan.py \
 	eco_extract.tcl eco_buffers.tcl fastroute.tcl slew_repair.tcl) $(COMMON_SESSION)
 $(TOP_BUILD)/stamps/clock_match: FORCE_TOP $(TOP_MATCH_INPUTS)
@@ -219,7 +219,7 @@ $(TOP_BUILD)/stamps/clock_match: FORCE_TOP $(TOP_MATCH_INPUTS)
 top_match_timing = TOP_MATCH_MODE=$(1) TOP_MATCH_CORNER=$(2) TOP_MATCH_SDC=$(abspath constraints/fmap_top_$(1).sdc) \
 	TOP_MATCH_OUT=$(abspath $(TOP_MATCH))/$(1)_$(2).tsv TOP_LIBS='$(3) $(TOP_BANK_LIB)' \
 	TOP_MATCH_NETLIST=$(abspath $(TOP_MATCH))/fmap_top.v TOP_MATCH_SPEF=$(abspath $(TOP_MATCH))/fmap_top.spef \
-	TOP_MATCH_LANE_NETLIST=$(LANE_RESULTS)/6_final.v TOP_MATCH_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	TOP_MATCH_LANE_NETLIST=$(LANE_RESULTS)/6_final.v TOP_MATCH_LANE_SPEF=$(abspath $(LANE_VIEWS))/fmap_lane_slow.spef \
 	$(call pnr_script,flow/top/clock_match_timing.tcl) > $(TOP_MATCH)/$(1)_$(2).log 2>&1 \
 	|| { tail -5 $(TOP_MATCH)/$(1)_$(2).log; exit 1; }; grep -E '^Clock match timing' $(TOP_MATCH)/$(1)_$(2).log
 
