@@ -16,10 +16,13 @@ CHECK_LANE_SPEF := $(CHECK_BUILD)/placed/fmap_lane.spef
 CHECK_TOP_NETLIST := $(CHECK_BUILD)/placed/fmap_top.v
 CHECK_TOP_SPEF := $(CHECK_BUILD)/placed/fmap_top.spef
 else
+# The parasitics are the sign-off's extraction of each routed DEF, which the
+# hand-off carries; the router's own extraction put a root's arrival up to
+# 30 ps from the sign-off's. One extraction serves both corners.
 CHECK_LANE_NETLIST = $(LANE_RESULTS)/6_final.v
-CHECK_LANE_SPEF = $(LANE_RESULTS)/6_final.spef
+CHECK_LANE_SPEF = $(LANE_VIEWS)/fmap_lane_slow.spef
 CHECK_TOP_NETLIST = $(TOP_RESULTS)/6_final.v
-CHECK_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+CHECK_TOP_SPEF = $(TOP_VIEWS)/fmap_top_slow.spef
 endif
 CHECK_OUT := $(CHECK_BUILD)/$(CHECK_STAGE)
 
