@@ -121,3 +121,63 @@ foreach inst [$block getInsts] {
     }
 }
 fence lane_clock_root $floorplan(south_region) [grow_cone $root]
+
+# Room for the tributary hold cells
+# The hold ECO after routing (trib_hold.tcl) puts delay cells ahead of the
+# tributary outputs' inverters, which lie in the lower 27 um of the hub (all
+# but 28 of the 2,056 on release 1.1). On release 1.1's routed layout it
+# planned 2,729 cells of 214.1 um2. Rows spread evenly through that band are
+# kept free for them, enough to hold them at half of their sites, so that
+# each cell finds room within a few rows of its inverter. Each piece is
+# marked for the ECO, which removes them before it places the cells. The
+# pieces stop short of the tap columns (a tap every 25 um on the site grid,
+# alternating between rows) and of the lane clock root's fence.
+set hold_area 214.1
+set hold_fill 0.5
+set band 27.0
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set tap_pitch [expr {floor(25.0 / $site_width) * $site_width}]
+lassign $floorplan(hub) hub_x0 hub_y0 hub_x1 hub_y1
+lassign $floorplan(south_region) fence_x0 fence_y0 fence_x1 fence_y1
+
+proc keep_out_pieces {y} {
+    upvar #0 hub_x0 hub_x0 hub_x1 hub_x1 tap_pitch tap_pitch site_width site_width row_height row_height
+    upvar #0 fence_x0 fence_x0 fence_y0 fence_y0 fence_x1 fence_x1 fence_y1 fence_y1
+    set pieces {}
+    for {set x $hub_x0} {$x < $hub_x1 - 1.0} {set x [expr {$x + $tap_pitch}]} {
+        set x0 [expr {$x + 2 * $site_width + 0.5}]
+        set x1 [expr {min($x + $tap_pitch, $hub_x1 - 2 * $site_width) - 0.5}]
+        if {$y + $row_height > $fence_y0 && $y < $fence_y1 && $x1 > $fence_x0 && $x0 < $fence_x1} {
+            lappend pieces [list $x0 [expr {min($x1, $fence_x0 - 0.5)}]] [list [expr {max($x0, $fence_x1 + 0.5)}] $x1]
+        } else {
+            lappend pieces [list $x0 $x1]
+        }
+    }
+    return [lmap piece $pieces {if {[lindex $piece 1] - [lindex $piece 0] < 1.0} continue; set piece}]
+}
+
+set band_rows [expr {int($band / $row_height)}]
+set strips 0
+set room 0.0
+while {$room * $hold_fill < $hold_area} {
+    incr strips
+    set room 0.0
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set y [expr {$hub_y0 + int(($strip + 0.5) * $band_rows / $strips) * $row_height}]
+        foreach piece [keep_out_pieces $y] {
+            set room [expr {$room + ([lindex $piece 1] - [lindex $piece 0]) * $row_height}]
+        }
+    }
+}
+set pieces 0
+for {set strip 0} {$strip < $strips} {incr strip} {
+    set y [expr {$hub_y0 + int(($strip + 0.5) * $band_rows / $strips) * $row_height}]
+    foreach piece [keep_out_pieces $y] {
+        set blockage [create_blockage -region [list [lindex $piece 0] $y [lindex $piece 1] [expr {$y + $row_height}]]]
+        odb::dbStringProperty_create $blockage keep_out tributary_hold
+        incr pieces
+    }
+}
+puts [format "Keep-out for the tributary hold cells: %d rows in %d pieces, %.1f um2" $strips $pieces $room]
