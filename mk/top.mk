@@ -197,11 +197,75 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_BUILD)/stamps/eco
 $(TOP_RESULTS)/5_5_eco_routed.odb: $(TOP_RESULTS)/5_4_eco.odb
 	$(call top_eco_plan,$<,plan_routed)
 	$(call top_eco_apply,flow/top/eco_routed.tcl,$<,$@,plan_routed,$(TOP_LOGS)/5_5_eco_routed.log)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_clock_match.odb
-	$(call top_eco_plan,$<,plan_routed_again)
-	$(call top_eco_apply,flow/top/eco_routed.tcl,$<,$@,plan_routed_again,$(TOP_LOGS)/5_6_eco_routed_again.log)
+# Tributary hold ECO on the routed top, after the clock match, then the
+# last slew round on its routes
+# Each tributary output that misses hold on flat timing at FF, against the
+# lanes' flops, gets delay cells sized from its own shortfall plus the
+# margin. The flat sessions read the routed netlists of both levels with the
+# parasitics that the sign-off extracts, and time setup at SS before and
+# after. The plan stays in the build (trib_hold/plan.tsv).
+TOP_TRIB := $(TOP_BUILD)/trib_hold
+TOP_TRIB_MARGIN_PS := 10
+TOP_TRIB_LIBS_fast = $(TOP_BC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+TOP_TRIB_LIBS_slow = $(TOP_WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+TOP_TRIB_RUNS := hold:fast:m1600 hold:fast:m800 setup:slow:m1600 setup:slow:m800
+TOP_TRIB_INPUTS = $(TOP_RESULTS)/5_5_clock_match.odb $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane_slow.spef \
+	constraints/fmap_top_m1600.sdc constraints/fmap_top_m800.sdc $(COMMON_SESSION) \
+	$(addprefix flow/top/,trib_hold.tcl trib_hold_views.tcl trib_hold_timing.tcl trib_hold_plan.py \
+	eco_extract.tcl eco_buffers.tcl fastroute.tcl slew_repair.tcl)
+$(TOP_BUILD)/stamps/trib_hold: FORCE_TOP $(TOP_TRIB_INPUTS)
+	$(call top_stamp,trib_hold,$(TOP_TRIB_INPUTS))
 
-# Clock match on the routed wires, ahead of the last slew round
+# $(call top_trib_session,CHECK,CORNER,MODE,NAME) times the tributary outputs
+# of the netlist NAME.v in one mode and corner
+top_trib_session = TRIB_CHECK=$(1) TRIB_LIBS='$(TOP_TRIB_LIBS_$(2))' TRIB_SDC=$(abspath constraints/fmap_top_$(3).sdc) \
+	TRIB_TOP_NETLIST=$(abspath $(TOP_TRIB))/$(4).v TRIB_TOP_SPEF=$(abspath $(TOP_TRIB))/$(4).spef \
+	TRIB_LANE_NETLIST=$(abspath $(LANE_RESULTS))/6_final.v TRIB_LANE_SPEF=$(abspath $(LANE_VIEWS))/fmap_lane_slow.spef \
+	TRIB_OUT=$(abspath $(TOP_TRIB))/$(4)_$(1)_$(3).tsv \
+	$(call pnr_script,flow/top/trib_hold_timing.tcl) > $(TOP_TRIB)/$(4)_$(1)_$(3).log 2>&1 \
+	|| { tail -20 $(TOP_TRIB)/$(4)_$(1)_$(3).log; exit 1; }; \
+	grep -E '^Tributary' $(TOP_TRIB)/$(4)_$(1)_$(3).log
+
+# $(call top_trib_timing,DB,NAME) extracts a routed database as the
+# sign-off does and times it in every session of TOP_TRIB_RUNS
+top_trib_timing = TOP_DB=$(abspath $(1)) TOP_TRIB_DEF=$(abspath $(TOP_TRIB))/$(2).def \
+	TOP_TRIB_NETLIST=$(abspath $(TOP_TRIB))/$(2).v \
+	$(call pnr_script,flow/top/trib_hold_views.tcl) > $(TOP_TRIB)/$(2)_views.log 2>&1 \
+	|| { tail -20 $(TOP_TRIB)/$(2)_views.log; exit 1; }; \
+	FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(TOP_LEFS)' TOP_ECO_DEF=$(abspath $(TOP_TRIB))/$(2).def \
+	TOP_ECO_SPEF=$(abspath $(TOP_TRIB))/$(2).spef \
+	openroad -no_splash -no_init -threads $(PNR_CORES) -exit flow/top/eco_extract.tcl > $(TOP_TRIB)/$(2)_extract.log 2>&1 \
+	|| { tail -20 $(TOP_TRIB)/$(2)_extract.log; exit 1; }; \
+	$(foreach run,$(TOP_TRIB_RUNS),$(call top_trib_run,$(run),$(2)) &&) true
+
+top_trib_word = $(word $(1),$(subst :, ,$(2)))
+top_trib_run = $(call top_trib_session,$(call top_trib_word,1,$(1)),$(call top_trib_word,2,$(1)),$(call top_trib_word,3,$(1)),$(2))
+top_trib_files = $(foreach run,$(TOP_TRIB_RUNS),$(TOP_TRIB)/$(1)_$(call top_trib_word,1,$(run))_$(call top_trib_word,3,$(run)).tsv)
+
+$(TOP_RESULTS)/5_6_trib_hold.odb: $(TOP_BUILD)/stamps/trib_hold
+	rm -rf $(TOP_TRIB)
+	mkdir -p $(TOP_TRIB)
+	$(call top_trib_timing,$(TOP_RESULTS)/5_5_clock_match.odb,before)
+	python3 flow/top/trib_hold_plan.py plan --margin $(TOP_TRIB_MARGIN_PS) \
+		--hold $(wordlist 1,2,$(call top_trib_files,before)) --setup $(wordlist 3,4,$(call top_trib_files,before)) \
+		--fast-libs '$(TOP_BC_NLDM_LIB_FILES)' --slow-libs '$(TOP_WC_NLDM_LIB_FILES)' \
+		--plan $(TOP_TRIB)/plan.tsv --commands $(TOP_TRIB)/plan.tcl > $(TOP_TRIB)/plan.txt \
+		|| { cat $(TOP_TRIB)/plan.txt; exit 1; }
+	cat $(TOP_TRIB)/plan.txt
+	TOP_DB=$(abspath $(TOP_RESULTS))/5_5_clock_match.odb TOP_DB_OUT=$(abspath $@) TOP_TRIB_COMMANDS=$(abspath $(TOP_TRIB))/plan.tcl \
+	$(top_eco_env) TOP_REPORTS=$(abspath $(TOP_TRIB)) $(call pnr_script,flow/top/trib_hold.tcl) > $(TOP_LOGS)/5_6_trib_hold.log 2>&1 \
+	|| { tail -20 $(TOP_LOGS)/5_6_trib_hold.log; exit 1; }
+	grep -E '^(Tributary|ECO|Slew left)' $(TOP_LOGS)/5_6_trib_hold.log
+	$(call top_trib_timing,$@,after)
+	python3 flow/top/trib_hold_plan.py compare --before $(call top_trib_files,before) \
+		--after $(call top_trib_files,after) > $(TOP_TRIB)/compare.txt || { cat $(TOP_TRIB)/compare.txt; exit 1; }
+	cat $(TOP_TRIB)/compare.txt
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_6_trib_hold.odb
+	$(call top_eco_plan,$<,plan_routed_again)
+	$(call top_eco_apply,flow/top/eco_routed.tcl,$<,$@,plan_routed_again,$(TOP_LOGS)/5_7_eco_routed_again.log)
+
+# Clock match on the routed wires, ahead of the tributary hold ECO and the
+# last slew round
 # The top's lane-clock registers and the three roots' scan branches were
 # matched at the tree step on placement estimates. Here the routed top is
 # extracted as the sign-off extracts it and timed flat with the lanes' routed
