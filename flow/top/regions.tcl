@@ -138,13 +138,15 @@ set band 27.0
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set tap_pitch [expr {floor(25.0 / $site_width) * $site_width}]
-lassign $floorplan(hub) hub_x0 hub_y0 hub_x1 hub_y1
-lassign $floorplan(south_region) fence_x0 fence_y0 fence_x1 fence_y1
+set geometry [dict create row_height $row_height site_width $site_width \
+    tap_pitch [expr {floor(25.0 / $site_width) * $site_width}] hub $floorplan(hub) fence $floorplan(south_region)]
 
-proc keep_out_pieces {y} {
-    upvar #0 hub_x0 hub_x0 hub_x1 hub_x1 tap_pitch tap_pitch site_width site_width row_height row_height
-    upvar #0 fence_x0 fence_x0 fence_y0 fence_y0 fence_x1 fence_x1 fence_y1 fence_y1
+# Pieces of the row at y, as {x0 x1}
+proc keep_out_pieces {y geometry} {
+    dict with geometry {
+        lassign $hub hub_x0 - hub_x1
+        lassign $fence fence_x0 fence_y0 fence_x1 fence_y1
+    }
     set pieces {}
     for {set x $hub_x0} {$x < $hub_x1 - 1.0} {set x [expr {$x + $tap_pitch}]} {
         set x0 [expr {$x + 2 * $site_width + 0.5}]
@@ -158,6 +160,7 @@ proc keep_out_pieces {y} {
     return [lmap piece $pieces {if {[lindex $piece 1] - [lindex $piece 0] < 1.0} continue; set piece}]
 }
 
+set hub_y0 [lindex $floorplan(hub) 1]
 set band_rows [expr {int($band / $row_height)}]
 set strips 0
 set room 0.0
@@ -166,7 +169,7 @@ while {$room * $hold_fill < $hold_area} {
     set room 0.0
     for {set strip 0} {$strip < $strips} {incr strip} {
         set y [expr {$hub_y0 + int(($strip + 0.5) * $band_rows / $strips) * $row_height}]
-        foreach piece [keep_out_pieces $y] {
+        foreach piece [keep_out_pieces $y $geometry] {
             set room [expr {$room + ([lindex $piece 1] - [lindex $piece 0]) * $row_height}]
         }
     }
@@ -174,7 +177,7 @@ while {$room * $hold_fill < $hold_area} {
 set pieces 0
 for {set strip 0} {$strip < $strips} {incr strip} {
     set y [expr {$hub_y0 + int(($strip + 0.5) * $band_rows / $strips) * $row_height}]
-    foreach piece [keep_out_pieces $y] {
+    foreach piece [keep_out_pieces $y $geometry] {
         set blockage [create_blockage -region [list [lindex $piece 0] $y [lindex $piece 1] [expr {$y + $row_height}]]]
         odb::dbStringProperty_create $blockage keep_out tributary_hold
         incr pieces
