@@ -219,20 +219,81 @@ path left the hub as far ahead at FF (record "Third pass of the top"), and
 a tributary hold budget of -40 ps made the miss larger (record "Release
 pass").
 
-The flow therefore gives each tributary output that misses hold against the
-lanes' flops, with a lead that ``TRIB_LEAD_PS`` in ``flow/top/cts.mk`` sets,
-a delay cell ahead of the cell that drives its pin, in the hub
-(``flow/top/functional_repair.tcl``). The lead is 33 ps, as the release 1.0
-layout's flat timing gave it; with it, 818 outputs got a cell, and on the
-release 1.1 layout the 354 of them read met hold at FF (+8.9 ps at worst) while 633 of the
-669 others read missed it, by up to 24.0 ps (a one-off flat session at FF
-in 1.6T mode, run record "Release 1.1"): the flow's placement estimates
-read the lead shorter than the routed wires give it. A lead of 65 ps met
-hold at every tributary output at FF in 1.6T mode (+9.7 ps, the same kind
-of session), but its 2,519 cells crowded the
-hub and the slew ECO then left two pins over the limit there (layout 27),
-so the release keeps 33 ps. Judging the lead on the routed wires, or a hold
-ECO on the routed database from flat timing, is the open fix.
+Two steps give the tributary outputs their hold. At the tree step each
+output that misses hold against the lanes' flops, with a lead of 33 ps
+(``TRIB_LEAD_PS`` in ``flow/top/cts.mk``, from the release 1.0 layout's flat
+timing), gets a delay cell ahead of the cell that drives its pin
+(``flow/top/functional_repair.tcl``). Those cells are placed and routed with
+everything else, but their count rests on placement estimates, which read the
+lead shorter than the routed wires give it: on release 1.1 the 818 cells of
+this step left 633 of the first 1,023 outputs read short of hold at FF.
+
+The rest is closed by a hold ECO on the routed top (``flow/top/trib_hold.tcl``,
+the step ``5_6_trib_hold`` in ``mk/top.mk``), which runs after the second slew
+round, and the last slew round then runs on its routes. The ECO extracts the
+routed top as the sign-off does and times it flat with the eight lanes (their
+routed netlist and parasitics) at FF in 1.6T and in 800G mode. Every output
+whose worst hold slack is under 10 ps gets a chain of one to three delay cells
+(``HB1`` to ``HB4``, regular and low threshold) ahead of its inverter. Of the
+chains that cover the shortfall, we take the one with the fewest cells, and of
+those the one with the least delay at SS, because the output's setup pays it.
+The delays come from the kit's Liberty at each cell's own load, less the
+delay that the register or buffer feeding the inverter gains from its lighter
+load. On release 1.1 this model put the gain of a chain within 9 ps of the
+timed gain, 1.7 ps high on average. The cells are legalized into the rows that the floorplan
+keeps free for them (see :doc:`floorplan`), every other cell stays locked,
+and only the nets that they split are routed again. The plan, with each
+output's slack before and its cells, is written to
+``build/top/trib_hold/plan.tsv``, and the same sessions time the outputs
+again afterwards.
+
+Note that the sign-off's extraction reads these outputs' hold about 16 ps
+worse than the SPEF of the flow's final report, which the flat check reads
+(on release 1.1, -39.6 ps against -24.0 ps at worst, 16.1 ps apart on
+average). The ECO sizes on the sign-off's figures.
+
+.. list-table:: Tributary outputs at FF (hold) and SS (setup, 1.6T), worst over the outputs, sign-off extraction
+   :header-rows: 1
+
+   * - Layout
+     - Tree step cells
+     - Outputs short
+     - ECO cells
+     - Hold before
+     - Hold after
+     - Setup before
+     - Setup after
+   * - Release 1.1 (layout 26), the ECO's scripts run on its routed top
+     - 818
+     - 2,019
+     - 2,729 (214.1 um2)
+     - -39.6 ps
+     - +4.8 ps
+     - 73.5 ps
+     - 67.2 ps
+   * - Rebuilt from the floorplan with the rows kept free (``make final-top``)
+     - 898
+     - 1,187
+     - 1,187 (114.5 um2)
+     - -25.4 ps
+     - +3.6 ps
+     - 92.4 ps
+     - 92.4 ps
+
+The figures of both modes agree within 1 ps, and 800G has about 440 ps more
+setup. On the rebuilt layout the outputs that got cells lost 78.9 ps of setup
+at SS on average and 119.7 ps at most, and kept 104.4 ps at least, so the
+worst setup stays on an output without a cell. Their cells add 2.65 times as
+much delay at SS as at FF (the median over those outputs), more than the 1.7
+of the hub's clock branch. The flat check on the rebuilt
+layout (``make flat-timing``) reads hold at FF +11.0 ps in both modes over
+every path, and +17.7 ps at the tributary outputs, and the top's sign-off of
+slack and slew (``signoff run signoff/fmap_top.toml --only
+slack,electrical``) passed with no pin over its slew limit. Shift hold on
+flat timing still fails (-93.3 ps at SS, -56.9 ps at FF) on the crossings
+inside the lanes described below. We keep the tree step's cells, since they
+are placed and routed with the rest of the layout and the ECO only adds what
+the routed timing still asks for. A layout without them was not tried.
 
 In shift the three roots' branches of ``scan_clk`` are matched on the mean
 arrival over every register of each root, the lanes' included: each lane's

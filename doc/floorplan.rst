@@ -245,6 +245,27 @@ calendar sit in a 24 x 20 um fence at the south centre, beside the DSP clock
 pins. The ring head and the scan ports sit at the south-west, with the ring
 and scan pins on the west edge beside the hub and row 3.
 
+Ten rows of the hub are kept free of cells until the tributary hold ECO
+after routing (see :doc:`clocking`), which puts its delay cells there. The
+ECO puts a chain of one to three cells ahead of the inverter that drives
+each short output, and on release 1.1's routed layout it planned 2,729 cells
+of 214.1 um2 in all. All but 28 of the 2,056 inverters lie in the lower 27 um
+of the hub, so every tenth row of that band is kept free, which gives
+433.3 um2 of sites and holds the cells at about half of them. Each cell then
+has room within about 1.4 um of its inverter, and the ECO opens the rows
+before it places the cells. The rows stop 0.5 um short of the tap columns,
+which stand every 24.948 um, and of the lane clock root's fence, because a tap
+inside a keep-out would fail the floorplan check.
+
+On release 1.1's routed layout, which kept no rows free, legalization moved
+the ECO's cells 0.3 um at the median and 4.8 um at most. The top rebuilt
+from the floorplan with the rows kept free (``make final-top``) needed only
+1,187 cells, which moved 0.3 um at the median and 1.5 um at most. There the
+rows took 0.3 points of utilization at detailed placement (33.8% against
+33.5% on release 1.1), global routing left fewer congested tiles than on
+release 1.1 (4,431 against 7,352), and the floorplan check found no cell in
+any of the 124 keep-outs of the placed top.
+
 Wires over the lanes
 --------------------
 
