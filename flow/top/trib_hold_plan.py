@@ -7,16 +7,15 @@ import gzip
 import itertools
 import re
 import sys
-from pathlib import Path
 
 # The delay cells, all of the kit's regular and low threshold flavours.
 CELLS = [f"HB{size}xp67_ASAP7_75t_{flavour}" for flavour in "RL" for size in (1, 2, 3, 4)]
 
-# Each cell drives the next one, or the output's inverter, over a short wire.
-WIRE_FF = 0.3
-# The wire from the register to its inverter, which stays (7 um at the
-# median on release 1.1)
-FEEDER_WIRE_FF = 1.0
+# Wire loads, fF: each cell drives the next one, or the output's inverter,
+# over a short wire; the wire from the register to the inverter stays (7 um
+# at the median on release 1.1).
+WIRE_LOAD = 0.3
+FEEDER_WIRE_LOAD = 1.0
 # Input slew at each corner, ps
 SLEW = {"fast": 10.0, "slow": 20.0}
 # The constraints' derates: early for hold at FF, late for setup at SS.
@@ -64,9 +63,9 @@ class Library:
         the inverter then drives the first cell of the chain instead, and
         loses the difference of their input loads."""
         loads = [self.capacitance(cell) for cell in cells[1:]] + [self.capacitance(inverter)]
-        added = sum(self.delay(cell, load + WIRE_FF) for cell, load in zip(cells, loads))
-        lost = (self.delay(feeder, FEEDER_WIRE_FF + self.capacitance(inverter))
-                - self.delay(feeder, FEEDER_WIRE_FF + self.capacitance(cells[0])))
+        added = sum(self.delay(cell, load + WIRE_LOAD) for cell, load in zip(cells, loads))
+        lost = (self.delay(feeder, FEEDER_WIRE_LOAD + self.capacitance(inverter))
+                - self.delay(feeder, FEEDER_WIRE_LOAD + self.capacitance(cells[0])))
         return added - lost
 
 
@@ -173,20 +172,17 @@ def plan(args):
 
 
 def compare(args):
-    print(f"{'check':24s} {'worst before':>14s} {'worst after':>14s} {'short before':>13s} {'short after':>12s}")
-    for label, column, before, after, limit in (
-            ("hold FF m1600", "hold_ps", args.before[0], args.after[0], 0.0),
-            ("hold FF m800", "hold_ps", args.before[1], args.after[1], 0.0),
-            ("setup SS m1600", "setup_ps", args.before[2], args.after[2], 0.0),
-            ("setup SS m800", "setup_ps", args.before[3], args.after[3], 0.0)):
+    """Worst slack and the outputs below zero, before and after the ECO."""
+    print(f"{'check':16s} {'worst before':>14s} {'worst after':>14s} {'missed before':>14s} {'missed after':>13s}")
+    for label, column, before, after in zip(("hold FF m1600", "hold FF m800", "setup SS m1600", "setup SS m800"),
+                                            ("hold_ps", "hold_ps", "setup_ps", "setup_ps"), args.before, args.after):
         first = {port: value[0] for port, value in read_slacks(before, column).items()}
         second = {port: value[0] for port, value in read_slacks(after, column).items()}
         if sorted(first) != sorted(second):
             sys.exit("trib_hold_plan: the slack files list different outputs")
         low = min(second, key=second.get)
-        print(f"{label:24s} {min(first.values()):11.1f} ps {second[low]:11.1f} ps "
-              f"{sum(value < limit for value in first.values()):13d} {sum(value < limit for value in second.values()):12d}"
-              f"   {low}")
+        print(f"{label:16s} {min(first.values()):11.1f} ps {second[low]:11.1f} ps "
+              f"{sum(value < 0 for value in first.values()):14d} {sum(value < 0 for value in second.values()):13d}   {low}")
 
 
 def main():
