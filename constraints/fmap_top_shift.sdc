@@ -21,6 +21,19 @@ set_case_analysis 0 [get_pins u_clk_switch.u_enable_b/QN]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Scan cells' data inputs
+# scan_en holds SE at 1, so every scan cell stores SI and never samples D.
+# The kit's scan cells keep a setup and hold check at D that no condition on
+# SE guards, and case analysis leaves it in place, so hold from the registers
+# to D is not timed in this mode. Setup at D has the whole scan period, and
+# the paths from the ports keep the hold check that every clocked port must
+# have. SI, SE and the D of every flop without SE (the synchronizers and the
+# clock switch) stay timed. The lanes' own cells are excepted by their own
+# constraints. scripts/shift_exceptions.py proves from the cells' Liberty and
+# this case analysis that no excepted pin is sampled.
+set scan_cells [get_cells -of_objects [get_pins */SE]]
+set_false_path -hold -from [all_registers -clock_pins] -to [get_pins -of_objects $scan_cells -filter "lib_pin_name == D"]
+
 # On-chip variation
 # The banks have a typical view only and get twice the derate of the cells.
 set_timing_derate -early 0.95 -cell_delay

@@ -63,16 +63,31 @@ set_propagated_clock [all_clocks]
 # The lanes' own exceptions
 # The top's SDC names the pairs of clocks that meet at the top. Inside the
 # lanes the ingress status also crosses from fec_clk to ring_clk in the
-# functional modes; each lane's SDC of the mode holds these lines, which are
-# applied to all eight. The lanes' shift SDC has no exception.
+# functional modes, and in shift the scan cells' D pins are not held, since
+# SE at 1 makes every scan cell store SI. Each lane's SDC of the mode holds
+# these lines, which are applied to all eight; the top's SDC covers the top's
+# own scan cells.
 set lane_sdc [file join [file dirname $sdc] fmap_lane_$mode.sdc]
-set promoted {}
 if {$mode ne "shift"} {
     set promoted {
         {set_max_delay 1000 -ignore_clock_latency -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
         {set_max_delay 1000 -ignore_clock_latency -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
         {set_false_path -hold -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
         {set_false_path -hold -from [get_clocks fec_clk] -to [get_clocks ring_clk]}
+    }
+} else {
+    set promoted {
+        {set scan_cells [get_cells -of_objects [get_pins */SE]]}
+        {}
+        {set_false_path -hold -from [all_registers -clock_pins] -to [get_pins -of_objects $scan_cells -filter "lib_pin_name == D"]}
+        {foreach lane $lanes {
+            set scan_cells [get_cells -of_objects [get_pins $lane/*/SE]]
+            if {[llength $scan_cells] == 0} {
+                fail "$lane has no scan cell"
+            }
+            set_false_path -hold -from [all_registers -clock_pins] \
+                -to [get_pins -of_objects $scan_cells -filter "lib_pin_name == D"]
+        }}
     }
 }
 if {![file isfile $lane_sdc]} {
