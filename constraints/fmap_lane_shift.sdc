@@ -9,6 +9,24 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew between the three pins in shift
+# The parent's three roots take scan_clk over branches of their own, with
+# about 600 ps of tree at SS that the pins do not share, so a capture pin's
+# late arrival comes well after a launch pin's early arrival. In flat timing
+# of release 1.1's layout, before and after the parent's branches were
+# matched on the routed wires, it came up to 232 ps after from fec_clk to
+# ring_clk, 217 ps from lane_clk to ring_clk, 145 ps from fec_clk to
+# lane_clk, 106 ps from lane_clk to fec_clk, 74 ps from ring_clk to
+# lane_clk and 28 ps from ring_clk to fec_clk, at SS or FF. Paths between
+# the clocks keep that skew for hold, with the 8 ps above, 15 ps of margin
+# and at least 100 ps in all.
+set_clock_uncertainty -hold 130 -from [get_clocks lane_clk] -to [get_clocks fec_clk]
+set_clock_uncertainty -hold 245 -from [get_clocks lane_clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -hold 170 -from [get_clocks fec_clk] -to [get_clocks lane_clk]
+set_clock_uncertainty -hold 255 -from [get_clocks fec_clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -hold 100 -from [get_clocks ring_clk] -to [get_clocks lane_clk]
+set_clock_uncertainty -hold 100 -from [get_clocks ring_clk] -to [get_clocks fec_clk]
+
 # Test controls
 # Shift only: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
