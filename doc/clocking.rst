@@ -457,3 +457,66 @@ wires more delay. The two disagree by up to 30 ps on a root. In the stage's
 sessions the lanes' latest lane-clock flop is at 600.2 ps at SS before and
 after the stage, against 573.5 ps in the flat timing, and the ring root
 sits 7.5 ps after the ``fec_clk`` root at SS, against 31.0 ps.
+
+Scan cells in shift
+-------------------
+
+In shift ``scan_en`` is held at 1, so every scan flop stores its scan input
+and never samples D. Both levels use the kit's ``SDFHx1``, whose Liberty gives
+the state as IQN = !SI whenever SE is 1. Its D pin carries three setup and
+three hold checks. Two of each apply only while SE is 0, and one has no
+condition. Case analysis switches off the conditional ones and keeps the
+other, so the timer still checks hold at a D pin that no clock edge samples.
+Every SDFH and SDFL cell of the kit, in each flavour and at SS and FF, is
+written this way. In a lane, ``u_fifo.u_stop_sync.stage1`` is such a flop,
+and its D is timed in shift with the 7 ps hold of that unconditional arc at
+FF.
+
+The shift constraints of both levels therefore take hold off the paths from
+registers to the D pin of every cell with an SE pin. Setup at D stays timed,
+since it has the whole 10 ns and keeps the crossings into these flops
+bounded. Paths from the ports stay timed as well, so that every clocked
+port keeps its hold check. SI, SE and the D pin of every flop without SE
+(the ``DFFASRHQNx1`` synchronizer stages and the clock switch) are timed as
+before. Flat timing over the top and its lanes must apply the lane's
+exception in each of the eight lanes.
+
+``make shift-exceptions`` proves the exception on each level's final
+netlist. It lists every excepted pin with its cell, shows from the ff group
+of the cell's Liberty that the state is SI or its complement whatever D is
+while SE is 1, and checks that the shift constraints' case analysis puts SE
+at 1 on that pin and on every other scan cell. The lists go to
+``build/checks/exceptions/``. ``make shift-exceptions-bad`` must fail on a
+small netlist whose constraints also except a plain flop's D and where one
+scan cell takes SE from a data input.
+
+On the release 1.1 layout (layout 26) ``make shift-exceptions`` passes on
+3,707 pins of the lane and 6,650 of the top. Flat timing in shift with the exception applied
+in every lane was run by hand at each corner on that layout and is not kept
+in the project. Almost every endpoint that missed hold was such a D pin, and
+the rest are the lanes' ``DFFASRHQNx1`` first stages, which the exception
+leaves timed (see the scan clock's branches above):
+
+.. list-table:: Flat hold in shift, release 1.1 layout
+   :header-rows: 1
+
+   * - Corner
+     - Worst hold, before
+     - Worst hold, after
+     - Failing endpoints, before
+     - Failing endpoints, after
+   * - SS
+     - -78.1 ps
+     - -78.1 ps
+     - 485 (453 scan cell D, 32 plain flop D)
+     - 32 (plain flop D)
+   * - FF
+     - -62.0 ps
+     - -53.9 ps
+     - 2,173 (2,129 scan cell D, 44 plain flop D)
+     - 44 (plain flop D)
+
+No SI pin missed hold before or after. In the release 1.1 run the lane's
+shift repair added 17 hold buffers (its log, and the lane's database before
+and after that step), 13 of them ahead of the D pins of scan cells and 4
+ahead of two synchronizer first stages.
