@@ -20,6 +20,7 @@ include mk/lane.mk
 include mk/top.mk
 include mk/ci.mk
 include mk/checks.mk
+include mk/exceptions.mk
 -include mk/docs.mk
 -include mk/handoff.mk
 

@@ -27,7 +27,7 @@ endif
 CHECK_OUT := $(CHECK_BUILD)/$(CHECK_STAGE)
 
 .PHONY: checks flat-timing clock-insertion pulse-width scan-shift scan-shift-lane scan-shift-top checks-bad
-checks: flat-timing clock-insertion pulse-width scan-shift
+checks: flat-timing clock-insertion pulse-width scan-shift shift-exceptions
 
 # Placed views
 $(CHECK_BUILD)/placed/fmap_lane.v $(CHECK_BUILD)/placed/fmap_lane.spef &: $(LANE_RESULTS)/3_3_place_gp.odb scripts/placed_views.tcl

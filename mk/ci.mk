@@ -61,7 +61,7 @@ ci_placed_report = CHECK_DB=$(abspath $(LANE_RESULTS))/3_3_place_gp.odb CHECK_SD
 
 CI_STEPS := place-lane views-lane synth-top place-top early-top \
 	signoff-top mutants-top equiv-lane \
-	floorplan-bad slvt-bad signoff-lane mutants-lane placed-reports-lane placed-reports-bad \
+	floorplan-bad slvt-bad exceptions-bad signoff-lane mutants-lane placed-reports-lane placed-reports-bad \
 	early-lane floorplan-lane slvt
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
@@ -108,7 +108,9 @@ ci-floorplan-bad:
 	  --config tests/cases/floorplan_bad.mk --netlist tests/cases/floorplan_bad.v,FAIL pins: .*in_valid on the south edge)
 ci-slvt-bad: ci-floorplan-bad
 	@$(call ci_must_fail,slvt-bad,python3 scripts/check_slvt.py tests/cases/slvt_bad.v,FAIL tests/cases/slvt_bad.v: 50.0% SLVT)
-ci-signoff-lane: ci-slvt-bad
+ci-exceptions-bad: ci-slvt-bad
+	@$(call ci_must_fail,shift-exceptions-bad,$(ci_make) shift-exceptions-bad,FAIL shift_case shift: 2 of 4 excepted pins do not qualify and 1 of 3 scan cells have SE not at 1)
+ci-signoff-lane: ci-exceptions-bad
 	@$(call ci_step,signoff-lane,signoff run signoff/fmap_lane.toml --only $(CI_ONLY) -j $(CI_LANE_THREADS) --out $(CI_SIGNOFF)/lane)
 ci-mutants-lane: ci-signoff-lane
 	@$(call ci_mutants,lane,$(CI_LANE_THREADS))

@@ -81,12 +81,14 @@ if {$mode ne "shift"} {
         {}
         {set_false_path -hold -from [all_registers -clock_pins] -to [get_pins -of_objects $scan_cells -filter "lib_pin_name == D"]}
         {foreach lane $lanes {
-            set scan_cells [get_cells -of_objects [get_pins $lane/*/SE]]
+            current_instance $lane
+            set scan_cells [get_cells -of_objects [get_pins */SE]]
             if {[llength $scan_cells] == 0} {
                 fail "$lane has no scan cell"
             }
             set_false_path -hold -from [all_registers -clock_pins] \
                 -to [get_pins -of_objects $scan_cells -filter "lib_pin_name == D"]
+            current_instance
         }}
     }
 }
