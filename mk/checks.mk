@@ -26,8 +26,8 @@ CHECK_TOP_SPEF = $(TOP_VIEWS)/fmap_top_slow.spef
 endif
 CHECK_OUT := $(CHECK_BUILD)/$(CHECK_STAGE)
 
-.PHONY: checks flat-timing clock-insertion pulse-width scan-shift scan-shift-lane scan-shift-top checks-bad
-checks: flat-timing clock-insertion pulse-width scan-shift shift-exceptions
+.PHONY: checks flat-timing clock-insertion pulse-width lane-pin-skew scan-shift scan-shift-lane scan-shift-top checks-bad
+checks: flat-timing clock-insertion pulse-width lane-pin-skew scan-shift shift-exceptions
 
 # Placed views
 $(CHECK_BUILD)/placed/fmap_lane.v $(CHECK_BUILD)/placed/fmap_lane.spef &: $(LANE_RESULTS)/3_3_place_gp.odb scripts/placed_views.tcl
@@ -94,6 +94,11 @@ clock-insertion: $(call flat_files,arrivals.tsv)
 
 pulse-width: $(call flat_files,lane_pins.tsv)
 	python3 scripts/pulse_width.py $^
+
+# Skew between each lane's three clock pins in shift, against the hold
+# uncertainty that the lane's shift constraints give each pair of clocks
+lane-pin-skew: $(filter %/shift/lane_pins.tsv,$(call flat_files,lane_pins.tsv)) constraints/fmap_lane_shift.sdc
+	python3 scripts/lane_pin_skew.py --budgets constraints/fmap_lane_shift.sdc $(filter %.tsv,$^)
 
 # Scan shift through the lane's 4 chains and the block's 16
 $(CHECK_OUT)/scan/lane.args: $(CHECK_LANE_NETLIST) scripts/scan_chains.py
@@ -172,7 +177,14 @@ $(BAD_OUT)/endpoints/fast/m1600/tributaries.tsv: $(CHECK_OUT)/flat/fast/m1600/tr
 	printf 'm1600\tfast\tsetup\tn.a.\ttrib0_label[0]\tport\tdsp_clk_a\tu_xbar/QN\tdsp_clk_a\n' >> $(@D)/endpoints.tsv
 	sed '$$d' $< > $@
 
-checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/endpoints/fast/m1600/tributaries.tsv $(BAD_OUT)/arrivals_unparsed.tsv \
+# The lane's shift constraints with too little hold uncertainty from
+# lane_clk to ring_clk
+$(BAD_OUT)/lane_skew.sdc: constraints/fmap_lane_shift.sdc
+	mkdir -p $(@D)
+	sed 's/-hold [0-9]* -from \[get_clocks lane_clk\] -to \[get_clocks ring_clk\]/-hold 50 -from [get_clocks lane_clk] -to [get_clocks ring_clk]/' $< > $@
+	! cmp -s $< $@
+
+checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/lane_skew.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/endpoints/fast/m1600/tributaries.tsv $(BAD_OUT)/arrivals_unparsed.tsv \
 		$(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc \
 		$(BAD_OUT)/lane_cut.v $(BAD_OUT)/lane_no_shift.v $(CHECK_OUT)/scan/lane.args $(NETLIST_CELLS)
 	@$(call must_fail,flat-no-spef,$(call flat_timing,slow,m1600,constraints/fmap_top_m1600.sdc,$(BAD_OUT)/no_spef,$(BAD_OUT)/missing.spef),FAIL flat timing: .*missing.spef is missing)
@@ -182,6 +194,7 @@ checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/
 	@$(call must_fail,endpoints-unparsed,python3 scripts/flat_endpoints.py $(BAD_OUT)/endpoints/fast/m1600,FAIL flat endpoints: cannot read line 2 of)
 	@$(call must_fail,endpoints-incomplete,python3 scripts/flat_endpoints.py $(BAD_OUT)/endpoints/fast/m1600,FAIL flat endpoints: m1600 fast setup: WNS -1.00 ps but the listing.s worst is missing)
 	@$(call must_fail,endpoints-tributaries,python3 scripts/flat_endpoints.py $(BAD_OUT)/endpoints/fast/m1600,FAIL flat endpoints: m1600 fast: 2055 tributary outputs listed)
+	@$(call must_fail,lane-pin-skew,python3 scripts/lane_pin_skew.py --budgets $(BAD_OUT)/lane_skew.sdc $(filter %/shift/lane_pins.tsv,$(call flat_files,lane_pins.tsv)),FAIL lane pin skew: .*lane_clk to ring_clk needs)
 	@$(call must_fail,insertion,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow dsp_clk_a: insertion 652.0 ps over 600)
 	@$(call must_fail,skew,python3 scripts/clock_insertion.py --mode m1600 tests/cases/clock_arrivals_bad.tsv,FAIL m1600 slow fec_clk: skew 131.0 ps over 100)
 	@$(call must_fail,insertion-no-mode,python3 scripts/clock_insertion.py tests/cases/clock_arrivals_bad.tsv,FAIL m800 slow dsp_clk_b: no register has an arrival)
