@@ -1,29 +1,29 @@
 name,figure,value
 fmap_lane,bench_ingress_accept_pct,99.97
-fmap_lane,cell_area_um2,2329.99
+fmap_lane,cell_area_um2,2333.73
 fmap_lane,core_area_um2,3304.05
 fmap_lane,die_area_um2,3573.25
-fmap_lane,excepted_endpoints,2564
-fmap_lane,exceptions,32
-fmap_lane,hold_slack_ns,0.009641
+fmap_lane,excepted_endpoints,4472
+fmap_lane,exceptions,33
+fmap_lane,hold_slack_ns,0.007516
 fmap_lane,max_delays_ns,4.06667
 fmap_lane,period_ns,0.88889
-fmap_lane,power_mw,8.22164
-fmap_lane,setup_slack_ns,0.026041
+fmap_lane,power_mw,8.21912
+fmap_lane,setup_slack_ns,0.03149
 fmap_lane,synth_cells,10418
 fmap_lane,timed_endpoints,24906
-fmap_lane,wire_length_um,94920.2
+fmap_lane,wire_length_um,94963.7
 fmap_top,bench_ingress_accept_pct,99.97
-fmap_top,cell_area_um2,5903.78
+fmap_top,cell_area_um2,5958.92
 fmap_top,core_area_um2,87020.6
 fmap_top,die_area_um2,88436.9
-fmap_top,excepted_endpoints,1342
-fmap_top,exceptions,44
-fmap_top,hold_slack_ns,0.008653
+fmap_top,excepted_endpoints,7992
+fmap_top,exceptions,45
+fmap_top,hold_slack_ns,0.008608
 fmap_top,max_delays_ns,3.66667
 fmap_top,period_ns,0.88889
-fmap_top,power_mw,160.739
-fmap_top,setup_slack_ns,0.014548
-fmap_top,synth_cells,22549
+fmap_top,power_mw,159.34
+fmap_top,setup_slack_ns,0.027158
+fmap_top,synth_cells,22547
 fmap_top,timed_endpoints,79416
-fmap_top,wire_length_um,1.35929e+06
+fmap_top,wire_length_um,1.33112e+06
