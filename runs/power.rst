@@ -14,9 +14,8 @@ with ``scripts/clock_domains.tcl``.
 Runs
 ----
 
-- Date 2026-12-21 and 22, the release 1.1 run (``make signoff`` in a clean
-  clone of c4e1680, record "Release 1.1"): the top's layout 26 and the
-  lane's layout of c476776.
+- Date 2026-12-22, the release 1.2 run (``make signoff`` in a clean clone
+  of c24367c, record "Release 1.2"), on its layouts of both levels.
 - 1.6T, top: the power check of the release run's whole sign-off of the top
   (``build/signoff/fmap_top_full``, ``SIGNOFF PASS``).
 - 1.6T, lane: the power check of the release run's whole sign-off of the
@@ -38,8 +37,8 @@ Runs
      - 1.6T (mW)
      - 800G (mW)
    * - Top's own cells
-     - 43.1
-     - 24.8
+     - 41.8
+     - 24.2
    * - One lane
      - 8.22
      - 4.13
@@ -50,14 +49,14 @@ Runs
      - 48.0
      - 48.0
    * - Block
-     - 156.9
-     - 105.8
+     - 155.5
+     - 105.3
    * - Bank by its Liberty view
      - 3.24
      - 1.93
    * - Sign-off's power_mw
-     - 160.7
-     - 121.5
+     - 159.3
+     - 120.9
 
 .. list-table::
    :header-rows: 1
@@ -68,25 +67,25 @@ Runs
      - Banks (mW)
      - Total (mW)
    * - dsp_clk_a
-     - 20.85
-     - 51.96
+     - 20.32
+     - 51.94
      - 48.0
-     - 120.8
+     - 120.3
    * - dsp_clk_b
      - 0.00
      - 0.00
      - 0.0
      - 0.0
    * - fec_clk
-     - 22.06
+     - 21.21
      - 10.72
      - 0.0
-     - 32.8
+     - 31.9
    * - ring_clk
-     - 0.22
+     - 0.25
      - 0.62
      - 0.0
-     - 0.8
+     - 0.9
    * - scan_clk
      - 0.00
      - 0.00
@@ -112,25 +111,25 @@ Runs
      - Banks (mW)
      - Total (mW)
    * - dsp_clk_b
-     - 9.84
-     - 26.28
+     - 9.59
+     - 26.27
      - 48.0
-     - 84.1
+     - 83.9
    * - dsp_clk_a
      - 0.01
      - 0.00
      - 0.0
      - 0.0
    * - fec_clk
-     - 14.69
-     - 5.12
+     - 14.36
+     - 5.11
      - 0.0
-     - 19.8
+     - 19.5
    * - ring_clk
-     - 0.22
+     - 0.25
      - 0.61
      - 0.0
-     - 0.8
+     - 0.9
    * - scan_clk
      - 0.00
      - 0.00

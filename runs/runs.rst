@@ -348,7 +348,7 @@ release run is recorded with commits of this history.
        ECO's own extraction; flat hold at the tributary outputs at FF
      - n/a
      - n/a
-     - flat +9.7 (FF, tributary outputs)
+     - not read by the flat check (a session by hand, withdrawn)
      - n/a
      - 0 (router)
      - n/a
@@ -379,3 +379,86 @@ release run is recorded with commits of this history.
      - as layout 22
      - 0
      - lane 2,330; top 5,904 without macros
+   * - Lane with the scan cells' exception and shift budgets (layout 30,
+       record "Release 1.2")
+     - 2026-12-22
+     - e90f9b2 and constraints
+     - lane and top
+     - to GDS through the ECO; flat timing (router's extraction)
+     - flat +20.5 (800G, SS)
+     - 0
+     - flat -31.3 (FF, tributary outputs); no synchronizer miss in shift
+     - n/a
+     - 0 (router)
+     - n/a
+   * - Clock match on layout 26 (layout 31, record "Release 1.2")
+     - 2026-12-22
+     - 8130e38 to 38d8f34
+     - top
+     - routed database to GDS; ``--only slack,electrical``; ``make checks``
+     - top +14.6; flat +11.7
+     - 0
+     - top +10.2; flat -3.4 (FF), -94.0 (shift, SS), -50.2 (shift, FF)
+     - as layout 26
+     - 0 (router)
+     - n/a
+   * - West channel's wiring (layout 32, record "Release 1.2")
+     - 2026-12-22
+     - 4fc80d2, a49b6c7
+     - top
+     - to GDS through the ECO; ``--only slack,electrical``
+     - top +40.6
+     - 0
+     - top +9.8
+     - 0 edges short of free tracks
+     - 0 (router)
+     - n/a
+   * - Tributary hold ECO with its keep-out (layout 33, record
+       "Release 1.2")
+     - 2026-12-22
+     - 4175cb0 to 4c231f2
+     - top
+     - to GDS through the ECO stages; ``--only slack,electrical``; flat
+       timing (router's extraction)
+     - top +49.2
+     - 0
+     - top +0.2; flat +11.0 (FF)
+     - n/a
+     - 0 (router)
+     - n/a
+   * - First integration (layout 34, record "Release 1.2"; stopped)
+     - 2026-12-22
+     - 38d8f34 with a49b6c7
+     - lane and top
+     - stopped at the clock match's plan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Candidate (layout 35, record "Release 1.2")
+     - 2026-12-22
+     - dd73ed4
+     - lane and top
+     - whole sign-offs: every check passed but the record (and the top's
+       levels, which reads the lane's); flat timing
+     - lane +31.5; top +27.2; flat +19.7
+     - 0
+     - lane +7.5; top +8.6; flat +5.7 (FF), +8.6 (shift, FF)
+     - 1 edge short of free tracks
+     - 0
+     - lane 2,334; top 5,959 without macros
+   * - Release 1.2 run: ``make signoff`` in a clean clone (layout 35, record
+       "Release 1.2")
+     - 2026-12-22
+     - c24367c
+     - lane and top
+     - whole sign-offs: lane SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30
+       checks; own checks pass but the pulse width (listed)
+     - lane +31.5; top +27.2; flat +19.7
+     - 0
+     - lane +7.5; top +8.6; flat +5.7 (FF), +8.6 (shift, FF)
+     - 1 edge short of free tracks
+     - 0
+     - lane 2,334; top 5,959 without macros
