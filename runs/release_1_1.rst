@@ -27,8 +27,10 @@ Run
 - CI (``.ci/run``) also ran on 2ed7def before the candidates, in a clean
   clone with an empty ``HOME``: 17 steps passed in 8 minutes.
 - Two timing sessions at FF in 1.6T mode, on layouts 26 and 27, were run by
-  hand to list every tributary output's worst hold path; they are not kept
-  in the project, and their figures are marked as such below.
+  hand to list every tributary output's worst hold path. They are not kept
+  in the project, and their figures are withdrawn: layout 26's are replaced
+  below by the flat check's listing (record "Release 1.2"), and layout 27's
+  have none.
 
 Slew: the ECO's extraction
 --------------------------
@@ -186,12 +188,14 @@ Flat timing (``make checks``) on layout 26:
    pulse at lane_clk: 440.77 ps high at FF (lane 3); low 443.23 ps at SS
      (lane 4), limit 444
 
-The tributary outputs still missed hold at FF. A one-off flat timing
-session, run by hand and not kept in the project, loaded the design as the
-flat check does and reported each tributary output's worst hold path at FF
-in 1.6T mode. It stopped after 1,023 outputs on a path point without a pin: the 354 with a hold cell met hold (+8.9 ps at worst),
-and 633 of the 669 without one missed it, by up to 24.0 ps. The flow's
-placement estimates had put those outputs within the 33 ps lead.
+The tributary outputs still missed hold at FF. The flat check now lists
+every tributary output's worst paths (record "Release 1.2"); run on this
+layout's routed netlists with the router's extraction that this check read,
+it gives 1,111 of the 2,056 outputs short of hold at FF in 1.6T mode, by up
+to 23.98 ps, and every output met hold at SS. The flow's placement estimates
+had put those outputs within the 33 ps lead. (A session made by hand, which
+stopped after 1,023 outputs, had been read here before; its figures are
+withdrawn.)
 
 Layouts 27 to 29: a longer lead for the tributaries (reverted)
 --------------------------------------------------------------
@@ -199,10 +203,10 @@ Layouts 27 to 29: a longer lead for the tributaries (reverted)
 Layout 27 (a4a8a82) raised the lead to 65 ps (33 ps, the 24 ps missed and
 8 ps of margin), built from scratch in a clean clone. The first pass gave
 2,021 outputs a hold cell and the second 498 of them another, 2,519 cells in
-the hub. The same one-off session, made to skip such points, read all
-2,056 tributary outputs at FF in 1.6T mode, and all met hold, the worst at
-+9.7 ps (``trib3_label[7]``). ``make checks`` was not run on layout 27, so
-its 800G, shift and SS figures are not known. But the ECO's rounds
+the hub. Its tributary hold was read only by a flat session made by hand,
+which the project does not keep, and layout 27's build no longer exists, so
+no figure of the flat check stands for it; ``make checks`` was not run on
+layout 27. The ECO's rounds
 planned 40, 44 and 6 pins and left two over the limit after the third, both
 on ``_28701_``, an ``AO221x1`` driving a crossbar register 92 um away: the
 buffer planned half way lay inside the hard placement blockage between the
