@@ -226,7 +226,10 @@ timing), gets a delay cell ahead of the cell that drives its pin
 (``flow/top/functional_repair.tcl``). Those cells are placed and routed with
 everything else, but their count rests on placement estimates, which read the
 lead shorter than the routed wires give it: on release 1.1 the 818 cells of
-this step left 633 of the first 1,023 outputs read short of hold at FF.
+this step left 1,111 of the 2,056 outputs short of hold at FF in 1.6T mode,
+by up to 23.98 ps (``make flat-timing`` on layout 26, with the router's
+extraction that release 1.1's check read; 1,503 outputs and 39.31 ps on the
+sign-off's extraction).
 
 The rest is closed by a hold ECO on the routed top (``flow/top/trib_hold.tcl``,
 the step ``5_6_trib_hold`` in ``mk/top.mk``), which runs after the second slew
@@ -279,6 +282,14 @@ average). The ECO sizes on the sign-off's figures.
      - +3.6 ps
      - 92.4 ps
      - 92.4 ps
+   * - Release 1.2, after the clock match, with the lane's shift budgets and the west channel's wiring
+     - 667
+     - 1,259
+     - 1,259 (73.9 um2)
+     - -8.1 ps
+     - +6.1 ps
+     - 60.9 ps
+     - 59.1 ps
 
 The figures of both modes agree within 1 ps, and 800G has about 440 ps more
 setup. On the rebuilt layout the outputs that got cells lost 78.9 ps of setup
@@ -290,8 +301,10 @@ layout (``make flat-timing``) reads hold at FF +11.0 ps in both modes over
 every path, and +17.7 ps at the tributary outputs, and the top's sign-off of
 slack and slew (``signoff run signoff/fmap_top.toml --only
 slack,electrical``) passed with no pin over its slew limit. Shift hold on
-flat timing still fails (-93.3 ps at SS, -56.9 ps at FF) on the crossings
-inside the lanes described below. We keep the tree step's cells, since they
+flat timing of that layout still failed (-93.3 ps at SS, -56.9 ps at FF) on
+the crossings inside the lanes, which the lane's shift budgets close
+(below). On the release 1.2 layout the clock match had already moved the
+hub's registers 25.9 ps later at SS, so the ECO started from -8.1 ps. We keep the tree step's cells, since they
 are placed and routed with the rest of the layout and the ECO only adds what
 the routed timing still asks for. A layout without them was not tried.
 
@@ -311,7 +324,8 @@ lane's shift repair the skew between its pins closed flat shift at SS
 (+14.5 ps) but moved the top's own registers about 60 ps against the lanes'
 flops, because the top is matched to new lane views on placement estimates,
 and was reverted (record "Release 1.1"). Both matches are now made again
-on the routed wires (below).
+on the routed wires, and the crossings inside the lanes are closed by the
+lane's shift budgets and the scan cells' exception (below).
 
 The scan chains' head latches take ``scan_clk`` through four HB4 delay cells
 and a ``BUFx4`` beside the port, about 330 ps down at SS, so that they
@@ -323,15 +337,17 @@ Matching on the routed wires
 The routed wires move the arrivals that the tree step matched on placement
 estimates. On layout 26 the top's lane-clock registers came 46.5 ps ahead of
 the lanes' flops at SS, where the tree step had put them 20 ps behind. A
-stage on the routed database (``flow/top/clock_match.tcl``, between the
-second and the last slew round) therefore extracts the top as the sign-off
+stage on the routed database (``flow/top/clock_match.tcl``, after the
+second slew round and ahead of the tributary hold ECO) therefore extracts the top as the sign-off
 extracts it, times it flat with the lanes' routed netlist and parasitics in
 1.6T mode and in shift at both corners, and corrects two sets of ``BUFx4``
 delay buffers:
 
 - behind the tap of the top's lane-clock registers (``lane_clk_delay*``),
   until those registers meet the lanes' flops at SS within 12 ps, as at the
-  tree step, but never later than the lanes' latest flop;
+  tree step, but never later than the lanes' latest flop, which bounds the
+  insertion (where that bound leaves them early, the stage says how far, and
+  the tributary hold ECO covers the rest);
 - on each root's scan input (``scan_clk_delay_*``), added or removed so that
   the three roots' mean arrivals in shift, over every register of each root
   with the lanes' included, meet as closely as SS and FF both allow.
@@ -451,12 +467,82 @@ hold budgets between its three clocks must cover:
      - 231.9
      - 115.7
 
-Note that the project's flat timing reads the router's extraction of the
-top, and the stage reads the sign-off's, which gives the top's long clock
-wires more delay. The two disagree by up to 30 ps on a root. In the stage's
-sessions the lanes' latest lane-clock flop is at 600.2 ps at SS before and
-after the stage, against 573.5 ps in the flat timing, and the ring root
-sits 7.5 ps after the ``fec_clk`` root at SS, against 31.0 ps.
+These figures of layout 26 come from the stage's first version, whose
+sessions read the lanes' parasitics from the router's extraction, and from
+the flat check as it then was, on the router's extraction of both levels.
+The two extractions disagree by up to 30 ps on a root. The stage and the
+flat check now both read the sign-off's extraction of each level (the
+hand-off's SPEF).
+
+On the release 1.2 layout the stage found the top's lane-clock registers
+17.1 ps ahead of the lanes' flops at SS and 41.1 ps at FF. The lanes'
+latest flop allowed one more buffer behind the tap, which leaves them 8.8 ps
+behind at SS and 26.1 ps ahead at FF by the plan. In shift it took one
+buffer off the lane clock's scan branch, which brings the three roots'
+spread from 26.2 to 15.2 ps at the worse corner.
+
+The lane's shift budgets
+------------------------
+
+Matching the roots' means cannot close the crossings inside a lane in shift.
+The roots share only the scan clock's trunk, so a lane's registers on two
+roots sit behind 600 ps or so of tree each that the other does not share,
+and the 5% derates on those trees alone take about 70 ps at SS out of a
+crossing's hold. The pins of one lane also differ by the parent's routing,
+which no single delay on a root's scan branch corrects lane by lane.
+
+The lane's shift constraints therefore give each ordered pair of its clocks
+a hold uncertainty that covers the worst late arrival at the capture pin
+less the early arrival at the launch pin, measured on the parent, plus the
+clocks' own 8 ps and 15 ps of margin, and at least 100 ps in all. The
+lane's shift repair then puts hold delay on the few paths between its
+clocks that are still timed in shift (the ``DFFASRHQNx1`` synchronizer
+first stages and scan inputs); with the scan cells' D pins excepted that is
+246 cells. ``make checks`` prints the skew between each lane's three pins
+in shift and fails where a pair's skew and 8 ps exceed the lane's
+uncertainty for it (``scripts/lane_pin_skew.py``).
+
+.. list-table:: Hold uncertainty between the lane's clocks in shift, and the worst skew on the release 1.2 layout (ps)
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Uncertainty
+     - Skew at SS
+     - Skew at FF
+   * - ``lane_clk``
+     - ``fec_clk``
+     - 130
+     - 115.4
+     - 80.1
+   * - ``lane_clk``
+     - ``ring_clk``
+     - 245
+     - 213.9
+     - 115.9
+   * - ``fec_clk``
+     - ``lane_clk``
+     - 170
+     - 102.7
+     - 69.5
+   * - ``fec_clk``
+     - ``ring_clk``
+     - 255
+     - 206.9
+     - 111.2
+   * - ``ring_clk``
+     - ``lane_clk``
+     - 100
+     - 53.5
+     - 69.4
+   * - ``ring_clk``
+     - ``fec_clk``
+     - 100
+     - 54.8
+     - 66.8
+
+With these, flat hold in shift is +34.2 ps at SS and +8.6 ps at FF on the
+release 1.2 layout.
 
 Scan cells in shift
 -------------------
@@ -491,11 +577,13 @@ small netlist whose constraints also except a plain flop's D and where one
 scan cell takes SE from a data input.
 
 On the release 1.1 layout (layout 26) ``make shift-exceptions`` passes on
-3,707 pins of the lane and 6,650 of the top. Flat timing in shift with the exception applied
-in every lane was run by hand at each corner on that layout and is not kept
-in the project. Almost every endpoint that missed hold was such a D pin, and
-the rest are the lanes' ``DFFASRHQNx1`` first stages, which the exception
-leaves timed (see the scan clock's branches above):
+3,707 pins of the lane and 6,650 of the top. We ran ``make flat-timing`` on
+that layout's routed netlists, with the router's extraction that release
+1.1's check read (its ``CHECK_*`` variables pointed at them), once with
+release 1.1's shift constraints and once with these. Almost every endpoint
+that missed hold was such a D pin, and the rest are the lanes'
+``DFFASRHQNx1`` first stages, which the exception leaves timed (see the
+lane's shift budgets above):
 
 .. list-table:: Flat hold in shift, release 1.1 layout
    :header-rows: 1
@@ -506,13 +594,13 @@ leaves timed (see the scan clock's branches above):
      - Failing endpoints, before
      - Failing endpoints, after
    * - SS
-     - -78.1 ps
-     - -78.1 ps
+     - -78.09 ps
+     - -78.09 ps
      - 485 (453 scan cell D, 32 plain flop D)
      - 32 (plain flop D)
    * - FF
-     - -62.0 ps
-     - -53.9 ps
+     - -62.02 ps
+     - -53.87 ps
      - 2,173 (2,129 scan cell D, 44 plain flop D)
      - 44 (plain flop D)
 

@@ -109,7 +109,7 @@ been run.
      - The assertions ``write_code_one_bit`` and ``read_code_one_bit`` in
        ``fmap_ingress_fifo`` on every pointer step of every run, and
        ``+test=workload``, in which each pointer wraps about 230 times. The
-       sign-off's crossings check at both levels (run record "Release 1.1")
+       sign-off's crossings check at both levels (run record "Release 1.2")
    * - B1
      - With the ``fec_clk`` test mux at the south, ``fec_clk`` ran about
        500 um south and 550 um back, about 724 ps of insertion. With no top
@@ -122,7 +122,7 @@ been run.
        top gains about 6,000 cells.
      - The top's placed and final timing of the ``s_axis`` ports at both
        corners, and the sign-off's clocks check, which holds each port's
-       register near the clock's mean arrival (run record "Release 1.1")
+       register near the clock's mean arrival (run record "Release 1.2")
    * - B2
      - About 780 top wires pass over each row of lanes in each column,
        against about 860 M7 tracks over a 55 um lane. That is 90% of M7
@@ -133,7 +133,7 @@ been run.
        of M7 over a lane for signals. The north pins of rows 1 to 3 sit above
        the bank columns.
      - The top's global route without overflow (run records "Routing the
-       top" and "Release 1.1"), and the routed wires of each channel between
+       top" and "Release 1.2"), and the routed wires of each channel between
        rows counted against its tracks (``make channel-count``,
        :doc:`floorplan`)
    * - B3
@@ -144,7 +144,7 @@ been run.
      - Switch and test mux at most 120 ps, top spine at most 280 ps and lane
        tree at most 200 ps, with clock cells of the faster flavours.
      - The insertion and skew script on flat timing over all nine instances
-       (``make checks``, run record "Release 1.1")
+       (``make checks``, run record "Release 1.2")
    * - B4
      - A top grid with M8 and M9 straps goes beyond the top's M7 and takes
        layers that belong to the parent.
@@ -153,7 +153,7 @@ been run.
        IR drop is computed from feed points where the parent's M8 crosses
        them, on a 25 um pitch for each rail.
      - The floorplan and layer check in CI, and the sign-off IR check with
-       those feed points (run record "Release 1.1")
+       those feed points (run record "Release 1.2")
    * - B5
      - Two readings counted the output registers' 560 ps of insertion
        against the 417 ps that a half-period output delay leaves, and found
@@ -167,8 +167,9 @@ been run.
        stands is taken: :doc:`integration` gives the measured insertion, so
        that the parent can balance against it.
      - The top's timing of the ``trib`` ports at SS, TT and FF in its
-       sign-off, and flat timing with the lanes (``make checks``; open at
-       FF, see ``signoff/pending``; run record "Release 1.1")
+       sign-off, and flat timing with the lanes, which lists every
+       tributary output's worst setup and hold (``make checks``; run record
+       "Release 1.2")
    * - R1
      - A row with ``TLAST`` on its third beat was dropped, and the writer
        reused its place. That lane then ran one row behind the other seven

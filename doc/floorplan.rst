@@ -593,25 +593,32 @@ crowded one in both columns.
 
    * - Figure
      - Release 1.1 (layout 26)
-     - Commit e0c2cbb
+     - Commit e0c2cbb (layout 32)
+     - Release 1.2
    * - west, rows 2-3, global
      - 606 / 725 (84%)
      - 453 / 690 (66%)
+     - 470 / 690 (68%)
    * - west, rows 2-3, detailed
      - 614 / 725 (85%)
      - 456 / 690 (66%)
+     - 475 / 690 (69%)
    * - east, rows 2-3, global
      - 612 / 690 (89%)
      - 562 / 690 (81%)
+     - 581 / 690 (84%)
    * - east, rows 2-3, detailed
      - 615 / 690 (89%)
      - 567 / 690 (82%)
+     - 583 / 690 (84%)
    * - gcell edges over the global router's reserve
      - 5,030 by 7,352 tracks
      - 278 by 318 tracks
+     - not counted
    * - gcell edges short of free tracks
      - 2
      - 0
+     - 1
 
 On the release layout the densest cut of the west channel lay at the
 north-east corner of lane 6 (x = 54.76 um), where 240 wires of lane 6's
@@ -626,6 +633,9 @@ west end of the channel. There, lane 4's egress turns into the west channel
 M7 over lane 4 holds about 255 wires and these took the side channel past
 lane 4. The west channel stays under 75% of its free tracks, and the east
 one stays above it (82%) with lane 1's egress, 203 wires at its densest cut.
+On the release 1.2 layout, with the hub's rows kept for the tributary hold
+cells and the other changes of that release, the two read 69% and 84%
+(``make channel-count`` on the release layout's databases).
 
 Power
 -----

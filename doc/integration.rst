@@ -12,8 +12,11 @@ Pins
 ----
 
 The pins are placed by the floorplan from the data flow and fixed there, so
-later steps keep them. The counts below are those of the LEF of the top's
-layout 14, whose pins the release layout (layout 26) keeps.
+later steps keep them. The counts below are those of the LEF of the release
+1.2 layout. Release 1.2 moved the north edge's 2,074 pins along that edge,
+on the same layers, to relieve the channel between rows 2 and 3 (see
+:doc:`floorplan`); every other pin is where layout 14 put it. A parent
+placed against an earlier LEF must take the new north pins.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +28,11 @@ layout 14, whose pins the release layout (layout 26) keeps.
    * - north
      - ``s_axis{i}_*``, ``fec_clk``, ``rst_fec_n``
      - 2,074, alternating M5 and M7
-     - Lane ``i``'s 259 pins in a band above its own column, those of row 0
-       above the lane and those of rows 1 to 3 above its bank column, in row
-       order from the lane out. ``fec_clk`` and ``rst_fec_n`` between the
-       columns.
+     - Lane ``i``'s 259 pins in a band above its own column: those of row 0
+       above the side channel west of the lane, half of row 3's right above
+       the lane's own ingress pins and the other half in a 12 um band east of
+       the lane, and those of rows 1 and 2 above the rest of the bank column.
+       ``fec_clk`` and ``rst_fec_n`` between the columns.
    * - south
      - ``trib{k}_*``, ``sf_sync``, ``dsp_clk_a``, ``dsp_clk_b``,
        ``rst_dsp_n``
@@ -61,8 +65,8 @@ run):
      - 1.6T (mW)
      - 800G (mW)
    * - Top's own cells
-     - 43.1
-     - 24.8
+     - 41.8
+     - 24.2
    * - Eight lanes
      - 65.8
      - 33.1
@@ -70,8 +74,8 @@ run):
      - 48.0
      - 48.0
    * - Block
-     - 156.9
-     - 105.8
+     - 155.5
+     - 105.3
 
 The block's supply pins are its M7 straps, 18 for ``VDD`` and 18 for
 ``VSS``, each 0.544 um wide, in pairs on a 10.8 um pitch across the whole
@@ -102,17 +106,18 @@ feed points comes on top of the 3% and is the parent's to budget.
      - Run
    * - top
      - 2%
-     - 1.957% (13.7 mV) on ``VDD``, 1.858% (13.0 mV) on ``VSS``
-     - the release 1.1 run's whole sign-off of the top, layout 26 (run
-       record "Release 1.1")
+     - 1.731% (12.1 mV) on ``VDD``, 1.804% (12.6 mV) on ``VSS``
+     - the release 1.2 run's whole sign-off of the top (run record
+       "Release 1.2")
    * - lane
      - 1%
-     - 0.53% (3.7 mV) on ``VDD``, 0.55% (3.8 mV) on ``VSS``
-     - the release 1.1 run's whole sign-off of the lane
+     - 0.46% (3.2 mV) on ``VDD``, 0.54% (3.8 mV) on ``VSS``
+     - the release 1.2 run's whole sign-off of the lane
 
-The top's worst points are slew buffers in the row channels of the east
-column, at about (140, 137) um on ``VDD`` and (140, 232) um on ``VSS``
-(layout 26); layout 14 had dropped 2.057% there at a clock tree buffer
+The top's worst points on the release 1.2 layout are egress repeaters at
+(106.0, 143.4) um on ``VDD`` and (106.0, 333.2) um on ``VSS``. On layout 26 they
+were slew buffers in the row channels of the east column, at about
+(140, 137) um and (140, 232) um; layout 14 had dropped 2.057% there at a clock tree buffer
 before the tree buffers moved beside the channels' M6 straps. The top's
 figures are estimates, because the SRAM has a typical-only view, and they
 are pessimistic. The sign-off counts each bank at the SRAM's own Liberty
@@ -154,8 +159,8 @@ functional clock is held to 100 ps of skew across the top and the eight
 lanes (see :doc:`clocking`). The table gives the arrival of each clock from
 its block pin at the flops of the top and its lanes, for the parent's
 balancing. The figures come from the project's flat timing
-(``make flat-timing``) of the release 1.1 layout (layout 26, record
-"Release 1.1") with the lane layout of its sign-off, on the final netlists and extracted parasitics of both levels,
+(``make flat-timing``) of the release 1.2 layout (record "Release 1.2"), on
+the final netlists of both levels and the sign-off's extraction of each,
 with the 5% derates. Earliest is the
 early arrival at the first flop and latest the late arrival at the last.
 The mean is the average over all flops of the midpoint between the early and
@@ -179,93 +184,93 @@ the balanced tree and are left out.
      - m1600
      - SS
      - 16,204
-     - 440.4
-     - 502.6
-     - 573.5
-     - 60.0
+     - 440.7
+     - 502.3
+     - 564.5
+     - 51.2
    * - ``dsp_clk_a``
      - m1600
      - FF
      - 16,204
-     - 254.5
-     - 315.5
-     - 371.9
-     - 82.2
+     - 274.8
+     - 318.3
+     - 368.2
+     - 54.5
    * - ``dsp_clk_b``
      - m800
      - SS
      - 16,204
      - 437.4
-     - 500.1
-     - 571.5
-     - 60.0
+     - 499.5
+     - 562.1
+     - 51.2
    * - ``dsp_clk_b``
      - m800
      - FF
      - 16,204
-     - 252.6
-     - 314.0
-     - 370.7
-     - 82.2
+     - 272.8
+     - 316.7
+     - 366.9
+     - 54.5
    * - ``fec_clk``
      - m1600
      - SS
      - 18,734
-     - 371.9
-     - 433.1
-     - 489.1
-     - 56.7
+     - 368.2
+     - 428.4
+     - 496.6
+     - 71.4
    * - ``fec_clk``
      - m1600
      - FF
      - 18,734
-     - 218.4
-     - 256.8
-     - 293.1
-     - 40.2
+     - 218.6
+     - 257.9
+     - 303.8
+     - 52.8
    * - ``ring_clk``
      - m1600
      - SS
      - 1,524
-     - 364.7
-     - 418.0
-     - 477.2
-     - 61.7
+     - 370.9
+     - 442.3
+     - 514.3
+     - 88.1
    * - ``ring_clk``
      - m1600
      - FF
      - 1,524
-     - 215.7
-     - 251.0
-     - 290.8
-     - 44.7
+     - 219.1
+     - 270.4
+     - 322.2
+     - 72.0
    * - ``scan_clk``
      - shift
      - SS
      - 36,462
-     - 671.2
-     - 760.8
-     - 868.0
-     - 95.3
+     - 661.4
+     - 739.8
+     - 846.9
+     - 88.1
    * - ``scan_clk``
      - shift
      - FF
      - 36,462
-     - 405.6
-     - 467.9
-     - 539.8
-     - 82.2
+     - 386.8
+     - 460.0
+     - 522.0
+     - 80.6
 
-
-The lane clock reaches its last flop 573.5 ps after the pin at SS, 26.5 ps
+The lane clock reaches its last flop 564.5 ps after the pin at SS, 35.5 ps
 inside the cap. ``fec_clk`` and ``ring_clk`` arrive the same in 800G mode.
 The skew limit applies to the functional clocks only.
 
 The block's port registers are top flops, and the port budgets count from
 the mean arrival over the top's own registers. On the release layout the lane
-clock reaches those 513.6 to 540.4 ps after the pin at SS, among the lanes'
-flops (527.8 to 573.5 ps), and 289.7 to 312.0 ps at FF, 17 to 82 ps ahead
-of the lanes' flops (328.8 to 371.9 ps; late arrivals). ``scripts/clock_insertion.py`` prints the
+clock reaches those 538.3 to 561.4 ps after the pin at SS, among the lanes'
+flops (528.0 to 564.5 ps), and 313.7 to 339.7 ps at FF, up to 54.5 ps ahead
+of the lanes' flops (332.1 to 368.2 ps; late arrivals). The tributary
+outputs' hold delay covers that lead (see :doc:`clocking`). ``scripts/clock_insertion.py`` prints the
 range of every instance from the same files.
 
 The table is made again from a new layout with one command, once
@@ -505,7 +510,9 @@ from the hand-off folder alone: 18 sessions agreed with the committed
 constraints within 0.002 ps. The SPEF was then still the layout flow's own
 extraction. It was made the sign-off's extraction afterwards, on the release
 1.1 layout with make told not to remake the layouts (record "Hand-off views
-of every mode", section "The sign-off's parasitics").
+of every mode", section "The sign-off's parasitics"). The release 1.2 run
+built all 48 files from scratch with the sign-off's extraction, and its
+hand-off check passed (record "Release 1.2").
 
 Parasitics
 ~~~~~~~~~~
