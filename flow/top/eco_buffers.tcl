@@ -70,6 +70,22 @@ proc eco_place {plan} {
     check_placement -verbose
 }
 
+# The changed nets lose the wires that they still have, and the global
+# route ends; returns how many had wires
+proc eco_clear_wires {} {
+    set block [ord::get_db_block]
+    set cleared 0
+    foreach name [dict keys $::eco_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    global_route -end_incremental
+    return $cleared
+}
+
 # Detailed route and filler cells, as the flow runs them, and the slew on
 # the new routes for the log
 proc eco_finish {name} {

@@ -16,15 +16,7 @@ remove_fillers
 eco_place $::env(TOP_ECO_PLAN)
 
 # The changed nets lose their wires and are routed again.
-set cleared 0
-foreach name [dict keys $::eco_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-global_route -end_incremental
+set cleared [eco_clear_wires]
 puts "ECO on routed wires: [llength [get_cells -quiet eco_slew_buffer*]] buffers in all, [dict size $::eco_nets] nets changed, $cleared of them with wires left to clear"
 
 eco_finish eco_routed

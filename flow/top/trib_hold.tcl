@@ -62,15 +62,7 @@ if {[llength $moves] > 0} {
         [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
 }
 
-set cleared 0
-foreach name [dict keys $::eco_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-global_route -end_incremental
+set cleared [eco_clear_wires]
 puts "Tributary hold: [llength $::planned] cells, [dict size $::eco_nets] nets changed, $cleared of them with wires cleared"
 
 eco_finish trib_hold
