@@ -29,6 +29,9 @@ Run
   record was written.
 - The release run is ``make signoff`` in a clean clone of the release
   commit with an empty ``build/`` (section "Release run").
+- After the release, d157e02 folded the routed ECO stages' wire clearing
+  into one procedure. Rebuilt from the slew ECO on in the candidate's build
+  folder, the top's final DEF was byte for byte the release's.
 
 The flat check's listing
 ------------------------
@@ -250,7 +253,11 @@ What was not done
   since the west channel came under 75%.
 - The clock match's sessions time shift hold without the lanes' scan
   exception, so the hold figures that it prints as a tie-break count scan
-  cells' D pins; its choice is made on the roots' spread first.
+  cells' D pins; its choice is made on the roots' spread first. With the
+  exception applied there (tried after the release, on the candidate's
+  build), its search of the 20,000 worst hold endpoints found no path
+  between roots, and the plan was the same; a search by pair of roots
+  was not written.
 - Two of the lane's synchronizer first stages (``u_fifo.u_stop_sync.stage1``
   and ``u_fifo.u_clear_ack_sync.stage1``) are scan cells on the chains. The
   sign-off's crossings check passes with them, and in shift their D pins are
