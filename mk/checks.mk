@@ -63,7 +63,8 @@ flat_files = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(C
 # The stem is CORNER/MODE
 $(CHECK_OUT)/flat/%/summary.txt $(CHECK_OUT)/flat/%/endpoints.tsv $(CHECK_OUT)/flat/%/tributaries.tsv \
 		$(CHECK_OUT)/flat/%/arrivals.tsv $(CHECK_OUT)/flat/%/lane_pins.tsv $(CHECK_OUT)/flat/%/paths.rpt: \
-		$(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF) $(CHECK_SDCS) scripts/flat_timing.tcl
+		$(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF) $(CHECK_SDCS) scripts/flat_timing.tcl \
+		flow/common/flat_design.tcl
 	@mkdir -p $(@D)
 	@echo "flat timing of $(notdir $*) at the $(patsubst %/,%,$(dir $*)) corner, log in $(@D).log"
 	@$(call flat_timing,$(patsubst %/,%,$(dir $*)),$(notdir $*),constraints/fmap_top_$(notdir $*).sdc,$(@D),$(CHECK_LANE_SPEF)) \

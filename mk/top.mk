@@ -166,20 +166,23 @@ top_eco_env = FLOW_LEVEL=top TOP_SDC=$(abspath $(TOP_SDC)) TOP_LIBS='$(TOP_SLOW_
 	MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC) flow/top/eco_plan.tcl \
 	flow/top/eco.tcl flow/top/eco_routed.tcl flow/top/eco_buffers.tcl flow/top/fastroute.tcl flow/top/slew_repair.tcl \
-	flow/top/eco_def.tcl flow/top/eco_extract.tcl \
+	flow/top/eco_def.tcl scripts/extract_spef.tcl \
 	$(COMMON_SESSION)
 $(TOP_BUILD)/stamps/eco: FORCE_TOP $(TOP_ECO_INPUTS)
 	$(call top_stamp,eco,$(TOP_ECO_INPUTS))
 
+# $(call top_extract,DEF,SPEF,LOG) extracts a routed DEF of the top as the
+# sign-off extracts it, with the hand-off's script
+top_extract = FLOW_HOME=$(FLOW_HOME) SPEF_LEFS='$(TOP_LEFS)' SPEF_DEF=$(1) SPEF_FILES=$(2) \
+	openroad -no_splash -no_init -threads $(PNR_CORES) -exit scripts/extract_spef.tcl > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
+
 # $(call top_eco_plan,DB,NAME) writes the plan NAME.tcl for a routed database
 # Its parasitics are extracted from the DEF by OpenROAD, as the sign-off
-# extracts them (eco_extract.tcl).
+# extracts them (top_extract).
 top_eco_plan = TOP_DB=$(abspath $(1)) TOP_ECO_DEF=$(abspath $(TOP_ECO))/$(2).def $(top_eco_env) \
 	$(call pnr_script,flow/top/eco_def.tcl) > $(TOP_ECO)/$(2)_def.log 2>&1 || { tail -20 $(TOP_ECO)/$(2)_def.log; exit 1; }; \
-	FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(TOP_LEFS)' TOP_ECO_DEF=$(abspath $(TOP_ECO))/$(2).def \
-	TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
-	openroad -no_splash -no_init -threads $(PNR_CORES) -exit flow/top/eco_extract.tcl > $(TOP_ECO)/$(2)_extract.log 2>&1 \
-	|| { tail -20 $(TOP_ECO)/$(2)_extract.log; exit 1; }; \
+	$(call top_extract,$(abspath $(TOP_ECO))/$(2).def,$(abspath $(TOP_ECO))/$(2).spef,$(TOP_ECO)/$(2)_extract.log); \
 	TOP_DB=$(abspath $(1)) TOP_ECO_SPEF=$(abspath $(TOP_ECO))/$(2).spef \
 	TOP_ECO_PLAN=$(abspath $(TOP_ECO))/$(2).tcl $(top_eco_env) \
 	$(call pnr_script,flow/top/eco_plan.tcl) > $(TOP_ECO)/$(2).log 2>&1 || { tail -20 $(TOP_ECO)/$(2).log; exit 1; }; \
@@ -212,7 +215,7 @@ TOP_TRIB_RUNS := hold:fast:m1600 hold:fast:m800 setup:slow:m1600 setup:slow:m800
 TOP_TRIB_INPUTS = $(TOP_RESULTS)/5_5_clock_match.odb $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane_slow.spef \
 	constraints/fmap_top_m1600.sdc constraints/fmap_top_m800.sdc $(COMMON_SESSION) \
 	$(addprefix flow/top/,trib_hold.tcl trib_hold_views.tcl trib_hold_timing.tcl trib_hold_plan.py \
-	eco_extract.tcl eco_buffers.tcl fastroute.tcl slew_repair.tcl)
+	eco_buffers.tcl fastroute.tcl slew_repair.tcl) scripts/extract_spef.tcl flow/common/flat_design.tcl
 $(TOP_BUILD)/stamps/trib_hold: FORCE_TOP $(TOP_TRIB_INPUTS)
 	$(call top_stamp,trib_hold,$(TOP_TRIB_INPUTS))
 
@@ -232,10 +235,7 @@ top_trib_timing = TOP_DB=$(abspath $(1)) TOP_TRIB_DEF=$(abspath $(TOP_TRIB))/$(2
 	TOP_TRIB_NETLIST=$(abspath $(TOP_TRIB))/$(2).v \
 	$(call pnr_script,flow/top/trib_hold_views.tcl) > $(TOP_TRIB)/$(2)_views.log 2>&1 \
 	|| { tail -20 $(TOP_TRIB)/$(2)_views.log; exit 1; }; \
-	FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(TOP_LEFS)' TOP_ECO_DEF=$(abspath $(TOP_TRIB))/$(2).def \
-	TOP_ECO_SPEF=$(abspath $(TOP_TRIB))/$(2).spef \
-	openroad -no_splash -no_init -threads $(PNR_CORES) -exit flow/top/eco_extract.tcl > $(TOP_TRIB)/$(2)_extract.log 2>&1 \
-	|| { tail -20 $(TOP_TRIB)/$(2)_extract.log; exit 1; }; \
+	$(call top_extract,$(abspath $(TOP_TRIB))/$(2).def,$(abspath $(TOP_TRIB))/$(2).spef,$(TOP_TRIB)/$(2)_extract.log); \
 	$(foreach run,$(TOP_TRIB_RUNS),$(call top_trib_run,$(run),$(2)) &&) true
 
 top_trib_word = $(word $(1),$(subst :, ,$(2)))
@@ -275,7 +275,7 @@ TOP_MATCH := $(TOP_BUILD)/clock_match
 TOP_MATCH_INPUTS = $(TOP_RESULTS)/5_5_eco_routed.odb $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	$(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/fmap_lane_slow.spef $(TOP_LANE_VIEWS) \
 	$(addprefix flow/top/,clock_match.tcl clock_match_views.tcl clock_match_timing.tcl clock_match_plan.py \
-	eco_extract.tcl eco_buffers.tcl fastroute.tcl slew_repair.tcl) $(COMMON_SESSION)
+	eco_buffers.tcl fastroute.tcl slew_repair.tcl) scripts/extract_spef.tcl flow/common/flat_design.tcl $(COMMON_SESSION)
 $(TOP_BUILD)/stamps/clock_match: FORCE_TOP $(TOP_MATCH_INPUTS)
 	$(call top_stamp,clock_match,$(TOP_MATCH_INPUTS))
 
@@ -293,10 +293,7 @@ $(TOP_RESULTS)/5_5_clock_match.odb: $(TOP_BUILD)/stamps/clock_match
 	TOP_DB=$(abspath $(TOP_RESULTS))/5_5_eco_routed.odb TOP_MATCH_DEF=$(abspath $(TOP_MATCH))/fmap_top.def \
 	TOP_MATCH_NETLIST=$(abspath $(TOP_MATCH))/fmap_top.v \
 	$(call pnr_script,flow/top/clock_match_views.tcl) > $(TOP_MATCH)/views.log 2>&1 || { tail -20 $(TOP_MATCH)/views.log; exit 1; }
-	FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(TOP_LEFS)' TOP_ECO_DEF=$(abspath $(TOP_MATCH))/fmap_top.def \
-	TOP_ECO_SPEF=$(abspath $(TOP_MATCH))/fmap_top.spef \
-	openroad -no_splash -no_init -threads $(PNR_CORES) -exit flow/top/eco_extract.tcl > $(TOP_MATCH)/extract.log 2>&1 \
-	|| { tail -20 $(TOP_MATCH)/extract.log; exit 1; }
+	$(call top_extract,$(abspath $(TOP_MATCH))/fmap_top.def,$(abspath $(TOP_MATCH))/fmap_top.spef,$(TOP_MATCH)/extract.log)
 	$(call top_match_timing,m1600,slow,$(TOP_WC_NLDM_LIB_FILES))
 	$(call top_match_timing,m1600,fast,$(TOP_BC_NLDM_LIB_FILES))
 	$(call top_match_timing,shift,slow,$(TOP_WC_NLDM_LIB_FILES))

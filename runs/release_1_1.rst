@@ -50,7 +50,8 @@ vias as one resistor with its coupling at the far node:
 
 OpenROAD reading the flow's DEF wrote the sign-off's SPEF byte for byte, and
 read into the ECO's session it gave the sign-off's slews. The ECO now writes
-the routed top as DEF, extracts it there (``flow/top/eco_extract.tcl``), and
+the routed top as DEF, extracts it there (``flow/top/eco_extract.tcl``, now
+``scripts/extract_spef.tcl``), and
 plans for every pin over 95% of its own limit: 304 ps for the cells and
 302 ps for the lanes' inputs, whose view gives 318.1 ps. On layout 23 the
 rounds planned 37, 28 and no pins, and the sign-off's electrical check

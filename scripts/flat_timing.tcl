@@ -11,14 +11,6 @@ proc fail {text} {
     exit 1
 }
 
-# Inputs
-set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF) $sdc]
-foreach path [concat $inputs $::env(FLAT_LIBS)] {
-    if {![file isfile $path]} {
-        fail "$path is missing"
-    }
-}
-
 # Outputs are written under temporary names and renamed at the end, so that
 # a session that stops early leaves none behind.
 set outputs {summary.txt endpoints.tsv tributaries.tsv arrivals.tsv lane_pins.tsv paths.rpt}
@@ -27,38 +19,12 @@ foreach name $outputs {
     file delete -force $out/$name $out/$name.part
 }
 
-# Netlists, linked from the top
-foreach lib $::env(FLAT_LIBS) {
-    read_liberty $lib
+# The top and its lanes, with the mode's constraints
+source [file join [file dirname [info script]] .. flow common flat_design.tcl]
+if {[catch {read_flat_design $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
+                $::env(FLAT_LANE_NETLIST) $::env(FLAT_LANE_SPEF) $sdc} lanes]} {
+    fail $lanes
 }
-read_verilog $::env(FLAT_LANE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design fmap_top
-
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == fmap_lane" *] {get_full_name $cell}]]
-if {[llength $lanes] != 8} {
-    fail "the top has [llength $lanes] lane instances, not 8"
-}
-foreach lane $lanes {
-    if {[llength [get_cells -quiet $lane/*]] == 0} {
-        fail "$lane is not linked to the lane netlist"
-    }
-}
-
-# Parasitics of each level
-read_spef $::env(FLAT_TOP_SPEF)
-foreach lane $lanes {
-    read_spef -path $lane $::env(FLAT_LANE_SPEF)
-}
-
-# Constraints
-# The port budgets count from the mean arrival of the built tree only once
-# this variable is set, as the layout flow does after the tree. The mean is
-# taken over the scenes that exist when the file is read, so the file is read
-# once, into the one scene of this session.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # The lanes' own exceptions
 # The top's SDC names the pairs of clocks that meet at the top. Inside the

@@ -9,39 +9,15 @@ proc fail {text} {
     exit 1
 }
 
-set inputs [list $::env(TOP_MATCH_NETLIST) $::env(TOP_MATCH_SPEF) $::env(TOP_MATCH_LANE_NETLIST) \
-    $::env(TOP_MATCH_LANE_SPEF) $::env(TOP_MATCH_SDC)]
-foreach path [concat $inputs $::env(TOP_LIBS)] {
-    if {![file isfile $path]} {
-        fail "$path is missing"
-    }
-}
 file delete -force $out $out.part
 
-# Netlists and parasitics
-foreach lib $::env(TOP_LIBS) {
-    read_liberty $lib
+# The top and its lanes, the top's parasitics extracted as the sign-off
+# extracts them and the lanes' from their hand-off
+source [file join [file dirname [info script]] .. common flat_design.tcl]
+if {[catch {read_flat_design $::env(TOP_LIBS) $::env(TOP_MATCH_NETLIST) $::env(TOP_MATCH_SPEF) \
+                $::env(TOP_MATCH_LANE_NETLIST) $::env(TOP_MATCH_LANE_SPEF) $::env(TOP_MATCH_SDC)} lanes]} {
+    fail $lanes
 }
-read_verilog $::env(TOP_MATCH_LANE_NETLIST)
-read_verilog $::env(TOP_MATCH_NETLIST)
-link_design fmap_top
-
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == fmap_lane" *] {get_full_name $cell}]]
-if {[llength $lanes] != 8} {
-    fail "the top has [llength $lanes] lane instances, not 8"
-}
-# The top's parasitics are extracted as the sign-off extracts them
-# (eco_extract.tcl), the lanes' come from their routed run.
-read_spef $::env(TOP_MATCH_SPEF)
-foreach lane $lanes {
-    read_spef -path $lane $::env(TOP_MATCH_LANE_SPEF)
-}
-
-# The port budgets count from the built trees' mean arrival only with this
-# variable set.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_MATCH_SDC)
-set_propagated_clock [all_clocks]
 
 # Register clock pins by cell
 set registers {}

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Pins over 95% of their own limit on the sign-off's parasitics
-# (eco_extract.tcl): 304 ps for the cells (320 ps) and 302 ps for the
+# (scripts/extract_spef.tcl): 304 ps for the cells (320 ps) and 302 ps for the
 # lanes' inputs (318.1 ps in the lane's view). The 5% is for the routes
 # that the ECO's own routing changes after its plan.
 read_spef $::env(TOP_ECO_SPEF)

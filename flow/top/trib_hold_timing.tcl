@@ -7,32 +7,12 @@
 # exceptions between fec_clk and ring_clk touch none of them.
 set check $::env(TRIB_CHECK)
 set side [dict get {hold -min setup -max} $check]
-foreach path [list $::env(TRIB_TOP_NETLIST) $::env(TRIB_TOP_SPEF) $::env(TRIB_LANE_NETLIST) \
-                  $::env(TRIB_LANE_SPEF) $::env(TRIB_SDC) {*}$::env(TRIB_LIBS)] {
-    if {![file isfile $path]} {
-        utl::error FLW 110 "$path is missing"
-    }
-}
 
-foreach lib $::env(TRIB_LIBS) {
-    read_liberty $lib
+source [file join [file dirname [info script]] .. common flat_design.tcl]
+if {[catch {read_flat_design $::env(TRIB_LIBS) $::env(TRIB_TOP_NETLIST) $::env(TRIB_TOP_SPEF) \
+                $::env(TRIB_LANE_NETLIST) $::env(TRIB_LANE_SPEF) $::env(TRIB_SDC)} lanes]} {
+    utl::error FLW 110 $lanes
 }
-read_verilog $::env(TRIB_LANE_NETLIST)
-read_verilog $::env(TRIB_TOP_NETLIST)
-link_design fmap_top
-
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == fmap_lane" *] {get_full_name $cell}]]
-if {[llength $lanes] != 8} {
-    utl::error FLW 111 "the top has [llength $lanes] lane instances, not 8"
-}
-read_spef $::env(TRIB_TOP_SPEF)
-foreach lane $lanes {
-    read_spef -path $lane $::env(TRIB_LANE_SPEF)
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(TRIB_SDC)
-set_propagated_clock [all_clocks]
 
 # Worst slack of each output
 set ports [lsort -dictionary [lmap port [get_ports trib*] {get_full_name $port}]]
