@@ -30,8 +30,11 @@ Run
 - The release run is ``make signoff`` in a clean clone of the release
   commit with an empty ``build/`` (section "Release run").
 - After the release, d157e02 folded the routed ECO stages' wire clearing
-  into one procedure. Rebuilt from the slew ECO on in the candidate's build
-  folder, the top's final DEF was byte for byte the release's.
+  into one procedure, and cd265f0 the flat sessions' reading of the design
+  into another and the ECO stages' extraction into the hand-off's script.
+  Rebuilt from the slew ECO on in the candidate's build folder after each,
+  the top's final DEF was byte for byte the release's, and the flat check's
+  listings and arrivals were unchanged.
 
 The flat check's listing
 ------------------------
