@@ -23,6 +23,8 @@ include mk/checks.mk
 include mk/exceptions.mk
 -include mk/docs.mk
 -include mk/handoff.mk
+# ECOs on the released layout, one folder each
+include $(sort $(wildcard eco/*/eco.mk))
 
 .PHONY: all test place signoff
 all: sim sim-pulse sim-xcheck place

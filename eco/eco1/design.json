@@ -1,0 +1,70 @@
+{
+  "top": "fmap_top",
+  "files": [
+    "build/eco1/src/rtl/fmap_sync2.sv",
+    "build/eco1/src/rtl/fmap_reset_sync.sv",
+    "build/eco1/src/rtl/fmap_clock_gate.sv",
+    "build/eco1/src/rtl/fmap_ingress_fifo.sv",
+    "build/eco1/src/rtl/fmap_row_writer.sv",
+    "build/eco1/src/rtl/fmap_diag_reader.sv",
+    "build/eco1/src/rtl/fmap_rotator.sv",
+    "build/eco1/src/rtl/fmap_pilot_gen.sv",
+    "build/eco1/src/rtl/fmap_inserter.sv",
+    "build/eco1/src/rtl/fmap_ring_node.sv",
+    "build/eco1/src/rtl/fmap_lane.sv",
+    "build/eco1/src/rtl/fmap_clk_switch.sv",
+    "build/eco1/src/rtl/fmap_clk_test_mux.sv",
+    "build/eco1/src/rtl/fmap_reset_ctrl.sv",
+    "build/eco1/src/rtl/fmap_axis_slice.sv",
+    "build/eco1/src/rtl/fmap_bank.sv",
+    "build/eco1/src/rtl/fmap_calendar.sv",
+    "build/eco1/src/rtl/fmap_xbar.sv",
+    "build/eco1/src/rtl/fmap_ring_head.sv",
+    "build/eco1/src/rtl/fmap_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "dsp_clk_a", "period_ns": 0.88889, "target_ns": 0.88889},
+    {"port": "dsp_clk_b", "period_ns": 1.77778, "target_ns": 1.77778},
+    {"port": "fec_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_fec_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fmap_top_tb",
+    "files": ["build/eco1/src/tb/fmap_tb_pkg.sv", "build/eco1/src/tb/fmap_lane_expect_pkg.sv", "build/eco1/src/tb/fmap_top_tb.sv"],
+    "inc": [],
+    "data": ["build/eco1/src/tests/cases/fmap_golden.hex"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=m800",
+      "+test=rate_change",
+      "+test=rate_round_trip",
+      "+test=reset_fec +fec_phase_ps=300",
+      "+test=reset_dsp",
+      "+test=reset_ring",
+      "+test=framing",
+      "+test=sync",
+      "+test=regs",
+      "+test=stalls",
+      "+test=stalls +seed=2 +fec_phase_ps=700"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/src/model/fmap_model.py",
+  "macros": ["fakeram7_64x256", "fmap_lane"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": ["constraints/fmap_top_m1600.sdc"]
+  },
+  "goal": {"figure": "bench_ingress_accept_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["AXI SmartConnect IP product overview"]}
+}
