@@ -21,11 +21,40 @@ def = "$eco_build/top/results/asap7/fmap_top/base/6_final.def"
 gds = "$eco_build/top/results/asap7/fmap_top/base/6_final.gds"
 
 # The ECO keeps release 1.2's routed top but for the crossbar's and the
-# identifier's cones.
+# identifier's cones. The six cells under except are the old gates of the
+# ID read path into u_ring_head.lane_in_flit[1], which the patch leaves
+# without a load and the ECO sweeps (eco/eco1/eco.tcl). No register is added
+# or removed, so the clock tree needs no entry.
 [frozen]
 start = "$release_top/results/asap7/fmap_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the signed-off top: only the changed registers' input cones are new"
+except = ["_41816_", "_41822_", "_41828_", "_41834_", "_41835_", "_41836_"]
+reason = "functional ECO 1 on the signed-off top; the excepted cells are the swept gates of the old ID read cone, which no longer drive anything"
+
+# ECO targets from the netlist patch's plan: 22 cells to add, 6 to remove,
+# none to resize or move, 56 nets whose pins change. Cells may exceed the
+# plan by 10%, and by at least two, for a repair that the path reports may
+# call for. The router rips up and routes again some neighbours of each
+# changed net, so up to three times the plan's nets may be rerouted.
+[[goal]]
+figure = "cells_added"
+max = 25
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_resized"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 168
 
 # Modes, 1.6T first
 [[mode]]
