@@ -136,3 +136,9 @@ eco1-checks-bad:
 		$(ECO1_DIR)/tests/paths_short.tsv > $(ECO1_BAD)/paths.log
 	grep -q 'FAIL ECO paths: 1 paths after the ECO are short' $(ECO1_BAD)/paths.log
 	@echo "eco1-checks-bad: both bad inputs fail"
+
+# Picture of the ECO on the routed top
+doc/images/eco1_routed.png: $(ECO1_RESULTS)/6_final.def $(ECO1_DIR)/picture.tcl
+	LEF_FILES='$(TOP_LEFS)' DEF_FILE=$(abspath $<) ECO_CHANGES=$(abspath $(ECO1_REPORTS))/changes.txt \
+	IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit $(ECO1_DIR)/picture.tcl > $(ECO1_REPORTS)/picture.log 2>&1 || { tail -20 $(ECO1_REPORTS)/picture.log; exit 1; }

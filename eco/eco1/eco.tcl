@@ -136,7 +136,7 @@ while {[llength $work] > 0} {
         }
         lappend ::removed [list [$inst getName] [[$inst getMaster] getName]]
         foreach other [$inst getITerms] {
-            if {[$other getNet] ne "NULL"} {
+            if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
                 dict set ::eco_nets [[$other getNet] getName] 1
             }
         }
@@ -340,7 +340,7 @@ foreach inst $::added {
 }
 foreach inst $::added {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             dict set ::eco_nets [[$iterm getNet] getName] 1
         }
     }
@@ -350,4 +350,15 @@ puts "ECO 1: $moved_inputs inputs of new cells moved to a nearer copy of their n
 # Routing of the changed nets
 set cleared [eco_clear_wires]
 puts "ECO 1: [llength $::added] cells added, [llength $::removed] removed, [llength $::reconnected] pins reconnected, [dict size $::eco_nets] nets changed, $cleared with wires cleared"
+set listing [open $::env(TOP_REPORTS)/changes.txt w]
+foreach inst $::added {
+    puts $listing "cell [$inst getName]"
+}
+foreach item $::reconnected {
+    puts $listing "register [lindex $item 0]"
+}
+foreach name [lsort [dict keys $::eco_nets]] {
+    puts $listing "net $name"
+}
+close $listing
 eco_finish eco1
