@@ -11,3 +11,4 @@ Frame mapper and interleaver
    budgets
    design_review
    integration
+   eco
