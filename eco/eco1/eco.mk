@@ -142,3 +142,6 @@ doc/images/eco1_routed.png: $(ECO1_RESULTS)/6_final.def $(ECO1_DIR)/picture.tcl
 	LEF_FILES='$(TOP_LEFS)' DEF_FILE=$(abspath $<) ECO_CHANGES=$(abspath $(ECO1_REPORTS))/changes.txt \
 	IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(ECO1_DIR)/picture.tcl > $(ECO1_REPORTS)/picture.log 2>&1 || { tail -20 $(ECO1_REPORTS)/picture.log; exit 1; }
+
+# Hand-off views and the own checks of the ECO's layout
+include $(ECO1_DIR)/views.mk
