@@ -11,7 +11,7 @@ ECO1_LANE := $(ECO1_HANDOFF)/fmap_lane
 ECO1_LANE_HANDOFF ?= $(abspath $(HANDOFF_DIR))/fmap_lane
 ECO1_LANE_VIEWS ?= $(abspath $(LANE_VIEWS))
 
-.PHONY: eco1-handoff
+.PHONY: eco1-handoff eco1-handoff-check eco1-handoff-check-bad
 
 # Lane
 # The lane is release 1.2's, and its hand-off files are copied unchanged.
@@ -112,3 +112,71 @@ eco1-handoff: $(ECO1_HANDOFF_FILES)
 	@$(foreach level,fmap_lane fmap_top,$(foreach mode,$(HANDOFF_MODES),$(call eco1_arcs,$(level),$(mode)) &&)) true
 	@echo "hand-off views of ECO 1 in $(ECO1_HANDOFF): $(words $(ECO1_HANDOFF_FILES)) files," \
 	  "the lane's copied from $(ECO1_LANE_HANDOFF)"
+
+# Check of the hand-off
+# As for the release, each SPEF must equal the sign-off's extraction of its
+# corner, and every level, mode and corner is timed from the hand-off folder
+# alone against the reference slacks of its resolving session. The lane's
+# references and sign-off are release 1.2's, the top's are the ECO's own.
+ECO1_CHECK := $(ECO1)/handoff_check
+ECO1_SIGNOFF ?= $(HANDOFF_SIGNOFF)/fmap_top_eco1
+ECO1_LANE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/fmap_lane_full
+ECO1_REFERENCES_fmap_lane = $(ECO1_LANE_VIEWS)
+ECO1_REFERENCES_fmap_top = $(ECO1_VIEWS)
+ECO1_SIGNOFF_fmap_lane = $(ECO1_LANE_SIGNOFF)
+ECO1_SIGNOFF_fmap_top = $(ECO1_SIGNOFF)
+
+# $(call eco1_check_rule,LEVEL,CORNER)
+define eco1_check_rule
+$(ECO1_CHECK)/$(1)/%_$(2).txt: $(ECO1_HANDOFF)/$(1)/$(1)_%_$(2).sdc $(ECO1_HANDOFF)/$(1)/$(1).v \
+		$(ECO1_HANDOFF)/$(1)/$(1)_$(2).spef $(ECO1_REFERENCES_$(1))/$(1)_%_$(2)_ports.tsv \
+		$(if $(filter fmap_top,$(1)),$(ECO1_LANE)/fmap_lane_%_$(2).lib $(ECO1_LANE)/fmap_lane.lef) \
+		scripts/handoff_timing.tcl scripts/handoff_compare.py
+	@mkdir -p $$(@D)
+	@$$(call handoff_session,$(1),$$*,$(2),$(ECO1_HANDOFF)/$(1),$(ECO1_LANE),$$(abspath $$<),$$(@D)/$$*_$(2).tsv,$$(@D)/$$*_$(2).log)
+	@python3 scripts/handoff_compare.py --label "$(1) $$* $(2)" --tolerance $(HANDOFF_TOLERANCE) \
+	  --signoff $(ECO1_SIGNOFF_$(1))/report.json --signoff-scene $$* $(HANDOFF_SCENE_$(2)) \
+	  $(ECO1_REFERENCES_$(1))/$(1)_$$*_$(2)_ports.tsv $$(@D)/$$*_$(2).tsv > $$@.part \
+	  || { cat $$@.part; rm -f $$@.part; false; }
+	@mv $$@.part $$@
+endef
+
+# The sign-off's SPEF is a prerequisite only where it exists, so that a
+# missing one fails in the script with its name.
+# $(call eco1_spef_check_rule,LEVEL,CORNER)
+define eco1_spef_check_rule
+$(ECO1_CHECK)/$(1)/spef_$(2).txt: $(ECO1_HANDOFF)/$(1)/$(1)_$(2).spef \
+		$(wildcard $(ECO1_SIGNOFF_$(1))/parasitics/$(HANDOFF_SCENE_$(2)).spef) scripts/spef_compare.py
+	@mkdir -p $$(@D)
+	@python3 scripts/spef_compare.py --label "$(1) $(2)" $$< $(ECO1_SIGNOFF_$(1))/parasitics/$(HANDOFF_SCENE_$(2)).spef \
+	  > $$@.part || { cat $$@.part; rm -f $$@.part; false; }
+	@mv $$@.part $$@
+endef
+
+$(foreach level,fmap_lane fmap_top,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call eco1_check_rule,$(level),$(corner)))$(eval $(call eco1_spef_check_rule,$(level),$(corner)))))
+ECO1_SPEF_CHECKS := $(foreach level,fmap_lane fmap_top,$(foreach corner,$(HANDOFF_CORNERS),$(ECO1_CHECK)/$(level)/spef_$(corner).txt))
+ECO1_TIMING_CHECKS := $(foreach level,fmap_lane fmap_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(ECO1_CHECK)/$(level)/$(mode)_$(corner).txt)))
+
+eco1-handoff-check: $(ECO1_SPEF_CHECKS) $(ECO1_TIMING_CHECKS)
+	@cat $^
+	@! grep -q '^FAIL' $^
+	@echo "hand-off check of ECO 1: $(words $(ECO1_SPEF_CHECKS)) SPEFs equal the sign-off's, and" \
+	  "$(words $(ECO1_TIMING_CHECKS)) sessions agree with the committed constraints within $(HANDOFF_TOLERANCE) ps"
+
+# Bad input
+# The top's resolved 1.6T file at SS with the setup budget of trib0_valid
+# alone 20 ps tighter must fail in the same session and comparison.
+ECO1_BAD := $(ECO1_CHECK)/bad
+$(ECO1_BAD)/shifted.sdc: $(ECO1_HANDOFF)/fmap_top/fmap_top_m1600_slow.sdc
+	mkdir -p $(@D)
+	awk '{ print } $$1 == "set_output_delay" && $$3 == "dsp_clk_a" && $$4 == "-max" && $$6 == "[get_ports" && $$7 == "trib*]" \
+	  { printf "set_output_delay -clock dsp_clk_a -max %.3f [get_ports trib0_valid]\n", $$5 + 20; shifted++ } \
+	  END { exit shifted != 1 }' $< > $@
+
+eco1-handoff-check-bad: BAD_OUT := $(ECO1_BAD)
+eco1-handoff-check-bad: $(ECO1_BAD)/shifted.sdc $(ECO1_VIEWS)/fmap_top_m1600_slow_ports.tsv
+	@$(call must_fail,eco1-shifted,$(call handoff_session,fmap_top,m1600,slow,$(ECO1_HANDOFF)/fmap_top,$(ECO1_LANE),$(abspath $<),$(ECO1_BAD)/shifted.tsv,$(ECO1_BAD)/shifted_session.log) \
+	  && python3 scripts/handoff_compare.py --label "fmap_top m1600 slow" --tolerance $(HANDOFF_TOLERANCE) \
+	  $(ECO1_VIEWS)/fmap_top_m1600_slow_ports.tsv $(ECO1_BAD)/shifted.tsv,FAIL fmap_top m1600 slow: trib0_valid setup)
