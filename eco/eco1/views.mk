@@ -11,7 +11,7 @@ ECO1_LANE := $(ECO1_HANDOFF)/fmap_lane
 ECO1_LANE_HANDOFF ?= $(abspath $(HANDOFF_DIR))/fmap_lane
 ECO1_LANE_VIEWS ?= $(abspath $(LANE_VIEWS))
 
-.PHONY: eco1-handoff eco1-handoff-check eco1-handoff-check-bad
+.PHONY: eco1-handoff eco1-handoff-check eco1-handoff-check-bad eco1-checks eco1-checks-read
 
 # Lane
 # The lane is release 1.2's, and its hand-off files are copied unchanged.
@@ -180,3 +180,33 @@ eco1-handoff-check-bad: $(ECO1_BAD)/shifted.sdc $(ECO1_VIEWS)/fmap_top_m1600_slo
 	@$(call must_fail,eco1-shifted,$(call handoff_session,fmap_top,m1600,slow,$(ECO1_HANDOFF)/fmap_top,$(ECO1_LANE),$(abspath $<),$(ECO1_BAD)/shifted.tsv,$(ECO1_BAD)/shifted_session.log) \
 	  && python3 scripts/handoff_compare.py --label "fmap_top m1600 slow" --tolerance $(HANDOFF_TOLERANCE) \
 	  $(ECO1_VIEWS)/fmap_top_m1600_slow_ports.tsv $(ECO1_BAD)/shifted.tsv,FAIL fmap_top m1600 slow: trib0_valid setup)
+
+# Own checks
+# make checks runs again with the ECO's top: its routed netlist, and the
+# hand-off's SPEF of its DEF. Every other input is release 1.2's, and the
+# lane's files are marked old (-o), so that the run reads them as they stand
+# and remakes none. Every check runs even when one before it fails.
+ECO1_CHECK_BUILD := $(ECO1)/checks
+ECO1_CHECK_VARIABLES = CHECK_BUILD=$(ECO1_CHECK_BUILD) EXCEPTION_OUT=$(ECO1_CHECK_BUILD)/exceptions \
+	CHECK_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v CHECK_TOP_SPEF=$(ECO1_VIEWS)/fmap_top_slow.spef \
+	EXCEPTION_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v
+ECO1_RELEASE_INPUTS = $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF) $(EXCEPTION_LANE_NETLIST) $(LANE_VIEWS)/fmap_lane_slow.lib
+
+eco1-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks $(ECO1_CHECK_VARIABLES) $(addprefix -o ,$(sort $(ECO1_RELEASE_INPUTS))) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks-read || status=1; \
+	exit $$status
+
+# Each flat session must have read the ECO's netlist and SPEF, and no file
+# of the release's top.
+ECO1_FLAT_LOGS = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(ECO1_CHECK_BUILD)/final/flat/$(corner)/$(mode).log))
+eco1-checks-read:
+	@for log in $(ECO1_FLAT_LOGS); do \
+	  test -f $$log || { echo "FAIL ECO 1 checks: $$log is missing"; exit 1; }; \
+	  for file in $(ECO1_RESULTS)/6_final.v $(abspath $(ECO1_VIEWS))/fmap_top_slow.spef; do \
+	    grep -qx "read $$file.*" $$log || { echo "FAIL ECO 1 checks: $$log did not read $$file"; exit 1; }; \
+	  done; \
+	  ! grep -E '^read .*/build/top/' $$log | sed "s|^|FAIL ECO 1 checks: $$log: |" | grep . || exit 1; \
+	done
+	@echo "ECO 1 checks: the $(words $(ECO1_FLAT_LOGS)) flat sessions read the ECO's netlist and SPEF"
