@@ -806,3 +806,56 @@ the resolved files gave there, beside the release run's sign-off.
 The lane's worst input in setup is ``lane_id``, bounded by its 400 ps
 maximum delay, and the top's is ``s_axis7_tvalid`` into the slice of
 lane 7.
+
+Hand-off of ECO 1
+~~~~~~~~~~~~~~~~~
+
+ECO 1 changes only the top's own logic, the crossbar's select registers and
+the read path of the block identifier, on release 1.2's routed top. The
+lanes, their views and every pin of the block stay as released. The ECO's
+final database, DEF, netlist, GDS and SDC stand in
+``build/eco1/top/results/asap7/fmap_top/base/`` under the release's names,
+and ``make eco1-handoff`` gathers its hand-off into ``build/eco1/handoff/``,
+beside the release's. It holds the same 48 files as the release's folder,
+under the same names, so a parent that reads ``build/handoff/`` can be
+pointed at the ECO by the folder alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder in ``build/eco1/handoff/``
+     - Files
+     - Made from
+   * - ``fmap_top/``
+     - The top's 24 views, as in the table above
+     - The ECO's final layout, with the release's view, extraction and
+       resolving scripts, each corner in a session of its own. The views
+       and reference slacks stand in ``build/eco1/top/views/``.
+   * - ``fmap_lane/``
+     - The lane's 24 views
+     - Copies of release 1.2's lane hand-off (``build/handoff/fmap_lane/``,
+       or the folder named by ``ECO1_LANE_HANDOFF``)
+
+The lane's files are copied, not linked, so that the folder can be handed
+on as it is. The copy is refused unless the lane's netlist and GDS equal
+its routed ones and its LEF equals the one that the ECO's layout read,
+because a hand-off folder left from an older lane layout would otherwise
+pass unnoticed. The top's Liberty views and resolved constraints of every
+mode are made with the lane's views from this folder, which are the ones
+that the parent gets.
+
+``make eco1-handoff-check`` checks the folder as ``make handoff-check``
+checks the release's. The lane's SPEF is compared with release 1.2's
+sign-off (``build/signoff/fmap_lane_full``) and the top's with the ECO's own
+sign-off run (``build/signoff/fmap_top_eco1``, or the folder named by
+``ECO1_SIGNOFF``). A sign-off SPEF that does not exist fails the check.
+Every level, mode and corner is then timed from the folder alone, the top
+against the ECO's own resolving sessions and the lane against the
+release's. ``make eco1-handoff-check-bad`` shows the check failing on the
+top's 1.6T file at SS with the setup budget of ``trib0_valid`` alone 20 ps
+tighter.
+
+The project's own checks run on the ECO with ``make eco1-checks``, which is
+``make checks`` with the top's routed netlist and its hand-off SPEF at SS
+taken from the ECO, and its results in ``build/eco1/checks/``. The lanes are
+release 1.2's in both.
