@@ -119,7 +119,7 @@ eco1-handoff: $(ECO1_HANDOFF_FILES)
 # alone against the reference slacks of its resolving session. The lane's
 # references and sign-off are release 1.2's, the top's are the ECO's own.
 ECO1_CHECK := $(ECO1)/handoff_check
-ECO1_SIGNOFF ?= $(HANDOFF_SIGNOFF)/fmap_top_eco1
+ECO1_SIGNOFF ?= $(HANDOFF_SIGNOFF)/fmap_top_eco1_full
 ECO1_LANE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/fmap_lane_full
 ECO1_REFERENCES_fmap_lane = $(ECO1_LANE_VIEWS)
 ECO1_REFERENCES_fmap_top = $(ECO1_VIEWS)
