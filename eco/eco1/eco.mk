@@ -143,5 +143,7 @@ doc/images/eco1_routed.png: $(ECO1_RESULTS)/6_final.def $(ECO1_DIR)/picture.tcl
 	IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(ECO1_DIR)/picture.tcl > $(ECO1_REPORTS)/picture.log 2>&1 || { tail -20 $(ECO1_REPORTS)/picture.log; exit 1; }
 
-# Hand-off views and the own checks of the ECO's layout
+# Bench of the patched sources, and the hand-off views and own checks of
+# the ECO's layout
+include $(ECO1_DIR)/bench.mk
 include $(ECO1_DIR)/views.mk
