@@ -35,19 +35,19 @@ eco1-sim-netlist: $(ECO1_GOLDEN) $(NETLIST_CELLS)
 	@for netlist in $(ECO1_NETLIST); do test -f $$netlist || { echo "eco1-sim-netlist: no $$netlist"; exit 1; }; done
 	@$(call bench_runs,$(call eco1_netlist_bench,$(ECO1_NETLIST)),$(ECO1_SIM)/netlist,$(ECO1_NETLIST_RUNS))
 
-# Release 1.2's netlists under the patched bench
+# Release 1.2 under the patched bench
 # Every run must fail, and each on the identifier or on the mapping, which
 # shows that the bench sees both changes. The mapping run must also fail on
-# the mapping itself, since the identifier alone would fail every run.
+# the mapping itself, since the identifier alone fails every run. The RTL
+# form needs no layout, so CI runs it.
 ECO1_MISMATCH := ID mismatch\|mapping mismatch
 
-eco1-sim-release: $(ECO1_GOLDEN) $(NETLIST_CELLS)
-	@for netlist in $(ECO1_RELEASE_NETLIST); do test -f $$netlist || { echo "eco1-sim-release: no $$netlist"; exit 1; }; done
-	@$(call bench_runs,$(call eco1_netlist_bench,$(ECO1_RELEASE_NETLIST)),$(ECO1_SIM)/release,$(ECO1_NETLIST_RUNS)) \
-	  && { echo "eco1-sim-release: every run passes on release 1.2"; exit 1; }; \
+# $(call eco1_must_fail,NAME,BENCH,LOGDIR)
+eco1_must_fail = $(call bench_runs,$(2),$(3),$(ECO1_NETLIST_RUNS)) \
+	  && { echo "$(1): every run passes on release 1.2"; exit 1; }; \
 	wrong=""; \
 	for run in $(ECO1_NETLIST_RUNS); do \
-	  log=$(ECO1_SIM)/release/$$run.log; \
+	  log=$(3)/$$run.log; \
 	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "FAIL $$run: passes on release 1.2"; wrong="$$wrong $$run"; \
 	  elif ! grep -q '$(ECO1_MISMATCH)' $$log; then \
@@ -61,4 +61,12 @@ eco1-sim-release: $(ECO1_GOLDEN) $(NETLIST_CELLS)
 	    grep -q 'mapping mismatch' $$log || { echo "FAIL $$run: no mapping mismatch"; wrong="$$wrong $$run"; };; \
 	  esac; \
 	done; \
-	test -z "$$wrong" && echo "eco1-sim-release: every run fails on release 1.2 with an ID or mapping mismatch"
+	test -z "$$wrong" && echo "$(1): every run fails on release 1.2 with an ID or mapping mismatch"
+
+.PHONY: eco1-sim-release-rtl
+eco1-sim-release: $(ECO1_GOLDEN) $(NETLIST_CELLS)
+	@for netlist in $(ECO1_RELEASE_NETLIST); do test -f $$netlist || { echo "eco1-sim-release: no $$netlist"; exit 1; }; done
+	@$(call eco1_must_fail,eco1-sim-release,$(call eco1_netlist_bench,$(ECO1_RELEASE_NETLIST)),$(ECO1_SIM)/release)
+
+eco1-sim-release-rtl: $(ECO1_GOLDEN) $(RTL_CELLS)
+	@$(call eco1_must_fail,eco1-sim-release-rtl,models/fakeram7_64x256.sv -f rtl/files.f $(ECO1_TB) $(RTL_CELLS),$(ECO1_SIM)/release_rtl)
