@@ -443,6 +443,34 @@ What the parent must not do
 - Write ``hold`` = 0 before each lane's ``ROT_OFFSET`` has been written
   after a ring reset.
 
+ECO 1
+-----
+
+ECO 1 (``ID`` 0x464D0101) reverses the crossbar's rotation. During
+superframe ``m``, tributary ``k`` carries lane pair ``(k - m) mod 4``, where
+release 1.2 (``ID`` 0x464D0100) carries ``(k + m) mod 4`` (see
+:doc:`specification`, "Tributaries and the crossbar"). The parent sees the
+same pairs as before in superframes with ``m mod 4`` of 0 or 2. In the odd
+ones each tributary carries pair ``(p + 2) mod 4`` where release 1.2 carries
+pair ``p``. For example, in superframe 1 tributary 0 carries pair 3 (lanes
+6 and 7) instead of pair 1. A DSP block that tracks the pairs from
+``trib{k}_sfm`` must therefore count the rotation the other way, and
+software can read ``ID`` to find which rotation the block uses.
+``CAL_STATUS`` reads ``m mod 4`` in both revisions, and superframes are
+numbered from the first sync event after reset or hold, as before.
+
+Nothing else changes for the parent. The ports, the register map apart from
+``ID``'s value, the latencies, the resets, the bring-up and the rate change
+are those of release 1.2. The ECO is made on release 1.2's routed top, and
+its sign-off holds the ports, pins, pin order, outline, clock tree and
+placement of that layout unchanged, so the LEF, the pins and their layers
+and the port budgets of :doc:`budgets` stay as they are, and the clock
+insertion that the parent balances against should not move. Only the input logic of the crossbar's
+select registers and of the ring head's ``ID`` read is new. The ECO's own
+layout had not been routed when this was written, so its hand-off views and
+its timing figures are still to come, and until then the views below are
+release 1.2's.
+
 Hand-off views
 --------------
 

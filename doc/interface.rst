@@ -3,7 +3,9 @@ Interface
 
 This page lists what is seen at the ports and registers of ``fmap_top`` and
 of the lane partition ``fmap_lane``. The behaviour behind them is in
-:doc:`specification`.
+:doc:`specification`. It holds for both revisions of the block, release 1.2
+and ECO 1, which differ only in the lane pair that each tributary carries
+and in the value of ``ID`` (see :doc:`specification`, "Revisions").
 
 Ports of the block
 ------------------
@@ -164,6 +166,9 @@ which the pin is placed. In the names below, ``i`` is the encoder lane
      - west
      - The sixteen scan chains; ``scan_out`` reads 0 while ``scan_mode`` is
        low
+
+The lane pair on ``trib{k}_label`` in each superframe is given for each
+revision in :doc:`specification`, "Tributaries and the crossbar".
 
 "Lane" in the clock column is the lane clock. Those ports are timed against
 ``dsp_clk_a`` in ``m1600`` and against ``dsp_clk_b`` in ``m800``, because a
@@ -357,8 +362,9 @@ Ring head (node 0)
      - ``ID``
      - 31:0
      - RO
-     - 0x464D0100
-     - Block identifier and version
+     - see field
+     - Block identifier and revision: 0x464D0100 in release 1.2, 0x464D0101
+       in ECO 1
    * - 0x01
      - ``RATE_CTRL``
      - 0
@@ -410,7 +416,7 @@ Ring head (node 0)
      - 2:1
      - RO
      - 0
-     - Crossbar rotation, ``m mod 4``
+     - Crossbar rotation, ``m mod 4``, in both revisions
    * - 0x04
      - ``SYNC_ERRORS``
      - 15:0

@@ -198,9 +198,57 @@ symbols 0 to 31 (``label[255:0]``) and lane ``2p+1`` symbols 32 to 63
 
 Superframes are numbered ``m = 0, 1, ...`` from the first ``sf_sync`` after
 the lane-clock domain leaves reset or hold. During superframe ``m``,
-tributary ``k`` carries pair ``(k + m) mod 4``. The crossbar (``fmap_xbar``)
-changes its selection only between the last word of one superframe and the
-first word of the next. ``trib{k}_sfm`` is high with the first word of every
+tributary ``k`` carries a pair that depends on the revision, which the ring
+head's ``ID`` register gives (see "Revisions"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Pair on tributary ``k`` in superframe ``m``
+   * - Release 1.2
+     - 0x464D0100
+     - ``(k + m) mod 4``
+   * - ECO 1
+     - 0x464D0101
+     - ``(k - m) mod 4``, that is ``(k + 4 - (m mod 4)) mod 4``
+
+The pairs on tributaries 0 to 3 in ECO 1 are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m mod 4``
+     - Tributary 0
+     - Tributary 1
+     - Tributary 2
+     - Tributary 3
+   * - 0
+     - 0
+     - 1
+     - 2
+     - 3
+   * - 1
+     - 3
+     - 0
+     - 1
+     - 2
+   * - 2
+     - 2
+     - 3
+     - 0
+     - 1
+   * - 3
+     - 1
+     - 2
+     - 3
+     - 0
+
+The two revisions agree when ``m mod 4`` is 0 or 2. For odd ``m`` each
+tributary of ECO 1 carries pair ``(p + 2) mod 4`` where release 1.2 carries
+pair ``p``. In both, the crossbar (``fmap_xbar``) changes its selection only
+between the last word of one superframe and the first word of the next. ``trib{k}_sfm`` is high with the first word of every
 superframe (slot 0 of frame 0), and ``trib{k}_valid`` is high with every
 inserted word and with every data word of a data frame.
 
@@ -445,6 +493,39 @@ the functional modes, so the wires of the chains into the lanes and out of
 the block do not toggle with functional data there. The stitch joins the
 top segments and the lockup latches ahead of these gates.
 
+Revisions
+---------
+
+Release 1.2 is the signed-off design. ECO 1 reverses the crossbar's rotation
+and raises the revision in ``ID``, and changes nothing else: the ports, the
+registers, the latencies, the resets and the rate change behave as in
+release 1.2, superframes are numbered as above, and ``CAL_STATUS`` still
+reads ``m mod 4``. Software tells the revisions apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - Revision
+     - Change
+   * - 0x464D0100
+     - Release 1.2
+     - The signed-off design
+   * - 0x464D0101
+     - ECO 1
+     - The crossbar rotates the other way (see "Tributaries and the
+       crossbar")
+
+The RTL, the reference model and the testbench of release 1.2 stay as they
+were signed off. ECO 1 is a set of patches that make applies to a copy of
+them, so that release 1.2 can still be rebuilt. The ECO's testbench has one
+run more than the release's (``mapping``). It checks every tributary and
+half against its pair for all four values of ``m mod 4``, at the first
+start, after a hold, after an off-schedule sync, in 800G after the rate
+change and in 1.6T after the change back, reads ``CAL_STATUS`` in every
+superframe and checks ``ID``. A word that belongs to another lane is
+reported as a mapping mismatch, and a wrong ``ID`` as an ID mismatch.
+
 RTL freeze
 ----------
 
@@ -460,5 +541,7 @@ names that reason. Changes since the freeze:
 - the block's scan outputs are gated by ``scan_mode`` (in 1.6T mode the
   wires from the lanes' last chains to the west edge missed their output
   budget by up to 58 ps on the global routes, for outputs that carry
-  nothing outside shift). The outline of each level, which joins the
-specification's limits, is given in :doc:`floorplan`.
+  nothing outside shift).
+
+The outline of each level, which joins the specification's limits, is given
+in :doc:`floorplan`.
