@@ -68,7 +68,7 @@
    task automatic reg_missing(input bit write, input int node, input int addr);
      logic [31:0] data;
      bit ack;
-@@ -553,10 +561,35 @@
+@@ -553,10 +561,48 @@
  
    function word_t lane_half(int lane, int m);
      int k;
@@ -80,9 +80,22 @@
 +  // Tributary mapping seen at the pins: correct words by phase of the mapping
 +  // run, m mod 4, tributary and half, and superframe boundaries by phase
 +  int map_phase = 0;
-+  int map_words [6][4][TRIBS][2];
++  int map_words [6 * 4 * TRIBS * 2];
 +  int map_boundaries [6];
-+  int map_rotations [6][4];
++  int map_rotations [6 * 4];
++
++  function int map_index(int m, int k, int half);
++    return ((map_phase * 4 + m % 4) * TRIBS + k) * 2 + half;
++  endfunction
++
++  function void clear_mapping_counts();
++    for (int i = 0; i < $size(map_words); i++)
++      map_words[i] = 0;
++    for (int i = 0; i < $size(map_boundaries); i++)
++      map_boundaries[i] = 0;
++    for (int i = 0; i < $size(map_rotations); i++)
++      map_rotations[i] = 0;
++  endfunction
 +
 +  // A word that differs from its expectation is a mapping mismatch when it is
 +  // the expected word of another lane at that position. t is the data word,
@@ -93,11 +106,11 @@
 +      return 0;
 +    for (int carrier = 0; carrier < LANES; carrier++) begin
 +      other = t < 0 ? inserted_expect(carrier, cur_frame, cur_slot) : lanes_exp[carrier].word(t);
-+      if (carrier != lane && seen === other) begin
-+        fail($sformatf("mapping mismatch: trib %0d half %0d carries lane %0d in superframe %0d frame %0d slot %0d, expected lane %0d",
-+                       k, half, carrier, cur_m, cur_frame, cur_slot, lane));
-+        return 1;
-+      end
++      if (carrier == lane || seen !== other)
++        continue;
++      fail($sformatf("mapping mismatch: trib %0d half %0d has lane %0d, not %0d, in superframe %0d frame %0d slot %0d",
++                     k, half, carrier, lane, cur_m, cur_frame, cur_slot));
++      return 1;
 +    end
 +    return 0;
 +  endfunction
@@ -105,7 +118,7 @@
    // A bad expectation on purpose (+corrupt_frame=N): bit 0 of lane 0's second
    // word in the Nth data frame, to show that the comparison can fail. The
    // first word can be a zero row after a stop, so the second one is taken.
-@@ -579,10 +612,12 @@
+@@ -579,10 +625,12 @@
          fail($sformatf("sfm %b at slot %0d of frame %0d", trib_sfm, cur_slot, cur_frame));
        for (int k = 0; k < TRIBS; k++)
          for (int half = 0; half < 2; half++) begin
@@ -115,12 +128,12 @@
            seen = trib_label[k][256 * half +: 256];
 -          if (seen !== expect_word)
 +          if (seen === expect_word)
-+            map_words[map_phase][cur_m % 4][k][half]++;
++            map_words[map_index(cur_m, k, half)]++;
 +          else if (!check_carrier(k, half, lane, -1, seen))
              fail($sformatf("trib %0d lane %0d superframe %0d frame %0d slot %0d: %s word %064h, expected %064h",
                             k, lane, cur_m, cur_frame, cur_slot,
                             (cur_frame == 0 && cur_slot > 0) ? "training" : "pilot", seen, expect_word));
-@@ -613,14 +648,16 @@
+@@ -613,14 +661,16 @@
        fail($sformatf("sfm %b in data slot %0d", trib_sfm, cur_slot));
      for (int k = 0; k < TRIBS; k++)
        for (int half = 0; half < 2; half++) begin
@@ -134,12 +147,12 @@
            zero_words[lane]++;
 -        if (seen !== expect_word)
 +        if (seen === expect_word && frame_data)
-+          map_words[map_phase][cur_m % 4][k][half]++;
++          map_words[map_index(cur_m, k, half)]++;
 +        else if (seen !== expect_word && !(frame_data && check_carrier(k, half, lane, t, seen)))
            fail($sformatf("trib %0d lane %0d superframe %0d frame %0d slot %0d (word %0d): %064h, expected %064h",
                           k, lane, cur_m, cur_frame, cur_slot, t, seen, expect_word));
        end
-@@ -702,6 +739,7 @@
+@@ -702,6 +752,7 @@
            sync_expected = 0;
          end
          superframes_seen++;
@@ -147,7 +160,7 @@
        end else if (restart_due) begin
          if (prev_slot < INSERTED)
            for (int lane = 0; lane < LANES; lane++)
-@@ -955,7 +993,7 @@
+@@ -955,7 +1006,7 @@
      monitor_on = 1;
      last_outputs = outputs_now();
      must_be_low = 1;
@@ -156,7 +169,7 @@
      wait_rate_status(1, 0);
      for (int lane = 0; lane < LANES; lane++)
        rot_write(lane, (37 * lane + 11) & 8'hFF);
-@@ -1489,8 +1527,10 @@
+@@ -1489,8 +1540,10 @@
      #9.1;
      rst_ring_n = 1;
      ring_check(request, data, ack);
@@ -169,7 +182,7 @@
      wait_rate_status(1, 0);
      reg_expect(0, HEAD_RATE_CTRL, 32'hFFFF_FFFF, 32'h1, "RATE_CTRL reset");
      reg_expect(0, HEAD_RATE_STATUS, 32'hFFFF_FFFF, 32'h1, "RATE_STATUS reset");
-@@ -1510,7 +1550,7 @@
+@@ -1510,7 +1563,7 @@
  
      // read-only registers take writes without effect
      reg_write(0, HEAD_ID, 32'h0);
@@ -178,17 +191,18 @@
      reg_write(0, HEAD_RATE_STATUS, 32'hFFFF_FFFF);
      reg_expect(0, HEAD_RATE_STATUS, 32'hFFFF_FFFF, 32'h1, "RATE_STATUS after a write");
      reg_write(0, HEAD_CAL_STATUS, 32'hFFFF_FFFF);
-@@ -1667,6 +1707,154 @@
+@@ -1667,6 +1720,155 @@
      drain_check();
    endtask
  
 +  // Tributary mapping
 +  // Every tributary and half is checked against its lane pair for all four
 +  // values of m mod 4 in each phase of the run: the first start, the restart
-+  // after a hold, 800G after the rate change and 1.6T after the change back.
-+  // Each phase ends in a superframe with m mod 4 other than 0, so that a
-+  // superframe count that does not restart at 0 shows at the pins. The rate
-+  // change takes the steps of the rate round trip, with its checks while held.
++  // after a hold, 800G after the rate change and 1.6T after the change back,
++  // and for m = 0 after rst_dsp_n. Each phase ends in a superframe with m mod 4
++  // other than 0, so that a superframe count that does not restart at 0 shows
++  // at the pins. The rate change takes the steps of the rate round trip, with
++  // its checks while held.
 +  task automatic wait_superframe(input int m);
 +    int guard;
 +    guard = 0;
@@ -210,7 +224,7 @@
 +    if (data[0] !== 1'b1 || (data[2:1] !== 2'(m_before) && data[2:1] !== 2'(cur_m)))
 +      fail($sformatf("CAL_STATUS reads %08h in superframe %0d", data, cur_m));
 +    else if (m_before == cur_m)
-+      map_rotations[map_phase][cur_m % 4]++;
++      map_rotations[map_phase * 4 + cur_m % 4]++;
 +  endtask
 +
 +  // An off-schedule sync in a data frame starts the next superframe.
@@ -228,15 +242,15 @@
 +    int fewest;
 +    fewest = -1;
 +    for (int m = 0; m < values; m++) begin
-+      if (map_rotations[map_phase][m] == 0)
++      if (map_rotations[map_phase * 4 + m] == 0)
 +        fail($sformatf("mapping %s: CAL_STATUS not read with m mod 4 = %0d", what, m));
 +      for (int k = 0; k < TRIBS; k++)
 +        for (int half = 0; half < 2; half++) begin
-+          if (map_words[map_phase][m][k][half] < SLOTS)
++          if (map_words[map_index(m, k, half)] < SLOTS)
 +            fail($sformatf("mapping %s: %0d words checked on trib %0d half %0d with m mod 4 = %0d",
-+                           what, map_words[map_phase][m][k][half], k, half, m));
-+          if (fewest < 0 || map_words[map_phase][m][k][half] < fewest)
-+            fewest = map_words[map_phase][m][k][half];
++                           what, map_words[map_index(m, k, half)], k, half, m));
++          if (fewest < 0 || map_words[map_index(m, k, half)] < fewest)
++            fewest = map_words[map_index(m, k, half)];
 +        end
 +    end
 +    if (map_boundaries[map_phase] < boundaries)
@@ -333,7 +347,15 @@
    // Watchdog
    initial begin
      #40000;
-@@ -1723,6 +1911,7 @@
+@@ -1706,6 +1908,7 @@
+       rot_written[lane] = 0;
+       zero_words[lane] = 0;
+     end
++    clear_mapping_counts();
+     make_inserted_words();
+     check_golden();
+     $display("run %s, seed %0d, dsp_clk_a %0d ps, fec_clk phase %0d ps",
+@@ -1723,6 +1926,7 @@
        "sync": run_sync();
        "regs": run_regs();
        "stalls": run_stalls();
