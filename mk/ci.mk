@@ -10,7 +10,10 @@ CI_ONLY := lock,design,bench,coverage
 # that together they fit the machine's 15 cores: the layout of both levels
 # on the flow's own PNR_CORES (8), the top's bench and mutants on 4, and the
 # lane's bench, mutants and placed checks on 3. Synthesis keeps its own 4
-# threads, inside the layout chain's 8.
+# threads, inside the layout chain's 8. ECO 1's bench, coverage and mutants
+# follow the layout chain on its 8 threads, once the layout has finished
+# with them, and the patched sources and the ECO bench's run on release
+# 1.2's RTL open the lane chain.
 CI_CHAINS := 3
 CI_TOP_THREADS ?= 4
 CI_LANE_THREADS ?= 3
@@ -62,7 +65,8 @@ ci_placed_report = CHECK_DB=$(abspath $(LANE_RESULTS))/3_3_place_gp.odb CHECK_SD
 CI_STEPS := place-lane views-lane synth-top place-top early-top \
 	signoff-top mutants-top equiv-lane \
 	floorplan-bad slvt-bad exceptions-bad signoff-lane mutants-lane placed-reports-lane placed-reports-bad \
-	early-lane floorplan-lane slvt
+	early-lane floorplan-lane slvt \
+	eco1-src eco1-release-rtl signoff-top_eco1 mutants-top_eco1
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -92,6 +96,13 @@ ci-early-top: ci-place-top
 	@$(call ci_step,early-top,signoff run signoff/fmap_top.toml --early $(TOP_PLACED)/fmap_top.def -D lane_views=$(CI_OUT)/lane_views \
 	  -j $(PNR_CORES) --out $(CI_SIGNOFF)/top_early)
 
+# ECO 1 after the layout
+ci-signoff-top_eco1: ci-early-top ci-eco1-src
+	@$(call ci_step,signoff-top_eco1,signoff run signoff/fmap_top_eco1.toml --only $(CI_ONLY) -j $(PNR_CORES) \
+	  --out $(CI_SIGNOFF)/top_eco1)
+ci-mutants-top_eco1: ci-signoff-top_eco1
+	@$(call ci_mutants,top_eco1,$(PNR_CORES))
+
 # Top chain
 # The lane's equivalence runs last here, because its proof takes four
 # threads.
@@ -103,7 +114,13 @@ ci-equiv-lane: ci-mutants-top ci-place-lane
 	@$(call ci_step,equiv-lane,$(ci_make) PNR_CORES=$(CI_TOP_THREADS) $(CI_LANE_BUILT) equiv-lane)
 
 # Lane chain
-ci-floorplan-bad:
+# The patched bench must fail every run on release 1.2's RTL, on the
+# identifier or the mapping.
+ci-eco1-src:
+	@$(call ci_step,eco1-src,$(ci_make) eco1-src)
+ci-eco1-release-rtl: ci-eco1-src
+	@$(call ci_step,eco1-release-rtl,$(ci_make) SIM_THREADS=$(CI_LANE_THREADS) eco1-sim-release-rtl)
+ci-floorplan-bad: ci-eco1-release-rtl
 	@$(call ci_must_fail,floorplan-bad,python3 scripts/check_floorplan.py --level lane --def tests/cases/floorplan_bad.def \
 	  --config tests/cases/floorplan_bad.mk --netlist tests/cases/floorplan_bad.v,FAIL pins: .*in_valid on the south edge)
 ci-slvt-bad: ci-floorplan-bad
