@@ -248,7 +248,8 @@ The pairs on tributaries 0 to 3 in ECO 1 are therefore:
 The two revisions agree when ``m mod 4`` is 0 or 2. For odd ``m`` each
 tributary of ECO 1 carries pair ``(p + 2) mod 4`` where release 1.2 carries
 pair ``p``. In both, the crossbar (``fmap_xbar``) changes its selection only
-between the last word of one superframe and the first word of the next. ``trib{k}_sfm`` is high with the first word of every
+between the last word of one superframe and the first word of the next.
+``trib{k}_sfm`` is high with the first word of every
 superframe (slot 0 of frame 0), and ``trib{k}_valid`` is high with every
 inserted word and with every data word of a data frame.
 
@@ -521,10 +522,13 @@ were signed off. ECO 1 is a set of patches that make applies to a copy of
 them, so that release 1.2 can still be rebuilt. The ECO's testbench has one
 run more than the release's (``mapping``). It checks every tributary and
 half against its pair for all four values of ``m mod 4``, at the first
-start, after a hold, after an off-schedule sync, in 800G after the rate
-change and in 1.6T after the change back, reads ``CAL_STATUS`` in every
-superframe and checks ``ID``. A word that belongs to another lane is
-reported as a mapping mismatch, and a wrong ``ID`` as an ID mismatch.
+start, after a hold, across off-schedule syncs, in 800G after the rate
+change and in 1.6T after the change back, and for ``m`` = 0 after
+``rst_dsp_n``. It also reads ``CAL_STATUS`` in every superframe and checks
+``ID``. A word that belongs to another lane is reported as a mapping
+mismatch, and a wrong ``ID`` as an ID mismatch. The mapping run repeats the
+steps and checks of ``rate_round_trip``, so it takes that run's place in the
+ECO's sign-off, which accepts twelve runs at most.
 
 RTL freeze
 ----------
