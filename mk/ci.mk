@@ -66,7 +66,7 @@ CI_STEPS := place-lane views-lane synth-top place-top early-top \
 	signoff-top mutants-top equiv-lane \
 	floorplan-bad slvt-bad exceptions-bad signoff-lane mutants-lane placed-reports-lane placed-reports-bad \
 	early-lane floorplan-lane slvt \
-	eco1-src eco1-release-rtl signoff-top_eco1 mutants-top_eco1
+	eco1-src eco1-release-rtl eco1-checks-bad signoff-top_eco1 mutants-top_eco1
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -120,7 +120,10 @@ ci-eco1-src:
 	@$(call ci_step,eco1-src,$(ci_make) eco1-src)
 ci-eco1-release-rtl: ci-eco1-src
 	@$(call ci_step,eco1-release-rtl,$(ci_make) SIM_THREADS=$(CI_LANE_THREADS) eco1-sim-release-rtl)
-ci-floorplan-bad: ci-eco1-release-rtl
+# The ECO's netlist patch and path table must each fail on a bad input.
+ci-eco1-checks-bad: ci-eco1-release-rtl
+	@$(call ci_step,eco1-checks-bad,$(ci_make) eco1-checks-bad)
+ci-floorplan-bad: ci-eco1-checks-bad
 	@$(call ci_must_fail,floorplan-bad,python3 scripts/check_floorplan.py --level lane --def tests/cases/floorplan_bad.def \
 	  --config tests/cases/floorplan_bad.mk --netlist tests/cases/floorplan_bad.v,FAIL pins: .*in_valid on the south edge)
 ci-slvt-bad: ci-floorplan-bad
