@@ -27,3 +27,17 @@ fmap_top,setup_slack_ns,0.027158
 fmap_top,synth_cells,22547
 fmap_top,timed_endpoints,79416
 fmap_top,wire_length_um,1.33112e+06
+fmap_top_eco1,bench_ingress_accept_pct,99.97
+fmap_top_eco1,cell_area_um2,5960.01
+fmap_top_eco1,core_area_um2,87020.6
+fmap_top_eco1,die_area_um2,88436.9
+fmap_top_eco1,excepted_endpoints,7992
+fmap_top_eco1,exceptions,45
+fmap_top_eco1,hold_slack_ns,0.008608
+fmap_top_eco1,max_delays_ns,3.66667
+fmap_top_eco1,period_ns,0.88889
+fmap_top_eco1,power_mw,159.365
+fmap_top_eco1,setup_slack_ns,0.027154
+fmap_top_eco1,synth_cells,22662
+fmap_top_eco1,timed_endpoints,79416
+fmap_top_eco1,wire_length_um,1.33132e+06
