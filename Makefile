@@ -43,7 +43,9 @@ SIGNOFF_THREADS ?= 8
 # Every step runs even when one before it fails, and the target fails at
 # the end if any did. Release 1.2 is rebuilt and signed off first, then ECO 1
 # is applied to its routed top and signed off with its own configuration.
-signoff: handoff eco1-final
+# The ECO's sign-off reads its bench's golden vectors (eco1-src), which no
+# layout target writes.
+signoff: handoff eco1-final eco1-src
 	@failed=""; \
 	signoff run signoff/fmap_lane.toml --out build/signoff/fmap_lane_full -j $(SIGNOFF_THREADS) || failed="$$failed lane"; \
 	signoff run signoff/fmap_top.toml --out build/signoff/fmap_top_full -j $(SIGNOFF_THREADS) || failed="$$failed top"; \
