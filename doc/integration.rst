@@ -465,11 +465,12 @@ are those of release 1.2. The ECO is made on release 1.2's routed top, and
 its sign-off holds the ports, pins, pin order, outline, clock tree and
 placement of that layout unchanged, so the LEF, the pins and their layers
 and the port budgets of :doc:`budgets` stay as they are, and the clock
-insertion that the parent balances against should not move. Only the input logic of the crossbar's
-select registers and of the ring head's ``ID`` read is new. The ECO's own
-layout had not been routed when this was written, so its hand-off views and
-its timing figures are still to come, and until then the views below are
-release 1.2's.
+insertion that the parent balances against does not move: on the ECO's
+layout the lane clock's insertion is 564.5 ps at SS and 368.2 ps at FF, as
+on release 1.2 (``make eco1-checks``). Only the input logic of the
+crossbar's select registers and of the ring head's ``ID`` read is new. The
+ECO's hand-off views ("Hand-off of ECO 1") come from its own layout, and its port slacks
+agree with the committed constraints within 1 ps, as the release's do.
 
 Hand-off views
 --------------
@@ -875,7 +876,7 @@ that the parent gets.
 ``make eco1-handoff-check`` checks the folder as ``make handoff-check``
 checks the release's. The lane's SPEF is compared with release 1.2's
 sign-off (``build/signoff/fmap_lane_full``) and the top's with the ECO's own
-sign-off run (``build/signoff/fmap_top_eco1``, or the folder named by
+sign-off run (``build/signoff/fmap_top_eco1_full``, or the folder named by
 ``ECO1_SIGNOFF``). A sign-off SPEF that does not exist fails the check.
 Every level, mode and corner is then timed from the folder alone, the top
 against the ECO's own resolving sessions and the lane against the

@@ -462,3 +462,31 @@ release run is recorded with commits of this history.
      - 1 edge short of free tracks
      - 0
      - lane 2,334; top 5,959 without macros
+   * - ECO 1 candidate on release 1.2's top (record "Release 1.3")
+     - 2026-12-22
+     - 2290cca
+     - top (ECO 1)
+     - layout ECO, whole sign-off of ``fmap_top_eco1``: every check passed
+       but levels, which found no run of the lane's own in the build (the
+       lane's run was then added, and levels and power rerun with
+       ``--only``); ECO's own checks and hand-off check
+     - ECO +27.2; flat +19.7
+     - 0
+     - ECO +8.6; flat +6.2 (FF), +8.6 (shift, FF)
+     - n/a (incremental route of 51 nets)
+     - 0
+     - top 5,960 without macros
+   * - Release 1.3 (record "Release 1.3")
+     - 2026-12-22
+     - 18d8c33, ECO sign-off rerun for 04235ec
+     - both levels and ECO 1
+     - ``make signoff`` in a clean clone: lane and top SIGNOFF PASS; ECO
+       SIGNOFF FAIL on the release's golden vectors, then SIGNOFF PASS (31
+       passed) on the same build after 04235ec; own checks pass but the
+       pulse width
+     - ECO +27.2; flat +19.7
+     - 0
+     - ECO +8.6; flat +6.2 (FF)
+     - n/a (incremental route of 51 nets)
+     - 0
+     - top 5,960 without macros
