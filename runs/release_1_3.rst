@@ -160,10 +160,10 @@ ECO from ``fmap_top_eco1_full`` (rerun) and ``make eco1-checks``.
      - +31.5 / +7.5 ps
      - same lane
    * - Flat setup SS, 1.6T / 800G / shift
-     - +19.71 / +19.71 / +141.04 ps
+     - +19.71 / +19.71 / +140.83 ps
      - +19.71 / +19.71 / +141.04 ps
    * - Flat hold FF, 1.6T / 800G / shift
-     - +5.7 / +5.7 / +8.6 ps
+     - +5.71 / +5.71 / +8.63 ps
      - +6.17 / +6.17 / +8.63 ps
    * - Slew, capacitance (sign-off electrical)
      - 19 of 19 items passed
