@@ -12,7 +12,17 @@ for file in "$@"; do
     exit 1
   fi
 done
-new=$(sha256sum "$@")
+
+# A SPEF header carries the date of its extraction, which is left out so
+# that a new extraction of the same wires changes no stamp.
+digest() {
+  case "$1" in
+    *.spef) printf '%s  %s\n' "$(sed '/^\*DATE /d' "$1" | sha256sum | cut -d' ' -f1)" "$1" ;;
+    *) sha256sum "$1" ;;
+  esac
+}
+
+new=$(for file in "$@"; do digest "$file"; done)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$new" ]; then
   printf '%s\n' "$new" > "$stamp"
 fi
