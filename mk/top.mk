@@ -315,7 +315,7 @@ $(TOP_BUILD)/stamps/final: FORCE_TOP $(TOP_FINAL_INPUTS)
 	$(call top_stamp,final,$(TOP_FINAL_INPUTS))
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_BUILD)/stamps/final
 	$(call top_flow,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(LANE_GDS)
 	$(call top_flow,do-gds)
 
 # Timing of a stage at each corner, in a session of its own
@@ -373,25 +373,27 @@ doc/images/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture_routed.tc
 
 # Views of the top in 1.6T mode, each corner in a session of its own; the
 # hand-off takes the views of every mode below.
-TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEWS ?= $(TOP_BUILD)/views
+# The folder of the final database, netlist, DEF and GDS that the views take
+TOP_VIEW_RESULTS ?= $(TOP_RESULTS)
 TOP_TYPICAL_LIBS = $(call flow_var,$(TOP_CONFIG),TC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_typical.lib \
 	$(TOP_BANK_LIB)
 .PHONY: views-top handoff-top
 views-top: $(addprefix $(TOP_VIEWS)/,fmap_top.lef fmap_top_slow.lib fmap_top_typical.lib fmap_top_fast.lib)
-handoff-top: views-top $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/fmap_top.v
+handoff-top: views-top $(TOP_VIEW_RESULTS)/6_final.gds $(TOP_VIEWS)/fmap_top.v
 $(TOP_VIEWS)/views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
-top_view = FLOW_LEVEL=top TOP_DB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS)/views.sdc) \
+top_view = FLOW_LEVEL=top TOP_DB=$(abspath $(TOP_VIEW_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS)/views.sdc) \
 	TOP_VIEWS=$(abspath $(TOP_VIEWS)) TOP_CORNER=$(1) TOP_LIBS='$(2)' \
 	$(call pnr_script,flow/common/views.tcl) > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; false; }
-$(TOP_VIEWS)/fmap_top_slow.lib $(TOP_VIEWS)/fmap_top.lef &: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
+$(TOP_VIEWS)/fmap_top_slow.lib $(TOP_VIEWS)/fmap_top.lef &: $(TOP_VIEW_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call top_view,slow,$(TOP_SLOW_LIBS))
-$(TOP_VIEWS)/fmap_top_fast.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
+$(TOP_VIEWS)/fmap_top_fast.lib: $(TOP_VIEW_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call top_view,fast,$(TOP_FAST_LIBS))
-$(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
+$(TOP_VIEWS)/fmap_top_typical.lib: $(TOP_VIEW_RESULTS)/6_final.odb $(TOP_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call top_view,typical,$(TOP_TYPICAL_LIBS))
-$(TOP_VIEWS)/fmap_top.v: $(TOP_RESULTS)/6_final.v
+$(TOP_VIEWS)/fmap_top.v: $(TOP_VIEW_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -408,12 +410,12 @@ $(TOP_VIEWS)/views_%.sdc: constraints/fmap_top_%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
 # $(call top_mode_view,MODE,CORNER,LIBS)
-top_mode_view = FLOW_LEVEL=top TOP_DB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS))/views_$(1).sdc \
+top_mode_view = FLOW_LEVEL=top TOP_DB=$(abspath $(TOP_VIEW_RESULTS)/6_final.odb) TOP_SDC=$(abspath $(TOP_VIEWS))/views_$(1).sdc \
 	TOP_VIEWS=$(abspath $(TOP_VIEWS)) TOP_MODE=$(1) TOP_CORNER=$(2) TOP_LIBS='$(3)' \
 	TOP_SPEF=$(abspath $(TOP_VIEWS))/fmap_top_$(2).spef \
 	$(call pnr_script,flow/common/mode_views.tcl) > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 \
 	|| { tail -20 $(TOP_VIEWS)/$(1)_$(2).log; false; }
-TOP_MODE_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(COMMON_SESSION) flow/common/mode_views.tcl
+TOP_MODE_VIEW_INPUTS = $(TOP_VIEW_RESULTS)/6_final.odb $(COMMON_SESSION) flow/common/mode_views.tcl
 $(TOP_VIEWS)/fmap_top_%_slow.lib: $(TOP_VIEWS)/views_%.sdc $(TOP_VIEWS)/fmap_top_slow.spef \
 		$(LANE_VIEWS)/fmap_lane_%_slow.lib $(TOP_MODE_VIEW_INPUTS)
 	$(call top_mode_view,$*,slow,$(TOP_WC_NLDM_LIB_FILES) $(abspath $(LANE_VIEWS))/fmap_lane_$*_slow.lib $(TOP_BANK_LIB))

@@ -82,7 +82,7 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1)/stamps/layout
 # Final database, DEF, netlist and the GDS merged with the lanes'
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v &: $(ECO1_RESULTS)/6_1_fill.odb
 	$(call eco1_flow,do-6_final.sdc do-6_report)
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def $(LANE_GDS)
 	$(call eco1_flow,do-gds)
 eco1-layout: $(ECO1_RESULTS)/6_1_fill.odb
 eco1-final: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v
