@@ -29,7 +29,9 @@ $(ECO1_SRC)/patched: $(ECO1)/stamps/src
 ECO1_SOURCES = $(sort $(filter %.sv,$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_SOURCES))))
 ECO1_SYNTH_INPUTS = $(ECO1_SRC)/patched $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl tools/synth.mk \
 	$(LANE_VIEWS)/fmap_lane_slow.lib
-$(ECO1)/stamps/synth: FORCE_ECO1 $(ECO1_SYNTH_INPUTS)
+# Any make that copies the sources again writes the bench's golden vectors
+# again too, so that no later bench reads the release's.
+$(ECO1)/stamps/synth: FORCE_ECO1 $(ECO1_SYNTH_INPUTS) | $(ECO1_SRC)/tests/cases/fmap_golden.hex
 	$(call ECO1_STAMP,synth,$(ECO1_SYNTH_INPUTS) $(ECO1_SOURCES))
 $(ECO1)/synth/fmap_top.v: $(ECO1)/stamps/synth
 	mkdir -p $(@D)
