@@ -63,16 +63,16 @@ $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).spef) &: $(3) $(4) scrip
 	$(HANDOFF_EXTRACT) > $(2)/extract.log 2>&1 || { tail -5 $(2)/extract.log; false; }
 	grep -E '^extracted' $(2)/extract.log
 endef
-$(eval $(call handoff_spef_rule,fmap_lane,$(LANE_VIEWS),$(LANE_RESULTS)/6_final.def,$(HANDOFF_LEFS_fmap_lane)))
-$(eval $(call handoff_spef_rule,fmap_top,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.def,\
+$(eval $(call handoff_spef_rule,fmap_lane,$(LANE_VIEWS),$(LANE_VIEW_RESULTS)/6_final.def,$(HANDOFF_LEFS_fmap_lane)))
+$(eval $(call handoff_spef_rule,fmap_top,$(TOP_VIEWS),$(TOP_VIEW_RESULTS)/6_final.def,\
 	$(HANDOFF_LEFS_fmap_top) $(abspath $(LANE_VIEWS))/fmap_lane.lef))
 
 # Copies under the level's name
 # The top's GDS has the lanes' layout merged in.
-$(HANDOFF_DIR)/fmap_lane/fmap_lane.gds: $(LANE_GDS)
+$(HANDOFF_DIR)/fmap_lane/fmap_lane.gds: $(LANE_VIEW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/fmap_top/fmap_top.gds: $(TOP_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/fmap_top/fmap_top.gds: $(TOP_VIEW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_DIR)/fmap_lane/%: $(LANE_VIEWS)/%
@@ -133,16 +133,18 @@ handoff-top: $(call handoff_resolved,fmap_top,$(TOP_VIEWS),.sdc)
 # The resolved delays carry 0.001 ps and both sessions use one timer, so they
 # agree to well under 0.01 ps. 1 ps leaves room for the timer's rounding and
 # still fails any budget that moved by more.
-HANDOFF_CHECK := build/handoff_check
+HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_TOLERANCE := 1
 HANDOFF_SIGNOFF ?= build/signoff
+# Each level's whole sign-off run is NAME$(HANDOFF_RUN) in that folder.
+HANDOFF_RUN ?= _full
 HANDOFF_SCENE_slow := SS
 HANDOFF_SCENE_typical := TT
 HANDOFF_SCENE_fast := FF
 
 # $(call handoff_compare,LEVEL,MODE,CORNER,REFERENCE,SLACKS)
 handoff_compare = python3 scripts/handoff_compare.py --label "$(1) $(2) $(3)" --tolerance $(HANDOFF_TOLERANCE) \
-	--signoff $(HANDOFF_SIGNOFF)/$(1)_full/report.json --signoff-scene $(2) $(HANDOFF_SCENE_$(3)) $(4) $(5)
+	--signoff $(HANDOFF_SIGNOFF)/$(1)$(HANDOFF_RUN)/report.json --signoff-scene $(2) $(HANDOFF_SCENE_$(3)) $(4) $(5)
 
 # $(call handoff_check_rule,LEVEL,FOLDER,CORNER) checks a level's resolved
 # constraints of every mode at one corner
@@ -168,7 +170,7 @@ HANDOFF_CHECKS := $(foreach level,fmap_lane fmap_top,$(foreach mode,$(HANDOFF_MO
 # apart from the date in its header. The sign-off's file is a prerequisite
 # only where it exists, so that a missing one fails in the script with its
 # name.
-handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)_full/parasitics/$(HANDOFF_SCENE_$(2)).spef
+handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)$(HANDOFF_RUN)/parasitics/$(HANDOFF_SCENE_$(2)).spef
 define handoff_spef_check_rule
 $(HANDOFF_CHECK)/$(1)/spef_$(2).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(wildcard $(call handoff_signoff_spef,$(1),$(2))) \
 		scripts/spef_compare.py

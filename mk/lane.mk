@@ -10,6 +10,8 @@ LANE_SDC ?= constraints/fmap_lane_m1600.sdc
 LANE_SOURCES ?= $(shell cat rtl/files.f)
 LANE_RESETS := rst_dsp_n rst_ring_n
 LANE_VIEWS ?= $(LANE_BUILD)/views
+# The folder of the final netlist, DEF and GDS that the hand-off takes
+LANE_VIEW_RESULTS ?= $(LANE_RESULTS)
 LANE_RESULTS = $(call pnr_results,$(LANE_BUILD),fmap_lane)
 LANE_NETLIST := $(LANE_BUILD)/synth/fmap_lane.v
 LANE_PLACED := $(LANE_BUILD)/placed
@@ -21,7 +23,7 @@ LANE_GDS := $(LANE_RESULTS)/6_final.gds
 $(LANE_BUILD)/flow_vars.mk: $(LANE_CONFIG) flow/lane/floorplan.mk flow/lane/place.mk flow/lane/cts.mk flow/lane/route.mk
 	mkdir -p $(@D)
 	$(call flow_vars,$(LANE_CONFIG),LANE,SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
-		DONT_USE_CELLS HOLD_SLACK_MARGIN) > $@
+		DONT_USE_CELLS HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS) > $@
 -include $(LANE_BUILD)/flow_vars.mk
 
 .PHONY: synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane views-lane handoff-lane
@@ -34,7 +36,7 @@ grt-lane: $(LANE_REPORTS)/grt_slow.txt $(LANE_REPORTS)/grt_fast.txt
 route-lane: $(LANE_RESULTS)/5_route.odb
 final-lane: $(LANE_REPORTS)/final_slow.txt $(LANE_REPORTS)/final_fast.txt $(LANE_GDS)
 views-lane: $(addprefix $(LANE_VIEWS)/,fmap_lane.lef fmap_lane_slow.lib fmap_lane_typical.lib fmap_lane_fast.lib)
-handoff-lane: views-lane $(LANE_VIEWS)/fmap_lane.v $(LANE_GDS)
+handoff-lane: views-lane $(LANE_VIEWS)/fmap_lane.v $(LANE_VIEW_RESULTS)/6_final.gds
 equiv-lane: $(LANE_BUILD)/equiv/passed
 picture-lane: doc/images/lane_placed.png doc/images/lane_routed.png
 
@@ -161,7 +163,7 @@ $(LANE_VIEWS)/fmap_lane_fast.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc $(COMM
 	$(call lane_view,fast,$(LANE_FAST_LIB_FILES))
 $(LANE_VIEWS)/fmap_lane_typical.lib: $(LANE_VIEW_DB) $(LANE_VIEWS)/views.sdc $(COMMON_SESSION) flow/common/views.tcl
 	$(call lane_view,typical,$(call flow_var,$(LANE_CONFIG),TC_NLDM_LIB_FILES))
-$(LANE_VIEWS)/fmap_lane.v: $(LANE_RESULTS)/6_final.v
+$(LANE_VIEWS)/fmap_lane.v: $(LANE_VIEW_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
