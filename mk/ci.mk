@@ -66,7 +66,8 @@ CI_STEPS := place-lane views-lane synth-top place-top early-top \
 	signoff-top mutants-top equiv-lane \
 	floorplan-bad slvt-bad exceptions-bad signoff-lane mutants-lane placed-reports-lane placed-reports-bad \
 	early-lane floorplan-lane slvt \
-	eco1-src eco1-release-rtl eco1-checks-bad signoff-top_eco1 mutants-top_eco1
+	eco1-src eco1-release-rtl eco1-checks-bad spares-check-bad signoff-top_eco1 mutants-top_eco1 \
+	signoff-spares
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -103,6 +104,13 @@ ci-signoff-top_eco1: ci-early-top ci-eco1-src
 ci-mutants-top_eco1: ci-signoff-top_eco1
 	@$(call ci_mutants,top_eco1,$(PNR_CORES))
 
+# Release 1.4's configurations read, with their lock and design
+ci-signoff-spares: ci-mutants-top_eco1
+	@$(call ci_step,signoff-lane_spares,signoff run signoff/fmap_lane_spares.toml --only lock,design -j $(PNR_CORES) \
+	  --out $(CI_SIGNOFF)/lane_spares)
+	@$(call ci_step,signoff-top_spares,signoff run signoff/fmap_top_spares.toml --only lock,design -j $(PNR_CORES) \
+	  --out $(CI_SIGNOFF)/top_spares)
+
 # Top chain
 # The lane's equivalence runs last here, because its proof takes four
 # threads.
@@ -123,7 +131,10 @@ ci-eco1-release-rtl: ci-eco1-src
 # The ECO's netlist patch and path table must each fail on a bad input.
 ci-eco1-checks-bad: ci-eco1-release-rtl
 	@$(call ci_step,eco1-checks-bad,$(ci_make) eco1-checks-bad)
-ci-floorplan-bad: ci-eco1-checks-bad
+# The spare check and report must fail on their committed bad inputs.
+ci-spares-check-bad: ci-eco1-checks-bad
+	@$(call ci_step,spares-check-bad,$(ci_make) spares-check-bad)
+ci-floorplan-bad: ci-spares-check-bad
 	@$(call ci_must_fail,floorplan-bad,python3 scripts/check_floorplan.py --level lane --def tests/cases/floorplan_bad.def \
 	  --config tests/cases/floorplan_bad.mk --netlist tests/cases/floorplan_bad.v,FAIL pins: .*in_valid on the south edge)
 ci-slvt-bad: ci-floorplan-bad
