@@ -104,10 +104,10 @@ lane-pin-skew: $(filter %/shift/lane_pins.tsv,$(call flat_files,lane_pins.tsv)) 
 # Scan shift through the lane's 4 chains and the block's 16
 $(CHECK_OUT)/scan/lane.args: $(CHECK_LANE_NETLIST) scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py --top fmap_lane --chains 4 --args $@ $(CHECK_LANE_NETLIST)
+	python3 scripts/scan_chains.py --top fmap_lane --chains 4 --spares spare_ --args $@ $(CHECK_LANE_NETLIST)
 $(CHECK_OUT)/scan/top.args: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py --top fmap_top --chains 16 --args $@ $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	python3 scripts/scan_chains.py --top fmap_top --chains 16 --spares spare_ --args $@ $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 # $(call scan_shift,ARGS,NETLISTS,LOG,DEFINES) passes when the bench ends in BENCH PASS
 scan_shift = $(call check_sim,$(NETLIST_CELLS) models/fakeram7_64x256.sv $(2) tb/fmap_scan_shift_tb.sv \

@@ -273,6 +273,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--args", help="file for the testbench's chain plusargs")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="name prefix of spare cells, whose flops must stay off the chains")
     parser.add_argument("netlist", nargs="+")
     args = parser.parse_args()
 
@@ -303,10 +305,15 @@ def main():
         plain = sum(1 for master, _ in module.instances.values() if PLAIN_FLOP.match(master))
         if module.name != args.top and not scan:
             continue
-        left = sorted(scan - chained[module.name])
-        print(f"{'FAIL' if left else 'ok  '} {module.name}: {len(scan)} scan flops, {len(left)} off the chains"
-              + (f" ({', '.join(left[:3])})" if left else "") + f", {plain} flops without scan")
-        failed += bool(left)
+        # Spare flops have their inputs tied and belong on no chain.
+        spares = {name for name in scan if args.spares and name.startswith(args.spares)}
+        left = sorted(scan - spares - chained[module.name])
+        stitched = sorted(spares & chained[module.name])
+        print(f"{'FAIL' if left or stitched else 'ok  '} {module.name}: {len(scan)} scan flops, {len(left)} off the chains"
+              + (f" ({', '.join(left[:3])})" if left else "") + f", {plain} flops without scan"
+              + (f", {len(spares) - len(stitched)} spares off the chains" if args.spares else "")
+              + (f", {len(stitched)} spares on a chain ({', '.join(stitched[:3])})" if stitched else ""))
+        failed += bool(left) + bool(stitched)
 
     if failed:
         print(f"FAIL scan chains: {failed} faults")

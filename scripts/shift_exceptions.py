@@ -202,7 +202,7 @@ def stored_with_scan_enable(cell):
 
 # Rows of the session
 
-COLUMNS = ["kind", "name", "cell", "pin", "side", "scan_enable", "liberty", "site"]
+COLUMNS = ["kind", "name", "cell", "pin", "side", "scan_enable", "data", "liberty", "site"]
 
 
 def read_rows(path):
@@ -233,7 +233,7 @@ def main():
     faults = []
 
     # Scan cells and their enable
-    scan_cells = unheld = 0
+    scan_cells = unheld = tied = 0
     for row in rows:
         if row["kind"] != "register":
             continue
@@ -245,6 +245,11 @@ def main():
         if stored is None:
             continue
         scan_cells += 1
+        # A spare scan cell has SE and D tied low, so no path reaches it in
+        # any mode and an exception on it removes nothing.
+        if row["scan_enable"] == "0" and row["data"] in ("0", "1"):
+            tied += 1
+            continue
         if row["scan_enable"] != "1":
             faults.append(f"{row['name']} ({row['cell']}) is a scan cell whose SE is {row['scan_enable']} in shift")
             unheld += 1
@@ -270,6 +275,8 @@ def main():
         if pin in ("SE", "SI") or pin not in Function(cell.next_state).variables:
             faults.append(f"{name} ({row['cell']}) is not the data input that SE deselects")
             continue
+        if row["scan_enable"] == "0" and row["data"] in ("0", "1"):
+            continue
         if row["scan_enable"] != "1":
             faults.append(f"{name} ({row['cell']}): SE is {row['scan_enable']} in shift")
             continue
@@ -286,7 +293,7 @@ def main():
         print(f"FAIL {arguments.level} shift: {fault}")
     if len(faults) > 20:
         print(f"FAIL {arguments.level} shift: {len(faults) - 20} more")
-    wrong = len(excepted) - len(listed)
+    wrong = len(excepted) - len(listed) - tied
     if not excepted:
         print(f"FAIL {arguments.level} shift: the constraints except no pin")
     elif faults:
@@ -295,7 +302,7 @@ def main():
     else:
         print(f"ok   {arguments.level} shift: {len(listed)} pins excepted, each the data input of a scan cell "
               f"that stores SI while SE is 1, with SE at 1; {scan_cells} scan cells, every SE at 1 "
-              f"(list in {arguments.list})")
+              f"but {tied} with SE and D tied (list in {arguments.list})")
     sys.exit(1 if faults or not excepted else 0)
 
 

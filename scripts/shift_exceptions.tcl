@@ -93,11 +93,22 @@ proc scan_enable {instance} {
     return [sta::pin_sim_logic_value $pin]
 }
 
+# The constant that tie cells give a cell's data input, or - where it has
+# none or the input moves
+proc data_value {instance} {
+    set pin [get_pins -quiet -of_objects $instance -filter "lib_pin_name == D"]
+    if {[llength $pin] != 1} {
+        return -
+    }
+    set value [sta::pin_sim_logic_value $pin]
+    return [expr {$value in {0 1} ? $value : "-"}]
+}
+
 # One row a pin and a register
 # The proof reads the next state of each cell from the Liberty file that the
 # timer took it from.
 set handle [open $out.part w]
-puts $handle "kind\tname\tcell\tpin\tside\tscan_enable\tliberty\tsite"
+puts $handle "kind\tname\tcell\tpin\tside\tscan_enable\tdata\tliberty\tsite"
 foreach row $::excepted {
     lassign $row pin side site
     set instance [get_cells -of_objects $pin]
@@ -106,13 +117,13 @@ foreach row $::excepted {
         fail "[get_full_name $pin] is on [get_full_name $instance], which has no Liberty cell"
     }
     puts $handle [join [list excepted [get_full_name $pin] [get_name $cell] [get_property $pin lib_pin_name] \
-        $side [scan_enable $instance] [get_property $cell filename] $site] \t]
+        $side [scan_enable $instance] [data_value $instance] [get_property $cell filename] $site] \t]
 }
 set registers 0
 foreach instance [all_registers -cells] {
     set cell [get_lib_cells -of_objects $instance]
     puts $handle [join [list register [get_full_name $instance] [get_name $cell] - - \
-        [scan_enable $instance] [get_property $cell filename] -] \t]
+        [scan_enable $instance] [data_value $instance] [get_property $cell filename] -] \t]
     incr registers
 }
 close $handle
