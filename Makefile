@@ -93,7 +93,7 @@ signoff: spares-lane eco1-src
 	{ $(call spares_signoff,top,$(SIGNOFF_THREADS)); } & \
 	$(MAKE) --no-print-directory -k spares-checks PNR_CORES=$(SPARES_CHECK_THREADS) CHECK_THREADS=$(SPARES_CHECK_THREADS) \
 	  || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory -k spares-check spares-report spares-rerouted spares-lef-compare PNR_CORES=$(SPARES_CHECK_THREADS) \
+	$(MAKE) --no-print-directory -k spares-check spares-report spares-rerouted spares-lef-compare spares-views-compare PNR_CORES=$(SPARES_CHECK_THREADS) \
 	  || failed="$$failed spare-checks"; \
 	wait; tail -3 $(call SPARES_SIGNOFF,top).log; \
 	test "$$(cat $(call SPARES_SIGNOFF,top).status)" = 0 || failed="$$failed top"; \

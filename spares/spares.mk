@@ -102,6 +102,13 @@ spares-handoff-check:
 spares-lef-compare: $(SPARES_LANE_VIEWS)/fmap_lane.lef
 	python3 $(SPARES_DIR)/lef_compare.py $(LANE_VIEWS)/fmap_lane.lef $<
 
+# The lane's 1.6T timing views against release 1.3's, which are release
+# 1.2's, value by value
+.PHONY: spares-views-compare
+spares-views-compare: $(SPARES_LANE_TOP_VIEWS)
+	python3 $(SPARES_DIR)/liberty_compare.py $(foreach corner,slow typical fast,\
+	  $(LANE_VIEWS)/fmap_lane_$(corner).lib $(SPARES_LANE_VIEWS)/fmap_lane_$(corner).lib)
+
 # Own checks
 # make checks runs again on this revision's netlists and the hand-off's
 # SPEF of both levels. Every check runs even when one before it fails.
