@@ -183,3 +183,46 @@ changed net, so up to three times the plan's nets may be rerouted.
    * - ``nets_rerouted``
      - 56
      - at most 168
+
+Metal-only fixes with the spare cells
+-------------------------------------
+
+From release 1.4 both levels carry clusters of spare cells
+(:doc:`floorplan`, "Spare cells"), so that a fix like ECO 1 can be made in
+the metal layers alone: the base layers (wells, implants, active, gate and
+the cells' own contacts and M1) and every cell's place stay as released, and
+only routing changes. The spares are ``spare_cNN_<function>_<k>`` and their
+tie cells ``spare_cNN_tielo<k>`` and ``spare_cNN_tiehi<k>``, all
+``dont_touch``.
+
+A metal-only fix is planned as ECO 1 was, from the patched RTL's synthesis
+against the released netlist, but its new cells are mapped onto spares of
+the nearest clusters instead of new instances. The patch needs, for each
+cone, a spare of each function it uses within the distance bound, and a
+spare buffer as a repeater where a wire is longer.
+
+The layout script then works on the release's final database, as
+``eco/eco1/eco.tcl`` does, with these differences:
+
+- No cell is created, moved or resized, and no filler is touched.
+  ``detailed_placement`` is not run.
+- Each spare that the fix takes has its ``dont_touch`` cleared, its input
+  pins disconnected from the cluster's tie nets and connected to the
+  fix's nets, and its output connected to the loads. The tie cells stay,
+  with fewer loads, or none.
+- ``global_route -start_incremental``, the edits,
+  ``odb::dbWire_destroy`` on every net whose pins changed (the tie nets
+  that lost a pin included), ``global_route -end_incremental`` and
+  ``detailed_route``. Fill is not placed again.
+- Wires may change on the routing layers of the level (M2 to M6 in the
+  lane, M2 to M7 at the top) and their vias, V1 down to the cells' M1 pins
+  included. The cells' own M1 is part of the base layers. Note that the router may rip up and route
+  again neighbours of the changed nets, which counts in ``nets_rerouted``.
+
+The fix's sign-off configuration keeps ``base_layers`` with the other kinds
+of ``[frozen]`` against the release's final DEF. That check fails on any cell
+that was added, removed or moved, fill included, so a passing run shows
+that only masks of metal and via layers differ. ``netlist`` is not kept,
+since the spares' connections change, and the spares that the fix takes are
+listed under ``except`` for ``logic``. The goals are ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` all at 0.

@@ -671,3 +671,204 @@ record "Whole sign-off of the routed lane"). The top's feed points are
 listed for the parent in :doc:`integration`. Each of the sixteen banks
 is counted at 3 mW, so the banks alone put 48 mW on the top's grid. The top's
 drop has not been computed yet.
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a late fix can be
+made in the metal layers alone. They are added on the routed and signed-off
+databases by ``spares/spares.tcl`` (``make spares-final``): the lane of
+release 1.2 and the top of ECO 1. How a fix uses them is in :doc:`eco`.
+
+Count and mix
+~~~~~~~~~~~~~
+
+We keep about 1% of each level's placed cells as spares, with fillers,
+decaps, taps and ties not counted. The lane has 13,724 such cells and the
+top 40,405, so the lane gets about 137 and the top about 404. The stage
+rounds that to whole clusters.
+
+A cluster is what one small fix needs near one place. ECO 1 needed 22 cells
+in one cone: ten inverters and twelve AND, OR, AO and OA gates. Drawn in the
+spares' functions that is about 25 to 30 gates, so it takes one cluster and
+most of its neighbour, and the crossbar's select registers and the ring
+head, where it landed, have four clusters between them. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Per cluster
+     - Lane's master
+     - Top's master
+   * - inverter
+     - 3
+     - ``INVx1``
+     - ``INVx1``
+   * - buffer
+     - 2
+     - ``BUFx2``
+     - ``BUFx4``
+   * - two-input NAND
+     - 2
+     - ``NAND2x1``
+     - ``NAND2x1``
+   * - two-input NOR
+     - 2
+     - ``NOR2x1``
+     - ``NOR2x1``
+   * - AOI
+     - 2
+     - ``AOI21x1``
+     - ``AOI21x1``
+   * - OAI
+     - 2
+     - ``OAI22x1``
+     - ``OAI21x1``
+   * - XOR or XNOR
+     - 1
+     - ``XOR2x2``
+     - ``XNOR2x2``
+   * - scan flip-flop
+     - 1
+     - ``SDFHx1``
+     - ``SDFHx1``
+   * - flip-flop with set and reset
+     - 1
+     - ``DFFASRHQNx1``
+     - ``DFFASRHQNx1``
+   * - plain flip-flop, rising and falling edge
+     - 1 each
+     - none in the lane
+     - ``DFFHQNx1``, ``DFFLQNx1``
+
+Each function takes the master that its level uses most, counted without
+the threshold flavour, in the flavour that the level uses most, which is
+RVT (``_ASAP7_75t_R``) at both levels. ASAP7 has no multiplexer cell, so
+none is kept. The lane's cluster is 16 spares and the top's 18, which gives
+9 clusters (144 spares) in the lane and 22 (396) at the top. Each cluster
+also has its own tie cells, one ``TIELOx1`` for every 16 low inputs and a
+``TIEHIx1`` for the set and reset pins, four in every cluster, so the stage
+adds 180 cells to the lane and 484 to the top. These are the targets of
+the two sign-off configurations.
+
+Places
+~~~~~~
+
+Clusters go over the units in proportion to their registers, at least one
+for each unit, by largest remainder.
+
+.. list-table:: Clusters of the lane
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clusters
+   * - ingress FIFO (``u_fifo``)
+     - 1,845
+     - 4
+   * - row assembly and write addressing (``u_writer``, write data and
+       bank addresses)
+     - 365
+     - 1
+   * - read-address generator (``u_reader``, bank read data)
+     - 300
+     - 1
+   * - rotator (``u_rotator``)
+     - 516
+     - 1
+   * - pilot insertion (``u_inserter``, ``u_pilot_gen``)
+     - 451
+     - 1
+   * - ring node (``u_ring_node``, calendar broadcast)
+     - 242
+     - 1
+
+At the top each of the eight ingress slices on the north edge takes one
+cluster. The other 14 go to the hub on the south edge, with the crossbar's
+select registers counted sixteen times and the ring head's three times, so
+that a fix of the mapping like ECO 1 finds spares there. That gives the
+crossbar's select registers 2 clusters, the crossbar's label registers 7,
+the ring head 2, and the calendar, the reset control and the clock switch
+one each.
+
+Within a unit the clusters are the centres of a k-means split of its
+registers, and each is anchored at the register nearest to its centre, so
+that it lands in the unit's own rows. At the top no register between the
+lowest and the highest macro edge is used as an anchor, since those lie in
+the channels between lane rows, which are for wires. The spares then go to
+the nearest runs of filler cells around the anchor. The legalizer placed
+every spare within 7.8 um of its anchor in the lane and 6.3 um at the top.
+The tributary hold rows are open to a cluster only where fillers stand in
+them.
+
+The spare report (``make spares-report``, ``spares/spare_report.py``)
+measures, for every register of a level and every function, the Manhattan
+distance to the nearest spare of that function, and lists each cluster's
+place and unit.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+A fix that takes a spare adds a wire from the cone it changes to the spare
+and back, about twice the distance. On the kit's signal wire (32.3 ohm and
+0.173 fF a micron) driven by the level's most used buffer at SS, that wire
+costs ``R·c·L + r·c·L²/2``, with ``R`` about 3.3 kohm for ``BUFx2`` and 1.8
+kohm for ``BUFx4``. We allow a fix a tenth of the 1.6T lane period (89 ps)
+for its detour, since the paths in the units that a fix reaches have far more
+slack than the level's worst (31.5 ps in the lane and 27.2 ps at the top at
+sign-off, on port and ring paths). A path within that margin of its limit
+takes a spare buffer as a repeater on the way. This gives 51 um in the lane
+and 65 um at the top. We set the bounds at 40 um and 60 um, which leaves
+room for wires that do not run straight.
+
+At the top 75 registers stand in the channels between lane rows: stages of
+the ring head's flits, the lockup latches of the scan chains and two reset
+synchronizers. No cluster may go there, and the farthest of them is about
+215 um from the north strip or the hub. They get a bound of 230 um, and a
+fix there takes a spare buffer every 60 um or so.
+
+.. list-table:: Largest distance from a register to the nearest spare of any function
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Bound (um)
+     - Largest (um)
+     - Register
+   * - lane
+     - 3,735
+     - 40
+     - 29.9
+     - ``u_inserter.eg_label[246]``
+   * - top, north strip and hub
+     - 6,705
+     - 60
+     - 40.2
+     - ``u_slice7.spare_data[153]``
+   * - top, channels
+     - 75
+     - 230
+     - 214.7
+     - ``scan_lockup_14_1``
+
+These figures come from the candidate build of release 1.4 (the release
+run's record in ``runs/release_1_4.rst`` gives its own). Note that
+``u_slice7.spare_data`` is the slice's skid register, which has nothing to
+do with the spare cells.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input goes to a tie cell of its own cluster: set and reset pins
+high, every other pin (data, scan enable and scan input, and the clock of
+every spare flip-flop) low. Outputs are left open. Since their clocks are
+tied, the spare flip-flops are no sinks of any clock tree, and they are in
+no scan chain. Spares, tie cells and tie nets are named ``spare_cNN_*`` with
+the cluster's number, are found with ``get_cells spare_*`` or by the prefix
+in the database, and are ``dont_touch``. ``make spares-check``
+(``spares/spare_check.py``) checks the ties, the open outputs, the
+``dont_touch`` flags and, from the timer, that no spare flip-flop is
+clocked. ``make spares-check-bad`` shows it failing on committed bad inputs.
+Note that the slices' own ``spare_data`` registers do not match
+``spare_*``, since they sit below ``u_slice*``.

@@ -472,6 +472,32 @@ crossbar's select registers and of the ring head's ``ID`` read is new. The
 ECO's hand-off views ("Hand-off of ECO 1") come from its own layout, and its port slacks
 agree with the committed constraints within 1 ps, as the release's do.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 (release 1.2 with ECO 1) with spare cells in
+both levels, added on the routed databases (:doc:`floorplan`, "Spare
+cells"). Its function, ``ID`` (0x464D0101), ports and pins are those of
+release 1.3. The parent sees these changes:
+
+- Pins and LEF: none. The lane's LEF equals release 1.3's line for line
+  (``make spares-lef-compare``), and so do the top's pins, pin order and
+  outline (the sign-off's frozen check).
+- Timing views: the same arcs. The tie nets were routed among the
+  release's wires, and the router rerouted 17 of the lane's nets and 67 of
+  the top's beside them (candidate build). The lane's 1.6T views moved by at most
+  8.0 ps, on ``scan_out[3]``'s output slew at its largest loads, and
+  otherwise by well under 1 ps (``make spares-views-compare``). The views
+  of every mode come from the new layouts.
+- Netlist: 180 spare and tie instances in each lane (1,440 in the eight)
+  and 484 at the top, each named ``spare_cNN_*``. Their outputs are
+  unconnected and their inputs tied, and the spare flip-flops are in no
+  scan chain, so a parent's own test insertion must leave them out too.
+- GDS: the spare cells and their tie wires, and fill around the clusters.
+  Both levels' GDS change, and the top's holds the lane's new layout.
+- Power: the spares' leakage, which is within the rounding of the figures
+  below.
+
 Hand-off views
 --------------
 
@@ -888,3 +914,17 @@ The project's own checks run on the ECO with ``make eco1-checks``, which is
 ``make checks`` with the top's routed netlist and its hand-off SPEF at SS
 taken from the ECO, and its results in ``build/eco1/checks/``. The lanes are
 release 1.2's in both.
+
+Hand-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spares-handoff`` gathers release 1.4's views into
+``build/spares/handoff/``, with the same 48 files under the same names as
+the other hand-off folders. Both levels' views are made from the layouts
+with spares (``build/spares/lane`` and ``build/spares/top``), with the
+release's view, extraction and resolving rules run in a make of their own
+on those files. ``make spares-handoff-check`` checks the folder as
+``make handoff-check`` checks release 1.2's, against this revision's
+sign-off runs (``build/signoff/fmap_lane_spares_full`` and
+``fmap_top_spares_full``).
+
