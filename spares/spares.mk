@@ -105,7 +105,7 @@ spares-lef-compare: $(SPARES_LANE_VIEWS)/fmap_lane.lef
 # The lane's 1.6T timing views against release 1.3's, which are release
 # 1.2's, value by value
 .PHONY: spares-views-compare
-spares-views-compare: $(SPARES_LANE_TOP_VIEWS)
+spares-views-compare: $(SPARES_LANE_TOP_VIEWS) $(addprefix $(LANE_VIEWS)/,fmap_lane_slow.lib fmap_lane_typical.lib fmap_lane_fast.lib)
 	python3 $(SPARES_DIR)/liberty_compare.py $(foreach corner,slow typical fast,\
 	  $(LANE_VIEWS)/fmap_lane_$(corner).lib $(SPARES_LANE_VIEWS)/fmap_lane_$(corner).lib)
 
