@@ -490,3 +490,28 @@ release run is recorded with commits of this history.
      - n/a (incremental route of 51 nets)
      - 0
      - top 5,960 without macros
+   * - Release 1.4 candidate, spares on both levels (record "Release 1.4")
+     - 2026-12-22
+     - b09018a to b261eef
+     - lane and top (spares)
+     - spare stage, ``--only frozen,equiv,rtl,slack,electrical``, whole
+       sign-offs of ``fmap_lane_spares`` (SIGNOFF PASS, 28) and
+       ``fmap_top_spares`` (SIGNOFF PASS, 30), own checks
+     - lane +31.5; top +27.2; flat +19.7
+     - 0
+     - lane +7.4; top +8.6; flat +6.1 (FF), +8.6 (shift, FF)
+     - n/a (incremental route of 36 and 88 tie nets)
+     - 0
+     - lane 2,354; top 6,022 without macros
+   * - Release 1.4 (record "Release 1.4")
+     - 2026-12-22
+     - b261eef
+     - both levels of release 1.2, ECO 1 and the spares
+     - ``make signoff`` in a clean clone: lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks; own checks pass but
+       the pulse width; views comparison rerun after 6c5bcfc
+     - lane +31.5; top +27.2; flat +19.7
+     - 0
+     - lane +7.4; top +8.6; flat +6.1 (FF), +8.6 (shift, FF)
+     - n/a (incremental route of 36 and 88 tie nets)
+     - 0
+     - lane 2,354; top 6,022 without macros
