@@ -40,7 +40,7 @@ module fmap_ring_head (
   input  logic [31:0] mirror_idle_frames
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h464d_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h464d_0101;
 
   logic        reset_done;
   logic        head_accept;

@@ -30,7 +30,7 @@ package fmap_tb_pkg;
   localparam int LANE_FRAMING_ERRORS = 8'h03;
   localparam int LANE_ROWS = 8'h04;
   localparam int LANE_SCRATCH = 8'h05;
-  localparam logic [31:0] ID_VALUE = 32'h464D0100;
+  localparam logic [31:0] ID_VALUE = 32'h464D0101;
 
   typedef logic [255:0] word_t;
 
@@ -54,6 +54,15 @@ package fmap_tb_pkg;
       word[32*k +: 32] = mix32(key);
     end
     return word;
+  endfunction
+
+  // Tributary k carries pair (k - m) mod 4 in superframe m
+  function automatic int trib_pair(int k, int m);
+    return ((k - m) % 4 + 4) % 4;
+  endfunction
+
+  function automatic int pair_trib(int pair, int m);
+    return (pair + m) % 4;
   endfunction
 
   // Diagonal read and rotation
