@@ -8,6 +8,7 @@
 module fmap_calendar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mirror_rst_n,
   input  logic        hold,
   input  logic        clear,
   input  logic        sf_sync,
@@ -185,17 +186,19 @@ module fmap_calendar (
 
   // Lane side of the counter mirror
   // The snapshot takes the counters as they stand, or zero where a clear comes
-  // with the request, so that the clear is already in the answer. It is not reset by hold, so the ring head
-  // keeps getting answers (all zero) while the lanes are held.
+  // with the request, so that the clear is already in the answer. It resets
+  // with the ring head's side, on the ring reset, and neither hold nor the
+  // lane-clock reset stops it, so the ring head keeps getting answers (all
+  // zero) while the lanes are held or in reset.
   fmap_sync2 u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (mirror_rst_n),
     .d     (mirror_request),
     .q     (request_seen)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!mirror_rst_n) begin
       mirror_acknowledge <= 1'b0;
       mirror_running <= 1'b0;
       mirror_rotation <= '0;

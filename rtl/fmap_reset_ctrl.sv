@@ -17,6 +17,7 @@ module fmap_reset_ctrl (
 
   output logic       lane_rst_n,
   output logic       ring_rst_n,
+  output logic       mirror_rst_n,
   output logic       por_n,
   output logic       ingress_stop,
   output logic       ingress_enable,
@@ -49,6 +50,14 @@ module fmap_reset_ctrl (
     .clk       (ring_clk),
     .rst_in_n  (rst_ring_n),
     .rst_out_n (ring_rst_n)
+  );
+
+  // The ring reset on the lane clock, for the lane side of the ring head's
+  // counter mirror
+  fmap_reset_sync u_ring_reset_lane (
+    .clk       (lane_clk),
+    .rst_in_n  (rst_ring_n),
+    .rst_out_n (mirror_rst_n)
   );
 
   // Power-on reset for the clock selection

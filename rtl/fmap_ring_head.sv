@@ -75,6 +75,7 @@ module fmap_ring_head (
 
   logic        acknowledge_seen;
   logic        response;
+  logic [2:0]  clear_sent;
   logic [2:0]  clear_pending;
   logic        copy_running;
   logic [1:0]  copy_rotation;
@@ -234,7 +235,13 @@ module fmap_ring_head (
 
   // Counter mirror, ring side
   // A request toggles once the lane side has answered the last one. A clear is
-  // sent with the next request, and until then the copy stays at zero.
+  // sent with the next request, and until then the copy stays at zero. While
+  // the head sees held the counters are 0 and stay 0 until the release, so a
+  // clear written then, or still pending, is dropped: sent after the release
+  // it would wipe the first events. The lane side keeps answering through the
+  // lane-clock reset and resets with the ring reset, so the copy follows the
+  // stopped counters and no answer from before a reset of either side is
+  // taken after it.
   fmap_sync2 u_acknowledge_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -243,6 +250,7 @@ module fmap_ring_head (
   );
 
   assign response = acknowledge_seen == mirror_request;
+  assign clear_sent = held_synced ? 3'd0 : (clear_pending | clear_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,10 +259,10 @@ module fmap_ring_head (
       clear_pending <= '0;
     end else if (response) begin
       mirror_request <= !mirror_request;
-      mirror_clear <= clear_pending | clear_write;
+      mirror_clear <= clear_sent;
       clear_pending <= '0;
     end else begin
-      clear_pending <= clear_pending | clear_write;
+      clear_pending <= clear_sent;
     end
   end
 

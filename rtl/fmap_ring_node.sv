@@ -131,9 +131,9 @@ module fmap_ring_node (
     case (flit_address)
       ADDR_LANE_ID: read_value = {29'd0, lane_id};
       ADDR_ROT_OFFSET: read_value = {24'd0, rot_offset};
-      ADDR_LANE_STATUS: read_value = {28'd0, full_count_copy, stopped_ring, landed_ring};
-      ADDR_FRAMING_ERRORS: read_value = {16'd0, framing_copy};
-      ADDR_ROWS: read_value = rows_copy;
+      ADDR_LANE_STATUS: read_value = {28'd0, landed_ring ? full_count_copy : 2'd0, stopped_ring, landed_ring};
+      ADDR_FRAMING_ERRORS: read_value = landed_ring ? {16'd0, framing_copy} : 32'd0;
+      ADDR_ROWS: read_value = landed_ring ? rows_copy : 32'd0;
       default: read_value = scratch;
     endcase
   end
@@ -153,7 +153,9 @@ module fmap_ring_node (
   end
 
   // While the lane-clock domain has no configuration it is in reset or has
-  // just left it, so the copy reads as zero then.
+  // just left it, so the copy reads as zero then. The copy clears a ring clock
+  // after landed_ring falls, so reads take landed_ring itself as well, and the
+  // bank count and counters never disagree with the config_landed bit.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       snapshot_ack <= 1'b0;
@@ -207,6 +209,14 @@ module fmap_ring_node (
   logic       sent_framing;
   logic       sent_rows;
 
+  // A counter that is cleared while the lane-clock domain is held or in reset
+  // is already 0, so such a clear is dropped, and so is one still pending when
+  // the domain stops: sent after the release it would wipe the first events.
+  logic clear_framing_wanted;
+  logic clear_rows_wanted;
+
+  assign clear_framing_wanted = landed_ring && (pending_framing || write_framing);
+  assign clear_rows_wanted = landed_ring && (pending_rows || write_rows);
   assign config_idle = (config_request == config_ack_ring);
   assign config_wanted = pending_rot || pending_framing || pending_rows
                          || write_rot || write_framing || write_rows || !landed_ring;
@@ -226,12 +236,12 @@ module fmap_ring_node (
       pending_framing <= 1'b0;
       pending_rows <= 1'b0;
       sent_rot <= write_rot ? flit_data[7:0] : rot_offset;
-      sent_framing <= pending_framing || write_framing;
-      sent_rows <= pending_rows || write_rows;
+      sent_framing <= clear_framing_wanted;
+      sent_rows <= clear_rows_wanted;
     end else begin
       pending_rot <= pending_rot || write_rot;
-      pending_framing <= pending_framing || write_framing;
-      pending_rows <= pending_rows || write_rows;
+      pending_framing <= clear_framing_wanted;
+      pending_rows <= clear_rows_wanted;
     end
   end
 

@@ -169,11 +169,13 @@ module fmap_row_writer (
   assign full_count = {full_a && full_b, full_a ^ full_b};
   assign oldest_full = (full_a && full_b) ? first_full : full_b;
 
+  // A bank that completes while the other one is full is the newer of the
+  // two, so the other one is read first; otherwise it is the only full bank.
   always_ff @(posedge lane_clk) begin
     if (ingress_clear) begin
       first_full <= 1'b0;
-    end else if (bank_done && (bank_state[!write_bank] != FULL)) begin
-      first_full <= write_bank;
+    end else if (bank_done) begin
+      first_full <= (bank_state[!write_bank] == FULL) ? !write_bank : write_bank;
     end
   end
 

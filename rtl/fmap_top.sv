@@ -97,6 +97,7 @@ module fmap_top (
   // Resets and hold
   logic                   lane_rst_n;
   logic                   ring_rst_n;
+  logic                   mirror_rst_n;
   logic                   por_n;
   logic                   ingress_stop;
   logic                   ingress_enable;
@@ -202,6 +203,7 @@ module fmap_top (
     .in_busy        (in_busy),
     .lane_rst_n     (lane_rst_n),
     .ring_rst_n     (ring_rst_n),
+    .mirror_rst_n   (mirror_rst_n),
     .por_n          (por_n),
     .ingress_stop   (ingress_stop),
     .ingress_enable (ingress_enable),
@@ -841,6 +843,7 @@ module fmap_top (
   fmap_calendar u_calendar (
     .clk                (lane_clk),
     .rst_n              (lane_rst_n),
+    .mirror_rst_n       (mirror_rst_n),
     .hold               (lane_hold),
     .clear              (lane_clear),
     .sf_sync            (sf_sync),
