@@ -5,9 +5,10 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 0.88889
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# Bench runs, named test.seed.fec_phase_ps (twelve at most)
+# Bench runs, named test.seed.fec_phase_ps. The sign-off's twelve are those
+# of design.json, which leaves out rate_round_trip.
 SIM_RUNS ?= workload.1.0 m800.1.0 rate_change.1.0 rate_round_trip.1.0 reset_fec.1.300 reset_dsp.1.0 \
-	reset_ring.1.0 framing.1.0 sync.1.0 regs.1.0 stalls.1.0 stalls.2.700
+	reset_ring.1.0 framing.1.0 sync.1.0 regs.1.0 stalls.1.0 stalls.2.700 mapping.1.0
 
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT models are
 # run-time copies with the flavour renamed, and with the UDPs and their
@@ -62,7 +63,7 @@ PULSE_BENCH := $(RTL_BENCH) $(PULSE_METER)
 NETLIST_BENCH = -nospecify $(NETLIST_CELLS) models/fakeram7_64x256.sv $(PULSE_NETLIST) \
 	tb/fmap_tb_pkg.sv tb/fmap_lane_expect_pkg.sv tb/fmap_top_tb.sv $(PULSE_METER)
 
-.PHONY: sim sim-verilator sim-workload sim-pulse sim-pulse-netlist sim-pulse-bad sim-xcheck
+.PHONY: sim sim-verilator sim-workload sim-pulse sim-pulse-netlist sim-pulse-bad sim-xcheck sim-xcheck-bad
 
 sim: $(RTL_CELLS)
 	@$(call bench_runs,$(RTL_BENCH),$(SIM_BUILD)/poppy,$(SIM_RUNS))
@@ -133,6 +134,20 @@ sim-xcheck: $(RTL_CELLS)
 	$(POPPY) -f tb/fmap_xcheck_tb.f $(RTL_CELLS) --top fmap_xcheck_tb --seed 1 \
 	  > $(SIM_BUILD)/poppy/xcheck.log 2>&1 || true
 	@$(call sim_check,$(SIM_BUILD)/poppy/xcheck.log,xcheck)
+
+# The same run on a copy of the RTL whose ring head leaves reset_done
+# unknown in reset, which makes ring_in_ready unknown for a cycle after the
+# ring reset. It must fail.
+XCHECK_BAD := $(SIM_BUILD)/xcheck_bad
+sim-xcheck-bad: $(RTL_CELLS)
+	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)/poppy
+	cp -r rtl $(XCHECK_BAD)/
+	sed -i "s/reset_done <= 1'b0;/reset_done <= 1'bx;/" $(XCHECK_BAD)/rtl/fmap_ring_head.sv
+	grep -q "reset_done <= 1'bx;" $(XCHECK_BAD)/rtl/fmap_ring_head.sv
+	sed 's|^rtl/|$(XCHECK_BAD)/rtl/|' rtl/files.f > $(XCHECK_BAD)/files.f
+	$(POPPY) models/fakeram7_64x256.sv -f $(XCHECK_BAD)/files.f tb/fmap_xcheck_tb.sv $(RTL_CELLS) --top fmap_xcheck_tb --seed 1 \
+	  > $(XCHECK_BAD)/poppy/xcheck.log 2>&1 || true
+	@$(call sim_check,$(XCHECK_BAD)/poppy/xcheck.log,xcheck)
 
 # Acceptance at each depth of the sizing study
 # Each depth runs the workload from a copy of the RTL with another default
