@@ -10,10 +10,8 @@ CI_ONLY := lock,design,bench,coverage
 # that together they fit the machine's 15 cores: the layout of both levels
 # on the flow's own PNR_CORES (8), the top's bench and mutants on 4, and the
 # lane's bench, mutants and placed checks on 3. Synthesis keeps its own 4
-# threads, inside the layout chain's 8. ECO 1's bench, coverage and mutants
-# follow the layout chain on its 8 threads, once the layout has finished
-# with them, and the patched sources and the ECO bench's run on release
-# 1.2's RTL open the lane chain.
+# threads, inside the layout chain's 8. The four-state simulation and the
+# bad inputs of the own checks open the lane chain.
 CI_CHAINS := 3
 CI_TOP_THREADS ?= 4
 CI_LANE_THREADS ?= 3
@@ -66,8 +64,7 @@ CI_STEPS := place-lane views-lane synth-top place-top early-top \
 	signoff-top mutants-top equiv-lane \
 	floorplan-bad slvt-bad exceptions-bad signoff-lane mutants-lane placed-reports-lane placed-reports-bad \
 	early-lane floorplan-lane slvt \
-	eco1-src eco1-release-rtl eco1-checks-bad spares-check-bad signoff-top_eco1 mutants-top_eco1 \
-	signoff-spares
+	xcheck xcheck-bad spares-check-bad signoff-spares
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -97,15 +94,8 @@ ci-early-top: ci-place-top
 	@$(call ci_step,early-top,signoff run signoff/fmap_top.toml --early $(TOP_PLACED)/fmap_top.def -D lane_views=$(CI_OUT)/lane_views \
 	  -j $(PNR_CORES) --out $(CI_SIGNOFF)/top_early)
 
-# ECO 1 after the layout
-ci-signoff-top_eco1: ci-early-top ci-eco1-src
-	@$(call ci_step,signoff-top_eco1,signoff run signoff/fmap_top_eco1.toml --only $(CI_ONLY) -j $(PNR_CORES) \
-	  --out $(CI_SIGNOFF)/top_eco1)
-ci-mutants-top_eco1: ci-signoff-top_eco1
-	@$(call ci_mutants,top_eco1,$(PNR_CORES))
-
-# Release 1.4's configurations read, with their lock and design
-ci-signoff-spares: ci-mutants-top_eco1
+# The configurations with spares read, with their lock and design
+ci-signoff-spares: ci-early-top
 	@$(call ci_step,signoff-lane_spares,signoff run signoff/fmap_lane_spares.toml --only lock,design -j $(PNR_CORES) \
 	  --out $(CI_SIGNOFF)/lane_spares)
 	@$(call ci_step,signoff-top_spares,signoff run signoff/fmap_top_spares.toml --only lock,design -j $(PNR_CORES) \
@@ -122,17 +112,14 @@ ci-equiv-lane: ci-mutants-top ci-place-lane
 	@$(call ci_step,equiv-lane,$(ci_make) PNR_CORES=$(CI_TOP_THREADS) $(CI_LANE_BUILT) equiv-lane)
 
 # Lane chain
-# The patched bench must fail every run on release 1.2's RTL, on the
-# identifier or the mapping.
-ci-eco1-src:
-	@$(call ci_step,eco1-src,$(ci_make) eco1-src)
-ci-eco1-release-rtl: ci-eco1-src
-	@$(call ci_step,eco1-release-rtl,$(ci_make) SIM_THREADS=$(CI_LANE_THREADS) eco1-sim-release-rtl)
-# The ECO's netlist patch and path table must each fail on a bad input.
-ci-eco1-checks-bad: ci-eco1-release-rtl
-	@$(call ci_step,eco1-checks-bad,$(ci_make) eco1-checks-bad)
+# No control output may be unknown after reset, and a copy of the RTL with
+# one reset taken out must fail that.
+ci-xcheck:
+	@$(call ci_step,xcheck,$(ci_make) SIM_THREADS=$(CI_LANE_THREADS) sim-xcheck)
+ci-xcheck-bad: ci-xcheck
+	@$(call ci_must_fail,xcheck-bad,$(ci_make) SIM_THREADS=$(CI_LANE_THREADS) sim-xcheck-bad,xcheck: FAIL)
 # The spare check and report must fail on their committed bad inputs.
-ci-spares-check-bad: ci-eco1-checks-bad
+ci-spares-check-bad: ci-xcheck-bad
 	@$(call ci_step,spares-check-bad,$(ci_make) spares-check-bad)
 ci-floorplan-bad: ci-spares-check-bad
 	@$(call ci_must_fail,floorplan-bad,python3 scripts/check_floorplan.py --level lane --def tests/cases/floorplan_bad.def \

@@ -1,6 +1,5 @@
-# Lane partition after release 1.2: what each later revision's
-# configuration shares, as release 1.2's own configuration
-# (signoff/fmap_lane.toml) holds it
+# Lane partition: what the configuration of the lane with spares shares with
+# the lane's own configuration (signoff/fmap_lane.toml)
 
 # Modes, 1.6T first
 [[mode]]

@@ -1,9 +1,9 @@
-# Lane partition, release 1.4: release 1.2's routed lane with spare cells
+# Lane partition: the routed lane with spare cells
 include = ["signoff/fmap_lane.limits.toml", "signoff/fmap_lane_body.toml", "signoff/spares.toml"]
 design = "designs/fmap_lane.json"
 
-# The spares add no function, so the netlist is proved against release
-# 1.2's synthesis.
+# The spares add no function, so the netlist is proved against the lane's
+# synthesis.
 [files]
 synth = "build/lane/synth/fmap_lane.v"
 def = "build/spares/lane/results/asap7/fmap_lane/base/6_final.def"

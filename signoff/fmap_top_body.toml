@@ -1,5 +1,5 @@
-# Block top after release 1.2: what each later revision's configuration
-# shares, as release 1.2's own configuration (signoff/fmap_top.toml) holds it
+# Block top: what the configurations of the top with spares share with the
+# top's own configuration (signoff/fmap_top.toml)
 
 # dsp_clk_b is dsp_clk_a divided by two in the same PLL.
 related_clocks = [["dsp_clk_a", "dsp_clk_b"]]

@@ -1,23 +1,21 @@
-# Block top, release 1.4: ECO 1's routed top with spare cells, on the lane
-# of this revision
-# Modes, ports, crossings and the banks are those of release 1.2, in
-# signoff/fmap_top_body.toml.
+# Block top: the routed top with spare cells, on the lane with spares
+# Modes, ports, crossings and the banks are in signoff/fmap_top_body.toml.
 include = ["signoff/fmap_top.limits.toml", "flow/top/feed_points.toml", "signoff/fmap_top_body.toml", "signoff/spares.toml"]
-design = "eco/eco1/design.json"
+design = "design.json"
 
 [vars]
 lane_views = "build/spares/lane/views"
-eco_build = "build/eco1"
+top_build = "build/top"
 
-# The spares add no function, so the netlist is proved against ECO 1's
-# synthesis of its patched RTL.
+# The spares add no function, so the netlist is proved against the top's
+# synthesis.
 [files]
-synth = "$eco_build/synth/fmap_top.v"
+synth = "$top_build/synth/fmap_top.v"
 def = "build/spares/top/results/asap7/fmap_top/base/6_final.def"
 gds = "build/spares/top/results/asap7/fmap_top/base/6_final.gds"
 
 [frozen]
-start = "$eco_build/top/results/asap7/fmap_top/base/6_final.def"
+start = "$top_build/results/asap7/fmap_top/base/6_final.def"
 
 # Targets from the spare stage's plan (spares/spares.tcl): 22 clusters of 18
 # spares and 4 tie cells each, 88 tie nets. The router rips up and routes

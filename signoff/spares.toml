@@ -1,4 +1,4 @@
-# Release 1.4: what both levels' configurations share
+# Spare cells: what both levels' configurations share
 # The spares and their tie cells are new cells on the signed-off layout, and
 # the spare flip-flops would count as new sinks of the clock tree, so every
 # kind is kept but for them. Fill changes where the clusters go, so the base

@@ -1,5 +1,4 @@
-# Release 1.4: spare cells on the routed lane of release 1.2 and the routed
-# top of ECO 1
+# Spare cells on the routed lane and the routed top
 
 SPARES := build/spares
 SPARES_DIR := spares
@@ -21,15 +20,15 @@ spares_stage = SPARE_LEVEL=$(1) SPARE_DB_IN=$(abspath $(2)) SPARE_DB_OUT=$(abspa
 	MIN_ROUTING_LAYER=$(4) MAX_ROUTING_LAYER=$(5) $(call pnr_script,$(SPARES_DIR)/spares.tcl) > $(6) 2>&1 \
 	|| { tail -20 $(6); exit 1; }; grep -E '^spares:' $(6)
 
-# Plans of both levels from the release databases, without a change
-spares-plan: $(LANE_FINAL) $(ECO1_RESULTS)/6_final.odb
+# Plans of both levels from the final databases, without a change
+spares-plan: $(LANE_FINAL) $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(SPARES)/plan
 	SPARE_PLAN_ONLY=1 $(call spares_stage,lane,$(LANE_FINAL),/dev/null,$(LANE_MIN_ROUTING_LAYER),$(LANE_MAX_ROUTING_LAYER),$(SPARES)/plan/lane.log)
-	SPARE_PLAN_ONLY=1 $(call spares_stage,top,$(ECO1_RESULTS)/6_final.odb,/dev/null,$(TOP_MIN_ROUTING_LAYER),$(TOP_MAX_ROUTING_LAYER),$(SPARES)/plan/top.log)
+	SPARE_PLAN_ONLY=1 $(call spares_stage,top,$(TOP_RESULTS)/6_final.odb,/dev/null,$(TOP_MIN_ROUTING_LAYER),$(TOP_MAX_ROUTING_LAYER),$(SPARES)/plan/top.log)
 
 # Lane
 # The folder holds the flow's results under their usual names, so that the
-# flow's final report and GDS steps run on it as on the release.
+# flow's final report and GDS steps run on it as on the level without spares.
 SPARES_LANE_INPUTS = $(LANE_FINAL) $(SPARES_DIR)/spares.tcl
 $(SPARES)/stamps/lane: FORCE_SPARES $(SPARES_LANE_INPUTS)
 	$(call SPARES_STAMP,lane,$(SPARES_LANE_INPUTS))
@@ -47,11 +46,10 @@ spares-lane: $(SPARES_LANE_RESULTS)/6_final.gds $(SPARES_LANE_RESULTS)/6_final.v
 
 # Views of the lane with spares
 # The lane's view rules and the hand-off's run again in a make of their own,
-# on this folder's database. Release 1.2's lane, top and ECO 1 are marked
-# old, so that nothing of theirs is remade here.
+# on this folder's database. Both levels without spares are marked old, so
+# that nothing of theirs is remade here.
 SPARES_RELEASE_FILES = $(LANE_FINAL) $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.v $(LANE_GDS) \
-	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds \
-	$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v
+	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
 SPARES_VIEW_VARIABLES = LANE_VIEWS=$(SPARES_LANE_VIEWS) LANE_VIEW_DB=$(SPARES_LANE_RESULTS)/6_final.odb \
 	LANE_VIEW_RESULTS=$(SPARES_LANE_RESULTS) TOP_VIEWS=$(SPARES_TOP_VIEWS) TOP_VIEW_RESULTS=$(SPARES_TOP_RESULTS) \
 	HANDOFF_DIR=$(SPARES)/handoff HANDOFF_CHECK=$(SPARES)/handoff_check HANDOFF_RUN=_spares_full
@@ -65,14 +63,14 @@ $(SPARES_LANE_TOP_VIEWS) &: $(SPARES_LANE_RESULTS)/6_final.odb
 endif
 
 # Top
-# ECO 1's routed top, with the lane's views and GDS of this revision
-SPARES_TOP_INPUTS = $(ECO1_RESULTS)/6_final.odb $(SPARES_DIR)/spares.tcl
+# The routed top, with the lane's views and GDS of this revision
+SPARES_TOP_INPUTS = $(TOP_RESULTS)/6_final.odb $(SPARES_DIR)/spares.tcl
 $(SPARES)/stamps/top: FORCE_SPARES $(SPARES_TOP_INPUTS)
 	$(call SPARES_STAMP,top,$(SPARES_TOP_INPUTS))
 $(SPARES_TOP_RESULTS)/6_1_fill.odb: $(SPARES)/stamps/top
 	mkdir -p $(@D) $(SPARES_TOP_LOGS) $(SPARES_TOP)/stage
-	cp $(addprefix $(ECO1_RESULTS)/,1_2_yosys.sdc 1_2_yosys.v 5_route.sdc 6_1_fill.sdc) $(@D)/
-	$(call spares_stage,top,$(ECO1_RESULTS)/6_final.odb,$@,$(TOP_MIN_ROUTING_LAYER),$(TOP_MAX_ROUTING_LAYER),$(SPARES_TOP_LOGS)/6_0_spares.log)
+	cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.sdc 1_2_yosys.v 5_route.sdc 6_1_fill.sdc) $(@D)/
+	$(call spares_stage,top,$(TOP_RESULTS)/6_final.odb,$@,$(TOP_MIN_ROUTING_LAYER),$(TOP_MAX_ROUTING_LAYER),$(SPARES_TOP_LOGS)/6_0_spares.log)
 spares_top_flow = $(call pnr_make,$(TOP_CONFIG),$(SPARES_TOP),fmap_top,LANE_VIEWS=$(abspath $(SPARES_LANE_VIEWS)) \
 	ADDITIONAL_GDS=$(abspath $(SPARES_LANE_RESULTS))/6_final.gds SDC_FILE=$(abspath $(TOP_SDC)) $(1))
 $(SPARES_TOP_RESULTS)/6_final.odb $(SPARES_TOP_RESULTS)/6_final.def $(SPARES_TOP_RESULTS)/6_final.v &: \
@@ -87,7 +85,7 @@ spares-final: spares-lane spares-top
 .PHONY: spares-rerouted
 spares-rerouted: $(SPARES_LANE_RESULTS)/6_final.def $(SPARES_TOP_RESULTS)/6_final.def
 	python3 $(SPARES_DIR)/rerouted.py --label fmap_lane $(LANE_RESULTS)/6_final.def $(SPARES_LANE_RESULTS)/6_final.def
-	python3 $(SPARES_DIR)/rerouted.py --label fmap_top $(ECO1_RESULTS)/6_final.def $(SPARES_TOP_RESULTS)/6_final.def
+	python3 $(SPARES_DIR)/rerouted.py --label fmap_top $(TOP_RESULTS)/6_final.def $(SPARES_TOP_RESULTS)/6_final.def
 
 # Hand-off views of both levels and their check, in a folder of their own
 # The check compares each SPEF with the extraction of this revision's
@@ -98,12 +96,11 @@ spares-handoff: spares-final
 spares-handoff-check:
 	+$(spares_make) handoff-check
 
-# The lane's LEF against release 1.3's, which is release 1.2's
+# The lane's LEF against the one without spares, which the top was laid out on
 spares-lef-compare: $(SPARES_LANE_VIEWS)/fmap_lane.lef
 	python3 $(SPARES_DIR)/lef_compare.py $(LANE_VIEWS)/fmap_lane.lef $<
 
-# The lane's 1.6T timing views against release 1.3's, which are release
-# 1.2's, value by value
+# The lane's 1.6T timing views against those without spares, value by value
 .PHONY: spares-views-compare
 spares-views-compare: $(SPARES_LANE_TOP_VIEWS) $(addprefix $(LANE_VIEWS)/,fmap_lane_slow.lib fmap_lane_typical.lib fmap_lane_fast.lib)
 	python3 $(SPARES_DIR)/liberty_compare.py $(foreach corner,slow typical fast,\
