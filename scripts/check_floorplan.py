@@ -43,6 +43,9 @@ CHAIN_CELLS = {
     "DHL": ("D", ("Q",)),
 }
 PASS_CELLS = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y")}
+# The top gates each lane's scan inputs and its own scan outputs with scan_mode.
+MODE_GATES = {"AND2": ("A", "B", "Y")}
+SCAN_MODE_PORT = "scan_mode"
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 SITES = {}
 
@@ -344,8 +347,32 @@ def pass_role(master):
     return None
 
 
-def next_element(design, by_pin, net, level, seen):
-    """The next chain element on a net, following buffers and inverters."""
+def mode_gate_role(master):
+    for prefix, pins in MODE_GATES.items():
+        if master.startswith(prefix):
+            return pins
+    return None
+
+
+def scan_mode_nets(design, by_pin):
+    """Nets that carry the scan_mode port, through buffers."""
+    start = by_pin.get(("PIN", SCAN_MODE_PORT))
+    waiting, found = [start] if start else [], set()
+    while waiting:
+        net = waiting.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for instance, pin in design["nets"].get(net, []):
+            master = design["components"].get(instance, {}).get("master", "")
+            if master.startswith(("BUF", "HB")) and pin == "A" and (instance, "Y") in by_pin:
+                waiting.append(by_pin[(instance, "Y")])
+    return found
+
+
+def next_element(design, by_pin, net, level, seen, mode_nets=frozenset()):
+    """The next chain element on a net, following buffers, inverters and the
+    scan_mode gates."""
     waiting, found, visited = [net], [], set()
     while waiting:
         current = waiting.pop()
@@ -365,6 +392,10 @@ def next_element(design, by_pin, net, level, seen):
                 found.append((instance, pin))
             elif (buffer := pass_role(master)) and pin == buffer[0] and (instance, buffer[1]) in by_pin:
                 waiting.append(by_pin[(instance, buffer[1])])
+            elif (gate := mode_gate_role(master)) and pin in gate[:2] and (instance, gate[2]) in by_pin:
+                other = gate[1] if pin == gate[0] else gate[0]
+                if by_pin.get((instance, other)) in mode_nets:
+                    waiting.append(by_pin[(instance, gate[2])])
     found = [item for item in dict.fromkeys(found) if item not in seen]
     return found
 
@@ -372,13 +403,14 @@ def next_element(design, by_pin, net, level, seen):
 def trace_chains(design, level):
     """{chain: (flops, lane_hops, end, problem)} from each scan_in port."""
     by_pin = pins_of(design)
+    mode_nets = scan_mode_nets(design, by_pin) if level == "top" else frozenset()
     chains = {}
     for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
         index = int(re.search(r"\d+", port).group())
         net = by_pin.get(("PIN", port))
         flops, hops, seen, problem, end = 0, [], set(), None, None
         while net is not None and problem is None:
-            found = next_element(design, by_pin, net, level, seen)
+            found = next_element(design, by_pin, net, level, seen, mode_nets)
             if len(found) != 1:
                 problem = f"{'no' if not found else len(found)} next elements after net {net}"
                 break
