@@ -1,4 +1,4 @@
-# Flat timing, clock insertion, pulse width and scan shift of the final layout
+# Flat timing, clock insertion, pulse width, clock gating and scan shift of the final layout
 
 include tools/checks.mk
 
@@ -26,8 +26,9 @@ CHECK_TOP_SPEF = $(TOP_VIEWS)/fmap_top_slow.spef
 endif
 CHECK_OUT := $(CHECK_BUILD)/$(CHECK_STAGE)
 
-.PHONY: checks flat-timing clock-insertion pulse-width lane-pin-skew scan-shift scan-shift-lane scan-shift-top checks-bad
-checks: flat-timing clock-insertion pulse-width lane-pin-skew scan-shift shift-exceptions
+.PHONY: checks flat-timing clock-insertion pulse-width lane-pin-skew clock-gating scan-shift scan-shift-lane scan-shift-top
+.PHONY: checks-bad clock-gating-bad
+checks: flat-timing clock-insertion pulse-width lane-pin-skew clock-gating scan-shift shift-exceptions
 
 # Placed views
 $(CHECK_BUILD)/placed/fmap_lane.v $(CHECK_BUILD)/placed/fmap_lane.spef &: $(LANE_RESULTS)/3_3_place_gp.odb scripts/placed_views.tcl
@@ -100,6 +101,38 @@ pulse-width: $(call flat_files,lane_pins.tsv)
 # uncertainty that the lane's shift constraints give each pair of clocks
 lane-pin-skew: $(filter %/shift/lane_pins.tsv,$(call flat_files,lane_pins.tsv)) constraints/fmap_lane_shift.sdc
 	python3 scripts/lane_pin_skew.py --budgets constraints/fmap_lane_shift.sdc $(filter %.tsv,$^)
+
+# Clock gating checks at the switch's two gates
+# The mode constraints hold both enables by case analysis, which leaves no
+# gating check to time. These sessions read the 1.6T constraints without
+# exactly those two lines. Both DSP clocks are defined there at their own
+# periods, so the one set of constraints covers both gates.
+GATING_OUT := $(CHECK_OUT)/gating
+GATING_CASES := ^set_case_analysis [01] \[get_pins u_clk_switch\.u_enable_[ab]/QN\]$$
+
+$(GATING_OUT)/fmap_top_gating.sdc: constraints/fmap_top_m1600.sdc
+	mkdir -p $(@D)
+	grep -v '$(GATING_CASES)' $< > $@.part || true
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.part) )) -eq 2 \
+	  || { echo "FAIL clock gating: $< no longer holds the case analysis of both enables"; rm -f $@.part; false; }
+	mv $@.part $@
+
+# $(call clock_gating,CORNER,SDC,OUT)
+clock_gating = GATING_CORNER=$(1) GATING_SDC=$(abspath $(2)) GATING_OUT=$(abspath $(3)) \
+	GATING_TOP_NETLIST=$(abspath $(CHECK_TOP_NETLIST)) GATING_TOP_SPEF=$(abspath $(CHECK_TOP_SPEF)) \
+	GATING_LANE_NETLIST=$(abspath $(CHECK_LANE_NETLIST)) GATING_LANE_SPEF=$(abspath $(CHECK_LANE_SPEF)) \
+	GATING_LIBS='$(CHECK_LIBS_$(1))' \
+	$(call check_timer,scripts/clock_gating.tcl)
+
+$(GATING_OUT)/%/gating.tsv $(GATING_OUT)/%/paths.rpt: $(GATING_OUT)/fmap_top_gating.sdc \
+		$(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF) \
+		scripts/clock_gating.tcl flow/common/flat_design.tcl
+	@mkdir -p $(@D)
+	@echo "clock gating at the $* corner, log in $(@D).log"
+	@$(call clock_gating,$*,$<,$(@D)) > $(@D).log 2>&1 || { tail -5 $(@D).log; false; }
+
+clock-gating: $(foreach corner,$(CHECK_CORNERS),$(GATING_OUT)/$(corner)/gating.tsv)
+	@python3 scripts/clock_gating.py --table $(GATING_OUT)/table.txt $^
 
 # Scan shift through the lane's 4 chains and the block's 16
 $(CHECK_OUT)/scan/lane.args: $(CHECK_LANE_NETLIST) scripts/scan_chains.py
@@ -184,6 +217,37 @@ $(BAD_OUT)/lane_skew.sdc: constraints/fmap_lane_shift.sdc
 	mkdir -p $(@D)
 	sed 's/-hold [0-9]* -from \[get_clocks lane_clk\] -to \[get_clocks ring_clk\]/-hold 50 -from [get_clocks lane_clk] -to [get_clocks ring_clk]/' $< > $@
 	! cmp -s $< $@
+
+# Bad inputs of the gating check
+# The target must fail on the last of them, an enable of dsp_clk_a that
+# settles 700 ps after its flop's falling edge, past the next rising edge at
+# its gate, and an enable of dsp_clk_b that changes with no clock-to-output
+# delay, ahead of the falling edge at its gate. It fails with
+#   FAIL clock gating: u_gate_a slow setup slack -...
+# Before that, the mode's own constraints, a table without one of its rows
+# and one with a slack that does not read must each fail.
+$(BAD_OUT)/gating/late_enable.sdc: $(GATING_OUT)/fmap_top_gating.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	echo 'set_assigned_delay -cell -from [get_pins u_clk_switch.u_enable_a/CLK] -to [get_pins u_clk_switch.u_enable_a/QN] 700' >> $@
+	echo 'set_assigned_delay -cell -from [get_pins u_clk_switch.u_enable_b/CLK] -to [get_pins u_clk_switch.u_enable_b/QN] 0' >> $@
+$(BAD_OUT)/gating/missing.tsv: $(GATING_OUT)/slow/gating.tsv
+	mkdir -p $(@D)
+	sed '/^u_gate_b\tslow\thold\t/d' $< > $@
+	! cmp -s $< $@
+$(BAD_OUT)/gating/unparsed.tsv: $(GATING_OUT)/slow/gating.tsv
+	mkdir -p $(@D)
+	sed '2s/\t[-0-9.]*\t/\tn.a.\t/' $< > $@
+	! cmp -s $< $@
+
+clock-gating-bad: $(BAD_OUT)/gating/late_enable.sdc $(BAD_OUT)/gating/missing.tsv $(BAD_OUT)/gating/unparsed.tsv \
+		$(GATING_OUT)/fast/gating.tsv
+	@$(call must_fail,gating-case-analysis,$(call clock_gating,slow,constraints/fmap_top_m1600.sdc,$(BAD_OUT)/gating/case_analysis),FAIL clock gating: .*u_clk_switch.u_gate_a/B at slow)
+	@$(call must_fail,gating-missing,python3 scripts/clock_gating.py $(BAD_OUT)/gating/missing.tsv $(GATING_OUT)/fast/gating.tsv,FAIL clock gating: no hold slack of u_gate_b at slow)
+	@$(call must_fail,gating-unparsed,python3 scripts/clock_gating.py $(BAD_OUT)/gating/unparsed.tsv $(GATING_OUT)/fast/gating.tsv,FAIL clock gating: cannot read line 2 of)
+	@$(call clock_gating,slow,$(BAD_OUT)/gating/late_enable.sdc,$(BAD_OUT)/gating/late_enable) \
+	  > $(BAD_OUT)/gating/late_enable.log 2>&1 || { tail -5 $(BAD_OUT)/gating/late_enable.log; false; }
+	@python3 scripts/clock_gating.py --corner slow $(BAD_OUT)/gating/late_enable/gating.tsv
 
 checks-bad: $(BAD_OUT)/short_high.sdc $(BAD_OUT)/lane_skew.sdc $(BAD_OUT)/summary_no_hold.txt $(BAD_OUT)/endpoints/fast/m1600/tributaries.tsv $(BAD_OUT)/arrivals_unparsed.tsv \
 		$(BAD_OUT)/lane_sdc/fmap_top_m1600.sdc \
