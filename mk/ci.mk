@@ -61,10 +61,10 @@ ci_placed_report = CHECK_DB=$(abspath $(LANE_RESULTS))/3_3_place_gp.odb CHECK_SD
 	CHECK_LIBS='$(LANE_SLOW_LIB_FILES)' $(call pnr_script,scripts/placed_checks.tcl) > $(1)
 
 CI_STEPS := place-lane views-lane synth-top place-top early-top \
-	signoff-top mutants-top equiv-lane \
+	signoff-top mutants-top equiv-lane clock-gating clock-gating-bad \
 	floorplan-bad slvt-bad exceptions-bad signoff-lane mutants-lane placed-reports-lane placed-reports-bad \
 	early-lane floorplan-lane slvt \
-	xcheck xcheck-bad spares-check-bad signoff-spares
+	xcheck xcheck-bad spares-check-bad signoff-spares floorplan-top floorplan-top-bad
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -101,6 +101,17 @@ ci-signoff-spares: ci-early-top
 	@$(call ci_step,signoff-top_spares,signoff run signoff/fmap_top_spares.toml --only lock,design -j $(PNR_CORES) \
 	  --out $(CI_SIGNOFF)/top_spares)
 
+# The top's floorplan and scan targets on its placed DEF, and on a copy with
+# one bank mirrored, so that its pins face away from its lane
+ci-floorplan-top: ci-signoff-spares
+	@$(call ci_step,floorplan-top,python3 scripts/check_floorplan.py --level top --def $(TOP_PLACED)/fmap_top.def \
+	  --config $(TOP_CONFIG) --netlist $(TOP_NETLIST) --lef $(CI_OUT)/lane_views/fmap_lane.lef --pending $(CI_PENDING))
+ci-floorplan-top-bad: ci-floorplan-top
+	@$(call ci_must_fail,floorplan-top-bad,sed 's/^\( *- u_bank3_b\.u_sram fakeram7_64x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
+	  $(TOP_PLACED)/fmap_top.def > $(CI_OUT)/floorplan_top_bad.def && ! cmp -s $(TOP_PLACED)/fmap_top.def $(CI_OUT)/floorplan_top_bad.def \
+	  && python3 scripts/check_floorplan.py --level top --def $(CI_OUT)/floorplan_top_bad.def --config $(TOP_CONFIG) \
+	  --lef $(CI_OUT)/lane_views/fmap_lane.lef,FAIL macros/banks: u_bank3_b.u_sram is FN)
+
 # Top chain
 # The lane's equivalence runs last here, because its proof takes four
 # threads.
@@ -110,6 +121,14 @@ ci-mutants-top: ci-signoff-top
 	@$(call ci_mutants,top,$(CI_TOP_THREADS))
 ci-equiv-lane: ci-mutants-top ci-place-lane
 	@$(call ci_step,equiv-lane,$(ci_make) PNR_CORES=$(CI_TOP_THREADS) $(CI_LANE_BUILT) equiv-lane)
+
+# The clock switch's gating checks on the placed top, and their bad inputs
+ci_gating = $(ci_make) CHECK_STAGE=placed CHECK_THREADS=$(CI_TOP_THREADS) $(CI_LANE_BUILT) -o $(TOP_RESULTS)/3_3_place_gp.odb \
+	$(1) $(CI_LANE_VIEWS)
+ci-clock-gating: ci-equiv-lane ci-place-top
+	@$(call ci_step,clock-gating,$(call ci_gating,clock-gating))
+ci-clock-gating-bad: ci-clock-gating
+	@$(call ci_must_fail,clock-gating-bad,$(call ci_gating,clock-gating-bad),FAIL clock gating: u_gate_a slow setup slack -)
 
 # Lane chain
 # No control output may be unknown after reset, and a copy of the RTL with
