@@ -129,6 +129,74 @@ off.
 The 0.4 ps assumes a 50% duty cycle at the ``dsp_clk_a`` pin. Any duty-cycle
 error of the parent's clock comes straight off it.
 
+The switch's enables
+--------------------
+
+Each gate of the switch (``u_gate_a``, ``u_gate_b``) is a NAND of its
+source clock and that clock's enable (``run_a``, ``run_b``), which the
+falling-edge flop ``u_enable_a`` or ``u_enable_b`` drives. A gate passes
+whole pulses only if its enable changes while the clock is low at the gate.
+The enable must therefore change after the falling edge has reached the
+gate's clock input (hold), and settle before the next rising edge there
+(setup). A zero-delay simulation of the rate change cannot show a race
+between the two, so the gates are timed on the layout.
+
+Each mode runs one of the two clocks, and its constraints hold both enables
+by case analysis. That leaves no gating check for the sign-off to time.
+``make clock-gating``, one of the checks of ``make checks``, times them in
+sessions of its own. They read both levels flat, as the flat timing does,
+with the 1.6T constraints less exactly the two lines of case analysis on
+``u_enable_a/QN`` and ``u_enable_b/QN``. Both DSP clocks are defined there
+at their own periods, with the modes' uncertainty and 5% derates, so the one
+set of constraints covers both gates. The timer infers a clock gating check
+at each gate's enable pin, against the next rising edge for setup and the
+launching falling edge for hold, with no margin beyond the uncertainty. At
+SS and FF the worst setup and hold path to each gate is written to
+``gating/table.txt`` under the check folder. The check fails if any of the
+eight slacks is negative, missing or unreadable, or if a path is not a
+gating check that starts at the gate's own enable flop.
+
+Setup is about half the source period less the flop's clock to output.
+Hold is the flop's clock to output less the 8 ps of uncertainty and
+whatever the flop's clock pin leads the gate's, so both must stay on the
+same branch of their clock. On the routed top both hang on the buffer at
+their clock's pin (``port_buffer_0_0`` for ``dsp_clk_a``), and at FF the
+flop's 40.4 ps of clock to output leaves ``u_gate_a`` 32.4 ps of hold.
+
+.. list-table:: Gating slacks at the switch (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Gate
+     - Setup SS / FF
+     - Hold SS / FF
+   * - Placed top (CI), placement estimates
+     - ``u_gate_a``
+     - +311.30 / +364.79
+     - +78.90 / +35.53
+   * - Placed top (CI), placement estimates
+     - ``u_gate_b``
+     - +755.68 / +809.24
+     - +78.98 / +35.53
+   * - Routed top with spares (release 1.5 sources), sign-off's extraction
+     - ``u_gate_a``
+     - +312.27 / +366.25
+     - +71.07 / +32.38
+   * - Routed top with spares (release 1.5 sources), sign-off's extraction
+     - ``u_gate_b``
+     - +754.55 / +809.61
+     - +73.55 / +33.49
+
+``make clock-gating-bad`` must fail. Its bad input holds the enable of
+``dsp_clk_a`` 700 ps after its flop's falling edge, past the next rising
+edge at ``u_gate_a``, and gives the enable of ``dsp_clk_b`` no clock to
+output, so that it changes before the falling edge reaches ``u_gate_b``.
+It fails with ``FAIL clock gating: u_gate_a slow setup slack -323.46 ps``
+on the routed top (-319.19 ps placed), and with ``u_gate_b`` short of hold
+by 8.11 ps (9.98 ps placed). Before that, the mode's own constraints (no
+gating path is found), a table without one of its rows and one with an
+unreadable slack must each fail.
+
 Cell flavours
 -------------
 

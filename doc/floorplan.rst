@@ -195,6 +195,47 @@ about 297 um below the slices' fences, and the south edge of row 0, with its
 egress registers, about 294 um above the hub. Both paths then run up to about
 95 um across a column or a hub half.
 
+CI holds each placed top to this floorplan with the project's floorplan
+check (``scripts/check_floorplan.py --level top``), as it holds the placed
+lane. The check reads the placed DEF, the top's flow settings and the
+lane's LEF, and fails on any of these rules:
+
+.. list-table:: Floorplan check of the top, on the placed top of CI
+   :header-rows: 1
+
+   * - Rule
+     - Target
+     - Placed top
+   * - ``pins``
+     - encoder ports and ``fec_clk`` north, tributaries, ``sf_sync`` and
+       the DSP clocks south, ring and scan west
+     - 4,263 signal pins, each on its edge
+   * - ``keepouts``
+     - no cell inside a macro halo or a placement blockage
+     - 124 keep-outs, no cell inside
+   * - ``macros``
+     - 8 lanes placed N, 16 banks with their pins facing their lane, bank A
+       over bank B, at most 12 um east of the lane
+     - as planned
+   * - ``channels``
+     - at most 12 um between tiles
+     - at most 11.97 um
+   * - ``scan``
+     - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each through its
+       lane's two chains, every scan flop on a chain, segments within one
+       flop of each other
+     - 6,650 flops, segments of 415 and 416
+   * - ``layers``
+     - ``MAX_ROUTING_LAYER`` M7, no pin or wire above it
+     - M1 to M7
+
+A chain passes the AND gates with ``scan_mode`` ahead of each lane's scan
+inputs and the block's scan outputs, and the check follows it through a gate
+only where the gate's other input is ``scan_mode`` or a buffer of it. A
+second CI step mirrors ``u_bank3_b`` (FN) in a copy of the placed DEF, which
+must fail with ``FAIL macros/banks: u_bank3_b.u_sram is FN, its pins face
+east``.
+
 The slice strip
 ---------------
 
