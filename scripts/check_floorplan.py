@@ -239,14 +239,19 @@ def netlist_area(path, masters):
 
 # Checks
 
+# The 2:1 is the lane's outline, which flow/tile.py aims at. The core's
+# aspect is higher by the margins, and is only printed.
 def check_outline(design, results):
     core = core_box(design)
     if core is None:
         results.check("aspect", False, "the DEF has no rows")
         return
-    width, height = core[2] - core[0], core[3] - core[1]
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
     ok = abs(height / width - LANE_ASPECT) <= LANE_ASPECT * ASPECT_TOLERANCE
-    results.check("aspect", ok, f"core {width:.2f} x {height:.2f} um, height to width {height / width:.3f} (target {LANE_ASPECT:g})")
+    results.check("aspect", ok, f"outline {width:.2f} x {height:.2f} um, height to width {height / width:.3f} "
+                  f"(target {LANE_ASPECT:g}); core {core_width:.2f} x {core_height:.2f} um, {core_height / core_width:.3f}")
 
 
 def core_box(design):
