@@ -717,9 +717,10 @@ Spare cells
 -----------
 
 From release 1.4 both levels carry spare cells, so that a late fix can be
-made in the metal layers alone. They are added on the routed and signed-off
-databases by ``spares/spares.tcl`` (``make spares-final``): the lane of
-release 1.2 and the top of ECO 1. How a fix uses them is in :doc:`eco`.
+made in the metal layers alone. They are added on each level's final
+routed database by ``spares/spares.tcl`` (``make spares-final``), and the
+sign-off judges the layouts with spares. How a fix uses them is in
+:doc:`eco`.
 
 Count and mix
 ~~~~~~~~~~~~~
