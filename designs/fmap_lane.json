@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=m800",
       "+test=rate_change",
-      "+test=rate_round_trip",
+      "+test=mapping",
       "+test=reset_fec +fec_phase_ps=300",
       "+test=reset_dsp",
       "+test=reset_ring",

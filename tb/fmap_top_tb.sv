@@ -931,18 +931,19 @@ module fmap_top_tb;
                      data_frames_seen - target + count, count, guard));
   endtask
 
-  // DATA_FRAMES and IDLE_FRAMES against the frames seen at the pins. Each is
-  // read at slot 40 of a data frame, well after that frame's decision.
-  task automatic check_frame_counters(input string what);
+  // DATA_FRAMES and IDLE_FRAMES against the frames seen at the pins, less the
+  // given counts from before a reset. Each is read at slot 40 of a data frame,
+  // well after that frame's decision.
+  task automatic check_frame_counters(input string what, input int data_base = 0, input int idle_base = 0);
     logic [31:0] data;
     int seen;
     wait_position(1, 40);
-    seen = data_frames_seen;
+    seen = data_frames_seen - data_base;
     reg_read(0, HEAD_DATA_FRAMES, data);
     if (data !== seen)
       fail($sformatf("%s: DATA_FRAMES reads %0d, %0d data frames seen", what, data, seen));
     wait_position(1, 40);
-    seen = idle_frames_seen;
+    seen = idle_frames_seen - idle_base;
     reg_read(0, HEAD_IDLE_FRAMES, data);
     if (data !== seen)
       fail($sformatf("%s: IDLE_FRAMES reads %0d, %0d idle frames seen", what, data, seen));
@@ -1291,11 +1292,95 @@ module fmap_top_tb;
     drain_check();
   endtask
 
+  // CAL_STATUS and the head's counters through short rst_dsp_n pulses in
+  // mid-traffic. Their copy is at most 32 lane clocks old, so every read that
+  // the head takes from 34 lane clocks after the fall until the next sf_sync
+  // must return 0, on either side of the release. Whether a stale copy shows
+  // depends on where the fall meets the head's snapshot handshake, whose
+  // timing follows the last release. Each pulse therefore falls one ring clock
+  // later after the previous release than the one before. Six such steps
+  // cover a cycle of the handshake in 1.6T and eight in 800G.
+  localparam int HEAD_READS = 12;
+  localparam int FALL_RING_CLOCKS = 110;
+
+  function string head_name(int addr);
+    case (addr)
+      HEAD_CAL_STATUS: return "CAL_STATUS";
+      HEAD_SYNC_ERRORS: return "SYNC_ERRORS";
+      HEAD_DATA_FRAMES: return "DATA_FRAMES";
+      HEAD_IDLE_FRAMES: return "IDLE_FRAMES";
+      default: return $sformatf("head register %0h", addr);
+    endcase
+  endfunction
+
+  task automatic head_reads_through_dsp_resets(input real pulse_ns, input int pulses);
+    logic [43:0] requests [$];
+    logic [31:0] data;
+    bit ack;
+    realtime fall_ns;
+    realtime release_ns;
+    for (int i = 0; i < HEAD_READS; i++)
+      requests.push_back(flit(0, 0, HEAD_CAL_STATUS + i % 4, '0));
+
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      if (pulse > 0)
+        start_calendar();
+      wait_position(1, 30);
+      reg_read(0, HEAD_CAL_STATUS, data);
+      if (data[0] !== 1'b1)
+        fail($sformatf("CAL_STATUS reads %08h with the calendar running", data));
+
+      // the fall 1.5 ns after a ring edge, the release 2.5 ns after one
+      if (pulse == 0) begin
+        @(posedge ring_clk);
+        #1.5;
+      end else if (release_ns + 4.0 * (FALL_RING_CLOCKS + pulse) - 1.0 > $realtime) begin
+        #(release_ns + 4.0 * (FALL_RING_CLOCKS + pulse) - 1.0 - $realtime);
+      end else begin
+        fail("traffic after rst_dsp_n took too long for the next pulse");
+      end
+      rst_dsp_n = 0;
+      fall_ns = $realtime;
+      begin_lane_stop();
+      fork
+        begin
+          repeat (3) @(posedge fec_clk);
+          #0.1;
+          no_transfer = 1;
+          #(8 * lane_period_ns());
+          expect_stopped();
+          #(fall_ns + pulse_ns - $realtime);
+          rst_dsp_n = 1;
+          release_ns = $realtime;
+          end_lane_stop();
+          fork
+            check_reopening("after rst_dsp_n");
+          join_none
+        end
+        begin
+          #(34 * lane_period_ns());
+          foreach (requests[i])
+            request_queue.push_back(requests[i]);
+        end
+      join
+
+      foreach (requests[i]) begin
+        ring_check(requests[i], data, ack);
+        if (data !== 32'h0)
+          fail($sformatf("%s reads %08h in read %0d of %0d after rst_dsp_n for %0.1f ns, expected 0",
+                         head_name(HEAD_CAL_STATUS + i % 4), data, i + 1, HEAD_READS, pulse_ns));
+      end
+    end
+    start_calendar();
+    wait_data_frames(2);
+  endtask
+
   task automatic run_reset_dsp();
     real phases [3] = '{0.2, 0.9, 0.55};
     driver_on = 1;
     bring_up(0);
     wait_data_frames(3);
+    head_reads_through_dsp_resets(45.0, 7);
     foreach (phases[i]) begin
       wait_words(random_range(0, 2 * SLOTS));
       @(posedge fec_clk);
@@ -1347,7 +1432,51 @@ module fmap_top_tb;
     driver_on = 1;
     start_calendar();
     wait_data_frames(2);
+    head_reads_through_dsp_resets(49.0, 9);
     drain_check();
+  endtask
+
+  // CAL_STATUS and the head's counters from the end of a 65 ns ring reset in
+  // mid-traffic, the given register first. The reset sets hold, and the lanes
+  // have been held for more than 32 lane clocks when the first read arrives,
+  // so every read must return 0. An encoder pause first gives an idle frame,
+  // so that neither frame counter is 0 before the reset.
+  task automatic head_reads_after_ring_reset(input int first);
+    logic [43:0] requests [$];
+    logic [31:0] data;
+    bit ack;
+    driver_on = 0;
+    wait_idle_frame(10);
+    driver_on = 1;
+    wait_position(1, 30);
+    for (int i = 0; i < 8; i++)
+      requests.push_back(flit(0, 0, HEAD_CAL_STATUS + (first - HEAD_CAL_STATUS + i) % 4, '0));
+
+    @(posedge fec_clk);
+    #0.4;
+    rst_ring_n = 0;
+    begin_lane_stop();
+    for (int lane = 0; lane < LANES; lane++)
+      rot_written[lane] = 0;
+    #20.0;
+    foreach (requests[i])
+      request_queue.push_back(requests[i]);
+    #45.0;
+    rst_ring_n = 1;
+    ring_ready_delay = -1;
+
+    foreach (requests[i]) begin
+      ring_check(requests[i], data, ack);
+      if (ack !== 1'b1 || data !== 32'h0)
+        fail($sformatf("%s reads %08h (ack %0d) in read %0d after rst_ring_n, expected 0",
+                       head_name(HEAD_CAL_STATUS + (first - HEAD_CAL_STATUS + i) % 4), data, ack, i + 1));
+    end
+    wait_rate_status(1, 0);
+    expect_stopped();
+    no_transfer = 1;
+    hold_off(0);
+    start_calendar();
+    wait_data_frames(2);
   endtask
 
   task automatic run_reset_ring();
@@ -1394,13 +1523,45 @@ module fmap_top_tb;
       start_calendar();
       wait_data_frames(3);
     end
+
+    head_reads_after_ring_reset(HEAD_CAL_STATUS);
+    head_reads_after_ring_reset(HEAD_DATA_FRAMES);
+    head_reads_after_ring_reset(HEAD_IDLE_FRAMES);
     drain_check();
+  endtask
+
+  // rst_dsp_n falls and the lane-clock domain stops
+  task automatic dsp_reset_on();
+    @(posedge fec_clk);
+    #0.3;
+    rst_dsp_n = 0;
+    begin_lane_stop();
+    repeat (3) @(posedge fec_clk);
+    #0.1;
+    no_transfer = 1;
+    #(8 * lane_period_ns());
+    expect_stopped();
+  endtask
+
+  // Counter clears sent back to back, each acknowledged
+  task automatic clear_counters(input logic [43:0] requests [$]);
+    logic [31:0] data;
+    bit ack;
+    foreach (requests[i])
+      request_queue.push_back(requests[i]);
+    foreach (requests[i]) begin
+      ring_check(requests[i], data, ack);
+      if (ack !== 1'b1)
+        fail($sformatf("counter clear %011h not acknowledged", requests[i]));
+    end
   endtask
 
   task automatic run_framing();
     localparam int FIRST_BLOCKS = 6;
     localparam int SHORT_ROWS = 17 * ROWS;
     localparam int ALL_ROWS = FIRST_BLOCKS * ROWS + SHORT_ROWS;
+    localparam int STOP_BAD_GROUPS = 6;
+    logic [43:0] requests [$];
     int bad_groups [LANES];
     int zero_rows [LANES];
     driver_on = 0;
@@ -1468,6 +1629,40 @@ module fmap_top_tb;
     reg_expect(1, LANE_ROWS, 32'hFFFF_FFFF, 32'h0, "ROWS after clear");
     reg_expect(1, LANE_FRAMING_ERRORS, 32'hFFFF, bad_groups[0], "FRAMING_ERRORS after other writes to its node");
     reg_expect(3, LANE_FRAMING_ERRORS, 32'hFFFF, 32'h1, "FRAMING_ERRORS of another lane");
+
+    // Both counters of every lane cleared during rst_dsp_n. Six one-beat
+    // groups and ten good rows wait at every port for the release, and the
+    // counters must count all of them. The release is timed from a ring edge,
+    // so that a clear sent after it would land among the first rows at any
+    // fec_clk phase.
+    dsp_reset_on();
+    requests.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      requests.push_back(flit(1, lane + 1, LANE_FRAMING_ERRORS, 32'hFFFF_FFFF));
+      requests.push_back(flit(1, lane + 1, LANE_ROWS, 32'hFFFF_FFFF));
+    end
+    clear_counters(requests);
+    for (int lane = 0; lane < LANES; lane++) begin
+      repeat (STOP_BAD_GROUPS)
+        group_sizes[lane].push_back(1);
+      repeat (ROWS - STOP_BAD_GROUPS)
+        group_sizes[lane].push_back(BEATS);
+      rows_left[lane] = ROWS;
+    end
+    wait_words(8);
+    @(posedge ring_clk);
+    #2.5;
+    rst_dsp_n = 1;
+    end_lane_stop();
+    wait_idle_inputs();
+    wait_words(64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(lane + 1, LANE_FRAMING_ERRORS, 32'hFFFF, STOP_BAD_GROUPS,
+                 "FRAMING_ERRORS after a clear written in rst_dsp_n");
+      reg_expect(lane + 1, LANE_ROWS, 32'hFFFF_FFFF, ROWS, "ROWS after a clear written in rst_dsp_n");
+    end
+    start_calendar();
+    wait_data_frames(1);
   endtask
 
   // Off-schedule sync whose first word replaces the given slot of a data
@@ -1480,6 +1675,9 @@ module fmap_top_tb;
   endtask
 
   task automatic run_sync();
+    logic [43:0] requests [$];
+    int data_base;
+    int idle_base;
     driver_on = 1;
     bring_up(0);
     wait_data_frames(2);
@@ -1513,7 +1711,103 @@ module fmap_top_tb;
     reg_write(0, HEAD_SYNC_ERRORS, 32'h0);
     wait_words(48);
     reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'd0, "SYNC_ERRORS after clear");
+
+    // The head's counters cleared during rst_dsp_n. sf_sync starts the
+    // calendar right after the release and an off-schedule sync follows 20
+    // lane clocks later, and every event after the release must be counted.
+    dsp_reset_on();
+    requests.delete();
+    requests.push_back(flit(1, 0, HEAD_SYNC_ERRORS, 32'h0));
+    requests.push_back(flit(1, 0, HEAD_DATA_FRAMES, 32'h0));
+    requests.push_back(flit(1, 0, HEAD_IDLE_FRAMES, 32'h0));
+    clear_counters(requests);
+    data_base = data_frames_seen;
+    idle_base = idle_frames_seen;
+    rst_dsp_n = 1;
+    end_lane_stop();
+    wait_words(8);
+    sync_now();
+    wait_words(15);
+    sync_now();
+    wait_data_frames(1);
+    reg_expect(0, HEAD_SYNC_ERRORS, 32'hFFFF, 32'd1, "SYNC_ERRORS after a clear written in rst_dsp_n");
+    check_frame_counters("after clears written in rst_dsp_n", data_base, idle_base);
     drain_check();
+  endtask
+
+  // LANE_STATUS of every lane read back to back while the lane-clock domain
+  // stops, with both banks full and the calendar stopped. Reads in descending
+  // node order reach their nodes in eight consecutive ring clocks out of every
+  // sixteen, so two passes with the order shifted cover every ring clock of
+  // the stop. In a hold pass the fifth flit is the hold write, and the shifts
+  // 0 and 6 together cover its own ring clock and the eleven after it.
+  localparam int STATUS_FLITS = 24;
+  localparam int HOLD_FLIT = 4;
+
+  task automatic status_through_stop(input bit by_reset, input int offset);
+    logic [43:0] requests [$];
+    logic [31:0] data;
+    bit ack;
+    int lane;
+    int landed;
+    int unlanded;
+    string what;
+    what = by_reset ? "rst_dsp_n" : "hold";
+
+    for (int i = 0; i < LANES; i++)
+      rows_left[i] = 2 * ROWS;
+    wait_words(250);
+
+    for (int k = 0; k < STATUS_FLITS; k++)
+      if (!by_reset && k == HOLD_FLIT)
+        requests.push_back(flit(1, 0, HEAD_RATE_CTRL, 32'h1));
+      else
+        requests.push_back(flit(0, LANES - (k + offset) % LANES, LANE_STATUS, '0));
+    if (!by_reset)
+      begin_lane_stop();
+    foreach (requests[k])
+      request_queue.push_back(requests[k]);
+
+    // rst_dsp_n falls 1.5 ns after the tenth ring edge from the first read
+    if (by_reset) begin
+      do begin
+        @(posedge ring_clk);
+        #0.1;
+      end while (request_queue.size() == STATUS_FLITS);
+      #41.4;
+      rst_dsp_n = 0;
+      begin_lane_stop();
+    end
+
+    landed = 0;
+    unlanded = 0;
+    foreach (requests[k]) begin
+      ring_check(requests[k], data, ack);
+      if (requests[k][43])
+        continue;
+      lane = LANES - 1 - (k + offset) % LANES;
+      if (data[0] === 1'b1) begin
+        landed++;
+      end else begin
+        unlanded++;
+        if (data[3:2] !== 2'd0)
+          fail($sformatf("LANE_STATUS through %s: lane %0d reads %08h, full banks with config_landed 0",
+                         what, lane, data));
+      end
+    end
+    if (landed == 0 || unlanded == 0)
+      fail($sformatf("LANE_STATUS through %s: %0d reads with config_landed 1 and %0d with 0, %s",
+                     what, landed, unlanded, "so the reads missed the stop"));
+
+    if (by_reset) begin
+      rst_dsp_n = 1;
+      end_lane_stop();
+    end else begin
+      wait_rate_status(1, 0);
+      expect_stopped();
+      no_transfer = 1;
+      hold_off(0);
+    end
   endtask
 
   task automatic run_regs();
@@ -1699,6 +1993,38 @@ module fmap_top_tb;
     reg_expect(0, HEAD_DATA_FRAMES, 32'hFFFF_FFFF, 32'h0, "DATA_FRAMES in hold");
     reg_expect(1, LANE_ROWS, 32'hFFFF_FFFF, 32'h0, "ROWS in hold");
     reg_expect(0, HEAD_CAL_STATUS, 32'h1, 32'h0, "CAL_STATUS in hold");
+
+    // LANE_STATUS as the lane-clock domain stops with both banks full
+    for (int lane = 0; lane < LANES; lane++)
+      rows_left[lane] = 0;
+    hold_off(0);
+    status_through_stop(1, 0);
+    status_through_stop(1, 4);
+    status_through_stop(0, 0);
+    status_through_stop(0, 6);
+
+    // Read order after a wait with both banks full. Lanes 0 to 6 fill both
+    // banks and hold block 2 at the port while lane 7 has block 0 only. Once
+    // block 0 has gone out, lanes 0 to 6 refill bank A with block 2, and lane
+    // 7 gets blocks 1 and 2 two frames later. The scoreboard then expects
+    // block 1 and block 2 in every lane.
+    for (int lane = 0; lane < LANES - 1; lane++)
+      rows_left[lane] = 3 * ROWS;
+    rows_left[LANES - 1] = ROWS;
+    wait_words(250);
+    for (int lane = 0; lane < LANES - 1; lane++) begin
+      reg_expect(lane + 1, LANE_STATUS, 32'hF, 32'h9, "LANE_STATUS with both banks full and a block waiting");
+      if (tready[lane] !== 1'b0)
+        fail($sformatf("lane %0d: TREADY is high with both banks full and a block waiting", lane));
+    end
+    reg_expect(LANES, LANE_STATUS, 32'hF, 32'h5, "LANE_STATUS with one bank full");
+    start_calendar();
+    wait_data_frames(1);
+    wait_idle_frame(10);
+    wait_idle_frame(10);
+    rows_left[LANES - 1] = 2 * ROWS;
+    wait_data_frames(2, 6);
+    drain_check();
   endtask
 
   task automatic run_stalls();
