@@ -498,6 +498,40 @@ release 1.3. The parent sees these changes:
 - Power: the spares' leakage, which is within the rounding of the figures
   below.
 
+Release 1.5
+-----------
+
+Release 1.5 mends four behaviours of release 1.4 at the ports, and both
+levels are laid out again from the sources, with the spare cells added to
+the new layouts as before. ``ID`` stays 0x464D0101, so software cannot tell
+release 1.5 from release 1.4 by reading it. The parent sees these changes:
+
+- Read order. After the writer has waited with both banks full, every lane
+  reads the older block first, so the lanes stay aligned (see
+  :doc:`specification`, "Rows and the interleaver bank"). Release 1.4 could
+  read the newer block in the lanes that had waited and leave them one
+  block ahead of the others.
+- Head copies around resets. ``CAL_STATUS`` and the head's three counters
+  read 0 from shortly after ``rst_dsp_n`` falls, through the reset and after
+  it until the calendar runs again, and after a ring reset (see
+  :doc:`interface`, "Ring head (node 0)"). Release 1.4 could serve the
+  values from before the stop in the first 16 ring clocks of a reset, after
+  a shorter one, and after a ring reset.
+- ``LANE_STATUS``. The bank count, ``FRAMING_ERRORS`` and ``ROWS`` read 0 in
+  every read in which ``config_landed`` reads 0.
+- Counter clears during a stop. A clear written while the lane-clock domain
+  is held or in reset has no effect, at the head and in every lane, as
+  :doc:`interface` ("A ring write and a counter update") states. Release
+  1.4 applied it after the release and lost the first events.
+- Layout. Both levels' GDS, netlists, SPEF and timing views are new. The
+  lane's outline is 42.12 x 84.51 um (42.282 x 84.51 um in release 1.4),
+  since the new synthesis is slightly smaller, and the top's outline is
+  unchanged at 188.352 x 469.53 um. The parent takes the new LEF and views
+  of both levels from the hand-off folder rather than assuming release
+  1.4's pin positions.
+- Ports, register map, latencies, bring-up and the rate change are those
+  of release 1.4.
+
 Hand-off views
 --------------
 
