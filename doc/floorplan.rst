@@ -726,8 +726,8 @@ Count and mix
 ~~~~~~~~~~~~~
 
 We keep about 1% of each level's placed cells as spares, with fillers,
-decaps, taps and ties not counted. The lane has 13,724 such cells and the
-top 40,405, so the lane gets about 137 and the top about 404. The stage
+decaps, taps and ties not counted. The lane has 13,632 such cells and the
+top 39,710, so the lane gets about 136 and the top about 397. The stage
 rounds that to whole clusters.
 
 A cluster is what one small fix needs near one place. ECO 1 needed 22 cells
@@ -840,7 +840,7 @@ that it lands in the unit's own rows. At the top no register between the
 lowest and the highest macro edge is used as an anchor, since those lie in
 the channels between lane rows, which are for wires. The spares then go to
 the nearest runs of filler cells around the anchor. The legalizer placed
-every spare within 7.8 um of its anchor in the lane and 6.3 um at the top.
+every spare within 7.5 um of its anchor in the lane and 9.9 um at the top.
 The tributary hold rows are open to a cluster only where fillers stand in
 them.
 
@@ -858,17 +858,18 @@ and back, about twice the distance. On the kit's signal wire (32.3 ohm and
 costs ``R·c·L + r·c·L²/2``, with ``R`` about 3.3 kohm for ``BUFx2`` and 1.8
 kohm for ``BUFx4``. We allow a fix a tenth of the 1.6T lane period (89 ps)
 for its detour, since the paths in the units that a fix reaches have far more
-slack than the level's worst (31.5 ps in the lane and 27.2 ps at the top at
+slack than the level's worst (57.1 ps in the lane and 54.4 ps at the top at
 sign-off, on port and ring paths). A path within that margin of its limit
 takes a spare buffer as a repeater on the way. This gives 51 um in the lane
 and 65 um at the top. We set the bounds at 40 um and 60 um, which leaves
 room for wires that do not run straight.
 
-At the top 75 registers stand in the channels between lane rows: stages of
-the ring head's flits, the lockup latches of the scan chains and two reset
-synchronizers. No cluster may go there, and the farthest of them is about
-215 um from the north strip or the hub. They get a bound of 230 um, and a
-fix there takes a spare buffer every 60 um or so.
+At the top 70 registers stand in the channels between lane rows: stages of
+the ring head's flits, the lockup latches of the scan chains, reset
+synchronizers and one of the crossbar's label registers. No cluster may go
+there, and the farthest of them is about 229 um from the north strip or the
+hub. They get a bound of 230 um, and a fix there takes a spare buffer every
+60 um or so.
 
 .. list-table:: Largest distance from a register to the nearest spare of any function
    :header-rows: 1
@@ -881,23 +882,22 @@ fix there takes a spare buffer every 60 um or so.
    * - lane
      - 3,735
      - 40
-     - 29.9
-     - ``u_inserter.eg_label[246]``
+     - 31.8
+     - ``u_inserter.eg_label[254]``
    * - top, north strip and hub
-     - 6,705
+     - 6,712
      - 60
-     - 40.2
-     - ``u_slice7.spare_data[153]``
+     - 38.3
+     - ``u_slice7.m_data[156]``
    * - top, channels
-     - 75
+     - 70
      - 230
-     - 214.7
-     - ``scan_lockup_14_1``
+     - 229.1
+     - ``u_xbar.trib_label[156]``
 
-These figures come from the candidate build of release 1.4 (the release
-run's record in ``runs/release_1_4.rst`` gives its own). Note that
-``u_slice7.spare_data`` is the slice's skid register, which has nothing to
-do with the spare cells.
+These figures come from the candidate build of release 1.5 (``make
+spares-report``).
+
 
 Connections
 ~~~~~~~~~~~
