@@ -3,9 +3,10 @@ Interface
 
 This page lists what is seen at the ports and registers of ``fmap_top`` and
 of the lane partition ``fmap_lane``. The behaviour behind them is in
-:doc:`specification`. It holds for both revisions of the block, release 1.2
-and ECO 1, which differ only in the lane pair that each tributary carries
-and in the value of ``ID`` (see :doc:`specification`, "Revisions").
+:doc:`specification`. It holds for release 1.5. Release 1.2 differs in the
+lane pair that each tributary carries and in the value of ``ID``, and
+releases 1.3 and 1.4 in the four behaviours that release 1.5 mends (see
+:doc:`specification`, "Revisions").
 
 Ports of the block
 ------------------
@@ -364,7 +365,7 @@ Ring head (node 0)
      - RO
      - see field
      - Block identifier and revision: 0x464D0100 in release 1.2, 0x464D0101
-       in ECO 1
+       from ECO 1 on (releases 1.3 to 1.5)
    * - 0x01
      - ``RATE_CTRL``
      - 0

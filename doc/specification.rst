@@ -497,11 +497,16 @@ top segments and the lockup latches ahead of these gates.
 Revisions
 ---------
 
-Release 1.2 is the signed-off design. ECO 1 reverses the crossbar's rotation
-and raises the revision in ``ID``, and changes nothing else: the ports, the
-registers, the latencies, the resets and the rate change behave as in
-release 1.2, superframes are numbered as above, and ``CAL_STATUS`` still
-reads ``m mod 4``. Software tells the revisions apart by ``ID``.
+Release 1.2 is the first signed-off design. ECO 1 reverses the crossbar's
+rotation and raises the revision in ``ID``, and changes nothing else: the
+ports, the registers, the latencies, the resets and the rate change behave
+as in release 1.2, superframes are numbered as above, and ``CAL_STATUS``
+still reads ``m mod 4``. Releases 1.3 and 1.4 carry ECO 1. Release 1.5 keeps
+its ``ID`` and mends four behaviours that broke rules of this page and of
+:doc:`interface`: the read order after a wait with both banks full, the
+head's copies around resets, ``LANE_STATUS`` during a stop, and counter
+clears written during a stop. Software tells release 1.2 from the later
+revisions by ``ID``, but not release 1.5 from 1.3 or 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -513,22 +518,22 @@ reads ``m mod 4``. Software tells the revisions apart by ``ID``.
      - Release 1.2
      - The signed-off design
    * - 0x464D0101
-     - ECO 1
+     - ECO 1, releases 1.3 to 1.5
      - The crossbar rotates the other way (see "Tributaries and the
        crossbar")
 
-The RTL, the reference model and the testbench of release 1.2 stay as they
-were signed off. ECO 1 is a set of patches that make applies to a copy of
-them, so that release 1.2 can still be rebuilt. The ECO's testbench has one
-run more than the release's (``mapping``). It checks every tributary and
-half against its pair for all four values of ``m mod 4``, at the first
-start, after a hold, across off-schedule syncs, in 800G after the rate
-change and in 1.6T after the change back, and for ``m`` = 0 after
-``rst_dsp_n``. It also reads ``CAL_STATUS`` in every superframe and checks
-``ID``. A word that belongs to another lane is reported as a mapping
-mismatch, and a wrong ``ID`` as an ID mismatch. The mapping run repeats the
-steps and checks of ``rate_round_trip``, so it takes that run's place in the
-ECO's sign-off, which accepts twelve runs at most.
+From release 1.5 the RTL, the reference model and the testbench hold ECO
+1's changes, and the layout is built from them. ECO 1's patches, which make
+applies to a copy of release 1.4's sources, stay in ``eco/eco1``. The
+testbench's ``mapping`` run checks every tributary and half against its
+pair for all four values of ``m mod 4``, at the first start, after a hold,
+across off-schedule syncs, in 800G after the rate change and in 1.6T after
+the change back, and for ``m`` = 0 after ``rst_dsp_n``. It also reads
+``CAL_STATUS`` in every superframe and checks ``ID``. A word that belongs to
+another lane is reported as a mapping mismatch, and a wrong ``ID`` as an ID
+mismatch. The mapping run repeats the steps and checks of
+``rate_round_trip``, so it takes that run's place in the sign-off, which
+accepts twelve runs at most.
 
 RTL freeze
 ----------
@@ -545,7 +550,13 @@ names that reason. Changes since the freeze:
 - the block's scan outputs are gated by ``scan_mode`` (in 1.6T mode the
   wires from the lanes' last chains to the west edge missed their output
   budget by up to 58 ps on the global routes, for outputs that carry
-  nothing outside shift).
+  nothing outside shift);
+- ECO 1's select shift in the crossbar and ``ID`` 0x464D0101, taken into
+  the sources for release 1.5 (see "Revisions");
+- the four mends of release 1.5 in the row writer, the counter mirror of
+  the calendar and the ring head, the ring node and the reset control
+  (``u_ring_reset_lane``), each with a testbench check that failed on
+  release 1.4's RTL.
 
 The outline of each level, which joins the specification's limits, is given
 in :doc:`floorplan`.
