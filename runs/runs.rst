@@ -515,3 +515,29 @@ release run is recorded with commits of this history.
      - n/a (incremental route of 36 and 88 tie nets)
      - 0
      - lane 2,354; top 6,022 without macros
+   * - Release 1.5 candidate, both levels from the RTL with spares (record
+       "Release 1.5")
+     - 2026-12-23
+     - 0642d48 to 6e7ad13
+     - lane and top, then spares on both
+     - GDS, spare stage, whole sign-offs with ``--record``: ``fmap_lane_spares``
+       SIGNOFF PASS, 28; ``fmap_top_spares`` SIGNOFF PASS, 30; own checks
+     - lane +57.1; top +54.4; flat +37.7
+     - 0
+     - lane +8.8; top +1.5 (shift, SS); flat +4.4 (FF)
+     - 0 edges short of free tracks (305 over the adjusted capacity)
+     - 0
+     - lane 2,344; top 5,976 without macros
+   * - Release 1.5 (record "Release 1.5")
+     - 2026-12-23
+     - 6e7ad13
+     - both levels from the RTL, with spares
+     - ``make signoff`` in a clean clone: lane SIGNOFF PASS, 29 checks; top
+       SIGNOFF PASS, 31 checks; own checks pass but the pulse width; DEFs
+       equal the candidate's
+     - lane +57.1; top +54.4; flat +37.7
+     - 0
+     - lane +8.8; top +1.5 (shift, SS); flat +4.4 (FF)
+     - 0 edges short of free tracks (305 over the adjusted capacity)
+     - 0
+     - lane 2,344; top 5,976 without macros
