@@ -2,7 +2,7 @@ Functional ECOs
 ===============
 
 A functional change after release is made on the released routed top, so
-that the signed-off layout is kept and only the change is new. The release
+that the released layout is kept and only the change is new. The release
 itself stays buildable: its RTL, constraints, flow scripts and sign-off
 configurations are never edited, and ``make`` still rebuilds it. Each ECO
 has a folder of its own under ``eco/``, which holds the RTL, model and

@@ -158,10 +158,10 @@ The lane clock may take at most 600 ps from its pin to any flop, and every
 functional clock is held to 100 ps of skew across the top and the eight
 lanes (see :doc:`clocking`). The table gives the arrival of each clock from
 its block pin at the flops of the top and its lanes, for the parent's
-balancing. The figures come from the project's flat timing
-(``make flat-timing``) of the release 1.2 layout (record "Release 1.2"), on
-the final netlists of both levels and the sign-off's extraction of each,
-with the 5% derates. Earliest is the
+balancing. The figures come from the project's flat timing of
+release 1.5's layout with spares (``make spares-checks`` in the release
+run, record "Release 1.5"), on the final netlists of both levels and the
+sign-off's extraction of each, with the 5% derates. Earliest is the
 early arrival at the first flop and latest the late arrival at the last.
 The mean is the average over all flops of the midpoint between the early and
 the late arrival, which is how the constraints find a clock's mean arrival.
@@ -183,107 +183,112 @@ the balanced tree and are left out.
    * - ``dsp_clk_a``
      - m1600
      - SS
-     - 16,204
-     - 440.7
-     - 502.3
-     - 564.5
-     - 51.2
+     - 16,206
+     - 437.5
+     - 495.4
+     - 561.7
+     - 50.9
    * - ``dsp_clk_a``
      - m1600
      - FF
-     - 16,204
-     - 274.8
-     - 318.3
-     - 368.2
-     - 54.5
+     - 16,206
+     - 261.3
+     - 311.9
+     - 363.9
+     - 66.9
    * - ``dsp_clk_b``
      - m800
      - SS
-     - 16,204
-     - 437.4
-     - 499.5
-     - 562.1
-     - 51.2
+     - 16,206
+     - 434.2
+     - 492.6
+     - 559.2
+     - 50.9
    * - ``dsp_clk_b``
      - m800
      - FF
-     - 16,204
-     - 272.8
-     - 316.7
-     - 366.9
-     - 54.5
+     - 16,206
+     - 259.2
+     - 310.2
+     - 362.5
+     - 66.9
    * - ``fec_clk``
      - m1600
      - SS
      - 18,734
-     - 368.2
-     - 428.4
-     - 496.6
-     - 71.4
+     - 372.5
+     - 426.2
+     - 485.2
+     - 52.6
    * - ``fec_clk``
      - m1600
      - FF
      - 18,734
-     - 218.6
-     - 257.9
-     - 303.8
-     - 52.8
+     - 221.0
+     - 255.5
+     - 292.6
+     - 37.0
    * - ``ring_clk``
      - m1600
      - SS
      - 1,524
-     - 370.9
-     - 442.3
-     - 514.3
-     - 88.1
+     - 377.1
+     - 431.3
+     - 483.1
+     - 49.9
    * - ``ring_clk``
      - m1600
      - FF
      - 1,524
-     - 219.1
-     - 270.4
-     - 322.2
-     - 72.0
+     - 228.9
+     - 262.8
+     - 297.6
+     - 35.8
    * - ``scan_clk``
      - shift
      - SS
-     - 36,462
-     - 661.4
-     - 739.8
-     - 846.9
-     - 88.1
+     - 36,464
+     - 700.2
+     - 779.9
+     - 875.3
+     - 71.2
    * - ``scan_clk``
      - shift
      - FF
-     - 36,462
-     - 386.8
-     - 460.0
-     - 522.0
-     - 80.6
+     - 36,464
+     - 426.2
+     - 487.2
+     - 547.2
+     - 66.9
 
-The lane clock reaches its last flop 564.5 ps after the pin at SS, 35.5 ps
+The lane clock reaches its last flop 561.7 ps after the pin at SS, 38.3 ps
 inside the cap. ``fec_clk`` and ``ring_clk`` arrive the same in 800G mode.
 The skew limit applies to the functional clocks only.
 
 The block's port registers are top flops, and the port budgets count from
-the mean arrival over the top's own registers. On the release layout the lane
-clock reaches those 538.3 to 561.4 ps after the pin at SS, among the lanes'
-flops (528.0 to 564.5 ps), and 313.7 to 339.7 ps at FF, up to 54.5 ps ahead
-of the lanes' flops (332.1 to 368.2 ps; late arrivals). The tributary
+the mean arrival over the top's own registers. On release 1.5's layout the
+lane clock reaches those 510.7 to 532.7 ps after the pin at SS, up to 51.0
+ps ahead of the lanes' flops (522.0 to 561.7 ps), and 297.0 to 312.6 ps at
+FF, up to 66.9 ps ahead of the lanes' flops (326.9 to 363.9 ps; late
+arrivals). The tributary
 outputs' hold delay covers that lead (see :doc:`clocking`). ``scripts/clock_insertion.py`` prints the
 range of every instance from the same files.
 
 The table is made again from a new layout with one command, once
-``make flat-timing`` has written the arrivals of every mode and corner::
+``make spares-checks`` (or ``make flat-timing`` for the layout without
+spares, in ``build/checks``) has written the arrivals of every mode and
+corner::
 
-   python3 scripts/clock_table.py build/checks/final/flat/*/*/arrivals.tsv
+   python3 scripts/clock_table.py build/spares/checks/final/flat/*/*/arrivals.tsv
 
 The script fails if a mode, a corner or one of the five clocks is missing,
 or if a line cannot be read.
 
 The pulse limit at the lane pins leaves almost no room for a duty-cycle
-error of ``dsp_clk_a`` at its pin (see :doc:`clocking`). The high phase at
-the lane pins measures 441.2 ps at worst on the timed netlist of the release layout
+error of ``dsp_clk_a`` at its pin (see :doc:`clocking`). On the timed
+netlist of release 1.5's layout with spares (``make spares-checks`` in the
+release run, record "Release 1.5") the high phase at the lane pins measures
+442.67 ps at worst (FF, lane 3) and the low phase 443.20 ps (FF, lane 6),
 against the 444 ps limit, which stays open in ``signoff/pending``.
 
 Port timing
@@ -422,10 +427,12 @@ the top, so the chains into the lanes and the scan outputs stay at 0 while
 The head latches take the scan inputs on ``scan_clk`` close to its pin, and
 the shift constraints time them there with a minimum delay of 0, so the
 parent may drive ``scan_in`` from its own ``scan_clk`` register without
-delay cells. The latches take ``scan_clk`` about 58 ps after the pin at SS,
-while the scan clock's mean arrival is 742 ps in the top's sign-off. The
-sign-off counts that 683 ps gap against its 500 ps port skew limit in shift,
-and it stays open in ``signoff/pending``.
+delay cells. The latches take ``scan_clk`` through four HB4 delay cells and
+a ``BUFx4`` beside the port (see :doc:`clocking`), 539.1 ps after the pin at
+SS, while the scan clock's mean arrival in shift is 769.6 ps in the release
+run's sign-off of the top with spares (record "Release 1.5"). The sign-off
+counts that 230.5 ps gap against its 500 ps port skew limit in shift, and
+passes.
 
 What the parent must not do
 ---------------------------
@@ -442,6 +449,9 @@ What the parent must not do
   checking the IR drop again.
 - Write ``hold`` = 0 before each lane's ``ROT_OFFSET`` has been written
   after a ring reset.
+- Continue a row across a stop (a reset, a hold or a rate change): every
+  lane must start again at a row boundary (see :doc:`specification`, "The
+  ingress stop").
 
 ECO 1
 -----

@@ -447,8 +447,9 @@ Ring head (node 0)
 "The rate change" in :doc:`specification` as the head sees it, through
 two-stage synchronizers. After power-on it reads 0x00000004 until ``held`` has
 been seen for 16 ring clocks, and 0x00000001 from then on. After
-``rst_ring_n`` alone in 800G it reads ``clk_sel`` = 1 with ``pending`` set
-until the switch is back on ``dsp_clk_a``.
+``rst_ring_n`` alone in 800G it reads ``pending`` = 1 until the switch is
+back on ``dsp_clk_a``, and ``clk_sel`` = 1 until the switch has stopped
+``dsp_clk_b``.
 
 ``CAL_STATUS`` and the three counters read 0 while ``held`` reads 1. Otherwise
 they return the head's copy, which is at most 32 lane clocks old.
@@ -729,7 +730,8 @@ lane-clock domain is in reset or hold lands when the domain leaves it, before
 the lane reports ``bank_ready``.
 
 A second ``ROT_OFFSET`` write that reaches the node before the first has
-landed waits for it, and the node then sends the value last written. The
+landed waits for it, and the node then sends the value last written, which
+still lands within 16 lane clocks of its own acknowledgement. The
 lane-clock copy ends with that value, and a block whose read starts between
 the two transfers uses the first.
 

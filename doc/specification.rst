@@ -259,7 +259,14 @@ Superframe synchronization
 ``sf_sync`` is a lane-clock input. A sync event is a rising edge, a cycle in
 which ``sf_sync`` is sampled high after a cycle in which it was sampled low. A
 level that is already high when the calendar leaves reset or hold is not an
-event, because ``sf_sync`` must first be sampled low.
+event, because ``sf_sync`` must first be sampled low. With ``hold`` at 0,
+``sf_sync`` is sampled from the sixth lane clock edge after ``rst_dsp_n``
+rises (one edge later if the release misses the reset synchronizer's first
+edge): the synchronizer releases the lane-clock reset at the second edge,
+and the lanes' hold falls at the fifth. A rising edge sampled high at the
+seventh lane clock edge or later therefore starts the calendar, and one
+sampled earlier does not. After a hold, ``sf_sync`` is sampled before
+``RATE_STATUS.held`` reads 0.
 
 - After reset or hold the calendar is stopped and every tributary output is
   low. The first sync event starts it at slot 0 of frame 0, superframe 0.
@@ -268,9 +275,9 @@ event, because ``sf_sync`` must first be sampled low.
 - Any other sync event while the calendar runs is off schedule. It is counted
   in ``SYNC_ERRORS`` and restarts the calendar at slot 0 of frame 0 of a new
   superframe (``m`` counts on). The block being read in every lane ends there:
-  its unsent words are dropped, and its bank is released at once if it is
-  still held. Banks that are full but not yet read keep their blocks, which
-  are sent in later data frames.
+  its words not yet read from the bank are dropped, and its bank is released
+  at once if it is still held. Banks that are full but not yet read keep
+  their blocks, which are sent in later data frames.
 
 The latency from ``sf_sync`` to the tributary pins is six lane clocks: edge 1
 captures ``sf_sync`` beside its pin, edge 2 sets the calendar to slot 0, edge
@@ -278,7 +285,9 @@ captures ``sf_sync`` beside its pin, edge 2 sets the calendar to slot 0, edge
 select, edge 5 its egress register, and edge 6 the top's output register after
 the crossbar. Counting the edge that first samples ``sf_sync`` high as edge 1, the first
 word of the new superframe is on the pins from edge 6, two inside the limit of
-eight.
+eight. Until edge 6 the pins carry the words already in the pipeline, under
+the old schedule and with data words valid; only words not yet read from the
+bank are dropped.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -359,6 +368,13 @@ and every bank that is not being read. It is stopped and cleared whenever
 ``rst_dsp_n`` and ``hold`` therefore reach the fec side no later than the lane
 side. A beat that was accepted before the stop and not yet in a bank whose data
 frame has started is dropped, in every lane alike, so the lanes stay aligned.
+Beats that follow a stop up to the ``TLAST`` of a row that the stop cut form
+a bad group and take a row place. A lane whose encoder completes such a row
+after the stop, as an encoder that was only held by ``TREADY`` does, is
+therefore one row place behind the other lanes from then on, and the block
+cannot tell such a remainder from a new bad group. Every lane must start
+again at a row boundary after a stop (see :doc:`integration`, "What the
+parent must not do").
 
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,8 +513,8 @@ top segments and the lockup latches ahead of these gates.
 Revisions
 ---------
 
-Release 1.2 is the first signed-off design. ECO 1 reverses the crossbar's
-rotation and raises the revision in ``ID``, and changes nothing else: the
+Release 1.2 is the released design that ECO 1 starts from. ECO 1 reverses
+the crossbar's rotation and raises the revision in ``ID``, and changes nothing else: the
 ports, the registers, the latencies, the resets and the rate change behave
 as in release 1.2, superframes are numbered as above, and ``CAL_STATUS``
 still reads ``m mod 4``. Releases 1.3 and 1.4 carry ECO 1. Release 1.5 keeps
@@ -516,7 +532,7 @@ revisions by ``ID``, but not release 1.5 from 1.3 or 1.4.
      - Change
    * - 0x464D0100
      - Release 1.2
-     - The signed-off design
+     - The released design
    * - 0x464D0101
      - ECO 1, releases 1.3 to 1.5
      - The crossbar rotates the other way (see "Tributaries and the
