@@ -1,7 +1,7 @@
 # Floorplan to placement with the flow scripts, run by laypnr
 
 PNR_TOOL ?= $(shell command -v laypnr)
-# Threads of every layout step. The signed-off layouts of both levels were
+# Threads of every layout step. The released layouts of both levels were
 # made with 8; the count is pinned so that a rebuild repeats them.
 PNR_CORES ?= 8
 
