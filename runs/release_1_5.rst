@@ -165,6 +165,23 @@ Own checks on the layout with spares:
    FAIL m1600  fast  u_lane3/lane_clk (dsp_clk_a): high 442.67 ps, low 445.46 ps (limit 444), narrowest at u_lane3/clkbuf_0_lane_clk/A
    ok   fmap_top shift: 6650 pins excepted, ... 6672 scan cells, every SE at 1 but 22 with SE and D tied
 
+The integration notes' clock table and figures were read afterwards from
+the same run's files, without a new run: ``scripts/clock_table.py`` and
+``scripts/clock_insertion.py`` on the arrivals that ``make spares-checks``
+wrote, and the top's sign-off report for the scan head latches:
+
+.. code-block:: text
+
+   ok   m1600 slow dsp_clk_a: insertion 561.7 ps at u_lane3/write_data[213]$_DFFE_PP_/CLK (limit 600), skew 50.9 ps (limit 100) over 16206 registers
+          top        2294 registers, late arrival    510.7 to    532.7 ps
+          u_lane3    1739 registers, late arrival    557.6 to    561.7 ps
+          u_lane4    1739 registers, late arrival    522.0 to    526.1 ps
+   ok   m1600 fast dsp_clk_a: insertion 363.9 ps at u_lane3/bank_read[50]$_DFF_P_/CLK (limit 600), skew 66.9 ps (limit 100) over 16206 registers
+          top        2294 registers, late arrival    297.0 to    312.6 ps
+          u_lane3    1739 registers, late arrival    359.3 to    363.9 ps
+          u_lane4    1739 registers, late arrival    326.9 to    331.5 ps
+   port_skew/shift/SS/scan_clk  0.23045 ns (at most 0.5), scan_lockup_13_head/CLK at 0.5391, mean 0.7696; 0 of 6422 port registers over
+
 CI (``.ci/run`` in a clean clone of 6e7ad13 with an empty ``HOME``): 27
 passed, 0 failed, the steps in 9m02s, beside the release run's layout.
 
