@@ -171,8 +171,10 @@ module fmap_row_writer (
 
   // A bank that completes while the other one is full is the newer of the
   // two, so the other one is read first; otherwise it is the only full bank.
+  // Full banks outlive the FIFO's own clear, so their order does too, and it
+  // resets only with the clear that drops them.
   always_ff @(posedge lane_clk) begin
-    if (ingress_clear) begin
+    if (bank_clear) begin
       first_full <= 1'b0;
     end else if (bank_done) begin
       first_full <= (bank_state[!write_bank] == FULL) ? !write_bank : write_bank;
