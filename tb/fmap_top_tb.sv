@@ -1231,9 +1231,16 @@ module fmap_top_tb;
   endtask
 
   // rst_fec_n alone for a few cycles, from a given phase of fec_clk
-  task automatic fec_reset_pulse(input real phase, input int cycles, input real release_delay);
+  task automatic fec_reset_pulse(input real phase, input int cycles, input real release_delay,
+                                 input bit reopening = 1);
     @(posedge fec_clk);
     #(phase);
+    fec_reset_now(cycles, release_delay, reopening);
+  endtask
+
+  // rst_fec_n falls now. reopening checks the full rate once TREADY is back,
+  // which needs every lane to be offering beats.
+  task automatic fec_reset_now(input int cycles, input real release_delay, input bit reopening = 1);
     rst_fec_n = 0;
     begin_fec_stop();
 
@@ -1247,9 +1254,10 @@ module fmap_top_tb;
     rst_fec_n = 1;
     no_transfer = 0;
     discard_beats = 0;
-    fork
-      check_reopening("after rst_fec_n");
-    join_none
+    if (reopening)
+      fork
+        check_reopening("after rst_fec_n");
+      join_none
   endtask
 
   task automatic check_kept_registers();
@@ -1289,7 +1297,61 @@ module fmap_top_tb;
     fec_reset_pulse(0.3, 6, 0.4);
     check_kept_registers();
     wait_data_frames(3, 5);
+
+    fec_reset_at_decision();
     drain_check();
+  endtask
+
+  // rst_fec_n as a data frame is decided in lanes that wait with both banks
+  // full. A frame decided before the clear sends the oldest full bank in
+  // every lane, and one whose decision met the clear is idle in every lane
+  // (specification, "Rows and the interleaver bank" and "The ingress stop").
+  // Each step starts with a stop in an idle frame, after which every lane
+  // fills bank B first. Lane 7 pauses, so lanes 0 to 6 fill B and then A and
+  // wait with the older block in B. Lane 7 is then sent one block at slot 4
+  // of an idle frame, which makes the frame two later a data frame, and
+  // rst_fec_n falls a quarter of a nanosecond later at each step, across
+  // that frame's decision. The scoreboard expects the older block in every
+  // lane, or an idle frame. Each step prints what went out and its errors.
+  localparam int DECISION_STEPS = 17;
+  localparam real DECISION_FIRST_NS = 118.0;
+  localparam real DECISION_STEP_NS = 0.25;
+
+  task automatic idle_frame_stop();
+    rows_left[LANES - 1] = 0;
+    wait_idle_frame(20);
+    fec_reset_pulse(0.3, 2, 0.4, 0);
+  endtask
+
+  task automatic fec_reset_at_decision();
+    int data_before;
+    int errors_before;
+    real fall_ns;
+    for (int step = 0; step < DECISION_STEPS; step++) begin
+      idle_frame_stop();
+      wait_idle_frame(4);
+      wait_idle_frame(4);
+      wait_idle_frame(4);
+      for (int lane = 0; lane < LANES - 1; lane++)
+        if (tready[lane] !== 1'b0)
+          fail($sformatf("rst_fec_n at a decision, step %0d: lane %0d has TREADY high, both banks should be full",
+                         step, lane));
+      if (lanes_exp[LANES - 1].full_blocks() != 0)
+        fail($sformatf("rst_fec_n at a decision, step %0d: lane 7 holds a block before it was sent one", step));
+      data_before = data_frames_seen;
+      errors_before = errors;
+      rows_left[LANES - 1] = ROWS;
+      fall_ns = DECISION_FIRST_NS + step * DECISION_STEP_NS;
+      #(fall_ns);
+      fec_reset_now(1, 0.4, 0);
+      rows_left[LANES - 1] = 0;
+      wait_words(3 * SLOTS);
+      $display("rst_fec_n at a decision, step %0d: fall %0.2f ns after slot 4, %0d data frame(s), %0d error(s)",
+               step, fall_ns, data_frames_seen - data_before, errors - errors_before);
+    end
+    idle_frame_stop();
+    rows_left[LANES - 1] = -1;
+    wait_data_frames(2, 8);
   endtask
 
   // CAL_STATUS and the head's counters through short rst_dsp_n pulses in
