@@ -5,7 +5,7 @@
 #   make place     both levels through global placement, with pictures
 #   make checks    flat timing, clock insertion, pulse width, the clock
 #                  switch's gating and scan shift
-#   make signoff   release 1.5: both levels to GDS, spare cells on both, the
+#   make signoff   release 1.6: both levels to GDS, spare cells on both, the
 #                  sign-off of each level with spares, the own checks, the
 #                  spare report and check, the four-state simulation, and the
 #                  hand-off views and their check
@@ -41,7 +41,7 @@ place: place-lane views-lane picture-lane place-top picture-top
 # lane's own run.
 SIGNOFF_THREADS ?= 8
 
-# Release 1.5
+# Release 1.6
 # The lane's sign-off runs beside the top's layout and spare stage, on
 # threads that the layout leaves free, and the top's sign-off beside the own
 # checks. The top's sign-off reads the lane's whole run.

@@ -161,7 +161,8 @@ Hold is the flop's clock to output less the 8 ps of uncertainty and
 whatever the flop's clock pin leads the gate's, so both must stay on the
 same branch of their clock. On the routed top both hang on the buffer at
 their clock's pin (``port_buffer_0_0`` for ``dsp_clk_a``), and at FF the
-flop's 40.4 ps of clock to output leaves ``u_gate_a`` 32.4 ps of hold.
+flop's 39.2 ps of clock to output leaves ``u_gate_a`` 30.8 ps of hold
+(release 1.6's layout with spares).
 
 .. list-table:: Gating slacks at the switch (ps)
    :header-rows: 1
@@ -178,22 +179,22 @@ flop's 40.4 ps of clock to output leaves ``u_gate_a`` 32.4 ps of hold.
      - ``u_gate_b``
      - +755.68 / +809.24
      - +78.98 / +35.53
-   * - Routed top with spares (release 1.5 sources), sign-off's extraction
+   * - Routed top with spares (release 1.6), sign-off's extraction
      - ``u_gate_a``
-     - +312.27 / +366.25
-     - +71.07 / +32.38
-   * - Routed top with spares (release 1.5 sources), sign-off's extraction
+     - +314.66 / +367.19
+     - +67.64 / +30.84
+   * - Routed top with spares (release 1.6), sign-off's extraction
      - ``u_gate_b``
-     - +754.55 / +809.61
-     - +73.55 / +33.49
+     - +756.84 / +810.63
+     - +70.50 / +32.11
 
 ``make clock-gating-bad`` must fail. Its bad input holds the enable of
 ``dsp_clk_a`` 700 ps after its flop's falling edge, past the next rising
 edge at ``u_gate_a``, and gives the enable of ``dsp_clk_b`` no clock to
 output, so that it changes before the falling edge reaches ``u_gate_b``.
-It fails with ``FAIL clock gating: u_gate_a slow setup slack -323.46 ps``
-on the routed top (-319.19 ps placed), and with ``u_gate_b`` short of hold
-by 8.11 ps (9.98 ps placed). Before that, the mode's own constraints (no
+It fails with ``FAIL clock gating: u_gate_a slow setup slack -323.45 ps``
+on release 1.6's routed top with spares (-319.19 ps placed), and with
+``u_gate_b`` short of hold by 8.41 ps (9.98 ps placed). Before that, the mode's own constraints (no
 gating path is found), a table without one of its rows and one with an
 unreadable slack must each fail.
 

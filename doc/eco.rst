@@ -11,8 +11,8 @@ to ``build/ECO/src``, applies the patches there and builds from the copy.
 Each ECO also has its own sign-off configuration, which includes the
 locked limits of the top unchanged.
 
-Release 1.5 is laid out again from the sources, which hold ECO 1's changes
-since then, so ECO 1's folder and ``signoff/fmap_top_eco1.toml`` are no
+Releases 1.5 and 1.6 are laid out again from the sources, which hold ECO 1's
+changes since release 1.5, so ECO 1's folder and ``signoff/fmap_top_eco1.toml`` are no
 longer part of ``make signoff`` or CI. They run at commit 4a1af16, on
 release 1.4's sources, and are kept as the worked example of a functional
 ECO and of the netlist patch below.

@@ -840,7 +840,7 @@ that it lands in the unit's own rows. At the top no register between the
 lowest and the highest macro edge is used as an anchor, since those lie in
 the channels between lane rows, which are for wires. The spares then go to
 the nearest runs of filler cells around the anchor. The legalizer placed
-every spare within 7.5 um of its anchor in the lane and 9.9 um at the top.
+every spare within 6.6 um of its anchor in the lane and 5.5 um at the top.
 The tributary hold rows are open to a cluster only where fillers stand in
 them.
 
@@ -857,17 +857,18 @@ and back, about twice the distance. On the kit's signal wire (32.3 ohm and
 0.173 fF a micron) driven by the level's most used buffer at SS, that wire
 costs ``R·c·L + r·c·L²/2``, with ``R`` about 3.3 kohm for ``BUFx2`` and 1.8
 kohm for ``BUFx4``. We allow a fix a tenth of the 1.6T lane period (89 ps)
-for its detour, since the paths in the units that a fix reaches have far more
-slack than the level's worst (57.1 ps in the lane and 54.4 ps at the top at
-sign-off, on port and ring paths). A path within that margin of its limit
-takes a spare buffer as a repeater on the way. This gives 51 um in the lane
+for its detour. A path with less slack than that takes a spare buffer as a
+repeater on the way: the levels' worst setup slacks at sign-off are 61.0 ps
+in the lane and 17.3 ps at the top (release 1.6; the top's from a lane's
+egress label to a crossbar register). This gives 51 um in the lane
 and 65 um at the top. We set the bounds at 40 um and 60 um, which leaves
 room for wires that do not run straight.
 
-At the top 70 registers stand in the channels between lane rows: stages of
-the ring head's flits, the lockup latches of the scan chains, reset
-synchronizers and one of the crossbar's label registers. No cluster may go
-there, and the farthest of them is about 229 um from the north strip or the
+At the top 75 registers stand in the channels between lane rows: 47
+lockup latches of the scan chains, 20 of the ring head's flit stages and
+counter copies, six of the crossbar's label registers and a reset
+synchronizer (release 1.6's layout). No cluster may go
+there, and the farthest of them is about 222 um from the north strip or the
 hub. They get a bound of 230 um, and a fix there takes a spare buffer every
 60 um or so.
 
@@ -882,20 +883,20 @@ hub. They get a bound of 230 um, and a fix there takes a spare buffer every
    * - lane
      - 3,735
      - 40
-     - 31.8
-     - ``u_inserter.eg_label[254]``
+     - 30.3
+     - ``u_inserter.eg_label[252]``
    * - top, north strip and hub
-     - 6,712
+     - 6,707
      - 60
-     - 38.3
-     - ``u_slice7.m_data[156]``
+     - 44.5
+     - ``scan_lockup_14_head``
    * - top, channels
-     - 70
+     - 75
      - 230
-     - 229.1
-     - ``u_xbar.trib_label[156]``
+     - 221.7
+     - ``scan_lockup_9_4``
 
-These figures come from the candidate build of release 1.5 (``make
+These figures come from the candidate build of release 1.6 (``make
 spares-report``).
 
 

@@ -159,8 +159,8 @@ functional clock is held to 100 ps of skew across the top and the eight
 lanes (see :doc:`clocking`). The table gives the arrival of each clock from
 its block pin at the flops of the top and its lanes, for the parent's
 balancing. The figures come from the project's flat timing of
-release 1.5's layout with spares (``make spares-checks`` in the release
-run, record "Release 1.5"), on the final netlists of both levels and the
+release 1.6's layout with spares (``make spares-checks`` in the release
+run, record "Release 1.6"), on the final netlists of both levels and the
 sign-off's extraction of each, with the 5% derates. Earliest is the
 early arrival at the first flop and latest the late arrival at the last.
 The mean is the average over all flops of the midpoint between the early and
@@ -184,92 +184,92 @@ the balanced tree and are left out.
      - m1600
      - SS
      - 16,206
-     - 437.5
-     - 495.4
-     - 561.7
-     - 50.9
+     - 456.7
+     - 515.9
+     - 586.2
+     - 59.2
    * - ``dsp_clk_a``
      - m1600
      - FF
      - 16,206
-     - 261.3
-     - 311.9
-     - 363.9
-     - 66.9
+     - 275.3
+     - 326.9
+     - 382.9
+     - 70.1
    * - ``dsp_clk_b``
      - m800
      - SS
      - 16,206
-     - 434.2
-     - 492.6
-     - 559.2
-     - 50.9
+     - 453.8
+     - 513.4
+     - 584.2
+     - 59.2
    * - ``dsp_clk_b``
      - m800
      - FF
      - 16,206
-     - 259.2
-     - 310.2
-     - 362.5
-     - 66.9
+     - 273.3
+     - 325.3
+     - 381.7
+     - 70.1
    * - ``fec_clk``
      - m1600
      - SS
      - 18,734
-     - 372.5
-     - 426.2
-     - 485.2
-     - 52.6
+     - 376.7
+     - 425.3
+     - 481.2
+     - 47.5
    * - ``fec_clk``
      - m1600
      - FF
      - 18,734
-     - 221.0
-     - 255.5
-     - 292.6
-     - 37.0
+     - 224.7
+     - 254.8
+     - 291.0
+     - 33.7
    * - ``ring_clk``
      - m1600
      - SS
      - 1,524
-     - 377.1
-     - 431.3
-     - 483.1
-     - 49.9
+     - 348.2
+     - 392.8
+     - 438.9
+     - 41.7
    * - ``ring_clk``
      - m1600
      - FF
      - 1,524
-     - 228.9
-     - 262.8
-     - 297.6
-     - 35.8
+     - 205.9
+     - 238.5
+     - 269.9
+     - 35.7
    * - ``scan_clk``
      - shift
      - SS
      - 36,464
-     - 700.2
-     - 779.9
-     - 875.3
-     - 71.2
+     - 688.8
+     - 764.0
+     - 853.2
+     - 65.4
    * - ``scan_clk``
      - shift
      - FF
      - 36,464
-     - 426.2
-     - 487.2
-     - 547.2
-     - 66.9
+     - 416.3
+     - 477.4
+     - 543.6
+     - 70.6
 
-The lane clock reaches its last flop 561.7 ps after the pin at SS, 38.3 ps
+The lane clock reaches its last flop 586.2 ps after the pin at SS, 13.8 ps
 inside the cap. ``fec_clk`` and ``ring_clk`` arrive the same in 800G mode.
 The skew limit applies to the functional clocks only.
 
 The block's port registers are top flops, and the port budgets count from
-the mean arrival over the top's own registers. On release 1.5's layout the
-lane clock reaches those 510.7 to 532.7 ps after the pin at SS, up to 51.0
-ps ahead of the lanes' flops (522.0 to 561.7 ps), and 297.0 to 312.6 ps at
-FF, up to 66.9 ps ahead of the lanes' flops (326.9 to 363.9 ps; late
+the mean arrival over the top's own registers. On release 1.6's layout the
+lane clock reaches those 527.0 to 567.0 ps after the pin at SS, up to 59.2
+ps ahead of the lanes' flops (543.5 to 586.2 ps), and 312.8 to 332.4 ps at
+FF, up to 70.1 ps ahead of the lanes' flops (342.9 to 382.9 ps; late
 arrivals). The tributary
 outputs' hold delay covers that lead (see :doc:`clocking`). ``scripts/clock_insertion.py`` prints the
 range of every instance from the same files.
@@ -286,9 +286,9 @@ or if a line cannot be read.
 
 The pulse limit at the lane pins leaves almost no room for a duty-cycle
 error of ``dsp_clk_a`` at its pin (see :doc:`clocking`). On the timed
-netlist of release 1.5's layout with spares (``make spares-checks`` in the
-release run, record "Release 1.5") the high phase at the lane pins measures
-442.67 ps at worst (FF, lane 3) and the low phase 443.20 ps (FF, lane 6),
+netlist of release 1.6's layout with spares (``make spares-checks`` in the
+release run, record "Release 1.6") the high phase at the lane pins measures
+441.32 ps at worst (FF, lane 3) and the low phase 443.86 ps (SS, lane 0),
 against the 444 ps limit, which stays open in ``signoff/pending``.
 
 Port timing
@@ -428,10 +428,10 @@ The head latches take the scan inputs on ``scan_clk`` close to its pin, and
 the shift constraints time them there with a minimum delay of 0, so the
 parent may drive ``scan_in`` from its own ``scan_clk`` register without
 delay cells. The latches take ``scan_clk`` through four HB4 delay cells and
-a ``BUFx4`` beside the port (see :doc:`clocking`), 539.1 ps after the pin at
-SS, while the scan clock's mean arrival in shift is 769.6 ps in the release
-run's sign-off of the top with spares (record "Release 1.5"). The sign-off
-counts that 230.5 ps gap against its 500 ps port skew limit in shift, and
+a ``BUFx4`` beside the port (see :doc:`clocking`), 539.7 ps after the pin at
+SS, while the scan clock's mean arrival in shift is 754.1 ps in the release
+run's sign-off of the top with spares (record "Release 1.6"). The sign-off
+counts that 214.4 ps gap against its 500 ps port skew limit in shift, and
 passes.
 
 What the parent must not do
@@ -541,6 +541,32 @@ release 1.5 from release 1.4 by reading it. The parent sees these changes:
   1.4's pin positions.
 - Ports, register map, latencies, bring-up and the rate change are those
   of release 1.4.
+
+Release 1.6
+-----------
+
+Release 1.6 mends one behaviour of release 1.5 at the ports, and both
+levels are laid out again from the sources, with the spare cells added to
+the new layouts as before. ``ID`` stays 0x464D0101, so software cannot tell
+release 1.6 from releases 1.3 to 1.5 by reading it. The parent sees these
+changes:
+
+- Read order through ``rst_fec_n``. A frame decided as a data frame before
+  the ingress stop's clear reaches the calendar sends the oldest full bank
+  in every lane, also when the stop has already reached the lanes' FIFOs
+  (see :doc:`specification`, "The ingress stop"). Release 1.5 sent the
+  block in bank A in that case, in every lane with two full banks, so a
+  lane whose older block was in bank B sent the newer one and the older
+  one was dropped.
+- Layout. Both levels' GDS, netlists, SPEF and timing views are new. The
+  lane's outline is 42.174 x 84.51 um (42.12 x 84.51 um in release 1.5),
+  and the top's is unchanged at 188.352 x 469.53 um. The lane clock's
+  insertion is 586.2 ps at SS (561.7 ps in release 1.5), and the clock
+  table above gives the new arrivals for the parent's balancing. The
+  parent takes the new LEF and views of both levels from the hand-off
+  folder rather than assuming release 1.5's pin positions.
+- Ports, register map, latencies, bring-up and the rate change are those
+  of release 1.5.
 
 Hand-off views
 --------------

@@ -3,10 +3,11 @@ Interface
 
 This page lists what is seen at the ports and registers of ``fmap_top`` and
 of the lane partition ``fmap_lane``. The behaviour behind them is in
-:doc:`specification`. It holds for release 1.5. Release 1.2 differs in the
-lane pair that each tributary carries and in the value of ``ID``, and
-releases 1.3 and 1.4 in the four behaviours that release 1.5 mends (see
-:doc:`specification`, "Revisions").
+:doc:`specification`. It holds for release 1.6. Release 1.2 differs in the
+lane pair that each tributary carries and in the value of ``ID``, releases
+1.3 and 1.4 in the four behaviours that release 1.5 mends, and releases 1.3
+to 1.5 in the read order that release 1.6 mends (see :doc:`specification`,
+"Revisions").
 
 Ports of the block
 ------------------
@@ -365,7 +366,7 @@ Ring head (node 0)
      - RO
      - see field
      - Block identifier and revision: 0x464D0100 in release 1.2, 0x464D0101
-       from ECO 1 on (releases 1.3 to 1.5)
+       from ECO 1 on (releases 1.3 to 1.6)
    * - 0x01
      - ``RATE_CTRL``
      - 0

@@ -357,10 +357,13 @@ and every bank that is not being read. It is stopped and cleared whenever
    every lane with the calendar (``cal_clear``). At that one edge every lane
    drops its full, unread banks, and no lane takes a bank for reading while
    the clear is up, so the lanes drop the same blocks. A frame whose data
-   decision met the clear goes out idle in every lane. The clear is also up
-   while the top's lane-clock domain is in reset, and a hold does not stop
-   it, so a stop from the fec side alone reaches the lanes while the calendar
-   runs on.
+   decision met the clear goes out idle in every lane. A frame decided
+   before the clear sends the oldest full bank in every lane, as any other
+   data frame does, also when a lane's own clear of step 2 has come before
+   the take: that clear keeps the full banks and their order. The clear is
+   also up while the top's lane-clock domain is in reset, and a hold does
+   not stop it, so a stop from the fec side alone reaches the lanes while
+   the calendar runs on.
 4. ``TREADY`` rises again only after every condition has gone, the stop
    register has fallen, the lane-clock clear has fallen, and every lane has
    acknowledged that both sides of its FIFO are out of reset.
@@ -521,8 +524,11 @@ still reads ``m mod 4``. Releases 1.3 and 1.4 carry ECO 1. Release 1.5 keeps
 its ``ID`` and mends four behaviours that broke rules of this page and of
 :doc:`interface`: the read order after a wait with both banks full, the
 head's copies around resets, ``LANE_STATUS`` during a stop, and counter
-clears written during a stop. Software tells release 1.2 from the later
-revisions by ``ID``, but not release 1.5 from 1.3 or 1.4.
+clears written during a stop. Release 1.6 keeps the ``ID`` too and mends
+the read order when the ingress stop reaches the lanes between a frame's
+data decision and its bank take (see "The ingress stop"). Software tells
+release 1.2 from the later revisions by ``ID``, but not releases 1.3 to
+1.6 from each other.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +540,7 @@ revisions by ``ID``, but not release 1.5 from 1.3 or 1.4.
      - Release 1.2
      - The released design
    * - 0x464D0101
-     - ECO 1, releases 1.3 to 1.5
+     - ECO 1, releases 1.3 to 1.6
      - The crossbar rotates the other way (see "Tributaries and the
        crossbar")
 
@@ -572,7 +578,11 @@ names that reason. Changes since the freeze:
 - the four mends of release 1.5 in the row writer, the counter mirror of
   the calendar and the ring head, the ring node and the reset control
   (``u_ring_reset_lane``), each with a testbench check that failed on
-  release 1.4's RTL.
+  release 1.4's RTL;
+- the row writer's read order reset only by the calendar's clear, which
+  drops the full banks, and no longer by the FIFO's own clear, in release
+  1.6 (the testbench's ``reset_fec`` failed on release 1.5's RTL when
+  ``rst_fec_n`` met a data frame's bank take).
 
 The outline of each level, which joins the specification's limits, is given
 in :doc:`floorplan`.
