@@ -541,3 +541,29 @@ release run is recorded with commits of this history.
      - 0 edges short of free tracks (305 over the adjusted capacity)
      - 0
      - lane 2,344; top 5,976 without macros
+   * - Release 1.6 candidate, both levels from the RTL with spares (record
+       "Release 1.6")
+     - 2026-12-23
+     - 62c904f
+     - lane and top, then spares on both
+     - GDS, spare stage, whole sign-offs with ``--record``: ``fmap_lane_spares``
+       SIGNOFF PASS, 27; ``fmap_top_spares`` SIGNOFF PASS, 29; own checks
+     - lane +61.0; top +17.3; flat +18.8
+     - 0
+     - lane +8.7; top +3.1 (shift, FF); flat +4.0 (FF)
+     - 0 edges short of free tracks (419 over the adjusted capacity)
+     - 0
+     - lane 2,371; top 5,987 without macros
+   * - Release 1.6 (record "Release 1.6")
+     - 2026-12-23
+     - 02cf7f9
+     - both levels from the RTL, with spares
+     - ``make signoff`` in a clean clone: lane SIGNOFF PASS, 29 checks; top
+       SIGNOFF PASS, 31 checks; own checks pass but the pulse width; DEFs
+       equal the candidate's
+     - lane +61.0; top +17.3; flat +18.8
+     - 0
+     - lane +8.7; top +3.1 (shift, FF); flat +4.0 (FF)
+     - 0 edges short of free tracks (419 over the adjusted capacity)
+     - 0
+     - lane 2,371; top 5,987 without macros
