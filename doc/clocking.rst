@@ -171,14 +171,14 @@ flop's 39.2 ps of clock to output leaves ``u_gate_a`` 30.8 ps of hold
      - Gate
      - Setup SS / FF
      - Hold SS / FF
-   * - Placed top (CI), placement estimates
+   * - Placed top (CI, release 1.6), placement estimates
      - ``u_gate_a``
-     - +311.30 / +364.79
-     - +78.90 / +35.53
-   * - Placed top (CI), placement estimates
+     - +312.09 / +365.29
+     - +78.07 / +35.10
+   * - Placed top (CI, release 1.6), placement estimates
      - ``u_gate_b``
-     - +755.68 / +809.24
-     - +78.98 / +35.53
+     - +755.41 / +809.25
+     - +79.21 / +35.63
    * - Routed top with spares (release 1.6), sign-off's extraction
      - ``u_gate_a``
      - +314.66 / +367.19
@@ -193,7 +193,7 @@ flop's 39.2 ps of clock to output leaves ``u_gate_a`` 30.8 ps of hold
 edge at ``u_gate_a``, and gives the enable of ``dsp_clk_b`` no clock to
 output, so that it changes before the falling edge reaches ``u_gate_b``.
 It fails with ``FAIL clock gating: u_gate_a slow setup slack -323.45 ps``
-on release 1.6's routed top with spares (-319.19 ps placed), and with
+on release 1.6's routed top with spares (-319.09 ps placed), and with
 ``u_gate_b`` short of hold by 8.41 ps (9.98 ps placed). Before that, the mode's own constraints (no
 gating path is found), a table without one of its rows and one with an
 unreadable slack must each fail.
