@@ -564,17 +564,17 @@ returns the count since the clear. Two clears of one counter in quick
 succession leave it counting from a point after the later write.
 
 A clear written while the lane-clock domain is held or in reset, or before
-its node shows the release, has no effect beyond its acknowledgement, and the
-counter counts every event from the release. The head shows the release when
-``RATE_STATUS.held`` reads 0, three lane clocks and then two or three ring
-clocks after the lanes' hold falls (``held`` rises and falls three lane
-clocks after the hold, and the head takes it through a two-stage
-synchronizer). A lane's node shows it when ``LANE_STATUS.config_landed``
-reads 1, two lane clocks and then two or three ring clocks after the lanes'
-hold falls (the lane's entry register takes the hold a lane clock later, and
-the configuration lands at the next edge). The calendar can decide and count
-its first frame, and a lane can count its first rows and framing errors,
-before then.
+its node shows the release, has no effect beyond its acknowledgement, and
+the counter counts every event from the release. The head shows the release
+when ``RATE_STATUS.held`` reads 0, three lane clocks and then two or three
+ring clocks after the lanes' hold falls (``held`` falls three lane clocks
+after the hold, and the head takes it through a two-stage synchronizer). A
+lane's node shows it when ``LANE_STATUS.config_landed`` reads 1, two lane
+clocks and then two or three ring clocks after the lanes' hold falls (the
+lane's entry register takes the hold a lane clock later, and the
+configuration lands at the next edge). The calendar can decide and count its
+first frame, and a lane can count its first rows and framing errors, before
+then.
 
 The ring head's counters (``SYNC_ERRORS``, ``DATA_FRAMES`` and
 ``IDLE_FRAMES``) follow the same rules as the lanes' counters. Until a
