@@ -840,7 +840,8 @@ that it lands in the unit's own rows. At the top no register between the
 lowest and the highest macro edge is used as an anchor, since those lie in
 the channels between lane rows, which are for wires. The spares then go to
 the nearest runs of filler cells around the anchor. The legalizer placed
-every spare within 6.6 um of its anchor in the lane and 5.5 um at the top.
+every spare within 6.6 um of its anchor in the lane and 5.5 um at the top
+(release 1.6).
 The tributary hold rows are open to a cluster only where fillers stand in
 them.
 
@@ -857,19 +858,18 @@ and back, about twice the distance. On the kit's signal wire (32.3 ohm and
 0.173 fF a micron) driven by the level's most used buffer at SS, that wire
 costs ``R·c·L + r·c·L²/2``, with ``R`` about 3.3 kohm for ``BUFx2`` and 1.8
 kohm for ``BUFx4``. We allow a fix a tenth of the 1.6T lane period (89 ps)
-for its detour. A path with less slack than that takes a spare buffer as a
+for its detour. This gives 51 um in the lane and 65 um at the top. We set
+the bounds at 40 um and 60 um, which leaves room for wires that do not run
+straight. A path with less slack than 89 ps takes a spare buffer as a
 repeater on the way: the levels' worst setup slacks at sign-off are 61.0 ps
 in the lane and 17.3 ps at the top (release 1.6; the top's from a lane's
-egress label to a crossbar register). This gives 51 um in the lane
-and 65 um at the top. We set the bounds at 40 um and 60 um, which leaves
-room for wires that do not run straight.
+egress label to a crossbar register).
 
 At the top 75 registers stand in the channels between lane rows: 47
 lockup latches of the scan chains, 20 of the ring head's flit stages and
 counter copies, six of the crossbar's label registers and a reset
-synchronizer (release 1.6's layout). No cluster may go
-there, and the farthest of them is about 222 um from the north strip or the
-hub. They get a bound of 230 um, and a fix there takes a spare buffer every
+synchronizer (release 1.6's layout). No cluster may go there, and the
+farthest of them is about 222 um from the north strip or the hub. They get a bound of 230 um, and a fix there takes a spare buffer every
 60 um or so.
 
 .. list-table:: Largest distance from a register to the nearest spare of any function
